@@ -1,0 +1,146 @@
+gyongyos-ibc design review
+==========================
+
+The plan was reviewed against the requirements before design work began.
+Each finding below was worked as a concrete case, and the plan was fixed. A
+second review of the plan added S1 to S3. The table keeps the failing case,
+its severity, the fix, and the test or run that covers it.
+Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The bitmap was snapshotted at command acceptance. Without a bubble
+       between blocks, command k+1 is accepted before block k's last read,
+       and block k's rows return during block k+1's search, so every
+       candidate touching block k (vector (-8, 0)) was rejected for the
+       whole search. Holding command k+1 back instead costs 26 cycles plus
+       the encoder's turnaround a block.
+     - serious
+     - Each column group is judged against the live bitmaps at its first
+       read, the groups nearest the block come last, and the read schedule
+       is stated in port cycles so that the model stays exact.
+     - ``r1`` (rows at F-3 and F-2 of the critical group), ``workload``
+   * - R2
+     - One array enable stopped the lanes and the tail when no command was
+       ready, so the last block before a gap never drained, an encoder
+       waiting for result k before command k+1 deadlocked, and 8 to 32
+       conflicting writes pushed a result past 19 cycles.
+     - serious
+     - A held read holds only the read. The lanes and tags step when a new
+       reference row is taken, and A10 to A14 move on valid bits.
+     - ``serial`` (one command at a time, write bursts on the needed banks,
+       19-cycle assertion)
+   * - R3
+     - With ``res_ready`` low, block k+1's result overwrote block k's after
+       368 cycles (8 at the smallest window).
+     - serious
+     - Two-entry result queue; a block starts only when at most one earlier
+       result is in flight or queued (S_k >= R_{k-2} + 2).
+     - ``backpressure`` at the 1 by 1 and default windows
+   * - R4
+     - A CTU's first block could start before its originals were complete
+       and read the other CTU's buffer.
+     - serious
+     - A new CTU's first block loads only from a whole CTU of originals
+       (L_k >= T_j + 2).
+     - ``late_org``
+   * - R5
+     - The macro groups did not fit: a 2x2 original group under the north
+       row needed 126 um of height against 122.
+     - serious
+     - The original banks form a row on the south edge with the lanes
+       between the rows; the floorplan script checks the fit from the macro
+       rectangles and stops if they do not fit.
+     - floorplan check in CI, first placement's layout picture
+   * - R6
+     - The one-sided toggle handshake broke under a reset of one domain (a
+       spurious transfer after an AXI4-Lite reset, a torn copy, no fresh
+       copy after a core reset).
+     - serious
+     - Core-initiated four-phase handshake, both ends reset to idle, a hold
+       register that neither reset clears, defaults taken at the next CTU
+       start, minimum AXI4-Lite reset of 8 cycles so the hold register is
+       not reloaded while the core reads it.
+     - ``axil_reset``, ``core_reset``, ``both_resets`` (resets swept over
+       a handshake round)
+   * - R7
+     - ``rec_addr`` could not tell the left CTU from the current one or a
+       stale one, so a late row of CTU n after CTU n+1 started landed in
+       the wrong slot.
+     - serious
+     - Two-bit CTU tag in ``rec_addr`` and in the command; stale rows are
+       dropped and counted.
+     - ``tags``
+   * - R8
+     - Yosys clockgate ties the ICG's SE pin low, so gated registers hold in
+       shift and the chains lose bits.
+     - serious
+     - Clock gates are explicit in the RTL with SE on ``scan_en``; any
+       synthesis-inserted gate gets SE rewired by the scan script.
+     - scan shift simulation through every chain on the final netlist
+   * - R9
+     - With ``scan_en`` held at 1 in the flow's timing, OpenSTA passes no
+       edge through the gates and shift hold is never repaired.
+     - serious
+     - The flow times one SDC with ``scan_en`` and ``scan_mode`` free; the
+       sign-off modes hold them by case analysis.
+     - sign-off run in ``shift`` at FF
+   * - R10
+     - The platform's fakeram model ORs writes, and both memories reuse
+       their words every second CTU.
+     - minor
+     - Every simulation uses the project's overwrite model.
+     - ``workload`` over four CTUs
+   * - R11
+     - The tie-break order depends on ``LANES``: equal costs at (column 0,
+       row 1) and (column 4, row 0) swap winners between 4 and 5 lanes.
+     - minor
+     - ``LANES`` is a parameter of the specification, the model and the
+       bench, which reads it from the ID register.
+     - model test of the R11 case, every bench run at the built ``LANES``
+   * - R12
+     - The tail latency was stated as 13 cycles, where the array completes
+       a block's last candidates one cycle after its last read.
+     - minor
+     - Corrected to 8 cycles from the last read to ``res_valid``, leaving
+       11 for added stages.
+     - 19-cycle assertion in every bench run
+   * - S1
+     - Clearing the left CTU's slot when the new CTU's first command is
+       accepted. With the queue ahead, blocks 62 and 63 of CTU n are still
+       to search when CTU n+1's first command arrives, and lose every
+       candidate in the left CTU (columns -16 to -1 for block 62). A model
+       written from the same rule agrees, so the tests pass.
+     - serious
+     - The slot is cleared, and the tags advance, at the new CTU's first
+       block start (S_k), before its first group is judged.
+     - ``workload`` (queue kept ahead across CTU changes, bit-exact), model
+       test of the clear
+   * - S2
+     - A register copy requested at each CTU start made the first read wait
+       for a crossing whose length depends on the clock phase, so the same
+       port traffic gave different bitmap snapshots, and the model could not
+       be exact.
+     - serious
+     - The core refreshes a shadow copy continuously, and each CTU takes the
+       newest complete copy at its start without waiting. After a core
+       reset, ``cmd_ready`` stays low until the first copy arrives, so every
+       wait shows at a port.
+     - ``axil_reset``, ``both_resets``, ``workload``
+   * - S3
+     - After a core reset in mid-CTU the rest of the original stream was
+       taken as a whole CTU, and every later CTU was paired with the wrong
+       originals.
+     - serious
+     - A CTU is whole only with exactly 256 beats and ``org_tlast`` on the
+       last; shorter and longer ones are discarded and counted, and new-CTU
+       blocks pair with whole CTUs in order.
+     - ``late_org``, ``core_reset``, model tests of short and long CTUs

@@ -1,0 +1,405 @@
+gyongyos-ibc interface
+======================
+
+This document gives what is seen at the block's ports and registers. The
+rules that produce the results are in the gyongyos-ibc specification.
+
+Ports
+-----
+
+All ports are scalars or packed vectors. ``clk`` ports are sampled and driven
+on the rising edge of ``clk``, ``axil_clk`` ports on the rising edge of
+``axil_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``org_tdata``
+     - in
+     - 128
+     - ``clk``
+     - 16 original pixels, pixel i in bits 8i+7 to 8i
+   * - ``org_tvalid``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``org_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a CTU
+   * - ``org_tready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``rec_data``
+     - in
+     - 64
+     - ``clk``
+     - 8 reconstructed pixels, pixel i in bits 8i+7 to 8i
+   * - ``rec_addr``
+     - in
+     - 11
+     - ``clk``
+     - row address, see below
+   * - ``rec_valid``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``rec_ready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``cmd_data``
+     - in
+     - 64
+     - ``clk``
+     - search command, see below
+   * - ``cmd_valid``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``cmd_ready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``res_data``
+     - out
+     - 160
+     - ``clk``
+     - result, see below
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``axil_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 1883 ps, asynchronous to ``clk``
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - AXI4-Lite reset, active low
+   * - ``axil_awaddr``, ``axil_awvalid``, ``axil_awready``
+     - in, in, out
+     - 8, 1, 1
+     - ``axil_clk``
+     - write address channel (byte address)
+   * - ``axil_wdata``, ``axil_wstrb``, ``axil_wvalid``, ``axil_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``axil_clk``
+     - write data channel
+   * - ``axil_bresp``, ``axil_bvalid``, ``axil_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``axil_clk``
+     - write response channel
+   * - ``axil_araddr``, ``axil_arvalid``, ``axil_arready``
+     - in, in, out
+     - 8, 1, 1
+     - ``axil_clk``
+     - read address channel
+   * - ``axil_rdata``, ``axil_rresp``, ``axil_rvalid``, ``axil_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``axil_clk``
+     - read data channel
+   * - ``scan_en``
+     - in
+     - 1
+     - static in function
+     - scan shift enable, and the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - static in function
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - chain's clock
+     - chains 0 to 6 on ``clk``, chain 7 on ``axil_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - chain's clock
+     - low in the RTL, driven by the chains after stitching
+
+In function mode ``scan_en`` and ``scan_mode`` must be 0. The valid/ready
+ports follow the usual rules: a transfer happens in every cycle in which
+valid and ready are high, the source holds its data and valid until then,
+and valid never waits for ready. The block's ready outputs do not depend on
+the valid inputs in the same cycle.
+
+Electrical budgets
+~~~~~~~~~~~~~~~~~~
+
+Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 4 fF.
+The delays count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+   * - ``org_*`` inputs
+     - 470 ps input delay
+   * - ``cmd_*`` inputs
+     - 380 ps input delay
+   * - ``rec_*`` inputs
+     - 330 ps input delay (the reconstruction unit abuts)
+   * - ``res_*`` outputs
+     - 420 ps output delay
+   * - ``res_ready``
+     - 470 ps input delay
+   * - ``org_tready``, ``rec_ready``, ``cmd_ready``
+     - 420 ps output delay; each is driven by a flop
+   * - ``axil_*``
+     - 940 ps input and output delay on ``axil_clk``
+
+Search command
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``tag``
+     - CTU tag, the CTU's sequence number modulo 4
+   * - 4:2
+     - ``bx``
+     - block column in the CTU (8-pixel units)
+   * - 7:5
+     - ``by``
+     - block row in the CTU
+   * - 13:8
+     - ``ctu_x``
+     - CTU column in the picture
+   * - 19:14
+     - ``ctu_y``
+     - CTU row in the picture
+   * - 27:20
+     - ``pred_x``
+     - predictor x, signed
+   * - 35:28
+     - ``pred_y``
+     - predictor y, signed
+   * - 43:36
+     - ``lambda``
+     - rate weight, unsigned Q4.4
+   * - 51:44
+     - ``wf_lim``
+     - wavefront limit, signed: the last relative column (u) a candidate may
+       cover
+   * - 52
+     - ``new_slice``
+     - the CTU is the first of its slice, so its left CTU is in another slice
+   * - 63:53
+     -
+     - ignored
+
+Reconstructed row address
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``wcol``
+     - word column in the CTU (pixels ``8 wcol`` to ``8 wcol + 7``)
+   * - 8:3
+     - ``row``
+     - row in the CTU
+   * - 10:9
+     - ``tag``
+     - CTU tag
+
+The rows of a cell must come top to bottom, and each cell once a CTU.
+
+Result
+------
+
+``res_data`` holds five partition results of 32 bits, partition p in bits
+``32 p + 31`` to ``32 p``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits within a partition
+     - field
+   * - 7:0
+     - ``bv_x``, signed
+   * - 15:8
+     - ``bv_y``, signed
+   * - 31:16
+     - ``cost``
+
+Partitions are 0 (8x8), 1 (8x4 top), 2 (8x4 bottom), 3 (4x8 left) and 4 (4x8
+right). Results leave in command order, one a command. ``res_data`` is held
+while ``res_valid`` is high and ``res_ready`` low.
+
+Original stream
+---------------
+
+A CTU is 256 beats in raster order, four beats a row, with ``org_tlast`` on
+the 256th. ``org_tdata`` is not read on a beat of a discarded CTU.
+``org_tready`` can fall after any beat and stays low while both buffers hold
+a whole CTU whose blocks are not all loaded.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses, ``axil_awaddr[1:0]`` and
+``axil_araddr[1:0]`` are ignored. Unlisted bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset value
+   * - 0x00
+     - ``ID``
+     - RO
+     - 31:16 0x1BC0, 15:8 version 0x01, 7:0 ``LANES``
+     - 0x1BC0_01nn
+   * - 0x04
+     - ``MODE``
+     - RW
+     - 0 ``RATE_EN`` (lambda term on), 1 ``LEFT_EN`` (left CTU searched)
+     - 0x0000_0003
+   * - 0x08
+     - ``WIN_POS``
+     - RW
+     - 7:0 ``WIN_X`` signed, 15:8 ``WIN_Y`` signed
+     - 0x0000_F8C0 (-64, -8)
+   * - 0x0C
+     - ``WIN_SIZE``
+     - RW
+     - 6:0 ``WIN_W`` - 1, 13:8 ``WIN_H`` - 1
+     - 0x0000_0F3F (64 by 16)
+   * - 0x10
+     - ``PIC_SIZE``
+     - RW
+     - 12:0 ``PIC_W``, 28:16 ``PIC_H`` (pixels)
+     - 0x0438_0780 (1920 by 1080)
+   * - 0x14
+     - ``TILE_COL0``
+     - RW
+     - bit c: a tile column starts at CTU column c (0 to 31)
+     - 0
+   * - 0x18
+     - ``TILE_COL1``
+     - RW
+     - bit c: a tile column starts at CTU column 32 + c
+     - 0
+   * - 0x1C
+     - ``STAT_BLOCKS``
+     - RO
+     - 15:0 results transferred since the core reset (wraps)
+     - 0
+   * - 0x20
+     - ``STAT_DROPS``
+     - RO
+     - 15:0 rows dropped for their tag, 31:16 original CTUs discarded (both
+       wrap)
+     - 0
+
+A register written mid-CTU takes effect at the next CTU start. The status
+registers lag the core's counts by one handshake round (about 24 ``clk``
+cycles).
+
+AXI4-Lite behaviour
+~~~~~~~~~~~~~~~~~~~
+
+- The write address and write data are taken independently. ``axil_awready``
+  is high while no write address is held, ``axil_wready`` while no write data
+  is held. Once both are held and no response is waiting, the write is
+  performed at the next edge, and ``axil_bvalid`` is high from the cycle
+  after. The held address and data are then released.
+- ``axil_arready`` is high while no read response is waiting. The read
+  returns the register as it stands at the edge that accepts the address,
+  and ``axil_rvalid`` is high from the next cycle.
+- A mapped address answers OKAY (0b00). A write to a read-only register is
+  ignored. An unmapped address answers SLVERR (0b10), a read of it returns 0,
+  and a write to it changes nothing.
+- Each byte lane is written only where its ``axil_wstrb`` bit is set.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a reconstructed row and a search group on the same cell
+     - the row counts for the group when it was accepted at least 3 cycles
+       before the group's first read, and not otherwise
+   * - a reconstructed-row write and a search read on one bank
+     - the write goes first, the read is held for that cycle
+   * - a reconstructed row and a CTU start in the same cycles
+     - the row is classified with the tags of its write cycle (acceptance +
+       2); a clear at a CTU start takes precedence over the set of a row
+       written in the cycle before
+   * - a stale row (tag neither current nor left)
+     - dropped and counted
+   * - a register write and a CTU start
+     - the CTU uses the new value when the write's response completed 48
+       ``clk`` cycles or more before the start; closer to the start the
+       order is free
+   * - a register read and a write to the same register
+     - a read accepted at the edge that performs the write returns the old
+       value
+   * - a core reset and any core transfer
+     - transfers stop while the core is in reset; queued commands, loaded
+       originals, results in flight and queued results are lost
+   * - an AXI4-Lite reset and an AXI4-Lite transfer
+     - channel state is lost; a write whose response was not given may or
+       may not have been performed
+   * - an AXI4-Lite reset and a register copy
+     - the copy is either complete and old or waits for the reset to end
+       and then takes the defaults
+   * - a core reset in mid-CTU of the original stream
+     - the rest of that CTU arrives as a short CTU and is discarded
+   * - two commands of one CTU without their originals
+     - the first block waits for its whole CTU; the queue fills and
+       ``cmd_ready`` falls

@@ -1,0 +1,63 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power.macro_mw]
+fakeram_256x64 = 3.0
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "axil_clk"
+modes = ["func"]
+period_ns = 1.883
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# PORT BUDGETS
+[[timing.port]]
+name = "org_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["func"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_cycles_per_ctu"
+max = 26000
