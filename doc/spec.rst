@@ -494,51 +494,53 @@ ahead, which also drives the lane and tag clock gates a cycle later.
    * - A1
      - c+1
      - SRAM read (218 ps), bank mux and aligner, into the per-lane
-       reference registers; lanes take the next block's rows from the
-       next-block register with its first reference row
+       reference registers
    * - A2 to A9
-     - c+2
-     - lane rows 0 to 7; every row compares the reference row with its
-       current-block row and passes its partial sums down one row, so the
-       read that completes a candidate is followed by its last array step
-       in cycle c+2
+     - c+2, c+3
+     - lane rows 0 to 7; in c+2 every row compares the reference row with
+       its current-block row and keeps the sums of its left and right four
+       pixels in carry-save form, in c+3 it adds them to the partial sums
+       of the row above and passes the result down one row
    * - A10
-     - c+3
-     - partition SADs; validity and lambda term from the tag pipeline
-   * - A11
      - c+4
-     - cost add and 16-bit saturation
-   * - A12
+     - sums of the quadrant pairs with the lambda term; validity from the
+       tag pipeline
+   * - A11
      - c+5
+     - partition costs, 0xFFFF for an invalid candidate
+   * - A12
+     - c+6
      - min-tree across lanes, per partition
    * - A13
-     - c+6
-     - running best per partition
-   * - A14
      - c+7
-     - result register, push into the result queue
+     - running best per partition; the block's last candidate pushes the
+       updated best into the result queue
    * - port
      - c+8
      - ``res_valid`` (queue empty before)
 
 A candidate's SAD builds up over eight array steps: row r of a lane serves
 the candidate whose top row is r rows above the reference row. Every row sees
-the same reference row, so a candidate completes in the array step that
-follows its last read. Stages A2 onwards are listed by the read that
-completes the candidate. The
-lanes and the tag pipeline advance in the cycle after their reference
-registers take a new row, and hold otherwise; stages A10 to A14 move on their
-own valid bits and never stall. A held read therefore holds only the read,
-and a finished block drains whatever the command queue or the reconstruction
-port does. The result leaves 8 cycles after the last read, against the limit
-of 19. Eleven cycles are left for stages that timing closure may add; a stage
-added ahead of A10 costs nothing in throughput.
+the same reference row, so a candidate completes in the step that follows its
+last read. Stages A2 onwards are listed by the read that completes the
+candidate. An array step takes two cycles because an absolute difference, the
+row's adder tree and the partial-sum add do not fit one period at SS. The row
+sums advance in the cycle after the reference registers take a new row, the
+partial sums and the tag pipeline follow one cycle later, and all of them hold
+otherwise. Stages A10 to A13 move on their own valid bits and never stall. A
+held read therefore holds only the read, and a finished block drains whatever
+the command queue or the reconstruction port does. The result leaves 8 cycles
+after the last read, against the limit of 19. Eleven cycles are left for
+stages that timing closure may add; a stage added ahead of A10 costs nothing
+in throughput.
 
 Each lane holds its own copy of the current block (64 pixels) and a reference
 register of 8 pixels (lane l takes physical columns ``p + l`` to
 ``p + l + 7``). The next-block register is loaded from the original banks
-during the previous block's search and broadcast to every lane's copy in
-stage A1 of the block's first read.
+during the previous block's search and copied into every lane in cycle
+S_k + 1, which is stage A1 of the block's first read when that read is not
+held. The copy cannot wait for a held first read, because the next block's
+load may refill the next-block register from cycle S_k + 2 on.
 
 Clock gating and scan
 ---------------------

@@ -1,0 +1,55 @@
+// Four-entry search command queue.
+module ibc_cmd
+  import ibc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        shadow_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] cmd_data,       // reserved bits ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  output logic        head_valid,
+  output cmd_t        head,
+  input  logic        pop
+);
+
+  localparam int FIELD_BITS = 53;   // command bits below the reserved field
+
+  logic [3:0][FIELD_BITS-1:0] entry;
+  logic [1:0]                 write_ptr;
+  logic [1:0]                 read_ptr;
+  logic [2:0]                 count;
+  logic [2:0]                 count_next;
+  logic                       ready;
+  logic                       push;
+
+  assign cmd_ready = ready & ~rst;
+  assign push = cmd_valid & cmd_ready;
+  assign count_next = count + {2'd0, push} - {2'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= 2'd0;
+      read_ptr <= 2'd0;
+      count <= 3'd0;
+      ready <= 1'b0;
+    end else begin
+      write_ptr <= write_ptr + {1'b0, push};
+      read_ptr <= read_ptr + {1'b0, pop};
+      count <= count_next;
+      ready <= shadow_valid & ~count_next[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_ptr] <= cmd_data[FIELD_BITS-1:0];
+    end
+  end
+
+  assign head_valid = count != 3'd0;
+  assign head = cmd_t'({11'd0, entry[read_ptr]});
+
+endmodule

@@ -1,0 +1,83 @@
+// Result queue of two entries and the core's status counts.
+module ibc_result
+  import ibc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // best of a finished block
+  input  logic         best_done,    // push the best of a finished block
+  input  logic [159:0] best,
+
+  // result port
+  output logic [159:0] res_data,
+  output logic         res_valid,
+  input  logic         res_ready,
+  output logic         res_pop,      // a result left in the previous cycle
+
+  // status
+  input  logic         row_dropped,
+  input  logic         ctu_discard,
+  output status_t      status
+);
+
+  logic         tail_valid;
+  logic [159:0] tail;
+  logic         leave;
+  logic         head_load;
+  logic         tail_load;
+  logic         head_clk;
+  logic         tail_clk;
+
+  // RESULT QUEUE
+  assign leave = res_valid && res_ready;
+  assign head_load = (best_done && (!res_valid || (leave && !tail_valid))) || (leave && tail_valid);
+  assign tail_load = best_done && res_valid && (tail_valid == leave);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      res_pop <= 1'b0;
+    end else begin
+      res_valid <= best_done || tail_valid || (res_valid && !leave);
+      tail_valid <= tail_load || (tail_valid && !leave);
+      res_pop <= leave;
+    end
+  end
+
+  ibc_clock_gate u_head_gate (
+    .clk    (clk),
+    .en     (head_load),
+    .test_en(scan_en),
+    .gclk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    res_data <= tail_valid ? tail : best;
+  end
+
+  ibc_clock_gate u_tail_gate (
+    .clk    (clk),
+    .en     (tail_load),
+    .test_en(scan_en),
+    .gclk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail <= best;
+  end
+
+  // STATUS COUNTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status <= '0;
+    end else begin
+      status.blocks_done <= status.blocks_done + 16'(res_pop);
+      status.rows_dropped <= status.rows_dropped + 16'(row_dropped);
+      status.ctus_discarded <= status.ctus_discarded + 16'(ctu_discard);
+    end
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+// Validity and rate length of one candidate row across the lanes.
+module ibc_valid #(
+  parameter int LANES = 4
+) (
+  input  logic                  group_clk,    // loads the column terms at the group's second read
+
+  // group, lane 0
+  input  logic signed [9:0]     col_u,        // relative column
+  input  logic [2:0]            col_offset,   // physical column mod 8
+  input  logic [7:0]            col_rem,      // window columns from this group on
+  input  logic [7:0]            col_dx,
+  input  logic signed [9:0]     col_dxp,      // dx - pred_x
+  input  logic signed [9:0]     col_ndxp,     // pred_x - dx
+  input  logic [2:0][7:0]       snapshot,     // bitmap of the group's three cell columns
+  input  logic                  left_ok,
+  input  logic signed [9:0]     wf_max,       // last first column the wavefront allows
+  input  logic signed [13:0]    pic_max,      // last first column inside the picture
+
+  // candidate row
+  input  logic signed [9:0]     row_v,        // relative top row
+  input  logic [7:0]            row_dy,
+  input  logic signed [9:0]     row_dyp,      // dy - pred_y
+  input  logic signed [9:0]     row_ndyp,     // pred_y - dy
+  input  logic signed [13:0]    row_max,      // last top row inside the picture
+
+  output logic [LANES-1:0]      valid,
+  output logic [LANES-1:0][4:0] rate_len      // half the exp-Golomb length of both components
+);
+
+  function automatic logic [3:0] bit_length(input logic [8:0] value);
+    bit_length = 4'd0;
+    for (int b = 0; b < 9; b++) begin
+      if (value[b]) begin
+        bit_length = 4'(b + 1);
+      end
+    end
+  endfunction
+
+  // ROW TERMS
+  logic signed [7:0]  dy;
+  logic signed [13:0] row_v_wide;
+  logic               row_ok;
+  logic               row_near;
+  logic [2:0]         cell_top;
+  logic [2:0]         cell_bottom;
+  logic [3:0]         len_y;
+
+  assign dy = row_dy;
+  assign row_v_wide = row_v;
+  assign row_ok = row_v >= 0 && row_v <= 56 && row_v_wide <= row_max;
+  assign row_near = dy >= -7 && dy <= 7;
+  assign cell_top = row_v[5:3];
+  assign cell_bottom = row_v[5:3] + 3'(row_v[2:0] != 3'd0);
+  assign len_y = bit_length(row_dyp[9] ? row_ndyp[8:0] : row_dyp[8:0]);
+
+  // LANES
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic signed [9:0]  u;
+    logic signed [13:0] u_wide;
+    logic signed [7:0]  dx;
+    logic signed [9:0]  dxp;
+    logic signed [9:0]  ndxp;
+    logic [4:0]         first_pixel;
+    logic [4:0]         last_pixel;
+    logic               col_ok;
+    logic               near_x;
+    logic [3:0]         len_x;
+    logic [7:0]         cells;     // per cell row, both cell columns reconstructed
+
+    assign u = col_u + 10'(l);
+    assign u_wide = u;
+    assign dx = col_dx + 8'(l);
+    assign dxp = col_dxp + 10'(l);
+    assign ndxp = col_ndxp - 10'(l);
+    assign first_pixel = 5'(col_offset) + 5'(l);
+    assign last_pixel = first_pixel + 5'd7;
+
+    // column terms
+    always_ff @(posedge group_clk) begin
+      col_ok <= u >= -64 && u <= 56 && u <= wf_max && u_wide <= pic_max && (u >= 0 || left_ok) && 8'(l) < col_rem;
+      near_x <= dx >= -7 && dx <= 7;
+      len_x <= bit_length(dxp[9] ? ndxp[8:0] : dxp[8:0]);
+      cells <= snapshot[first_pixel[4:3]] & snapshot[last_pixel[4:3]];
+    end
+
+    assign valid[l] = col_ok && row_ok && cells[cell_top] && cells[cell_bottom] && !(near_x && row_near);
+    assign rate_len[l] = 5'(len_x) + 5'(len_y) + 5'd1;
+  end
+
+endmodule
