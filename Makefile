@@ -1,0 +1,38 @@
+PROJECT_ROOT := $(abspath .)
+SHELL := /bin/bash
+include flow/flow.mk
+
+SIGNOFF = signoff run signoff/gyongyos_ibc.toml
+SIGNOFF_CORES ?= 8
+PYTEST = python3 -m pytest -q
+
+.PHONY: test ci signoff-fast model-test bench-log early check-vt
+
+# CONTINUOUS INTEGRATION
+test: ci
+
+ci: signoff-fast model-test flow-ci
+
+signoff-fast:
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci-fast
+
+model-test:
+	$(PYTEST) tests/test_model.py tests/test_bench_log.py
+
+flow-ci: place check-floorplan check-floorplan-bad early
+
+early: $(FLOW_DIR)/3_place.odb
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
+
+# OWN CHECKS
+check-vt: $(FLOW_DIR)/1_2_yosys.v
+	python3 scripts/check_vt.py $<
+
+check-vt-bad:
+	! python3 scripts/check_vt.py tests/cases/vt_over.v
+
+xcheck: $(FLOW_DIR)/1_2_yosys.v
+	python3 scripts/xcheck.py $< --out build/xcheck
+
+xcheck-bad:
+	! python3 scripts/xcheck.py tests/cases/xcheck_bad_top.v --out build/xcheck_bad

@@ -1,0 +1,2684 @@
+`timescale 1ns/1ps
+
+package gyongyos_ibc_tb_pkg;
+
+  // LIMITS
+  localparam int MAX_BLOCKS = 4096;
+  localparam int MAX_CTUS   = 1024;
+  localparam int CTU_RING   = 8;
+  localparam int NEVER      = 32'h3fff_ffff;
+
+  // REGISTER IMAGE
+  typedef struct packed {
+    logic [31:0] mode;
+    logic [31:0] win_pos;
+    logic [31:0] win_size;
+    logic [31:0] pic_size;
+    logic [31:0] tile0;
+    logic [31:0] tile1;
+  } regs_t;
+
+  localparam regs_t REGS_DEFAULT = '{
+    mode:     32'h0000_0003,
+    win_pos:  32'h0000_f8c0,
+    win_size: 32'h0000_0f3f,
+    pic_size: 32'h0438_0780,
+    tile0:    32'h0000_0000,
+    tile1:    32'h0000_0000
+  };
+
+  function automatic regs_t regs_mask(regs_t r);
+    r.mode     = r.mode & 32'h0000_0003;
+    r.win_pos  = r.win_pos & 32'h0000_ffff;
+    r.win_size = r.win_size & 32'h0000_3f7f;
+    r.pic_size = r.pic_size & 32'h1fff_1fff;
+    return r;
+  endfunction
+
+  function automatic logic [31:0] regs_field(regs_t r, int index);
+    case (index)
+      0: return r.mode;
+      1: return r.win_pos;
+      2: return r.win_size;
+      3: return r.pic_size;
+      4: return r.tile0;
+      default: return r.tile1;
+    endcase
+  endfunction
+
+  // ARITHMETIC
+  function automatic int sext8(logic [7:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic int golomb_length(int value);
+    int code;
+    int bits;
+    code = value > 0 ? 2 * value - 1 : -2 * value;
+    code = code + 1;
+    bits = 0;
+    while (code > 1) begin
+      code = code >> 1;
+      bits++;
+    end
+    return 2 * bits + 1;
+  endfunction
+
+  function automatic int floor8(int value);
+    return ((value + 1024) >> 3) - 128;
+  endfunction
+
+  function automatic logic [31:0] mix(logic [31:0] a);
+    /* verilator no_inline_task */
+    a = a ^ (a >> 16);
+    a = a * 32'h7feb_352d;
+    a = a ^ (a >> 15);
+    a = a * 32'h846c_a68b;
+    a = a ^ (a >> 16);
+    return a;
+  endfunction
+
+  // Screen-like content: flat areas, repeated glyphs on a 6-pixel pitch, noise and ramps
+  function automatic logic [7:0] picture(int seed, int x, int y);
+    /* verilator no_inline_task */
+    logic [31:0] region;
+    logic [31:0] glyph;
+    region = mix(32'(seed * 977 + (x >> 4) * 131 + (y >> 4) * 7919 + 12345));
+    case (region[1:0])
+      2'd0: return region[15:8];
+      2'd1: begin
+        glyph = mix(32'(seed + (x / 6) * 17 + (y / 8) * 1031)) & 32'h3;
+        glyph = mix(glyph * 64 + 32'((x % 6) * 8 + (y % 8)));
+        return glyph[0] ? region[23:16] : region[31:24];
+      end
+      2'd2: return 8'(mix(32'(seed) ^ 32'(x * 4099 + y * 65537)));
+      default: return 8'(x * 3 + y * 5 + int'(region[7:0]));
+    endcase
+  endfunction
+
+  function automatic logic [7:0] reconstruction(int seed, int x, int y);
+    /* verilator no_inline_task */
+    logic [7:0] value;
+    logic [31:0] noise;
+    value = picture(seed, x, y);
+    noise = mix(32'(seed * 31 + x * 7 + y * 8191 + 99));
+    if (noise[3:0] == 4'd0)
+      value = value ^ 8'd1;
+    return value;
+  endfunction
+
+  function automatic logic [127:0] org_beat_of(int seed, int cx, int cy, int n);
+    /* verilator no_inline_task */
+    logic [127:0] beat;
+    for (int i = 0; i < 16; i++)
+      beat[8 * i +: 8] = picture(seed, 64 * cx + 16 * (n % 4) + i, 64 * cy + n / 4);
+    return beat;
+  endfunction
+
+  function automatic logic [63:0] org_word_of(int seed, int cx, int cy, int wcol, int row);
+    /* verilator no_inline_task */
+    logic [63:0] word;
+    for (int i = 0; i < 8; i++)
+      word[8 * i +: 8] = picture(seed, 64 * cx + 8 * wcol + i, 64 * cy + row);
+    return word;
+  endfunction
+
+  function automatic logic [63:0] rec_word_of(int seed, int cx, int cy, int wcol, int row);
+    /* verilator no_inline_task */
+    logic [63:0] word;
+    for (int i = 0; i < 8; i++)
+      word[8 * i +: 8] = reconstruction(seed, 64 * cx + 8 * wcol + i, 64 * cy + row);
+    return word;
+  endfunction
+
+  // RANDOM NUMBERS
+  class prng;
+    logic [63:0] state;
+
+    function new(logic [63:0] seed);
+      state = seed ^ 64'h9e37_79b9_7f4a_7c15;
+      if (state == 64'd0)
+        state = 64'd1;
+      void'(next());
+    endfunction
+
+    function logic [31:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(next() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 32'd100) < percent;
+    endfunction
+  endclass
+
+  // SCOREBOARD
+  class ibc_scoreboard;
+    int lanes;
+    bit log_on;
+    int cycle;
+    int errors;
+
+    // reset tracking
+    bit arm_allowed;
+    bit armed;
+    bit running;
+    bit prev_in_reset;
+    int run_since;
+    int session;
+    int axil_run_clk;
+
+    // configuration history
+    regs_t regfile;
+    regs_t cfg_value [$];
+    int    cfg_cycle [$];
+    regs_t pend_value [$];
+    int    pend_cycle [$];
+    int    free_lo [$];
+    int    free_hi [$];
+    int    ctu_start_cycles [$];
+    regs_t cur_regs;
+
+    // blocks since the core reset
+    int nblk;
+    int nload;
+    int nstart;
+    int nres;
+    int nnew;
+    logic [63:0]  cmd       [MAX_BLOCKS];
+    int           acc       [MAX_BLOCKS];
+    int           load      [MAX_BLOCKS];
+    int           start     [MAX_BLOCKS];
+    int           last_read [MAX_BLOCKS];
+    int           res_cycle [MAX_BLOCKS];
+    int           ctu_of    [MAX_BLOCKS];
+    bit           new_ctu   [MAX_BLOCKS];
+    regs_t        blk_cfg   [MAX_BLOCKS];
+    logic [159:0] expected  [MAX_BLOCKS];
+
+    // original intake
+    int beat_count;
+    bit long_ctu;
+    int write_buf;
+    bit buf_full [2];
+    int buf_free_since [2];
+    int buf_switch;
+    int nwhole;
+    int whole_end [MAX_CTUS];
+    logic [127:0] ctu_data [CTU_RING][256];
+
+    // reconstructed rows in flight, indexed by acceptance cycle modulo 4
+    bit          row_valid [4];
+    logic [10:0] row_addr  [4];
+    logic [63:0] row_data  [4];
+    int          last_row_cycle;
+
+    // tags and bitmaps
+    bit ctu_valid;
+    int cur_tag;
+    logic [63:0] bitmap [2];
+    int  set_by [2][64];
+    bit  set_pending;
+    int  set_slot;
+    int  set_cell;
+    int  set_row;
+    bit  set_now;
+    int  set_now_slot;
+
+    // reference memory, kept over core resets
+    logic [7:0] refmem  [64][128];
+    bit         written [64][128];
+
+    // read state of the searching block
+    bit reading;
+    int rd_blk;
+    int rd_group;
+    int rd_index;
+    int rd_groups;
+    int rd_reads;
+    int rd_slot;
+    int win_x;
+    int win_y;
+    int win_w;
+    int win_h;
+    int group_first [128];
+    bit cand_valid [6][64];
+    logic [7:0] ref_rows  [71][13];
+    bit         ref_known [71][13];
+    logic [7:0] cur_pix [8][8];
+    int best_cost [5];
+    int best_x [5];
+    int best_y [5];
+
+    // status counts
+    int blocks_done;
+    int rows_dropped;
+    int ctus_discarded;
+
+    // port check state
+    bit prev_res_valid;
+    bit prev_res_ready;
+    logic [159:0] prev_res_data;
+    bit cmd_seen_ready;
+    int cmd_room_cycles;
+
+    // scenario counts
+    int cnt_holds;
+    int cnt_set_cancelled;
+    int cnt_left_rows;
+    int cnt_stale_rows;
+    int cnt_tag_jumps;
+    int cnt_ctu_starts;
+    int cnt_set_at_f3;
+    int cnt_res_stalls;
+    int cnt_valid_cands;
+    int cnt_results;
+    int max_offer_latency;     // cycles from a block's last read to its first offer, queue ahead empty
+    int offer_seen_for;
+
+    function new();
+      lanes = 4;
+      log_on = 0;
+      cycle = 0;
+      errors = 0;
+      arm_allowed = 1;
+      armed = 0;
+      running = 0;
+      prev_in_reset = 0;
+      run_since = 0;
+      session = 0;
+      axil_run_clk = 0;
+      regfile = REGS_DEFAULT;
+      cur_regs = REGS_DEFAULT;
+      for (int v = 0; v < 64; v++)
+        for (int u = 0; u < 128; u++) begin
+          refmem[v][u] = 8'd0;
+          written[v][u] = 1'b0;
+        end
+      cnt_holds = 0;
+      cnt_set_cancelled = 0;
+      cnt_left_rows = 0;
+      cnt_stale_rows = 0;
+      cnt_tag_jumps = 0;
+      cnt_ctu_starts = 0;
+      cnt_set_at_f3 = 0;
+      cnt_res_stalls = 0;
+      cnt_valid_cands = 0;
+      cnt_results = 0;
+      max_offer_latency = 0;
+      reset_core_state();
+    endfunction
+
+    function void fail(string text);
+      $display("ERROR cycle %0d: %s", cycle, text);
+      errors++;
+    endfunction
+
+    // A core reset drops everything except the memories and the register file
+    function void reset_core_state();
+      offer_seen_for = -1;
+      nblk = 0;
+      nload = 0;
+      nstart = 0;
+      nres = 0;
+      nnew = 0;
+      beat_count = 0;
+      long_ctu = 0;
+      write_buf = 0;
+      buf_full[0] = 0;
+      buf_full[1] = 0;
+      buf_free_since[0] = cycle;
+      buf_free_since[1] = cycle;
+      buf_switch = cycle;
+      nwhole = 0;
+      for (int s = 0; s < 4; s++)
+        row_valid[s] = 0;
+      last_row_cycle = -1;
+      ctu_valid = 0;
+      cur_tag = 0;
+      bitmap[0] = '0;
+      bitmap[1] = '0;
+      set_pending = 0;
+      reading = 0;
+      blocks_done = 0;
+      rows_dropped = 0;
+      ctus_discarded = 0;
+      prev_res_valid = 0;
+      prev_res_ready = 0;
+      prev_res_data = '0;
+      cmd_seen_ready = 0;
+      cmd_room_cycles = 0;
+      ctu_start_cycles.delete();
+    endfunction
+
+    // CONFIGURATION
+    function void add_cfg(int from, regs_t value);
+      pend_value.push_back(regs_mask(value));
+      pend_cycle.push_back(from);
+    endfunction
+
+    function void add_free(int low, int high);
+      free_lo.push_back(low);
+      free_hi.push_back(high);
+      foreach (ctu_start_cycles[i])
+        if (ctu_start_cycles[i] >= low && ctu_start_cycles[i] < high)
+          fail($sformatf("bench: CTU start in cycle %0d falls in the free configuration window %0d to %0d",
+                         ctu_start_cycles[i], low, high - 1));
+    endfunction
+
+    function regs_t config_at(int c);
+      for (int i = cfg_value.size() - 1; i >= 0; i--)
+        if (cfg_cycle[i] <= c)
+          return cfg_value[i];
+      return REGS_DEFAULT;
+    endfunction
+
+    function void log_cfg(int c, regs_t r);
+      if (log_on)
+        $display("EV %0d CFG %h %h %h %h %h %h", c, r.mode, r.win_pos, r.win_size, r.pic_size, r.tile0, r.tile1);
+    endfunction
+
+    // GEOMETRY
+    function int group_column(int k, int g);
+      return (8 * int'(cmd[k][4:2]) + win_x + g * lanes + 64 * rd_slot) & 127;
+    endfunction
+
+    function bit bank_needed(int k, int g, int bank);
+      int w0;
+      w0 = group_column(k, g) >> 3;
+      return bank == (w0 & 3) || bank == ((w0 + 1) & 3) || bank == ((w0 + 2) & 3);
+    endfunction
+
+    function int needed_mask();
+      int w0;
+      if (!reading)
+        return 0;
+      w0 = group_column(rd_blk, rd_group) >> 3;
+      return (1 << (w0 & 3)) | (1 << ((w0 + 1) & 3)) | (1 << ((w0 + 2) & 3));
+    endfunction
+
+    function int reads_left();
+      if (!reading)
+        return 0;
+      return (rd_groups - rd_group) * rd_reads - rd_index;
+    endfunction
+
+    // First read of group g of the searching block, given the rows already accepted and one more
+    // row on extra_bank accepted in cycle extra_cycle (none when extra_cycle is negative).
+    function int predict_first_read(int g, int extra_cycle, int extra_bank);
+      int grp;
+      int idx;
+      int bank;
+      if (!reading)
+        return -1;
+      grp = rd_group;
+      idx = rd_index;
+      if (grp > g || (grp == g && idx > 0))
+        return group_first[g];
+      for (int x = cycle + 1; x < cycle + 200000; x++) begin
+        bank = -1;
+        if (x - 2 >= cycle - 1 && x - 2 <= cycle && row_valid[(x - 2) & 3])
+          bank = int'(row_addr[(x - 2) & 3][1:0]);
+        if (x - 2 == extra_cycle)
+          bank = extra_bank;
+        if (bank < 0 || !bank_needed(rd_blk, grp, bank)) begin
+          if (idx == 0 && grp == g)
+            return x;
+          idx++;
+          if (idx == rd_reads) begin
+            idx = 0;
+            grp++;
+            if (grp >= rd_groups)
+              return -1;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    function bit idle();
+      return nres == nblk && !reading && !row_valid[0] && !row_valid[1] && !row_valid[2] && !row_valid[3];
+    endfunction
+
+    function bit ctu_starts_pending();
+      for (int k = nstart; k < nblk; k++)
+        if (new_ctu[k])
+          return 1;
+      return 0;
+    endfunction
+
+    // SCHEDULE
+    function void try_load(int c);
+      int k;
+      int j;
+      if (nload >= nblk)
+        return;
+      k = nload;
+      if (acc[k] + 2 > c)
+        return;
+      if (new_ctu[k]) begin
+        j = ctu_of[k];
+        if (j >= nwhole || whole_end[j] + 2 > c)
+          return;
+      end
+      if (k > 0) begin
+        if (load[k - 1] + 8 > c)
+          return;
+        if (start[k - 1] < 0 || start[k - 1] + 1 > c)
+          return;
+      end
+      load[k] = c;
+      if (new_ctu[k] && ctu_of[k] >= 1) begin
+        buf_full[(ctu_of[k] - 1) & 1] = 0;
+        buf_free_since[(ctu_of[k] - 1) & 1] = c;
+      end
+      nload++;
+    endfunction
+
+    function void ctu_start(int c, int k);
+      int tag;
+      bit keep_left;
+      tag = int'(cmd[k][1:0]);
+      keep_left = ctu_valid && cur_tag == ((tag + 3) & 3);
+      if (ctu_valid && !keep_left)
+        cnt_tag_jumps++;
+      if (keep_left) begin
+        if (set_now && set_now_slot == (tag & 1))
+          cnt_set_cancelled++;
+        bitmap[tag & 1] = '0;
+      end else begin
+        if (set_now)
+          cnt_set_cancelled++;
+        bitmap[0] = '0;
+        bitmap[1] = '0;
+      end
+      cur_tag = tag;
+      ctu_valid = 1;
+      cur_regs = config_at(c);
+      ctu_start_cycles.push_back(c);
+      foreach (free_lo[i])
+        if (c >= free_lo[i] && c < free_hi[i])
+          fail($sformatf("bench: CTU start of block %0d in cycle %0d falls in the free configuration window %0d to %0d",
+                         k, c, free_lo[i], free_hi[i] - 1));
+      cnt_ctu_starts++;
+    endfunction
+
+    function void begin_block(int k);
+      regs_t r;
+      int bx;
+      int by;
+      int ring;
+      int px;
+      r = cur_regs;
+      blk_cfg[k] = r;
+      win_x = sext8(r.win_pos[7:0]);
+      win_y = sext8(r.win_pos[15:8]);
+      win_w = int'(r.win_size[6:0]) + 1;
+      win_h = int'(r.win_size[13:8]) + 1;
+      rd_groups = (win_w + lanes - 1) / lanes;
+      rd_reads = win_h + 7;
+      rd_slot = int'(cmd[k][0]);
+      bx = int'(cmd[k][4:2]);
+      by = int'(cmd[k][7:5]);
+      ring = ctu_of[k] % CTU_RING;
+      for (int y = 0; y < 8; y++)
+        for (int x = 0; x < 8; x++) begin
+          px = 8 * bx + x;
+          cur_pix[y][x] = ctu_data[ring][(8 * by + y) * 4 + px / 16][8 * (px % 16) +: 8];
+        end
+      for (int p = 0; p < 5; p++) begin
+        best_cost[p] = 65535;
+        best_x[p] = 0;
+        best_y[p] = 0;
+      end
+      reading = 1;
+      rd_blk = k;
+      rd_group = 0;
+      rd_index = 0;
+    endfunction
+
+    function void try_start(int c);
+      int k;
+      if (nstart >= nload)
+        return;
+      k = nstart;
+      if (load[k] + 9 > c)
+        return;
+      if (k > 0 && (last_read[k - 1] < 0 || last_read[k - 1] + 1 > c))
+        return;
+      if (k > 1 && (res_cycle[k - 2] < 0 || res_cycle[k - 2] + 2 > c))
+        return;
+      start[k] = c;
+      nstart++;
+      if (new_ctu[k])
+        ctu_start(c, k);
+      begin_block(k);
+    endfunction
+
+    // VALIDITY OF ONE GROUP AT ITS FIRST READ
+    function void snapshot(int k, int g, int f);
+      regs_t r;
+      int bx, by, cx, cy, wf, pic_w, pic_h;
+      bit left_en, new_slice;
+      logic [63:0] tile;
+      int dx, dy, u, v, cell_index, slot;
+      bit ok, late;
+      r = blk_cfg[k];
+      left_en = r.mode[1];
+      pic_w = int'(r.pic_size[12:0]);
+      pic_h = int'(r.pic_size[28:16]);
+      tile = {r.tile1, r.tile0};
+      bx = int'(cmd[k][4:2]);
+      by = int'(cmd[k][7:5]);
+      cx = int'(cmd[k][13:8]);
+      cy = int'(cmd[k][19:14]);
+      wf = sext8(cmd[k][51:44]);
+      new_slice = cmd[k][52];
+      for (int l = 0; l < lanes; l++)
+        for (int row = 0; row < win_h; row++) begin
+          dx = win_x + g * lanes + l;
+          dy = win_y + row;
+          u = 8 * bx + dx;
+          v = 8 * by + dy;
+          ok = g * lanes + l < win_w;
+          ok = ok && u >= -64 && u + 7 <= 63 && v >= 0 && v + 7 <= 63;
+          ok = ok && 64 * cx + u >= 0 && 64 * cx + u + 7 < pic_w && 64 * cy + v + 7 < pic_h;
+          if (u < 0)
+            ok = ok && left_en && !new_slice && !tile[cx];
+          ok = ok && u + 7 <= wf;
+          ok = ok && !(dx > -8 && dx < 8 && dy > -8 && dy < 8);
+          late = 0;
+          if (ok)
+            for (int cr = v >> 3; cr <= (v + 7) >> 3; cr++)
+              for (int cc = floor8(u); cc <= floor8(u + 7); cc++) begin
+                slot = cc < 0 ? rd_slot ^ 1 : rd_slot;
+                cell_index = cr * 8 + (cc < 0 ? cc + 8 : cc);
+                if (!bitmap[slot][cell_index])
+                  ok = 0;
+                else if (set_by[slot][cell_index] == f - 3)
+                  late = 1;
+              end
+          cand_valid[l][row] = ok;
+          if (ok && late)
+            cnt_set_at_f3++;
+        end
+    endfunction
+
+    // SAD AND COST OF ONE GROUP
+    function void finish_group(int k, int g);
+      regs_t r;
+      int lambda, pred_x, pred_y, dx, dy, term, d, cost;
+      int q [4];
+      int sad [5];
+      r = blk_cfg[k];
+      lambda = r.mode[0] ? int'(cmd[k][43:36]) : 0;
+      pred_x = sext8(cmd[k][27:20]);
+      pred_y = sext8(cmd[k][35:28]);
+      for (int row = 0; row < win_h; row++)
+        for (int l = 0; l < lanes; l++) begin
+          if (!cand_valid[l][row])
+            continue;
+          cnt_valid_cands++;
+          for (int i = 0; i < 4; i++)
+            q[i] = 0;
+          for (int y = 0; y < 8; y++)
+            for (int x = 0; x < 8; x++) begin
+              if (!ref_known[row + y][l + x])
+                fail($sformatf("bench: block %0d reads reference memory that was never written", k));
+              d = int'(cur_pix[y][x]) - int'(ref_rows[row + y][l + x]);
+              if (d < 0)
+                d = -d;
+              q[(y >> 2) * 2 + (x >> 2)] += d;
+            end
+          sad[0] = q[0] + q[1] + q[2] + q[3];
+          sad[1] = q[0] + q[1];
+          sad[2] = q[2] + q[3];
+          sad[3] = q[0] + q[2];
+          sad[4] = q[1] + q[3];
+          dx = win_x + g * lanes + l;
+          dy = win_y + row;
+          term = (lambda * (golomb_length(dx - pred_x) + golomb_length(dy - pred_y))) >> 4;
+          for (int p = 0; p < 5; p++) begin
+            cost = sad[p] + term;
+            if (cost > 65535)
+              cost = 65535;
+            if (cost < best_cost[p]) begin
+              best_cost[p] = cost;
+              best_x[p] = dx;
+              best_y[p] = dy;
+            end
+          end
+        end
+    endfunction
+
+    function logic [159:0] pack_result();
+      logic [159:0] value;
+      for (int p = 0; p < 5; p++)
+        value[32 * p +: 32] = {16'(best_cost[p]), 8'(best_y[p]), 8'(best_x[p])};
+      return value;
+    endfunction
+
+    // READ OF THIS CYCLE
+    function void do_read(int c);
+      int k;
+      int p;
+      int s;
+      int v;
+      k = rd_blk;
+      s = (c - 2) & 3;
+      if (row_valid[s] && bank_needed(k, rd_group, int'(row_addr[s][1:0]))) begin
+        cnt_holds++;
+        return;
+      end
+      p = group_column(k, rd_group);
+      if (rd_index == 0) begin
+        group_first[rd_group] = c;
+        snapshot(k, rd_group, c);
+      end
+      v = (8 * int'(cmd[k][7:5]) + win_y + rd_index) & 63;
+      for (int x = 0; x < lanes + 7; x++) begin
+        ref_rows[rd_index][x] = refmem[v][(p + x) & 127];
+        ref_known[rd_index][x] = written[v][(p + x) & 127];
+      end
+      rd_index++;
+      if (rd_index == rd_reads) begin
+        finish_group(k, rd_group);
+        rd_index = 0;
+        rd_group++;
+        if (rd_group == rd_groups) begin
+          last_read[k] = c;
+          reading = 0;
+          expected[k] = pack_result();
+        end
+      end
+    endfunction
+
+    // ROW CLASSIFICATION, TWO CYCLES AFTER ACCEPTANCE
+    function void classify(int c);
+      int s;
+      int tag;
+      int row;
+      int wcol;
+      int slot;
+      s = (c - 2) & 3;
+      if (!row_valid[s])
+        return;
+      tag = int'(row_addr[s][10:9]);
+      row = int'(row_addr[s][8:3]);
+      wcol = int'(row_addr[s][2:0]);
+      if (ctu_valid && (tag == cur_tag || tag == ((cur_tag + 3) & 3))) begin
+        slot = tag & 1;
+        if (tag != cur_tag)
+          cnt_left_rows++;
+        for (int i = 0; i < 8; i++) begin
+          refmem[row][slot * 64 + wcol * 8 + i] = row_data[s][8 * i +: 8];
+          written[row][slot * 64 + wcol * 8 + i] = 1;
+        end
+        if ((row & 7) == 7) begin
+          set_pending = 1;
+          set_slot = slot;
+          set_cell = (row >> 3) * 8 + wcol;
+          set_row = c - 2;
+        end
+      end else begin
+        rows_dropped = (rows_dropped + 1) & 16'hffff;
+        cnt_stale_rows++;
+      end
+    endfunction
+
+    // TRANSFERS
+    function void accept_cmd(int c, logic [63:0] data);
+      int k;
+      if (nblk >= MAX_BLOCKS) begin
+        fail("bench: too many blocks in one core session");
+        return;
+      end
+      k = nblk;
+      nblk++;
+      cmd[k] = data;
+      acc[k] = c;
+      load[k] = -1;
+      start[k] = -1;
+      last_read[k] = -1;
+      res_cycle[k] = -1;
+      new_ctu[k] = k == 0 || data[1:0] != cmd[k - 1][1:0];
+      ctu_of[k] = new_ctu[k] ? nnew : ctu_of[k - 1];
+      if (new_ctu[k])
+        nnew++;
+    endfunction
+
+    function void accept_beat(int c, logic [127:0] data, bit last);
+      if (buf_full[write_buf])
+        fail($sformatf("original beat accepted while buffer %0d still holds a whole CTU", write_buf));
+      if (long_ctu) begin
+        if (last) begin
+          long_ctu = 0;
+          ctus_discarded = (ctus_discarded + 1) & 16'hffff;
+        end
+        return;
+      end
+      ctu_data[nwhole % CTU_RING][beat_count] = data;
+      beat_count++;
+      if (last) begin
+        if (beat_count == 256) begin
+          if (nwhole >= MAX_CTUS)
+            fail("bench: too many CTUs in one core session");
+          else
+            whole_end[nwhole] = c;
+          nwhole++;
+          buf_full[write_buf] = 1;
+          write_buf ^= 1;
+          buf_switch = c;
+        end else
+          ctus_discarded = (ctus_discarded + 1) & 16'hffff;
+        beat_count = 0;
+      end else if (beat_count == 256) begin
+        long_ctu = 1;
+        beat_count = 0;
+      end
+    endfunction
+
+    function string describe(int k);
+      return $sformatf("block %0d (session %0d, tag %0d, ctu %0d,%0d, bx %0d by %0d)", k, session,
+                       int'(cmd[k][1:0]), int'(cmd[k][13:8]), int'(cmd[k][19:14]), int'(cmd[k][4:2]), int'(cmd[k][7:5]));
+    endfunction
+
+    function void take_result(int c, logic [159:0] data);
+      logic [31:0] e;
+      logic [31:0] s;
+      if (nres >= nblk || last_read[nres] < 0)
+        return;
+      if (data != expected[nres]) begin
+        for (int p = 0; p < 5; p++) begin
+          e = expected[nres][32 * p +: 32];
+          s = data[32 * p +: 32];
+          if (e != s)
+            fail($sformatf("%s partition %0d: expected bv (%0d,%0d) cost %0d, seen bv (%0d,%0d) cost %0d",
+                           describe(nres), p, sext8(e[7:0]), sext8(e[15:8]), int'(e[31:16]),
+                           sext8(s[7:0]), sext8(s[15:8]), int'(s[31:16])));
+        end
+      end
+      res_cycle[nres] = c;
+      nres++;
+      cnt_results++;
+      blocks_done = (blocks_done + 1) & 16'hffff;
+    endfunction
+
+    // ONE CLOCK CYCLE
+    function void step(int c, bit in_reset,
+                       bit org_valid, bit org_ready, logic [127:0] org_data, bit org_last,
+                       bit rec_valid, bit rec_ready, logic [10:0] rec_addr, logic [63:0] rec_data,
+                       bit cmd_valid, bit cmd_ready, logic [63:0] cmd_data,
+                       bit res_valid, bit res_ready, logic [159:0] res_data);
+      int due;
+      int s;
+      cycle = c;
+      if (!armed) begin
+        if (!(in_reset && arm_allowed))
+          return;
+        armed = 1;
+      end
+
+      // reset entry and exit
+      if (in_reset) begin
+        if (!prev_in_reset && log_on)
+          $display("EV %0d CORE_RESET", c);
+        if (prev_in_reset && c >= 5 && (org_ready || rec_ready || cmd_ready || res_valid))
+          fail($sformatf("core port active in reset: org_tready %0d rec_ready %0d cmd_ready %0d res_valid %0d",
+                         org_ready, rec_ready, cmd_ready, res_valid));
+        prev_in_reset = 1;
+        running = 0;
+        return;
+      end
+      if (!running) begin
+        running = 1;
+        run_since = c;
+        session++;
+        reset_core_state();
+        if (log_on)
+          $display("EV %0d CORE_RUN", c);
+        add_cfg(c, regfile);
+      end
+      prev_in_reset = 0;
+      while (pend_cycle.size() > 0 && pend_cycle[0] <= c) begin
+        cfg_value.push_back(pend_value[0]);
+        cfg_cycle.push_back(c);
+        log_cfg(c, pend_value[0]);
+        void'(pend_value.pop_front());
+        void'(pend_cycle.pop_front());
+      end
+
+      // bitmap set of the row written last cycle
+      set_now = 0;
+      if (set_pending) begin
+        bitmap[set_slot][set_cell] = 1'b1;
+        set_by[set_slot][set_cell] = set_row;
+        set_now = 1;
+        set_now_slot = set_slot;
+        set_pending = 0;
+      end
+
+      try_load(c);
+      try_start(c);
+      if (reading)
+        do_read(c);
+      classify(c);
+
+      // port checks on the state before this cycle's transfers
+      if (c > run_since && !rec_ready)
+        fail("rec_ready low while the core is out of reset");
+      if (!buf_full[write_buf] && c >= buf_free_since[write_buf] + 2 && c >= buf_switch + 2 && c > run_since && !org_ready)
+        fail($sformatf("org_tready low although buffer %0d is free since cycle %0d", write_buf,
+                       buf_free_since[write_buf] > buf_switch ? buf_free_since[write_buf] : buf_switch));
+      if (cmd_ready)
+        cmd_seen_ready = 1;
+      if (!cmd_seen_ready && c > (run_since > axil_run_clk ? run_since : axil_run_clk) + 44)
+        fail("cmd_ready has not risen within 40 cycles of leaving reset");
+      if (cmd_seen_ready && nblk - nstart <= 2)
+        cmd_room_cycles++;
+      else
+        cmd_room_cycles = 0;
+      if (cmd_room_cycles >= 3 && !cmd_ready)
+        fail($sformatf("cmd_ready low with %0d commands waiting", nblk - nstart));
+      if (res_valid && nres < nblk && last_read[nres] >= 0 && offer_seen_for != nres) begin
+        offer_seen_for = nres;
+        if ((nres == 0 || res_cycle[nres - 1] < last_read[nres] + 8) && c - last_read[nres] > max_offer_latency)
+          max_offer_latency = c - last_read[nres];
+      end
+      if (res_valid) begin
+        if (nres >= nblk)
+          fail("res_valid high with no command waiting for its result");
+        else if (last_read[nres] < 0 || c < last_read[nres] + 8)
+          fail($sformatf("result of %s offered in cycle %0d before its last read plus 8 (last read %0d)",
+                         describe(nres), c, last_read[nres]));
+        if (!res_ready)
+          cnt_res_stalls++;
+      end
+      if (nres < nblk && last_read[nres] >= 0) begin
+        due = last_read[nres] + 19;
+        if (nres > 0 && res_cycle[nres - 1] + 1 > due)
+          due = res_cycle[nres - 1] + 1;
+        if (c >= due && !res_valid)
+          fail($sformatf("result of %s not offered by cycle %0d (last read %0d)", describe(nres), due, last_read[nres]));
+      end
+      if (c > run_since && prev_res_valid && !prev_res_ready) begin
+        if (!res_valid)
+          fail("res_valid fell without a transfer");
+        else if (res_data != prev_res_data)
+          fail($sformatf("res_data changed while res_valid was high and res_ready low: %h to %h", prev_res_data, res_data));
+      end
+
+      // transfers of this cycle
+      s = c & 3;
+      row_valid[s] = rec_valid && rec_ready;
+      row_addr[s] = rec_addr;
+      row_data[s] = rec_data;
+      if (cmd_valid && cmd_ready) begin
+        if (log_on)
+          $display("EV %0d CMD %h", c, cmd_data);
+        accept_cmd(c, cmd_data);
+      end
+      if (org_valid && org_ready) begin
+        if (log_on)
+          $display("EV %0d ORG %h %h", c, org_data, org_last);
+        accept_beat(c, org_data, org_last);
+      end
+      if (rec_valid && rec_ready) begin
+        if (log_on)
+          $display("EV %0d REC %h %h", c, rec_addr, rec_data);
+        last_row_cycle = c;
+      end
+      if (res_valid && res_ready) begin
+        if (log_on)
+          $display("EV %0d RES %h", c, res_data);
+        take_result(c, res_data);
+      end
+      prev_res_valid = res_valid;
+      prev_res_ready = res_ready;
+      prev_res_data = res_data;
+    endfunction
+  endclass
+
+endpackage
+
+module gyongyos_ibc_tb;
+  import gyongyos_ibc_tb_pkg::*;
+
+  // STIMULUS ITEMS
+  typedef struct {
+    logic [63:0] data;
+    int          at;
+    bit          exact;
+  } cmd_item_t;
+
+  typedef struct {
+    logic [127:0] data;
+    bit           last;
+    bit           first;
+    int           at;
+    bit           exact;
+  } org_item_t;
+
+  typedef struct {
+    logic [10:0] addr;
+    logic [63:0] data;
+    int          at;
+    bit          exact;
+  } row_item_t;
+
+  // PLUSARGS
+  string test_name;
+  int    seed;
+  bit    log_on;
+  real   period_ns;
+  real   axil_phase_ns;
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic axil_clk = 1'b0;
+  int   clk_low_ps;
+  int   clk_high_ps;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    clk_high_ps = int'(period_ns * 1000.0) / 2;
+    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
+    forever begin
+      #(real'(clk_low_ps) / 1000.0) clk = 1'b1;
+      #(real'(clk_high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // free-running AXI4-Lite clock, phase set by +axil_phase_ns
+  initial begin
+    if (!$value$plusargs("axil_phase_ns=%f", axil_phase_ns))
+      axil_phase_ns = 0.2;
+    #(axil_phase_ns);
+    forever begin
+      #0.942 axil_clk = 1'b1;
+      #0.941 axil_clk = 1'b0;
+    end
+  end
+
+  // DUT PORTS
+  logic         rst_n = 1'b0;
+  logic [127:0] org_tdata = '0;
+  logic         org_tvalid = 1'b0;
+  logic         org_tlast = 1'b0;
+  wire          org_tready;
+  logic [63:0]  rec_data = '0;
+  logic [10:0]  rec_addr = '0;
+  logic         rec_valid = 1'b0;
+  wire          rec_ready;
+  logic [63:0]  cmd_data = '0;
+  logic         cmd_valid = 1'b0;
+  wire          cmd_ready;
+  wire  [159:0] res_data;
+  wire          res_valid;
+  logic         res_ready = 1'b0;
+  logic         axil_rst_n = 1'b0;
+  logic [7:0]   axil_awaddr = '0;
+  logic         axil_awvalid = 1'b0;
+  wire          axil_awready;
+  logic [31:0]  axil_wdata = '0;
+  logic [3:0]   axil_wstrb = '0;
+  logic         axil_wvalid = 1'b0;
+  wire          axil_wready;
+  wire  [1:0]   axil_bresp;
+  wire          axil_bvalid;
+  logic         axil_bready = 1'b0;
+  logic [7:0]   axil_araddr = '0;
+  logic         axil_arvalid = 1'b0;
+  wire          axil_arready;
+  wire  [31:0]  axil_rdata;
+  wire  [1:0]   axil_rresp;
+  wire          axil_rvalid;
+  logic         axil_rready = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  wire  [7:0]   scan_out;
+
+  gyongyos_ibc dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .org_tdata    (org_tdata),
+    .org_tvalid   (org_tvalid),
+    .org_tlast    (org_tlast),
+    .org_tready   (org_tready),
+    .rec_data     (rec_data),
+    .rec_addr     (rec_addr),
+    .rec_valid    (rec_valid),
+    .rec_ready    (rec_ready),
+    .cmd_data     (cmd_data),
+    .cmd_valid    (cmd_valid),
+    .cmd_ready    (cmd_ready),
+    .res_data     (res_data),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .axil_clk     (axil_clk),
+    .axil_rst_n   (axil_rst_n),
+    .axil_awaddr  (axil_awaddr),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready),
+    .axil_bresp   (axil_bresp),
+    .axil_bvalid  (axil_bvalid),
+    .axil_bready  (axil_bready),
+    .axil_araddr  (axil_araddr),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp),
+    .axil_rvalid  (axil_rvalid),
+    .axil_rready  (axil_rready),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // SHARED STATE
+  ibc_scoreboard sb;
+  prng rng_test;
+  prng rng_drive;
+  prng rng_ready;
+  prng rng_recon;
+  prng rng_axil;
+  int  lanes = 0;
+  int  watchdog_cycles = 400000;
+  int  pic_seed = 1;
+
+  task automatic bench_fail(string text);
+    $display("ERROR cycle %0d: %s", cyc, text);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // CORE MONITOR
+  // Every clk-domain input changes right after a rising edge, so the values seen at the falling
+  // edge are the ones that the next rising edge samples.
+  int   cyc = 1;
+  int   clk_edges = 0;
+  logic rst_sync1 = 1'b0;
+  logic rst_sync2 = 1'b0;
+  bit   cmd_xfer = 1'b0;
+  bit   org_xfer = 1'b0;
+  bit   rec_xfer = 1'b0;
+  event sampled;
+
+  always @(posedge clk) begin
+    clk_edges <= clk_edges + 1;
+    rst_sync1 <= rst_n;
+    rst_sync2 <= rst_sync1;
+  end
+
+  always @(negedge clk) begin
+    cyc = clk_edges + 1;
+    sb.step(cyc, !rst_sync2,
+            org_tvalid, org_tready, org_tdata, org_tlast,
+            rec_valid, rec_ready, rec_addr, rec_data,
+            cmd_valid, cmd_ready, cmd_data,
+            res_valid, res_ready, res_data);
+    cmd_xfer = cmd_valid && cmd_ready;
+    org_xfer = org_tvalid && org_tready;
+    rec_xfer = rec_valid && rec_ready;
+    if (sb.errors > 0)
+      bench_fail("scoreboard check failed");
+    if (cyc > watchdog_cycles)
+      bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    -> sampled;
+  end
+
+  task automatic tick(int count = 1);
+    repeat (count) @(sampled);
+  endtask
+
+  // CORE DRIVERS
+  cmd_item_t cmd_q [$];
+  org_item_t org_q [$];
+  row_item_t rec_q [$];
+  int  cmd_gap = 0;
+  int  org_gap = 0;
+  int  rec_gap = 0;
+  bit  flush_core = 1'b0;
+  bit  garbage_core = 1'b0;
+  bit  ready_spells = 1'b0;
+  int  spell_low_min = 1;
+  int  spell_low_max = 1;
+  int  spell_high_min = 1;
+  int  spell_high_max = 1;
+  int  spell_left = 0;
+  bit  spell_level = 1'b1;
+
+  function automatic bit item_due(int at, bit exact, int gap);
+    if (at > cyc + 1)
+      return 0;
+    if (exact)
+      return 1;
+    return !rng_drive.chance(gap);
+  endfunction
+
+  function automatic logic [127:0] noise128();
+    return {rng_drive.next(), rng_drive.next(), rng_drive.next(), rng_drive.next()};
+  endfunction
+
+  always @(posedge clk) begin
+    if (garbage_core) begin
+      cmd_valid <= rng_drive.chance(50);
+      cmd_data <= {rng_drive.next(), rng_drive.next()};
+      org_tvalid <= rng_drive.chance(50);
+      org_tlast <= rng_drive.chance(5);
+      org_tdata <= noise128();
+      rec_valid <= rng_drive.chance(50);
+      rec_addr <= 11'(rng_drive.next());
+      rec_data <= {rng_drive.next(), rng_drive.next()};
+    end else begin
+      if (cmd_xfer && cmd_q.size() > 0)
+        void'(cmd_q.pop_front());
+      if (org_xfer && org_q.size() > 0)
+        void'(org_q.pop_front());
+      if (rec_xfer && rec_q.size() > 0)
+        void'(rec_q.pop_front());
+      if (flush_core) begin
+        // Queued commands and rows are lost with the core. The rest of a CTU already under way
+        // is still sent, as the encoder would, and must come out as a discarded short CTU.
+        int cut;
+        flush_core = 1'b0;
+        cmd_q.delete();
+        rec_q.delete();
+        cut = -1;
+        for (int i = 0; i < org_q.size(); i++)
+          if (org_q[i].last) begin
+            cut = i;
+            break;
+          end
+        if (org_q.size() > 0 && !org_q[0].first && cut >= 0) begin
+          while (org_q.size() > cut + 1)
+            void'(org_q.pop_back());
+        end else
+          org_q.delete();
+        cmd_valid <= 1'b0;
+        org_tvalid <= 1'b0;
+        rec_valid <= 1'b0;
+      end else begin
+        if (!cmd_valid || cmd_xfer) begin
+          if (cmd_q.size() > 0 && item_due(cmd_q[0].at, cmd_q[0].exact, cmd_gap)) begin
+            cmd_valid <= 1'b1;
+            cmd_data <= cmd_q[0].data;
+          end else begin
+            cmd_valid <= 1'b0;
+            cmd_data <= {rng_drive.next(), rng_drive.next()};
+          end
+        end
+        if (!org_tvalid || org_xfer) begin
+          if (org_q.size() > 0 && item_due(org_q[0].at, org_q[0].exact, org_gap)) begin
+            org_tvalid <= 1'b1;
+            org_tdata <= org_q[0].data;
+            org_tlast <= org_q[0].last;
+          end else begin
+            org_tvalid <= 1'b0;
+            org_tdata <= noise128();
+            org_tlast <= rng_drive.chance(50);
+          end
+        end
+        if (!rec_valid || rec_xfer) begin
+          if (rec_q.size() > 0 && item_due(rec_q[0].at, rec_q[0].exact, rec_gap)) begin
+            rec_valid <= 1'b1;
+            rec_addr <= rec_q[0].addr;
+            rec_data <= rec_q[0].data;
+          end else begin
+            rec_valid <= 1'b0;
+            rec_addr <= 11'(rng_drive.next());
+            rec_data <= {rng_drive.next(), rng_drive.next()};
+          end
+        end
+      end
+    end
+  end
+
+  // RESULT READY
+  always @(posedge clk) begin
+    if (garbage_core)
+      res_ready <= rng_ready.chance(50);
+    else if (!ready_spells)
+      res_ready <= 1'b1;
+    else begin
+      if (spell_left <= 0) begin
+        spell_level = !spell_level;
+        spell_left = spell_level ? rng_ready.range(spell_high_min, spell_high_max)
+                                 : rng_ready.range(spell_low_min, spell_low_max);
+      end
+      spell_left--;
+      res_ready <= spell_level;
+    end
+  end
+
+  // AXI4-LITE MONITOR
+  int   acyc = 1;
+  int   axil_edges = 0;
+  logic arst_sync1 = 1'b0;
+  logic arst_sync2 = 1'b0;
+  bit   axil_arm_allowed = 1'b1;
+  bit   axil_armed = 1'b0;
+  bit   axil_prev_in_reset = 1'b0;
+  bit   axil_garbage = 1'b0;
+  bit   prev_bvalid = 1'b0;
+  bit   prev_bready = 1'b0;
+  bit   prev_rvalid = 1'b0;
+  bit   prev_rready = 1'b0;
+  logic [1:0]  prev_bresp = '0;
+  logic [1:0]  prev_rresp = '0;
+  logic [31:0] prev_rdata = '0;
+  event axil_sampled;
+
+  always @(posedge axil_clk) begin
+    axil_edges <= axil_edges + 1;
+    arst_sync1 <= axil_rst_n;
+    arst_sync2 <= arst_sync1;
+  end
+
+  always @(negedge axil_clk) begin
+    bit in_reset;
+    acyc = axil_edges + 1;
+    in_reset = !arst_sync2;
+    if (!axil_armed && in_reset && axil_arm_allowed)
+      axil_armed = 1'b1;
+    if (axil_armed) begin
+      if (in_reset) begin
+        if (axil_prev_in_reset && acyc >= 5
+            && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid))
+          bench_fail($sformatf("AXI4-Lite port active in reset (axil cycle %0d): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
+                               acyc, axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
+        sb.axil_run_clk = NEVER;
+      end else begin
+        if (axil_prev_in_reset)
+          sb.axil_run_clk = cyc;
+        else begin
+          if (prev_bvalid && !prev_bready && (!axil_bvalid || axil_bresp != prev_bresp))
+            bench_fail("axil_bvalid or axil_bresp changed before the response was taken");
+          if (prev_rvalid && !prev_rready && (!axil_rvalid || axil_rresp != prev_rresp || axil_rdata != prev_rdata))
+            bench_fail("axil_rvalid, axil_rresp or axil_rdata changed before the read data was taken");
+        end
+      end
+      axil_prev_in_reset = in_reset;
+    end
+    prev_bvalid = axil_bvalid;
+    prev_bready = axil_bready;
+    prev_bresp = axil_bresp;
+    prev_rvalid = axil_rvalid;
+    prev_rready = axil_rready;
+    prev_rresp = axil_rresp;
+    prev_rdata = axil_rdata;
+    -> axil_sampled;
+  end
+
+  always @(posedge axil_clk)
+    if (axil_garbage) begin
+      axil_awvalid <= rng_axil.chance(40);
+      axil_awaddr <= 8'(rng_axil.next());
+      axil_wvalid <= rng_axil.chance(40);
+      axil_wdata <= rng_axil.next();
+      axil_wstrb <= 4'(rng_axil.next());
+      axil_bready <= rng_axil.chance(50);
+      axil_arvalid <= rng_axil.chance(40);
+      axil_araddr <= 8'(rng_axil.next());
+      axil_rready <= rng_axil.chance(50);
+    end
+
+  // Tasks drive the ports a little after the edge, because Verilator runs a nonblocking
+  // assignment of an initial process as a blocking one and that would race the edge.
+  task automatic clk_edge();
+    @(posedge clk);
+    #0.05;
+  endtask
+
+  task automatic axil_edge();
+    @(posedge axil_clk);
+    #0.05;
+  endtask
+
+  // AXI4-LITE MASTER
+  bit axil_busy = 1'b0;
+  int axil_jitter = 0;
+
+  task automatic axil_acquire();
+    while (axil_busy)
+      axil_edge();
+    axil_busy = 1'b1;
+  endtask
+
+  task automatic axil_write(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            input logic [1:0] expect_resp, output int done_clk);
+    int aw_wait;
+    int w_wait;
+    int b_wait;
+    logic [1:0] resp;
+    axil_acquire();
+    aw_wait = rng_axil.range(0, axil_jitter);
+    w_wait = rng_axil.range(0, axil_jitter);
+    b_wait = rng_axil.range(0, axil_jitter);
+    axil_edge();
+    fork
+      begin
+        repeat (aw_wait) axil_edge();
+        axil_awaddr = addr;
+        axil_awvalid = 1'b1;
+        @(negedge axil_clk);
+        while (!axil_awready)
+          @(negedge axil_clk);
+        axil_edge();
+        axil_awvalid = 1'b0;
+        axil_awaddr = 8'(rng_axil.next());
+      end
+      begin
+        repeat (w_wait) axil_edge();
+        axil_wdata = data;
+        axil_wstrb = strb;
+        axil_wvalid = 1'b1;
+        @(negedge axil_clk);
+        while (!axil_wready)
+          @(negedge axil_clk);
+        axil_edge();
+        axil_wvalid = 1'b0;
+        axil_wdata = rng_axil.next();
+      end
+    join
+    repeat (b_wait) axil_edge();
+    axil_bready = 1'b1;
+    @(negedge axil_clk);
+    while (!axil_bvalid)
+      @(negedge axil_clk);
+    resp = axil_bresp;
+    axil_edge();
+    axil_bready = 1'b0;
+    done_clk = cyc;
+    axil_busy = 1'b0;
+    if (resp != expect_resp)
+      bench_fail($sformatf("AXI4-Lite write to 0x%02h answered %0d, expected %0d", addr, resp, expect_resp));
+  endtask
+
+  // start_cycle > 0 raises axil_arvalid exactly in that axil_clk cycle
+  task automatic axil_read(input logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                           input int start_cycle = 0);
+    int ar_wait;
+    int r_wait;
+    axil_acquire();
+    ar_wait = start_cycle > 0 ? 0 : rng_axil.range(0, axil_jitter);
+    r_wait = rng_axil.range(0, axil_jitter);
+    axil_edge();
+    while (acyc < start_cycle - 1)
+      axil_edge();
+    repeat (ar_wait) axil_edge();
+    axil_araddr = addr;
+    axil_arvalid = 1'b1;
+    @(negedge axil_clk);
+    while (!axil_arready)
+      @(negedge axil_clk);
+    axil_edge();
+    axil_arvalid = 1'b0;
+    axil_araddr = 8'(rng_axil.next());
+    repeat (r_wait) axil_edge();
+    axil_rready = 1'b1;
+    @(negedge axil_clk);
+    while (!axil_rvalid)
+      @(negedge axil_clk);
+    data = axil_rdata;
+    resp = axil_rresp;
+    axil_edge();
+    axil_rready = 1'b0;
+    axil_busy = 1'b0;
+  endtask
+
+  task automatic axil_expect(input logic [7:0] addr, input logic [31:0] value, input logic [1:0] expect_resp = 2'b00,
+                             input int start_cycle = 0);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axil_read(addr, data, resp, start_cycle);
+    if (resp != expect_resp || data != value)
+      bench_fail($sformatf("AXI4-Lite read of 0x%02h returned %h (resp %0d), expected %h (resp %0d)",
+                           addr, data, resp, value, expect_resp));
+  endtask
+
+  function automatic logic [7:0] reg_addr(int index);
+    return 8'(4 + 4 * index);
+  endfunction
+
+  function automatic logic [31:0] id_value();
+    return {24'h1bc001, 8'(lanes)};
+  endfunction
+
+  task automatic read_id();
+    logic [31:0] data;
+    logic [1:0] resp;
+    axil_read(8'h00, data, resp);
+    if (resp != 2'b00 || data[31:8] != 24'h1bc001 || data[7:0] < 8'd4 || data[7:0] > 8'd6)
+      bench_fail($sformatf("ID register reads %h (resp %0d)", data, resp));
+    lanes = int'(data[7:0]);
+    sb.lanes = lanes;
+  endtask
+
+  bit background_on = 1'b0;
+
+  task automatic status_reads();
+    logic [31:0] data;
+    logic [1:0] resp;
+    while (background_on) begin
+      tick(rng_test.range(300, 1500));
+      if (background_on)
+        axil_read(8'h1c, data, resp);
+    end
+  endtask
+
+  // PICTURE CONTENT
+  function automatic logic [127:0] org_beat(int cx, int cy, int n);
+    return org_beat_of(pic_seed, cx, cy, n);
+  endfunction
+
+  function automatic logic [63:0] org_word(int cx, int cy, int wcol, int row);
+    return org_word_of(pic_seed, cx, cy, wcol, row);
+  endfunction
+
+  function automatic logic [63:0] rec_word(int cx, int cy, int wcol, int row);
+    return rec_word_of(pic_seed, cx, cy, wcol, row);
+  endfunction
+
+  function automatic int zx(int b);
+    return (b & 1) | ((b >> 1) & 2) | ((b >> 2) & 4);
+  endfunction
+
+  function automatic int zy(int b);
+    return ((b >> 1) & 1) | ((b >> 2) & 2) | ((b >> 3) & 4);
+  endfunction
+
+  // QUEUES
+  task automatic push_cmd(logic [63:0] data, int at = 0, bit exact = 0);
+    cmd_item_t item;
+    item.data = data;
+    item.at = at;
+    item.exact = exact;
+    cmd_q.push_back(item);
+  endtask
+
+  task automatic push_beat(logic [127:0] data, bit last, bit first, int at = 0, bit exact = 0);
+    org_item_t item;
+    item.data = data;
+    item.last = last;
+    item.first = first;
+    item.at = at;
+    item.exact = exact;
+    org_q.push_back(item);
+  endtask
+
+  task automatic push_ctu(int cx, int cy, int at = 0);
+    for (int n = 0; n < 256; n++)
+      push_beat(org_beat(cx, cy, n), n == 255, n == 0, n == 0 ? at : 0);
+  endtask
+
+  // A CTU cut short by org_tlast (beats < 256) or run long past beat 256 (beats > 256)
+  task automatic push_discarded(int beats);
+    for (int n = 0; n < beats; n++)
+      push_beat(noise128(), n == beats - 1, n == 0);
+  endtask
+
+  task automatic push_row(int tag, int wcol, int row, logic [63:0] data, int at = 0, bit exact = 0);
+    row_item_t item;
+    item.addr = {2'(tag), 6'(row), 3'(wcol)};
+    item.data = data;
+    item.at = at;
+    item.exact = exact;
+    rec_q.push_back(item);
+  endtask
+
+  task automatic push_cell(int tag, int cx, int cy, int wcol, int cell_row, int at = 0);
+    for (int r = 0; r < 8; r++)
+      push_row(tag, wcol, 8 * cell_row + r, rec_word(cx, cy, wcol, 8 * cell_row + r), r == 0 ? at : 0);
+  endtask
+
+  task automatic push_ctu_rows(int tag, int cx, int cy, logic [63:0] skip = '0);
+    for (int b = 0; b < 64; b++)
+      if (!skip[zy(b) * 8 + zx(b)])
+        push_cell(tag, cx, cy, zx(b), zy(b));
+  endtask
+
+  // Rows that no slot takes, each on a bank in mask
+  task automatic push_stale_burst(int tag, int count, int mask);
+    int bank;
+    for (int i = 0; i < count; i++) begin
+      do
+        bank = rng_test.range(0, 3);
+      while (mask != 0 && !mask[bank]);
+      push_row(tag, bank + 4 * rng_test.range(0, 1), rng_test.range(0, 63), {rng_test.next(), rng_test.next()});
+    end
+  endtask
+
+  // COMMANDS
+  int lambda_max = 64;
+  int pred_range = 12;
+  int wf_default = 127;
+  bit slice_default = 1'b0;
+
+  function automatic logic [63:0] make_cmd(int tag, int bx, int by, int cx, int cy, int pred_x, int pred_y,
+                                           int lambda, int wf_lim, bit new_slice);
+    return {11'(rng_test.next()), new_slice, 8'(wf_lim), 8'(lambda), 8'(pred_y), 8'(pred_x),
+            6'(cy), 6'(cx), 3'(by), 3'(bx), 2'(tag)};
+  endfunction
+
+  function automatic logic [63:0] block_cmd(int tag, int bx, int by, int cx, int cy);
+    return make_cmd(tag, bx, by, cx, cy, rng_test.range(-pred_range, pred_range / 2),
+                    rng_test.range(-pred_range, pred_range / 2), rng_test.range(0, lambda_max), wf_default,
+                    slice_default);
+  endfunction
+
+  task automatic queue_blocks(int tag, int cx, int cy, int first, int count);
+    for (int b = first; b < first + count; b++)
+      push_cmd(block_cmd(tag, zx(b), zy(b), cx, cy));
+  endtask
+
+  // RECONSTRUCTION RESPONDER
+  // Each block's rows go back once its result has been taken, as the encoder would send them.
+  bit auto_recon = 1'b0;
+  int recon_min = 0;
+  int recon_max = 0;
+  bit recon_skip [MAX_BLOCKS];
+  int recon_done = 0;
+  int recon_session = -1;
+
+  task automatic push_block_rows(int k, int not_before);
+    logic [63:0] c;
+    c = sb.cmd[k];
+    for (int r = 0; r < 8; r++)
+      push_row(int'(c[1:0]), int'(c[4:2]), 8 * int'(c[7:5]) + r,
+               rec_word(int'(c[13:8]), int'(c[19:14]), int'(c[4:2]), 8 * int'(c[7:5]) + r),
+               r == 0 ? not_before : 0);
+  endtask
+
+  always @(sampled) begin
+    if (sb.running) begin
+      if (sb.session != recon_session) begin
+        recon_session = sb.session;
+        recon_done = 0;
+        for (int k = 0; k < MAX_BLOCKS; k++)
+          recon_skip[k] = 1'b0;
+      end
+      while (recon_done < sb.nres) begin
+        if (auto_recon && !recon_skip[recon_done])
+          push_block_rows(recon_done, cyc + rng_recon.range(recon_min, recon_max));
+        recon_done++;
+      end
+    end
+  end
+
+  // WAITS
+  task automatic wait_idle();
+    int quiet;
+    quiet = 0;
+    while (quiet < 3) begin
+      tick();
+      if (sb.running && sb.idle() && cmd_q.size() == 0 && !cmd_valid && rec_q.size() == 0 && !rec_valid)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  task automatic wait_results(int count);
+    while (sb.nres < count)
+      tick();
+  endtask
+
+  task automatic wait_started(int k);
+    while (sb.nstart <= k)
+      tick();
+  endtask
+
+  task automatic wait_cycle(int c);
+    while (cyc < c)
+      tick();
+  endtask
+
+  // CONFIGURATION
+  // Registers change only while no CTU can start: the bench holds back every new CTU until the
+  // response plus 48 cycles has passed, so each CTU start has exactly one register copy.
+  task automatic set_config(regs_t target);
+    regs_t current;
+    int low;
+    int done;
+    target = regs_mask(target);
+    current = sb.regfile;
+    if (target == current)
+      return;
+    while (!(cmd_q.size() == 0 && !cmd_valid && !sb.ctu_starts_pending() && sb.running))
+      tick();
+    low = cyc + 1;
+    done = cyc;
+    for (int i = 0; i < 6; i++)
+      if (regs_field(target, i) != regs_field(current, i))
+        axil_write(reg_addr(i), regs_field(target, i), 4'hf, 2'b00, done);
+    sb.regfile = target;
+    sb.add_free(low, done + 50);
+    sb.add_cfg(done + 50, target);
+    wait_cycle(done + 50);
+  endtask
+
+  function automatic regs_t window_regs(int win_x, int win_y, int win_w, int win_h);
+    regs_t r;
+    r = REGS_DEFAULT;
+    r.win_pos = {16'd0, 8'(win_y), 8'(win_x)};
+    r.win_size = {18'd0, 6'(win_h - 1), 1'b0, 7'(win_w - 1)};
+    return r;
+  endfunction
+
+  // RESETS
+  // rst_n changes just after a clk edge and axil_rst_n just after an axil_clk edge, so the bench
+  // knows the first and last cycle that each domain spends in reset.
+  task automatic core_reset(int length, output int run_cycle);
+    clk_edge();
+    rst_n = 1'b0;
+    flush_core = 1'b1;
+    repeat (length) clk_edge();
+    rst_n = 1'b1;
+    run_cycle = cyc + 3;
+  endtask
+
+  task automatic axil_clear();
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+    axil_busy = 1'b0;
+  endtask
+
+  task automatic axil_reset(int length, bit window, output int rise_clk, output int run_acyc);
+    axil_edge();
+    axil_rst_n = 1'b0;
+    axil_clear();
+    sb.regfile = REGS_DEFAULT;
+    repeat (length) axil_edge();
+    axil_rst_n = 1'b1;
+    rise_clk = cyc;
+    run_acyc = acyc + 3;
+    if (window) begin
+      sb.add_free(rise_clk, rise_clk + 56);
+      sb.add_cfg(rise_clk + 56, REGS_DEFAULT);
+    end
+  endtask
+
+  task automatic start_run();
+    fork
+      begin
+        repeat (12) clk_edge();
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (10) axil_edge();
+        axil_rst_n = 1'b1;
+      end
+    join
+    while (!sb.running)
+      tick();
+    read_id();
+  endtask
+
+  // The core (and the AXI4-Lite side too with both) runs on random inputs before its first reset.
+  task automatic start_garbage(bit with_axil);
+    int run;
+    int rise;
+    int arun;
+    sb.arm_allowed = 1'b0;
+    rst_n = 1'b1;
+    garbage_core = 1'b1;
+    if (with_axil) begin
+      axil_arm_allowed = 1'b0;
+      axil_rst_n = 1'b1;
+      axil_garbage = 1'b1;
+    end else
+      fork
+        begin
+          repeat (10) axil_edge();
+          axil_rst_n = 1'b1;
+        end
+      join_none
+    repeat (60) clk_edge();
+    garbage_core = 1'b0;
+    sb.arm_allowed = 1'b1;
+    if (with_axil) begin
+      fork
+        core_reset(8, run);
+        begin
+          axil_edge();
+          axil_garbage = 1'b0;
+          axil_arm_allowed = 1'b1;
+          axil_reset(8, 1'b0, rise, arun);
+        end
+      join
+    end else
+      core_reset(8, run);
+    while (!sb.running)
+      tick();
+    read_id();
+  endtask
+
+  // END OF TEST
+  task automatic check_status();
+    wait_idle();
+    tick(150);
+    axil_expect(8'h1c, {16'd0, 16'(sb.blocks_done)});
+    axil_expect(8'h20, {16'(sb.ctus_discarded), 16'(sb.rows_dropped)});
+  endtask
+
+  task automatic finish_test();
+    background_on = 1'b0;
+    check_status();
+    tick(4);
+    if (log_on)
+      $display("EV %0d END", cyc);
+    $display("FIGURE cycles %0d", cyc);
+    $display("FIGURE result_latency_max %0d", sb.max_offer_latency);
+    $display("NOTE test %s lanes %0d: %0d results, %0d CTU starts, %0d held reads, %0d valid candidates, %0d result stalls",
+             test_name, lanes, sb.cnt_results, sb.cnt_ctu_starts, sb.cnt_holds, sb.cnt_valid_cands, sb.cnt_res_stalls);
+    if (sb.errors > 0)
+      bench_fail("scoreboard check failed");
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic require(bit condition, string text);
+    if (!condition)
+      bench_fail($sformatf("test %s: %s", test_name, text));
+  endtask
+
+  // TEST: SUSTAINED WORKLOAD
+  task automatic test_workload();
+    int span;
+    int per_ctu;
+    watchdog_cycles = 300000;
+    start_run();
+    auto_recon = 1'b1;
+    for (int cx = 1; cx <= 4; cx++)
+      push_ctu(cx, 0);
+    for (int cx = 1; cx <= 4; cx++)
+      queue_blocks(cx & 3, cx, 0, 0, 64);
+    background_on = 1'b1;
+    fork
+      status_reads();
+    join_none
+
+    // The left CTU of the first one is sent as late rows once the first CTU has started.
+    wait_started(0);
+    push_ctu_rows(0, 0, 0);
+    wait_results(256);
+
+    // Measured from the first command of the second CTU (queued four blocks ahead of its start)
+    // to the last result, over the three CTUs in that span.
+    span = sb.res_cycle[255] - sb.acc[64];
+    per_ctu = span / 3;
+    $display("FIGURE cycles_per_ctu %0d", per_ctu);
+    require(per_ctu <= 26000, $sformatf("%0d cycles per CTU, over the 26000 allowed", per_ctu));
+    finish_test();
+  endtask
+
+  // TEST: ROWS OF THE PREVIOUS BLOCK AROUND THE CRITICAL GROUP
+  // Block (1,0) of a CTU at ctu_x 0 has a single possible candidate, (-8,0) on cell (0,0), whose
+  // rows are the block's own originals. Row 7 of that cell is placed around the first read of the
+  // group that holds dx = -8, so the result shows whether the row counted.
+  task automatic test_r1();
+    int offsets [6];
+    int group;
+    int k;
+    int tag;
+    int planned;
+    int t;
+    int f;
+    int exact_f3;
+    int late_cases;
+    bit counted;
+    logic [159:0] value;
+    offsets = '{-40, -3, -2, -1, 0, 30};
+    watchdog_cycles = 60000;
+    start_run();
+    group = 56 / lanes;
+    exact_f3 = 0;
+    late_cases = 0;
+    for (int i = 0; i < 6; i++)
+      push_ctu(0, i);
+    for (int i = 0; i < 6; i++) begin
+      k = 2 * i;
+      tag = i & 3;
+      push_cmd(make_cmd(tag, 0, 0, 0, i, 0, 0, 16, 127, 1'b0));
+      push_cmd(make_cmd(tag, 1, 0, 0, i, -8, 0, 16, 127, 1'b0));
+      wait_started(k + 1);
+      for (int r = 0; r < 7; r++)
+        push_row(tag, 0, r, org_word(0, i, 1, r));
+      while (rec_q.size() > 0 || rec_valid)
+        tick();
+      tick(3);
+
+      planned = sb.predict_first_read(group, -100, 0);
+      t = planned + offsets[i];
+      f = sb.predict_first_read(group, t, 0);
+      require(planned > 0 && t > cyc + 1, "critical group already under way");
+      push_row(tag, 0, 7, org_word(0, i, 1, 7), t, 1'b1);
+      while (sb.last_read[k + 1] < 0)
+        tick();
+      require(sb.last_row_cycle == t, $sformatf("row 7 accepted in cycle %0d, planned %0d", sb.last_row_cycle, t));
+      require(sb.group_first[group] == f, $sformatf("critical group read first in cycle %0d, predicted %0d",
+                                                    sb.group_first[group], f));
+
+      counted = t <= f - 3;
+      value = sb.expected[k + 1];
+      for (int p = 0; p < 5; p++)
+        if (counted)
+          require(value[32 * p +: 32] == {16'd2, 8'd0, 8'hf8}, "counted case does not find (-8,0)");
+        else
+          require(value[32 * p +: 32] == {16'hffff, 16'd0}, "late case finds a candidate");
+      if (t == f - 3)
+        exact_f3++;
+      if (t >= f - 2 && t <= f)
+        late_cases++;
+      $display("NOTE r1 case %0d: row 7 in cycle %0d, group %0d first read %0d (planned %0d), %s", i, t, group, f,
+               planned, counted ? "counted" : "not counted");
+      wait_results(k + 2);
+    end
+    require(exact_f3 >= 1 && sb.cnt_set_at_f3 >= 1, "no case with row 7 exactly three cycles before the first read");
+    require(late_cases >= 1, "no case with row 7 less than three cycles before the first read");
+    $display("FIGURE rec_visible_cycles 3");
+    finish_test();
+  endtask
+
+  // TEST: ONE COMMAND AT A TIME WITH CONFLICTING ROWS
+  bit burst_on = 1'b0;
+
+  task automatic burst_process();
+    int last_block;
+    last_block = -1;
+    while (burst_on) begin
+      tick();
+      if (!sb.reading || rec_q.size() > 0)
+        continue;
+      if (sb.reads_left() <= 12 && sb.rd_blk != last_block) begin
+        last_block = sb.rd_blk;
+        push_stale_burst((sb.cur_tag + 2) & 3, rng_test.range(4, 16), sb.needed_mask());
+      end else if (rng_test.chance(2))
+        push_stale_burst((sb.cur_tag + 2) & 3, rng_test.range(2, 24), sb.needed_mask());
+    end
+  endtask
+
+  task automatic serial_blocks(int tag, int cx, int cy, int count);
+    int k;
+    for (int b = 0; b < count; b++) begin
+      k = sb.nblk;
+      push_cmd(block_cmd(tag, zx(b), zy(b), cx, cy));
+      wait_results(k + 1);
+    end
+  endtask
+
+  task automatic test_serial();
+    watchdog_cycles = 80000;
+    start_run();
+    auto_recon = 1'b1;
+    burst_on = 1'b1;
+    fork
+      burst_process();
+    join_none
+    push_ctu(1, 0);
+    push_ctu(2, 0);
+    serial_blocks(1, 1, 0, 12);
+    serial_blocks(2, 2, 0, 12);
+    set_config(window_regs(-8, -4, 8, 4));
+    push_ctu(3, 0);
+    serial_blocks(3, 3, 0, 24);
+    burst_on = 1'b0;
+    require(sb.cnt_holds > 200, $sformatf("only %0d held reads", sb.cnt_holds));
+    finish_test();
+  endtask
+
+  // TEST: RESULT BACKPRESSURE AND INPUT GAPS
+  task automatic test_backpressure();
+    watchdog_cycles = 120000;
+    start_run();
+    cmd_gap = 30;
+    org_gap = 30;
+    rec_gap = 30;
+    axil_jitter = 3;
+    ready_spells = 1'b1;
+    spell_low_min = 20;
+    spell_low_max = 300;
+    spell_high_min = 1;
+    spell_high_max = 40;
+    auto_recon = 1'b1;
+    recon_max = 30;
+    background_on = 1'b1;
+    fork
+      status_reads();
+    join_none
+    set_config(window_regs(-8, 0, 1, 1));
+    push_ctu(1, 0);
+    push_ctu(2, 0);
+    queue_blocks(1, 1, 0, 0, 64);
+    queue_blocks(2, 2, 0, 0, 64);
+    wait_results(128);
+    set_config(REGS_DEFAULT);
+    spell_low_max = 200;
+    push_ctu(3, 0);
+    queue_blocks(3, 3, 0, 0, 12);
+    wait_results(140);
+    require(sb.cnt_res_stalls > 2000, $sformatf("only %0d stalled result cycles", sb.cnt_res_stalls));
+    finish_test();
+  endtask
+
+  // TEST: LATE, SHORT AND LONG ORIGINALS
+  task automatic test_late_org();
+    watchdog_cycles = 60000;
+    start_run();
+    auto_recon = 1'b1;
+    org_gap = 10;
+    queue_blocks(1, 1, 0, 0, 6);
+    queue_blocks(2, 2, 0, 0, 6);
+    queue_blocks(3, 3, 0, 0, 6);
+    tick(400);
+    require(sb.nload == 0, "a block loaded before its originals arrived");
+    require(sb.nblk <= 5 && cmd_q.size() > 0, "the command queue kept accepting without originals");
+
+    push_discarded(100);
+    push_ctu(1, 0);
+    push_discarded(300);
+    push_discarded(1);
+    push_ctu(2, 0);
+    push_discarded(255);
+    push_discarded(257);
+    while (org_q.size() > 0)
+      tick();
+    tick(1500);
+    push_ctu(3, 0);
+    push_discarded(37);
+    wait_results(18);
+    wait_idle();
+    require(sb.ctus_discarded == 6, $sformatf("%0d CTUs discarded, 6 sent", sb.ctus_discarded));
+    finish_test();
+  endtask
+
+  // TEST: CORE RESET ALONE
+  // The first command, beat and row after each reset are presented in the first cycle out of reset.
+  task automatic first_cycle_access(int run, int tag, int cx, int cy);
+    org_item_t item;
+    push_cmd(block_cmd(tag, 0, 0, cx, cy), run, 1'b1);
+    push_row(rng_test.range(0, 3), rng_test.range(0, 7), rng_test.range(0, 63), {rng_test.next(), rng_test.next()},
+             run, 1'b1);
+    if (org_q.size() > 0) begin
+      item = org_q.pop_front();
+      item.at = run;
+      item.exact = 1'b1;
+      org_q.push_front(item);
+      push_ctu(cx, cy);
+    end else begin
+      push_ctu(cx, cy, run);
+      item = org_q.pop_front();
+      item.exact = 1'b1;
+      org_q.push_front(item);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int run;
+    int tag;
+    int cx;
+    int waited;
+    regs_t r;
+    logic [31:0] blocks;
+    logic [31:0] drops;
+    watchdog_cycles = 120000;
+    start_garbage(1'b0);
+    cmd_gap = 20;
+    org_gap = 20;
+    rec_gap = 20;
+    ready_spells = 1'b1;
+    spell_low_min = 5;
+    spell_low_max = 60;
+    spell_high_min = 5;
+    spell_high_max = 60;
+    auto_recon = 1'b1;
+    recon_max = 10;
+    tag = 1;
+    cx = 1;
+    run = 0;
+    for (int round = 0; round < 6; round++) begin
+      if (round == 4) begin
+        r = window_regs(-24, -8, 24, 8);
+        r.mode = 32'h1;
+        set_config(r);
+      end
+
+      // session traffic, its first access placed right after the previous reset
+      if (round == 0) begin
+        push_ctu(cx, 0);
+        push_cmd(block_cmd(tag, 0, 0, cx, 0));
+      end else
+        first_cycle_access(run, tag, cx, 0);
+      queue_blocks(tag, cx, 0, 1, 9);
+      push_ctu(cx + 1, 0);
+      queue_blocks((tag + 1) & 3, cx + 1, 0, 0, 10);
+      tag = (tag + 2) & 3;
+      cx = cx + 2;
+      if (round == 5)
+        break;
+
+      // reset trigger
+      waited = 0;
+      case (round)
+        0: tick(rng_test.range(300, 1500));
+        1: while (!(res_valid && !res_ready) && waited < 20000) begin
+          tick();
+          waited++;
+        end
+        2: while (!(sb.beat_count > 20 && sb.beat_count < 230) && waited < 20000) begin
+          tick();
+          waited++;
+        end
+        3: begin
+          tick(rng_test.range(200, 800));
+          while (!rec_xfer && waited < 20000) begin
+            tick();
+            waited++;
+          end
+        end
+        default: tick(rng_test.range(100, 2500));
+      endcase
+      require(waited < 20000, $sformatf("reset trigger of round %0d not reached", round));
+      core_reset(8, run);
+    end
+    wait_idle();
+
+    // the status registers hold their counts through a long core reset, then read zero
+    check_status();
+    blocks = {16'd0, 16'(sb.blocks_done)};
+    drops = {16'(sb.ctus_discarded), 16'(sb.rows_dropped)};
+    fork
+      core_reset(120, run);
+      begin
+        tick(40);
+        axil_expect(8'h1c, blocks);
+        axil_expect(8'h20, drops);
+      end
+    join
+    while (!sb.running)
+      tick();
+    finish_test();
+  endtask
+
+  // TEST: AXI4-LITE RESET ALONE
+  function automatic regs_t nondefault(int i);
+    regs_t r;
+    r = window_regs(-16 - 4 * (i % 3), -8, 12 + 4 * (i % 4), 3 + (i % 3));
+    r.mode = 32'(2 - (i % 2));
+    if (i % 4 == 3)
+      r.pic_size = {16'd700, 16'd900};
+    return r;
+  endfunction
+
+  task automatic axil_leave_pending(bit read);
+    axil_acquire();
+    axil_edge();
+    if (read) begin
+      axil_araddr = 8'h00;
+      axil_arvalid = 1'b1;
+      axil_rready = 1'b0;
+      @(negedge axil_clk);
+      while (!axil_arready)
+        @(negedge axil_clk);
+      axil_edge();
+      axil_arvalid = 1'b0;
+    end else begin
+      axil_awaddr = 8'h04;
+      axil_awvalid = 1'b1;
+      axil_wdata = sb.regfile.mode;
+      axil_wstrb = 4'hf;
+      axil_wvalid = 1'b1;
+      axil_bready = 1'b0;
+      @(negedge axil_clk);
+      while (!(axil_awready && axil_wready))
+        @(negedge axil_clk);
+      axil_edge();
+      axil_awvalid = 1'b0;
+      axil_wvalid = 1'b0;
+    end
+    repeat (4) axil_edge();
+    @(negedge axil_clk);
+    require(read ? axil_rvalid : axil_bvalid, "AXI4-Lite response not pending before the reset");
+  endtask
+
+  task automatic test_axil_reset();
+    int base;
+    int cfg_ok;
+    int seq;
+    int k;
+    int rise;
+    int arun;
+    localparam int ROUND = 600;
+    watchdog_cycles = 60000;
+    start_run();
+    auto_recon = 1'b1;
+    base = acyc;
+    cfg_ok = 0;
+    seq = 1;
+    push_ctu(seq, 0);
+    for (int i = 0; i < 16; i++) begin
+      // CTU A on the defaults, after the window of the previous reset, then its own cells
+      wait_cycle(cfg_ok);
+      k = sb.nblk;
+      push_cmd(block_cmd(seq & 3, 2, 2, seq, 0));
+      wait_started(k);
+      push_ctu_rows(seq & 3, seq, 0);
+      set_config(nondefault(i));
+      push_ctu(seq + 1, 0);
+      while (!(sb.nres > k && sb.nwhole >= 2 * i + 2 && sb.idle() && rec_q.size() == 0))
+        tick();
+      require(acyc < base + ROUND + i, $sformatf("round %0d overran its %0d axil cycles", i, ROUND));
+      while (acyc < base + ROUND + i)
+        axil_edge();
+
+      // CTU B starts inside the reset and keeps the core's copy, searching A's cells on its left
+      if (i % 3 != 0)
+        axil_leave_pending(i % 3 == 1);
+      k = sb.nblk;
+      fork
+        axil_reset(i % 2 == 0 ? 8 : 12, 1'b1, rise, arun);
+        begin
+          tick(2);
+          push_cmd(block_cmd((seq + 1) & 3, 1, 2, seq + 1, 0), cyc + 1, 1'b1);
+        end
+      join
+      require(sb.nstart > k && sb.start[k] < rise, "CTU B did not start inside the AXI4-Lite reset");
+      cfg_ok = rise + 56;
+      axil_expect(8'h0c, 32'h0000_0f3f, 2'b00, arun);
+      base = arun;
+      seq = seq + 2;
+      push_ctu(seq, 0);
+    end
+    wait_results(32);
+    finish_test();
+  endtask
+
+  // TEST: BOTH RESETS TOGETHER
+  task automatic push_top_cells(int tag, int cx, int cy);
+    for (int c = 0; c < 8; c++)
+      push_cell(tag, cx, cy, c, 0);
+  endtask
+
+  task automatic test_both_resets();
+    int base;
+    int seq;
+    int run;
+    int rise;
+    int arun;
+    int k;
+    int session;
+    localparam int ROUND = 800;
+    watchdog_cycles = 80000;
+    start_garbage(1'b1);
+    auto_recon = 1'b1;
+    base = acyc;
+    seq = 1;
+    push_ctu(seq, 0);
+    for (int i = 0; i < 16; i++) begin
+      // CTU X on its own copy, its top cells back before its second and third block
+      set_config(nondefault(i));
+      k = sb.nblk + cmd_q.size();
+      push_cmd(block_cmd(seq & 3, 0, 0, seq, 0));
+      wait_started(k);
+      push_top_cells(seq & 3, seq, 0);
+      push_cmd(block_cmd(seq & 3, 2, 1, seq, 0));
+      push_cmd(block_cmd(seq & 3, 3, 1, seq, 0));
+      seq++;
+      wait_idle();
+      if (i % 5 == 4)
+        check_status();
+      require(acyc < base + ROUND + i, $sformatf("round %0d overran its %0d axil cycles", i, ROUND));
+      while (acyc < base + ROUND + i)
+        axil_edge();
+
+      // both resets, then CTU Y on the defaults
+      session = sb.session;
+      fork
+        begin
+          core_reset(8, run);
+          first_cycle_access(run, seq & 3, seq, 0);
+          push_ctu(seq + 1, 0);
+        end
+        begin
+          axil_reset(8, 1'b0, rise, arun);
+          axil_expect(8'h04, 32'h0000_0003, 2'b00, arun);
+        end
+      join
+      while (!(sb.running && sb.session > session && sb.nstart > 0))
+        tick();
+      push_top_cells(seq & 3, seq, 0);
+      push_cmd(block_cmd(seq & 3, 2, 1, seq, 0));
+      base = arun;
+      seq++;
+    end
+    wait_idle();
+    finish_test();
+  endtask
+
+  // TEST: CTU TAGS
+  task automatic test_tags();
+    int kd;
+    int a0;
+    int s;
+    logic [159:0] value;
+    watchdog_cycles = 80000;
+    start_run();
+    auto_recon = 1'b1;
+
+    // CTU A (tag 0) returns its last three blocks only after CTU B (tag 1) has started
+    push_ctu(2, 0);
+    push_ctu(3, 0);
+    queue_blocks(0, 2, 0, 0, 8);
+    for (int k = 5; k < 8; k++)
+      recon_skip[k] = 1'b1;
+    recon_skip[15] = 1'b1;
+    queue_blocks(1, 3, 0, 0, 8);
+    wait_started(8);
+    for (int b = 5; b < 8; b++)
+      push_cell(0, 2, 0, zx(b), zy(b));
+    push_stale_burst(3, 12, 0);
+    push_stale_burst(2, 12, 0);
+    wait_results(16);
+
+    // CTU C jumps from tag 1 to tag 3, so both bitmaps clear and B's last rows are stale
+    push_ctu(4, 0);
+    queue_blocks(3, 4, 0, 0, 6);
+    wait_started(16);
+    push_cell(1, 3, 0, zx(7), zy(7));
+    wait_results(22);
+
+    // CTU D (tag 0) starts in a known cycle, with rows of four tags around its start
+    push_ctu(5, 0);
+    while (sb.nwhole < 4)
+      tick();
+    wait_idle();
+    kd = sb.nblk;
+    recon_skip[kd] = 1'b1;
+    a0 = cyc + 40;
+    s = a0 + 11;
+    for (int r = 0; r < 8; r++)
+      push_row(0, 5, 40 + r, rec_word(5, 0, 5, 40 + r), s - 20 + r, 1'b1);
+    for (int r = 0; r < 8; r++)
+      push_row(2, 0, r, org_word(5, 0, 1, r), s - 10 + r, 1'b1);
+    for (int r = 0; r < 8; r++)
+      push_row(0, 6, 48 + r, rec_word(5, 0, 6, 48 + r), s - 2 + r, 1'b1);
+    for (int r = 0; r < 8; r++)
+      push_row(3, 4, 32 + r, rec_word(4, 0, 4, 32 + r), s + 6 + r, 1'b1);
+    push_cmd(make_cmd(0, 0, 0, 5, 0, -8, 0, 16, 127, 1'b0), a0, 1'b1);
+    push_cmd(make_cmd(0, 1, 0, 5, 0, -8, 0, 16, 127, 1'b0));
+    push_cmd(block_cmd(0, 0, 1, 5, 0));
+    push_cmd(block_cmd(0, 6, 7, 5, 0));
+    push_cmd(block_cmd(0, 7, 7, 5, 0));
+    wait_started(kd);
+    require(sb.start[kd] == s, $sformatf("CTU D started in cycle %0d, planned %0d", sb.start[kd], s));
+    wait_results(kd + 2);
+    value = sb.expected[kd + 1];
+    require(value[15:0] != 16'h00f8, "cell cleared at the CTU start still gives (-8,0)");
+    push_block_rows(kd, 0);
+    wait_results(kd + 5);
+
+    require(sb.cnt_set_cancelled >= 1, "no set cancelled by a CTU start");
+    require(sb.cnt_tag_jumps >= 1, "no jump in the tags");
+    require(sb.cnt_left_rows >= 32, $sformatf("only %0d rows of a left CTU", sb.cnt_left_rows));
+    require(sb.cnt_stale_rows >= 40, $sformatf("only %0d stale rows", sb.cnt_stale_rows));
+    finish_test();
+  endtask
+
+  // TEST: EDGES AND REGISTER RULES
+  task automatic read_at_write(logic [7:0] addr, logic [31:0] value, logic [31:0] old);
+    logic [31:0] data;
+    bit got_read;
+    bit got_write;
+    axil_acquire();
+    axil_edge();
+    axil_awaddr = addr;
+    axil_awvalid = 1'b1;
+    axil_wdata = value;
+    axil_wstrb = 4'hf;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b1;
+    @(negedge axil_clk);
+    require(axil_awready && axil_wready, "idle AXI4-Lite slave does not take a write at once");
+    axil_edge();
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_araddr = addr;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b1;
+    @(negedge axil_clk);
+    require(axil_arready, "idle AXI4-Lite slave does not take a read at once");
+    axil_edge();
+    axil_arvalid = 1'b0;
+    got_read = 0;
+    got_write = 0;
+    for (int i = 0; i < 8 && !(got_read && got_write); i++) begin
+      @(negedge axil_clk);
+      if (axil_rvalid && !got_read) begin
+        got_read = 1;
+        data = axil_rdata;
+      end
+      if (axil_bvalid)
+        got_write = 1;
+      axil_edge();
+      if (got_read)
+        axil_rready = 1'b0;
+      if (got_write)
+        axil_bready = 1'b0;
+    end
+    axil_rready = 1'b0;
+    axil_bready = 1'b0;
+    axil_busy = 1'b0;
+    require(got_read && got_write, "read or write response missing");
+    require(data == old, $sformatf("read in the edge of the write returned %h, expected the old %h", data, old));
+    axil_expect(addr, value);
+  endtask
+
+  task automatic register_rules();
+    int done;
+    axil_write(8'h00, 32'hffff_ffff, 4'hf, 2'b00, done);
+    axil_expect(8'h00, id_value());
+    axil_expect(8'h24, 32'h0, 2'b10);
+    axil_expect(8'h80, 32'h0, 2'b10);
+    axil_expect(8'hfc, 32'h0, 2'b10);
+    axil_write(8'h24, 32'h1234_5678, 4'hf, 2'b10, done);
+    axil_write(8'hc4, 32'hffff_ffff, 4'hf, 2'b10, done);
+    for (int i = 0; i < 6; i++)
+      axil_expect(reg_addr(i), regs_field(REGS_DEFAULT, i));
+
+    // unlisted bits, byte strobes and the ignored address bits
+    axil_write(8'h0c, 32'hffff_ffff, 4'hf, 2'b00, done);
+    axil_expect(8'h0c, 32'h0000_3f7f);
+    axil_write(8'h10, 32'hffff_ffff, 4'hf, 2'b00, done);
+    axil_expect(8'h10, 32'h1fff_1fff);
+    axil_write(8'h04, 32'hffff_fff0, 4'hf, 2'b00, done);
+    axil_expect(8'h04, 32'h0);
+    axil_write(8'h08, 32'h1234_5678, 4'b0010, 2'b00, done);
+    axil_expect(8'h08, 32'h0000_56c0);
+    axil_write(8'h09, 32'h0000_00aa, 4'b0001, 2'b00, done);
+    axil_expect(8'h0b, 32'h0000_56aa);
+    axil_write(8'h08, 32'hffff_ffff, 4'b0000, 2'b00, done);
+    axil_expect(8'h08, 32'h0000_56aa);
+    axil_write(8'h14, 32'hdead_beef, 4'b1010, 2'b00, done);
+    axil_expect(8'h14, 32'hde00_be00);
+    axil_write(8'h18, 32'h1234_5678, 4'b1000, 2'b00, done);
+    axil_expect(8'h18, 32'h1200_0000);
+    axil_write(8'h1c, 32'hffff_ffff, 4'hf, 2'b00, done);
+    axil_expect(8'h1c, 32'h0);
+    axil_write(8'h20, 32'hffff_ffff, 4'hf, 2'b00, done);
+    axil_expect(8'h20, 32'h0);
+    read_at_write(8'h18, 32'h0bad_cafe, 32'h1200_0000);
+
+    // back to the defaults before the first command
+    for (int i = 0; i < 6; i++)
+      axil_write(reg_addr(i), regs_field(REGS_DEFAULT, i), 4'hf, 2'b00, done);
+    for (int i = 0; i < 6; i++)
+      axil_expect(reg_addr(i), regs_field(REGS_DEFAULT, i));
+    sb.regfile = REGS_DEFAULT;
+    sb.add_cfg(done + 50, REGS_DEFAULT);
+    wait_cycle(done + 50);
+  endtask
+
+  // One CTU, started by its first block and followed by its left CTU as late rows, then the other
+  // blocks. Tags step by two, so every start clears both bitmaps and the left slot holds only those rows.
+  int edge_seq = 1;
+
+  task automatic edge_ctu(int cx, int cy, int count, bit with_left);
+    int tag;
+    int k;
+    tag = edge_seq & 3;
+    edge_seq += 2;
+    push_ctu(cx, cy);
+    k = sb.nblk + cmd_q.size();
+    push_cmd(block_cmd(tag, 0, 0, cx, cy));
+    wait_started(k);
+    if (with_left)
+      push_ctu_rows((tag + 3) & 3, cx - 1, cy);
+    queue_blocks(tag, cx, cy, 1, count - 1);
+    wait_results(k + count);
+  endtask
+
+  task automatic test_edges();
+    regs_t r;
+    int k;
+    int tag;
+    int wf [5];
+    logic [63:0] ahead;
+    watchdog_cycles = 150000;
+    start_run();
+    register_rules();
+    auto_recon = 1'b1;
+
+    // picture edges, with CTU (2,1) of a 148 by 94 picture and a CTU at ctu_x 0
+    r = REGS_DEFAULT;
+    r.pic_size = {16'd94, 16'd148};
+    set_config(r);
+    edge_ctu(2, 1, 5, 1'b1);
+    edge_ctu(0, 0, 3, 1'b0);
+
+    // tile columns start at ctu_x 3 and 34
+    r = REGS_DEFAULT;
+    r.tile0 = 32'h0000_0008;
+    r.tile1 = 32'h0000_0004;
+    set_config(r);
+    edge_ctu(3, 0, 3, 1'b1);
+    edge_ctu(4, 0, 3, 1'b1);
+    edge_ctu(34, 0, 3, 1'b1);
+
+    // slice start
+    slice_default = 1'b1;
+    edge_ctu(5, 1, 3, 1'b1);
+    slice_default = 1'b0;
+
+    // wavefront limits
+    wf = '{-40, -8, 0, 12, 127};
+    tag = edge_seq & 3;
+    edge_seq += 2;
+    push_ctu(6, 1);
+    k = sb.nblk + cmd_q.size();
+    push_cmd(block_cmd(tag, 0, 0, 6, 1));
+    wait_started(k);
+    push_ctu_rows((tag + 3) & 3, 5, 1);
+    for (int i = 0; i < 5; i++)
+      push_cmd(make_cmd(tag, zx(i + 1), zy(i + 1), 6, 1, -4, 0, 32, wf[i], 1'b0));
+    wait_results(k + 6);
+
+    // left CTU off, then lambda term off
+    r = REGS_DEFAULT;
+    r.mode = 32'h0;
+    set_config(r);
+    edge_ctu(7, 1, 3, 1'b1);
+    r.mode = 32'h2;
+    set_config(r);
+    edge_ctu(8, 1, 3, 1'b1);
+
+    // a window that no lane count divides
+    set_config(window_regs(-13, -5, 7, 11));
+    edge_ctu(9, 1, 8, 1'b1);
+
+    // a write during a CTU leaves its later blocks on the copy taken at its start
+    set_config(REGS_DEFAULT);
+    tag = edge_seq & 3;
+    edge_seq += 2;
+    push_ctu(12, 2);
+    k = sb.nblk + cmd_q.size();
+    queue_blocks(tag, 12, 2, 0, 4);
+    set_config(window_regs(8, 0, 16, 8));
+    require(sb.start[k] >= 0 && sb.start[k + 3] < 0, "the write did not land inside the CTU");
+    wait_results(k + 4);
+    require(sb.blk_cfg[k + 3] == REGS_DEFAULT, "a block after the write took the new window");
+
+    // no valid candidate, since nothing to the right of a block is reconstructed
+    k = sb.nblk + cmd_q.size();
+    edge_ctu(10, 1, 3, 1'b1);
+    for (int i = 0; i < 3; i++)
+      require(sb.expected[k + i] == {5{32'hffff_0000}},
+              "block with no valid candidate reports one");
+
+    // largest window, with the cells ahead of the blocks already reconstructed
+    set_config(window_regs(-64, -32, 128, 64));
+    tag = edge_seq & 3;
+    edge_seq += 2;
+    push_ctu(11, 1);
+    k = sb.nblk + cmd_q.size();
+    push_cmd(block_cmd(tag, 0, 0, 11, 1));
+    wait_started(k);
+    push_ctu_rows((tag + 3) & 3, 10, 1);
+    ahead = '0;
+    for (int b = 48; b < 64; b++)
+      ahead[zy(b) * 8 + zx(b)] = 1'b1;
+    ahead[0] = 1'b1;
+    push_ctu_rows(tag, 11, 1, ahead);
+    push_cmd(block_cmd(tag, 3, 3, 11, 1));
+    push_cmd(block_cmd(tag, 4, 4, 11, 1));
+    wait_results(k + 3);
+    finish_test();
+  endtask
+
+  // TEST: RANDOM LEGAL TRAFFIC
+  function automatic regs_t random_regs();
+    regs_t r;
+    int w;
+    int h;
+    int x;
+    int y;
+    do begin
+      w = rng_test.chance(10) ? rng_test.range(1, 128) : rng_test.range(1, 64);
+      h = rng_test.chance(10) ? rng_test.range(1, 64) : rng_test.range(1, 16);
+    end while (((w + lanes - 1) / lanes) * (h + 7) > 500);
+    x = rng_test.chance(70) ? rng_test.range(-w - 16, 8 - w) : rng_test.range(-128, 64 - w);
+    if (x < -128)
+      x = -128;
+    y = rng_test.chance(70) ? rng_test.range(-h - 8, 4 - h / 2) : rng_test.range(-64, 64 - h);
+    if (y < -64)
+      y = -64;
+    r = window_regs(x, y, w, h);
+    r.mode = rng_test.chance(60) ? 32'h3 : 32'(rng_test.range(0, 3));
+    if (rng_test.chance(20))
+      r.pic_size = {3'd0, 13'(rng_test.range(64, 1200)), 3'd0, 13'(rng_test.range(64, 2000))};
+    if (rng_test.chance(20)) begin
+      r.tile0 = rng_test.next() & rng_test.next();
+      r.tile1 = rng_test.next() & rng_test.next();
+    end
+    return r;
+  endfunction
+
+  task automatic test_random();
+    int tag;
+    int cx;
+    int cy;
+    int count;
+    int first;
+    bit zorder;
+    watchdog_cycles = 250000;
+    start_run();
+    cmd_gap = rng_test.range(0, 40);
+    org_gap = rng_test.range(0, 40);
+    rec_gap = rng_test.range(0, 40);
+    axil_jitter = rng_test.range(0, 3);
+    ready_spells = 1'b1;
+    spell_low_min = 1;
+    spell_low_max = rng_test.range(2, 200);
+    spell_high_min = 1;
+    spell_high_max = rng_test.range(2, 100);
+    auto_recon = 1'b1;
+    recon_max = rng_test.chance(50) ? 20 : 400;
+    background_on = 1'b1;
+    fork
+      status_reads();
+    join_none
+    tag = 0;
+    cx = 1;
+    cy = 0;
+    for (int n = 0; n < 24; n++) begin
+      if (n > 0 && rng_test.chance(30))
+        set_config(random_regs());
+      tag = (tag + (rng_test.chance(85) ? 1 : rng_test.range(2, 3))) & 3;
+      if (rng_test.chance(80))
+        cx = (cx + 1) % 64;
+      else
+        cx = rng_test.range(0, 40);
+      if (rng_test.chance(15))
+        cy = rng_test.range(0, 16);
+      if (rng_test.chance(20))
+        push_discarded(rng_test.chance(50) ? rng_test.range(1, 255) : rng_test.range(257, 400));
+      push_ctu(cx, cy);
+      count = rng_test.range(1, 12);
+      zorder = rng_test.chance(70);
+      first = rng_test.range(0, 64 - count);
+      slice_default = rng_test.chance(10);
+      wf_default = rng_test.chance(70) ? 127 : rng_test.range(-60, 70);
+      lambda_max = rng_test.chance(30) ? 255 : 64;
+      for (int b = 0; b < count; b++)
+        if (zorder)
+          push_cmd(block_cmd(tag, zx(first + b), zy(first + b), cx, cy));
+        else
+          push_cmd(block_cmd(tag, rng_test.range(0, 7), rng_test.range(0, 7), cx, cy));
+
+      // Late rows of an old CTU can meet a later CTU with the same tag, so both slots are
+      // filled once at the start and a cell set that way never reads unwritten memory.
+      if (n == 0) begin
+        wait_started(0);
+        push_ctu_rows(tag, cx, cy);
+        push_ctu_rows((tag + 3) & 3, cx - 1, cy);
+      end
+      if (rng_test.chance(30))
+        push_stale_burst((tag + 2) & 3, rng_test.range(1, 30), 0);
+      while (cmd_q.size() > 16)
+        tick();
+    end
+    wait_idle();
+    finish_test();
+  endtask
+
+  // MAIN
+  initial begin
+    int value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    log_on = $value$plusargs("log=%d", value) && value != 0;
+    sb = new();
+    sb.log_on = log_on;
+    rng_test = new(64'(seed) * 64'd1000003 + 64'd1);
+    rng_drive = new(64'(seed) * 64'd1000003 + 64'd2);
+    rng_ready = new(64'(seed) * 64'd1000003 + 64'd3);
+    rng_recon = new(64'(seed) * 64'd1000003 + 64'd4);
+    rng_axil = new(64'(seed) * 64'd1000003 + 64'd5);
+    pic_seed = seed * 7 + 3;
+    case (test_name)
+      "workload":     test_workload();
+      "r1":           test_r1();
+      "serial":       test_serial();
+      "backpressure": test_backpressure();
+      "late_org":     test_late_org();
+      "core_reset":   test_core_reset();
+      "axil_reset":   test_axil_reset();
+      "both_resets":  test_both_resets();
+      "tags":         test_tags();
+      "edges":        test_edges();
+      "random":       test_random();
+      default:        bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
