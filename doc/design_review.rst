@@ -35,7 +35,7 @@ Bench runs are named by their ``+test`` plusarg.
        conflicting writes pushed a result past 19 cycles.
      - serious
      - A held read holds only the read. The lanes and tags step when a new
-       reference row is taken, and A10 to A14 move on valid bits.
+       reference row is taken, and A10 to A13 move on valid bits.
      - ``serial`` (one command at a time, write bursts on the needed banks,
        19-cycle assertion)
    * - R3

@@ -523,8 +523,9 @@ A candidate's SAD builds up over eight array steps: row r of a lane serves
 the candidate whose top row is r rows above the reference row. Every row sees
 the same reference row, so a candidate completes in the step that follows its
 last read. Stages A2 onwards are listed by the read that completes the
-candidate. An array step takes two cycles because an absolute difference, the
-row's adder tree and the partial-sum add do not fit one period at SS. The row
+candidate. Each array step is pipelined over two cycles, because an absolute
+difference, the row's adder tree and the partial-sum add do not fit one
+period at SS. The row
 sums advance in the cycle after the reference registers take a new row, the
 partial sums and the tag pipeline follow one cycle later, and all of them hold
 otherwise. Stages A10 to A13 move on their own valid bits and never stall. A

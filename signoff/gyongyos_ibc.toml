@@ -39,3 +39,39 @@ max = 19
 [[goal]]
 figure = "bench_rec_visible_cycles"
 max = 5
+
+# PORT BUDGETS
+# The ready outputs and res_ready are left open by the requirements; the interface
+# specification gives them these budgets.
+[[timing.port]]
+name = "org_tready"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "cmd_ready"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "rec_ready"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "res_ready"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+# Scan shift runs at 10 ns and keeps the functional port delays, which bound the shift
+# budgets from below.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

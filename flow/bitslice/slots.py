@@ -1,0 +1,197 @@
+import re
+from collections import namedtuple
+
+# MASTERS
+FLOP_MASTER = re.compile(r"(DFF|SDF)")
+# The scan step swaps every flop for its scan twin in place, so a slot is as wide as the
+# widest twin that the swap can pick, plus a site to keep neighbours from abutting.
+SCAN_MASTERS = ("SDFHx1_ASAP7_75t_L", "SDFHx2_ASAP7_75t_L")
+SLOT_GAP_SITES = 1
+
+# FLOORPLAN
+SOUTH_MACROS = re.compile(r"u_org_bank\d/u_ram")
+NORTH_MACROS = re.compile(r"u_rec_bank\d/u_ram")
+
+# DENSITY
+# A register row is filled to at most this share, and the lane logic takes the rows between.
+ROW_FILL = 0.6
+REF_ROWS = 4            # site rows at the band's north edge
+TAIL_SHARE = 0.5        # height of the cost tail against one lane row
+LEG_ROW_SHARE = 0.5     # share of the cost block rows that carry registers
+MAX_NUDGE = 4.0         # um a slot may slide along its row around a tap or a neighbour
+
+# LEVELS
+# Each region stacks its levels from north to south. A level holds one or more tracks side by
+# side, and a track spreads its columns evenly over its share of the region's width.
+LANE_ROWS = 8
+LANE_LEVELS = ("cur", "sum", "carry", "partial", "pipe")
+TAIL_LEVELS = ("pair_half", "pair_top", "pair_bottom", "bottom")
+LEG_LEVELS = ("cost", "min_cost", "min_lane", "best_cost", "best_vector")
+
+PIXEL_BITS = 8
+ROW_PIXELS = 8
+ROW_BITS = PIXEL_BITS * ROW_PIXELS
+SUM_WEIGHTS = 12        # partial sums are at most 12 bits, and row sums use the same grid
+PAIR_BITS = 14
+PARTITIONS = 5
+COST_BITS = 16
+LANE_INDEX_BITS = 2
+
+# A slot in a lane strip, its tail or the cost block: region, unit (lane row or tail), level
+# (name and rank within the name), track span as fractions of the region width, column count
+# and column.
+Slot = namedtuple("Slot", "region unit level span count column")
+# A reference register slot lies on the band's north edge, midway between the columns of the
+# lanes that read it.
+RefSlot = namedtuple("RefSlot", "pixel bit anchors")
+
+WHOLE = (0.0, 1.0)
+HALVES = ((0.0, 0.5), (0.5, 1.0))
+
+
+def lane_slot(lane, unit, level, span, count, column):
+    return Slot(("lane", lane), unit, (level, 0), span, count, column)
+
+
+# LANE ROWS
+# Columns are the bit positions of the row word, pixel 0 bit 0 at the west edge of the strip,
+# so each absolute-difference unit sits on the eight columns of its pixel.
+def current_row(lane, index):
+    row, bit = divmod(index, ROW_BITS)
+    return lane_slot(lane, row, "cur", WHOLE, ROW_BITS, bit)
+
+
+# Row sums and carries of a half row lie on the weight grid of that half, over the columns of
+# its four pixels, under the partial sum bit of the same weight.
+def row_sum(lane, index):
+    pair, weight = divmod(index, 9)
+    row, half = divmod(pair, 2)
+    return lane_slot(lane, row, "sum", HALVES[half], SUM_WEIGHTS, weight)
+
+
+def row_carry(lane, index):
+    pair, weight = divmod(index, 9)
+    row, half = divmod(pair, 2)
+    return lane_slot(lane, row, "carry", HALVES[half], SUM_WEIGHTS, weight + 1)
+
+
+def partial(half, row):
+    def decode(lane, index):
+        return lane_slot(lane, row, "partial", HALVES[half], SUM_WEIGHTS, index)
+    return decode
+
+
+def carried(half, row=None):
+    def decode(lane, index):
+        stage, weight = divmod(index, SUM_WEIGHTS)
+        return lane_slot(lane, 4 + stage if row is None else row, "pipe", HALVES[half], SUM_WEIGHTS, weight)
+    return decode
+
+
+# COST TAIL
+# The pair sums of a lane sit at the south end of its strip, under the quadrant sums they add.
+def pair_sum(lane, index):
+    lane, rest = divmod(index, (PARTITIONS - 1) * PAIR_BITS)
+    partition, bit = divmod(rest, PAIR_BITS)
+    partition += 1
+    if partition in (3, 4):
+        return lane_slot(lane, LANE_ROWS, "pair_half", HALVES[partition - 3], PAIR_BITS, bit)
+    return lane_slot(lane, LANE_ROWS, "pair_top" if partition == 1 else "pair_bottom", WHOLE, PAIR_BITS, bit)
+
+
+def bottom_sum(lane, index):
+    lane, bit = divmod(index, PAIR_BITS - 1)
+    return lane_slot(lane, LANE_ROWS, "bottom", WHOLE, PAIR_BITS, bit)
+
+
+def pair_valid(lane, index):
+    return lane_slot(index, LANE_ROWS, "bottom", WHOLE, PAIR_BITS, PAIR_BITS - 1)
+
+
+# COST BLOCK
+# Columns are partition and bit, so the min-tree compares every lane's cost of one partition
+# bit on a single column, and the running best lies under it.
+LEG_COLUMNS = PARTITIONS * COST_BITS
+
+
+def leg_slot(level, column, rank=0):
+    return Slot(("leg",), 0, (level, rank), WHOLE, LEG_COLUMNS, column)
+
+
+def partition_cost(lane, index):
+    lane, rest = divmod(index, LEG_COLUMNS)
+    return leg_slot("cost", rest, lane)
+
+
+def min_cost(lane, index):
+    return leg_slot("min_cost", index)
+
+
+def min_lane(lane, index):
+    partition, bit = divmod(index, LANE_INDEX_BITS)
+    return leg_slot("min_lane", partition * COST_BITS + bit)
+
+
+def running_best(lane, index):
+    partition, bit = divmod(index, 2 * COST_BITS)
+    if bit >= COST_BITS:
+        return leg_slot("best_cost", partition * COST_BITS + bit - COST_BITS)
+    return leg_slot("best_vector", partition * COST_BITS + bit)
+
+
+# REFERENCE ROW
+# Synthesis keeps one flop per reference pixel, because lane l takes pixels l to l + 7 of the
+# aligned read. Whichever lane's copy survives, pixel p is read by every lane l with
+# 0 <= p - l <= 7 on the columns of its own pixel p - l.
+def reference(lane_count):
+    def decode(lane, index):
+        lane, rest = divmod(index, ROW_BITS)
+        pixel_in_lane, bit = divmod(rest, PIXEL_BITS)
+        pixel = lane + pixel_in_lane
+        anchors = tuple((reader, (pixel - reader) * PIXEL_BITS + bit) for reader in range(lane_count)
+                        if 0 <= pixel - reader < ROW_PIXELS)
+        return RefSlot(pixel, bit, anchors)
+    return decode
+
+
+# GROUPS
+# A group is reported under its name, and several patterns may share one. Patterns are matched against the flat instance name without escapes and without the flop
+# suffix that synthesis appends ($_DFF_P_ and the like). A pattern's lane group, if any, is
+# the first number, and the flop index is the last. A group without a lane number gets None
+# and takes the lane from the index.
+Group = namedtuple("Group", "name pattern decode")
+LANE = r"g_lane\[(\d+)\]\.u_lane/"
+
+
+def groups(lane_count):
+    table = [
+        ("current rows", LANE + r"cur_rows\[(\d+)\]", current_row),
+        ("row sums", LANE + r"row_sum\[(\d+)\]", row_sum),
+        ("row carries", LANE + r"row_carry\[(\d+)\]", row_carry),
+    ]
+    for half, side in enumerate(("left", "right")):
+        for row in range(4):
+            table.append(("partial sums", LANE + rf"top_{side}{row}\[(\d+)\]", partial(half, row)))
+        for row in range(4, 7):
+            table.append(("partial sums", LANE + rf"bottom_{side}{row}\[(\d+)\]", partial(half, row)))
+        table.append(("top quadrant delay", LANE + rf"carry_{side}\[(\d+)\]", carried(half)))
+    for quadrant, half, level in (("bl", 0, "partial"), ("br", 1, "partial"), ("tl", 0, "pipe"), ("tr", 1, "pipe")):
+        decode = partial(half, 7) if level == "partial" else carried(half, 7)
+        table.append(("quadrant sums", LANE + rf"sad_{quadrant}\[(\d+)\]", decode))
+    table += [
+        ("reference row", r"u_ref_align/ref_rows\[(\d+)\]", reference(lane_count)),
+        ("pair sums", r"u_cost/pair\[(\d+)\]", pair_sum),
+        ("bottom sums", r"u_cost/bottom\[(\d+)\]", bottom_sum),
+        ("pair valid", r"u_cost/pair_ok\[(\d+)\]", pair_valid),
+        ("partition costs", r"u_cost/cost\[(\d+)\]", partition_cost),
+        ("min-tree costs", r"u_select/min_cost\[(\d+)\]", min_cost),
+        ("min-tree lanes", r"u_select/min_lane\[(\d+)\]", min_lane),
+        ("running best", r"u_select/best\[(\d+)\]", running_best),
+    ]
+    return [Group(name, re.compile(pattern), decode) for name, pattern, decode in table]
+
+
+# Every flop in these scopes must belong to a group, so a register added to the lane in the
+# RTL stops the flow until it has a slot.
+CLAIMED_SCOPES = (re.compile(LANE),)
+LANE_SCOPE = re.compile(r"g_lane\[(\d+)\]\.")

@@ -1,0 +1,246 @@
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_port_center {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc scan_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  error "scan_stitch: [$inst getName] has no input"
+}
+
+# Removes a tie cell whose net has no other load left.
+proc scan_drop_tie {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
+  set tie [[lindex [$net getITerms] 0] getInst]
+  if {[string match TIE* [[$tie getMaster] getName]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
+# Follows a net back through buffers to an input port, if one drives it.
+proc scan_port_behind {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return "" }
+    set net [[scan_input [$driver getInst]] getNet]
+  }
+  return ""
+}
+
+# Follows a clock net back through buffers, inverters and clock gates to its port.
+proc scan_clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [scan_driver $net]
+    if {$driver eq ""} { return "undriven net [$net getName]" }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
+      set net [[scan_input $inst] getNet]
+    } else {
+      return "[string map {\\ {}} [$inst getName]] ($master_name)"
+    }
+    if {$net eq "NULL"} { return "an open input of [$inst getName]" }
+  }
+  return "a loop at [$net getName]"
+}
+
+# Orders one chain as a serpentine over columns of equal count, and picks the column count that
+# gives the shortest chain with its port wires.
+proc scan_order {flops start finish} {
+  set by_x [lsort -integer -index {1 0} $flops]
+  set count [llength $by_x]
+  set best_length -1
+  for {set columns 1} {$columns <= 64 && $columns <= $count} {incr columns} {
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set first [expr {$column * $count / $columns}]
+      set last [expr {($column + 1) * $count / $columns - 1}]
+      set part [lsort -integer -index {1 1} [lrange $by_x $first $last]]
+      lappend order {*}[expr {$column % 2 ? [lreverse $part] : $part}]
+    }
+    set length 0
+    set here $start
+    foreach flop $order {
+      set there [lindex $flop 1]
+      incr length [expr {abs([lindex $there 0] - [lindex $here 0]) + abs([lindex $there 1] - [lindex $here 1])}]
+      set here $there
+    }
+    incr length [expr {abs([lindex $finish 0] - [lindex $here 0]) + abs([lindex $finish 1] - [lindex $here 1])}]
+    if {$best_length < 0 || $length < $best_length} {
+      set best_length $length
+      set best_order $order
+      set best_columns $columns
+    }
+  }
+  list $best_order $best_length $best_columns
+}
+
+# The body runs in a proc so that the stage script's own variables are left alone.
+proc scan_stitch_chains {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_chains 7
+  set first_stage_pattern {*sync/stage1*}
+  if {[info exists ::env(SCAN_CHAIN_FILE)]} {
+    set chain_file $::env(SCAN_CHAIN_FILE)
+  } else {
+    set chain_file $::env(FLOW_DIR)/scan_chains.txt
+  }
+
+  set enable_net [[$block findBTerm scan_en] getNet]
+  if {$enable_net eq "NULL"} { error "scan_stitch: scan_en has no net" }
+
+  # SCAN ENABLES
+  # Clock gates take scan_en as their test enable in the RTL. Any that lost it is put back.
+  # Timing-driven placement may have kept buffers on scan_en, which count as the port.
+  set rewired 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match ICG* $master_name] && ![string match SDFH* $master_name]} continue
+    set enable [$inst findITerm SE]
+    set old [$enable getNet]
+    if {$old eq "NULL" || [scan_port_behind $old] ne "scan_en"} {
+      puts "scan_stitch: SE of [string map {\\ {}} [$inst getName]] was on [expr {$old eq "NULL" ? "no net" : [$old getName]}], now on scan_en"
+      $enable disconnect
+      $enable connect $enable_net
+      incr rewired
+    }
+  }
+
+  # CLOCK DOMAINS
+  set core {}
+  set axil {}
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match SDFH* $master_name]} continue
+    if {[string match $first_stage_pattern $name]} {
+      error "scan_stitch: $name is a synchronizer first stage and must stay a plain flop"
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} { error "scan_stitch: $name has no clock" }
+    if {![dict exists $roots [$clock_net getName]]} {
+      dict set roots [$clock_net getName] [scan_clock_port $clock_net]
+    }
+    set root [dict get $roots [$clock_net getName]]
+    switch -- $root {
+      clk { lappend core [list $inst [scan_center $inst]] }
+      axil_clk { lappend axil [list $inst [scan_center $inst]] }
+      default { error "scan_stitch: the clock of $name comes from $root, not from clk or axil_clk" }
+    }
+  }
+  if {[llength $core] < $core_chains || [llength $axil] == 0} {
+    error "scan_stitch: [llength $core] clk flops and [llength $axil] axil_clk flops are too few for the chains"
+  }
+
+  # CHAIN MEMBERS
+  # The clk flops are cut into strips of equal count from west to east, so that chain numbers
+  # rise in the same direction as the scan ports on the south edge.
+  set core [lsort -integer -index {1 0} $core]
+  set members {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * [llength $core] / $core_chains}]
+    set last [expr {($chain + 1) * [llength $core] / $core_chains - 1}]
+    lappend members [lrange $core $first $last]
+  }
+  lappend members $axil
+
+  # STITCH
+  set listing [open $chain_file w]
+  puts $listing "chain order instance"
+  set chain 0
+  foreach flops $members {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan_stitch: chain $chain has no scan ports" }
+    lassign [scan_order $flops [scan_port_center $block "scan_in\[$chain\]"] \
+      [scan_port_center $block "scan_out\[$chain\]"]] order length columns
+
+    set previous [$scan_in getNet]
+    set position 0
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      set serial [$inst findITerm SI]
+      set old [$serial getNet]
+      if {$old ne "NULL"} {
+        $serial disconnect
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+      }
+      $serial connect $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_chain${chain}_$position"]
+      }
+      set previous [$output getNet]
+      puts $listing "$chain $position [string map {\\ {}} [$inst getName]]"
+      incr position
+    }
+
+    # SCAN OUT
+    # The RTL ties scan_out low through a buffer, which stays as the port's driver with its
+    # input moved to the chain's last QN. A tie that drives the port itself gives way to a new buffer.
+    set port_net [$scan_out getNet]
+    set driver [scan_driver $port_net]
+    if {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set input [scan_input [$driver getInst]]
+      set old [$input getNet]
+      $input disconnect
+      scan_drop_tie $old
+    } else {
+      if {$driver ne ""} {
+        set tie [$driver getInst]
+        if {![string match TIE* [[$tie getMaster] getName]]} {
+          error "scan_stitch: scan_out\[$chain\] is driven by [[$tie getMaster] getName], not by a tie"
+        }
+        $driver disconnect
+        set used 0
+        foreach iterm [$tie getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set used 1 }
+        }
+        if {!$used} { odb::dbInst_destroy $tie }
+      }
+      set last [lindex $order end 0]
+      regexp {_ASAP7_75t_(L|R|SL)$} [[$last getMaster] getName] -> vt
+      set buffer [odb::dbInst_create $block [$db findMaster "BUFx2_ASAP7_75t_$vt"] "scan_out_buffer$chain"]
+      $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $port_net
+      set input [$buffer findITerm A]
+    }
+    $input connect $previous
+
+    puts [format "scan_stitch: chain %d of %d flops in %d columns, %.0f um, first %s, last %s" \
+      $chain [llength $order] $columns [expr {double($length) / $dbu}] \
+      [string map {\\ {}} [[lindex $order 0 0] getName]] [string map {\\ {}} [[lindex $order end 0] getName]]]
+    incr chain
+  }
+  close $listing
+  puts "scan_stitch: $rewired scan enables rewired, chains listed in $chain_file"
+}
+
+scan_stitch_chains
