@@ -24,6 +24,10 @@ module ibc_cmd
   logic [2:0]                 count_next;
   logic                       ready;
   logic                       push;
+  logic [FIELD_BITS-1:0]      head_q;
+  logic [FIELD_BITS-1:0]      head_after_pop;
+  logic [FIELD_BITS-1:0]      head_kept;
+  logic [1:0]                 second_ptr;
 
   assign cmd_ready = ready & ~rst;
   assign push = cmd_valid & cmd_ready;
@@ -49,7 +53,22 @@ module ibc_cmd
     end
   end
 
+  // HEAD REGISTER
+  // The head is a register of its own, so that the block start sees no queue mux. Both
+  // possible next heads are formed ahead of the pop, which only selects between them.
+  assign second_ptr = read_ptr + 2'd1;
+  assign head_after_pop = push && write_ptr == second_ptr ? cmd_data[FIELD_BITS-1:0] : entry[second_ptr];
+  assign head_kept = count == 3'd0 ? cmd_data[FIELD_BITS-1:0] : head_q;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_q <= head_after_pop;
+    end else begin
+      head_q <= head_kept;
+    end
+  end
+
   assign head_valid = count != 3'd0;
-  assign head = cmd_t'({11'd0, entry[read_ptr]});
+  assign head = cmd_t'({11'd0, head_q});
 
 endmodule
