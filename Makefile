@@ -6,7 +6,7 @@ SIGNOFF = signoff run signoff/gyongyos_ibc.toml
 SIGNOFF_CORES ?= 8
 PYTEST = python3 -m pytest -q
 
-.PHONY: test ci signoff-fast model-test bench-log early check-vt
+.PHONY: test ci signoff-fast model-test flow-ci early check-vt check-vt-bad xcheck xcheck-bad
 
 # CONTINUOUS INTEGRATION
 test: ci
@@ -14,12 +14,12 @@ test: ci
 ci: signoff-fast model-test flow-ci
 
 signoff-fast:
-	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci-fast
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-fast
 
 model-test:
 	$(PYTEST) tests/test_model.py tests/test_bench_log.py
 
-flow-ci: place check-floorplan check-floorplan-bad early
+flow-ci: place check-floorplan check-floorplan-bad early check-vt check-vt-bad xcheck xcheck-bad
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
@@ -36,3 +36,5 @@ xcheck: $(FLOW_DIR)/1_2_yosys.v
 
 xcheck-bad:
 	! python3 scripts/xcheck.py tests/cases/xcheck_bad_top.v --out build/xcheck_bad
+
+$(FLOW_DIR)/1_2_yosys.v: $(FLOW_DIR)/1_synth.odb ;
