@@ -155,7 +155,11 @@ on the rising edge of ``clk``, ``axil_clk`` ports on the rising edge of
      - chain's clock
      - low in the RTL, driven by the chains after stitching
 
-In function mode ``scan_en`` and ``scan_mode`` must be 0. The valid/ready
+In function mode ``scan_en`` and ``scan_mode`` must be 0. With ``scan_mode``
+at 1 and ``scan_en`` at 0 the block works as in function mode except that each
+reset port acts on its domain directly, without the synchronizer; ``scan_mode``
+may only fall once the reset ports have been high for two edges of each
+clock, or the domains drop back into reset. The valid/ready
 ports follow the usual rules: a transfer happens in every cycle in which
 valid and ready are high, the source holds its data and valid until then,
 and valid never waits for ready. The block's ready outputs do not depend on
@@ -183,7 +187,7 @@ The delays count from the mean clock arrival at the block's registers.
    * - ``res_ready``
      - 470 ps input delay
    * - ``org_tready``, ``rec_ready``, ``cmd_ready``
-     - 420 ps output delay; each is driven by a flop
+     - 420 ps output delay; each is a flop gated by the domain's reset
    * - ``axil_*``
      - 940 ps input and output delay on ``axil_clk``
 
@@ -354,7 +358,9 @@ AXI4-Lite behaviour
   is high while no write address is held, ``axil_wready`` while no write data
   is held. Once both are held and no response is waiting, the write is
   performed at the next edge, and ``axil_bvalid`` is high from the cycle
-  after. The held address and data are then released.
+  after. The held address and data are then released. A response counts as
+  waiting up to and including the cycle in which it transfers, so the next
+  write is performed one edge after its response is taken at the earliest.
 - ``axil_arready`` is high while no read response is waiting. The read
   returns the register as it stands at the edge that accepts the address,
   and ``axil_rvalid`` is high from the next cycle.

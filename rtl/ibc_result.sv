@@ -22,6 +22,7 @@ module ibc_result
   output status_t      status
 );
 
+  logic         offer;          // head register holds a result
   logic         tail_valid;
   logic [159:0] tail;
   logic         leave;
@@ -31,17 +32,19 @@ module ibc_result
   logic         tail_clk;
 
   // RESULT QUEUE
+  // The offer is withdrawn in the first cycle in reset, as the readies are.
+  assign res_valid = offer & ~rst;
   assign leave = res_valid && res_ready;
-  assign head_load = (best_done && (!res_valid || (leave && !tail_valid))) || (leave && tail_valid);
-  assign tail_load = best_done && res_valid && (tail_valid == leave);
+  assign head_load = (best_done && (!offer || (leave && !tail_valid))) || (leave && tail_valid);
+  assign tail_load = best_done && offer && (tail_valid == leave);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid <= 1'b0;
+      offer <= 1'b0;
       tail_valid <= 1'b0;
       res_pop <= 1'b0;
     end else begin
-      res_valid <= best_done || tail_valid || (res_valid && !leave);
+      offer <= best_done || tail_valid || (offer && !leave);
       tail_valid <= tail_load || (tail_valid && !leave);
       res_pop <= leave;
     end

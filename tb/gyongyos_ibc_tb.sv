@@ -831,7 +831,8 @@ package gyongyos_ibc_tb_pkg;
       if (in_reset) begin
         if (!prev_in_reset && log_on)
           $display("EV %0d CORE_RESET", c);
-        if (prev_in_reset && c >= 5 && (org_ready || rec_ready || cmd_ready || res_valid))
+        // The readies and res_valid are low from the first cycle in reset.
+        if (c >= 5 && (org_ready || rec_ready || cmd_ready || res_valid))
           fail($sformatf("core port active in reset: org_tready %0d rec_ready %0d cmd_ready %0d res_valid %0d",
                          org_ready, rec_ready, cmd_ready, res_valid));
         prev_in_reset = 1;
@@ -873,8 +874,10 @@ package gyongyos_ibc_tb_pkg;
       classify(c);
 
       // port checks on the state before this cycle's transfers
-      if (c > run_since && !rec_ready)
+      if (!rec_ready)
         fail("rec_ready low while the core is out of reset");
+      if (c == run_since && !org_ready)
+        fail("org_tready low in the first cycle out of reset");
       if (!buf_full[write_buf] && c >= buf_free_since[write_buf] + 2 && c >= buf_switch + 2 && c > run_since && !org_ready)
         fail($sformatf("org_tready low although buffer %0d is free since cycle %0d", write_buf,
                        buf_free_since[write_buf] > buf_switch ? buf_free_since[write_buf] : buf_switch));
@@ -1109,7 +1112,8 @@ module gyongyos_ibc_tb;
 
   // CORE MONITOR
   // Every clk-domain input changes right after a rising edge, so the values seen at the falling
-  // edge are the ones that the next rising edge samples.
+  // edge are the ones that the next rising edge samples. In scan mode the reset port drives the
+  // domain directly, in the same cycle.
   int   cyc = 1;
   int   clk_edges = 0;
   logic rst_sync1 = 1'b0;
@@ -1127,7 +1131,7 @@ module gyongyos_ibc_tb;
 
   always @(negedge clk) begin
     cyc = clk_edges + 1;
-    sb.step(cyc, !rst_sync2,
+    sb.step(cyc, scan_mode ? !rst_n : !rst_sync2,
             org_tvalid, org_tready, org_tdata, org_tlast,
             rec_valid, rec_ready, rec_addr, rec_data,
             cmd_valid, cmd_ready, cmd_data,
@@ -1290,18 +1294,28 @@ module gyongyos_ibc_tb;
     arst_sync2 <= arst_sync1;
   end
 
+  // channel state: address held, data held, write response waiting, read response waiting
+  bit   aw_held = 1'b0;
+  bit   w_held = 1'b0;
+  bit   b_waiting = 1'b0;
+  bit   r_waiting = 1'b0;
+
   always @(negedge axil_clk) begin
     bit in_reset;
+    bit write_go;
     acyc = axil_edges + 1;
-    in_reset = !arst_sync2;
+    in_reset = scan_mode ? !axil_rst_n : !arst_sync2;
     if (!axil_armed && in_reset && axil_arm_allowed)
       axil_armed = 1'b1;
     if (axil_armed) begin
       if (in_reset) begin
-        if (axil_prev_in_reset && acyc >= 5
-            && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid))
+        if (acyc >= 5 && (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid))
           bench_fail($sformatf("AXI4-Lite port active in reset (axil cycle %0d): awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
                                acyc, axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
+        aw_held = 1'b0;
+        w_held = 1'b0;
+        b_waiting = 1'b0;
+        r_waiting = 1'b0;
         sb.axil_run_clk = NEVER;
       end else begin
         if (axil_prev_in_reset)
@@ -1312,6 +1326,18 @@ module gyongyos_ibc_tb;
           if (prev_rvalid && !prev_rready && (!axil_rvalid || axil_rresp != prev_rresp || axil_rdata != prev_rdata))
             bench_fail("axil_rvalid, axil_rresp or axil_rdata changed before the read data was taken");
         end
+        if (axil_awready == aw_held || axil_wready == w_held || axil_bvalid != b_waiting
+            || axil_arready == r_waiting || axil_rvalid != r_waiting)
+          bench_fail($sformatf("AXI4-Lite channels out of step (axil cycle %0d): awready %0d wready %0d bvalid %0d arready %0d rvalid %0d, expected %0d %0d %0d %0d %0d",
+                               acyc, axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid,
+                               !aw_held, !w_held, b_waiting, !r_waiting, r_waiting));
+
+        // A write is performed at the edge after both halves are held with no response waiting.
+        write_go = aw_held && w_held && !b_waiting;
+        aw_held = (axil_awvalid && axil_awready) || (aw_held && !write_go);
+        w_held = (axil_wvalid && axil_wready) || (w_held && !write_go);
+        b_waiting = write_go || (b_waiting && !axil_bready);
+        r_waiting = (axil_arvalid && axil_arready) || (r_waiting && !axil_rready);
       end
       axil_prev_in_reset = in_reset;
     end
@@ -1683,14 +1709,28 @@ module gyongyos_ibc_tb;
 
   // RESETS
   // rst_n changes just after a clk edge and axil_rst_n just after an axil_clk edge, so the bench
-  // knows the first and last cycle that each domain spends in reset.
+  // knows the first and last cycle that each domain spends in reset. In scan mode a domain
+  // follows its port in the same cycle.
   task automatic core_reset(int length, output int run_cycle);
     clk_edge();
     rst_n = 1'b0;
     flush_core = 1'b1;
     repeat (length) clk_edge();
     rst_n = 1'b1;
-    run_cycle = cyc + 3;
+    run_cycle = cyc + (scan_mode ? 1 : 3);
+  endtask
+
+  // Scan mode is left only after the synchronizer has seen the port high for two edges, as the
+  // domain would otherwise drop back into reset.
+  task automatic scan_core_reset(int length, output int run_cycle);
+    scan_mode = 1'b1;
+    core_reset(length, run_cycle);
+    fork
+      begin
+        repeat (3) clk_edge();
+        scan_mode = 1'b0;
+      end
+    join_none
   endtask
 
   task automatic axil_clear();
@@ -1710,7 +1750,7 @@ module gyongyos_ibc_tb;
     repeat (length) axil_edge();
     axil_rst_n = 1'b1;
     rise_clk = cyc;
-    run_acyc = acyc + 3;
+    run_acyc = acyc + (scan_mode ? 1 : 3);
     if (window) begin
       sb.add_free(rise_clk, rise_clk + 56);
       sb.add_cfg(rise_clk + 56, REGS_DEFAULT);
@@ -2098,7 +2138,10 @@ module gyongyos_ibc_tb;
         default: tick(rng_test.range(100, 2500));
       endcase
       require(waited < 20000, $sformatf("reset trigger of round %0d not reached", round));
-      core_reset(8, run);
+      if (round == 2)
+        scan_core_reset(8, run);
+      else
+        core_reset(8, run);
     end
     wait_idle();
 
@@ -2193,7 +2236,9 @@ module gyongyos_ibc_tb;
       // CTU B starts inside the reset and keeps the core's copy, searching A's cells on its left
       if (i % 3 != 0)
         axil_leave_pending(i % 3 == 1);
+      // round 7 resets in scan mode, with a read response waiting
       k = sb.nblk;
+      scan_mode = i == 7;
       fork
         axil_reset(i % 2 == 0 ? 8 : 12, 1'b1, rise, arun);
         begin
@@ -2204,6 +2249,10 @@ module gyongyos_ibc_tb;
       require(sb.nstart > k && sb.start[k] < rise, "CTU B did not start inside the AXI4-Lite reset");
       cfg_ok = rise + 56;
       axil_expect(8'h0c, 32'h0000_0f3f, 2'b00, arun);
+
+      // scan mode ends once the synchronizer has released
+      repeat (2) axil_edge();
+      scan_mode = 1'b0;
       base = arun;
       seq = seq + 2;
       push_ctu(seq, 0);
@@ -2392,6 +2441,108 @@ module gyongyos_ibc_tb;
     axil_expect(addr, value);
   endtask
 
+  // Every byte lane of a register alone, then every lane but that one
+  task automatic byte_strobes(int index);
+    regs_t ones;
+    logic [31:0] mask;
+    logic [31:0] lane;
+    logic [31:0] value;
+    int done;
+    ones = '1;
+    mask = regs_field(regs_mask(ones), index);
+    for (int b = 0; b < 4; b++) begin
+      lane = 32'hff << (8 * b);
+      value = rng_axil.next();
+      axil_write(reg_addr(index), value, 4'hf, 2'b00, done);
+      axil_expect(reg_addr(index), value & mask);
+      axil_write(reg_addr(index), ~value, 4'(1 << b), 2'b00, done);
+      axil_expect(reg_addr(index), (value ^ lane) & mask);
+      axil_write(reg_addr(index), value, 4'hf ^ 4'(1 << b), 2'b00, done);
+      axil_expect(reg_addr(index), (value ^ lane) & mask);
+    end
+  endtask
+
+  // A second write is taken while the first response waits, and performed only after it
+  task automatic write_behind_response(logic [7:0] addr, logic [31:0] first, logic [31:0] second);
+    int responses;
+    axil_acquire();
+    axil_edge();
+    axil_awaddr = addr;
+    axil_awvalid = 1'b1;
+    axil_wdata = first;
+    axil_wstrb = 4'hf;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b0;
+    @(negedge axil_clk);
+    require(axil_awready && axil_wready, "idle AXI4-Lite slave does not take a write at once");
+    axil_edge();
+    axil_wdata = second;
+    @(negedge axil_clk);
+    while (!(axil_awready && axil_wready))
+      @(negedge axil_clk);
+    require(axil_bvalid, "second write taken before the first response");
+    axil_edge();
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    repeat (6) begin
+      @(negedge axil_clk);
+      require(axil_bvalid && !axil_awready && !axil_wready, "held write not waiting for the response");
+      axil_edge();
+    end
+    axil_busy = 1'b0;
+    axil_expect(addr, first);
+
+    axil_acquire();
+    axil_edge();
+    axil_bready = 1'b1;
+    responses = 0;
+    for (int i = 0; i < 8 && responses < 2; i++) begin
+      @(negedge axil_clk);
+      if (axil_bvalid) begin
+        require(axil_bresp == 2'b00, "write behind a response not answered OKAY");
+        responses++;
+      end
+      axil_edge();
+    end
+    axil_bready = 1'b0;
+    axil_busy = 1'b0;
+    require(responses == 2, "write behind a response gave no response of its own");
+    axil_expect(addr, second);
+  endtask
+
+  // A second read address waits while the first read response is not taken
+  task automatic read_behind_response(logic [7:0] addr, logic [31:0] value);
+    axil_acquire();
+    axil_edge();
+    axil_araddr = addr;
+    axil_arvalid = 1'b1;
+    axil_rready = 1'b0;
+    @(negedge axil_clk);
+    require(axil_arready, "idle AXI4-Lite slave does not take a read at once");
+    axil_edge();
+    axil_araddr = 8'h00;
+    repeat (6) begin
+      @(negedge axil_clk);
+      require(axil_rvalid && !axil_arready, "axil_arready high while a read response waits");
+      axil_edge();
+    end
+    axil_rready = 1'b1;
+    @(negedge axil_clk);
+    require(axil_rvalid && axil_rdata == value && axil_rresp == 2'b00,
+            $sformatf("first read returned %h, expected %h", axil_rdata, value));
+    axil_edge();
+    @(negedge axil_clk);
+    require(!axil_rvalid && axil_arready, "second read not taken once the first response left");
+    axil_edge();
+    axil_arvalid = 1'b0;
+    @(negedge axil_clk);
+    require(axil_rvalid && axil_rdata == id_value() && axil_rresp == 2'b00,
+            $sformatf("second read returned %h, expected the ID", axil_rdata));
+    axil_edge();
+    axil_rready = 1'b0;
+    axil_busy = 1'b0;
+  endtask
+
   task automatic register_rules();
     int done;
     axil_write(8'h00, 32'hffff_ffff, 4'hf, 2'b00, done);
@@ -2426,6 +2577,12 @@ module gyongyos_ibc_tb;
     axil_write(8'h20, 32'hffff_ffff, 4'hf, 2'b00, done);
     axil_expect(8'h20, 32'h0);
     read_at_write(8'h18, 32'h0bad_cafe, 32'h1200_0000);
+    for (int i = 0; i < 6; i++)
+      byte_strobes(i);
+
+    // channel rules while a response waits
+    write_behind_response(8'h14, 32'h1357_9bdf, 32'h2468_ace0);
+    read_behind_response(8'h14, 32'h2468_ace0);
 
     // back to the defaults before the first command
     for (int i = 0; i < 6; i++)
