@@ -75,3 +75,32 @@ output_ns = [0.0, 0.420]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "in scan mode each reset port drives its domain directly through the synchronizer's bypass mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc/req", "u_cfg_cdc/ack"]
+reason = "four-phase request and acknowledge of the register copy, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc/hold", "u_cfg_cdc/status_hold"]
+reason = "held data: the hold register is taken into the shadow on the synchronized acknowledge, the status hold register into the status registers on the synchronized request, and neither changes while its taker is enabled"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "the interface specification ignores the command's reserved bits and the byte offset within a 32-bit register"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
