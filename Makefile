@@ -1,6 +1,7 @@
 PROJECT_ROOT := $(abspath .)
 SHELL := /bin/bash
 include flow/flow.mk
+include flow/scan.mk
 
 SIGNOFF = signoff run signoff/gyongyos_ibc.toml
 SIGNOFF_CORES ?= 8
@@ -19,7 +20,7 @@ signoff-fast:
 model-test:
 	$(PYTEST) tests/test_model.py tests/test_bench_log.py
 
-flow-ci: place check-floorplan check-floorplan-bad early check-vt check-vt-bad xcheck xcheck-bad
+flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad early check-vt check-vt-bad xcheck xcheck-bad
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early

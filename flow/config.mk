@@ -23,8 +23,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl
 # The platform sets DONT_USE_CELLS with '=', so this list only binds when given on make's
-# command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# command line. DFFHQx4 has no scan twin. The scan flops SDFH stay free so that repair can
+# size them once they are swapped in; synthesis maps no flop to them, as they hold a mux.
+FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
 # CORNERS
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

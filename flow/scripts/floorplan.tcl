@@ -185,4 +185,7 @@ if {[llength $unplaced]} { error "pins left without a side: $unplaced" }
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) -halo_width_x $halo -halo_width_y $halo
 
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 write_db $flow_dir/2_floorplan.odb

@@ -9,6 +9,9 @@ if {[info exists ::env(REGISTER_SLICE_TCL)] && $::env(REGISTER_SLICE_TCL) ne ""}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
 write_db $flow_dir/3_place_gp.odb
 
 # REPAIR

@@ -15,11 +15,12 @@ proc scan_driver {net} {
   return ""
 }
 
-proc scan_input {inst} {
+# The first signal pin of a buffer or tie in the given direction (Input or Output).
+proc scan_pin {inst direction} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return $iterm }
+    if {[$iterm is${direction}Signal]} { return $iterm }
   }
-  error "scan_stitch: [$inst getName] has no input"
+  error "scan_stitch: [$inst getName] has no [string tolower $direction]"
 }
 
 # Removes a tie cell whose net has no other load left.
@@ -40,7 +41,7 @@ proc scan_port_behind {net} {
     }
     set driver [scan_driver $net]
     if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return "" }
-    set net [[scan_input [$driver getInst]] getNet]
+    set net [[scan_pin [$driver getInst] Input] getNet]
   }
   return ""
 }
@@ -58,7 +59,7 @@ proc scan_clock_port {net} {
     if {[string match ICG* $master_name]} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
-      set net [[scan_input $inst] getNet]
+      set net [[scan_pin $inst Input] getNet]
     } else {
       return "[string map {\\ {}} [$inst getName]] ($master_name)"
     }
@@ -96,6 +97,18 @@ proc scan_order {flops start finish} {
     }
   }
   list $best_order $best_length $best_columns
+}
+
+# Splits {pin x y} items at the median of their longer side until no group holds more than size.
+proc scan_clusters {items size} {
+  if {[llength $items] <= $size} { return [list $items] }
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {int(ceil([llength $items] / double($size) / 2.0)) * $size}]
+  concat [scan_clusters [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [scan_clusters [lrange $sorted $half end] $size]
 }
 
 # The body runs in a proc so that the stage script's own variables are left alone.
@@ -207,7 +220,7 @@ proc scan_stitch_chains {} {
     set port_net [$scan_out getNet]
     set driver [scan_driver $port_net]
     if {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-      set input [scan_input [$driver getInst]]
+      set input [scan_pin [$driver getInst] Input]
       set old [$input getNet]
       $input disconnect
       scan_drop_tie $old
@@ -240,6 +253,63 @@ proc scan_stitch_chains {} {
     incr chain
   }
   close $listing
+
+  # SCAN ENABLE TREE
+  # Timing-driven placement leaves scan_en on a string of some 35 buffers, 2.1 ns long where
+  # the constraints allow one core period. Those buffers give way to a tree over clusters of
+  # nearby enable pins.
+  set old_buffers {}
+  set sinks {}
+  set nets [list $enable_net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend old_buffers $inst
+        set output [[scan_pin $inst Output] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set old_nets [lmap inst $old_buffers {
+    set net [[scan_pin $inst Output] getNet]
+    expr {$net eq "NULL" ? [continue] : $net}
+  }]
+  foreach iterm $sinks { $iterm disconnect }
+  foreach inst $old_buffers { odb::dbInst_destroy $inst }
+  foreach net $old_nets { odb::dbNet_destroy $net }
+
+  set fanout 16
+  set leaf_fanout 32
+  set items [lmap iterm $sinks {list $iterm {*}[scan_center [$iterm getInst]]}]
+  set level 0
+  set added 0
+  while {[llength $items] > $fanout} {
+    set master [$db findMaster [expr {$level == 0 ? "BUFx4f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]]
+    set next {}
+    set index 0
+    foreach cluster [scan_clusters $items [expr {$level == 0 ? $leaf_fanout : $fanout}]] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / double([llength $cluster]))}]
+      set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+      [$buffer findITerm Y] connect $net
+      foreach item $cluster { [lindex $item 0] connect $net }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+      incr added
+    }
+    set items $next
+    incr level
+  }
+  foreach item $items { [lindex $item 0] connect $enable_net }
+  puts "scan_stitch: scan_en tree of $added buffers in $level levels replaces [llength $old_buffers], for [llength $sinks] pins"
   puts "scan_stitch: $rewired scan enables rewired, chains listed in $chain_file"
 }
 
