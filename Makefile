@@ -7,7 +7,7 @@ SIGNOFF = signoff run signoff/gyongyos_ibc.toml
 SIGNOFF_CORES ?= 8
 PYTEST = python3 -m pytest -q
 
-.PHONY: test ci signoff-fast model-test flow-ci early check-vt check-vt-bad xcheck xcheck-bad
+.PHONY: test ci signoff-fast model-test flow-ci early check-vt check-vt-bad xcheck xcheck-bad check-bitslice check-bitslice-bad
 
 # CONTINUOUS INTEGRATION
 test: ci
@@ -20,7 +20,7 @@ signoff-fast:
 model-test:
 	$(PYTEST) tests/test_model.py tests/test_bench_log.py
 
-flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad early check-vt check-vt-bad xcheck xcheck-bad
+flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad early check-vt check-vt-bad xcheck xcheck-bad
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
@@ -39,3 +39,16 @@ xcheck-bad:
 	! python3 scripts/xcheck.py tests/cases/xcheck_bad_top.v --out build/xcheck_bad
 
 $(FLOW_DIR)/1_2_yosys.v: $(FLOW_DIR)/1_synth.odb ;
+
+# BIT-SLICE REPORT
+BITSLICE = openroad -python -exit -no_init -no_splash -threads 1 scripts/bitslice.py report
+BITSLICE_ODB ?= $(FLOW_DIR)/3_place.odb
+
+check-bitslice: $(BITSLICE_ODB)
+	$(BITSLICE) --odb $< --netlist $(FLOW_DIR)/1_2_yosys.v --out $(FLOW_DIR)/reports/bitslice.txt
+
+# The case moves one slice register by a site in a copy of the placed database.
+check-bitslice-bad: $(FLOW_DIR)/3_place.odb tests/cases/bitslice_moved.tcl
+	env FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -threads 1 tests/cases/bitslice_moved.tcl
+	! $(BITSLICE) --odb $(FLOW_DIR)/tests/3_place_bitslice_bad.odb --netlist $(FLOW_DIR)/1_2_yosys.v \
+	  --out $(FLOW_DIR)/tests/bitslice_bad.txt

@@ -23,4 +23,4 @@ export TAP_DISTANCE = 25
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 # Script that fixes the bit-slice registers ahead of global placement, if any.
-export REGISTER_SLICE_TCL =
+export REGISTER_SLICE_TCL = flow/bitslice/place.tcl

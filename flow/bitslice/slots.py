@@ -3,9 +3,9 @@ from collections import namedtuple
 
 # MASTERS
 FLOP_MASTER = re.compile(r"(DFF|SDF)")
-# The scan step swaps every flop for its scan twin in place, so a slot is as wide as the
-# widest twin that the swap can pick, plus a site to keep neighbours from abutting.
-SCAN_MASTERS = ("SDFHx1_ASAP7_75t_L", "SDFHx2_ASAP7_75t_L")
+# Every flop becomes a scan flop, and repair may resize a fixed flop in place, so a slot is as
+# wide as the widest scan flop plus a site to keep neighbours from abutting.
+SCAN_MASTERS = tuple(f"SDFHx{drive}_ASAP7_75t_L" for drive in (1, 2, 3, 4))
 SLOT_GAP_SITES = 1
 
 # FLOORPLAN
@@ -19,6 +19,9 @@ REF_ROWS = 4            # site rows at the band's north edge
 TAIL_SHARE = 0.5        # height of the cost tail against one lane row
 LEG_ROW_SHARE = 0.5     # share of the cost block rows that carry registers
 MAX_NUDGE = 4.0         # um a slot may slide along its row around a tap or a neighbour
+# With lanes under the notch as well, the strips are wider and the lane logic less dense, but
+# the reference row then fans out to a lane in the east leg.
+LANES_UNDER_NOTCH = True
 
 # LEVELS
 # Each region stacks its levels from north to south. A level holds one or more tracks side by

@@ -1,0 +1,162 @@
+Bit-slice register placement
+============================
+
+The SAD lanes, the reference row and the cost pipeline are placed as a datapath. Before
+global placement, every register of these groups is fixed on a slot that is computed from the
+netlist names and from the floorplan, and the remaining logic is placed around them. The slots
+are rebuilt on every run, so that a change of the outline, of the macro rows or of the RTL
+moves them along or stops the flow.
+
+Layout
+------
+
+We place the lanes side by side from west to east in the band between the two macro rows
+(the reconstruction banks along the north edge, the original banks along the south edge). The
+band is made of the rows that run uninterrupted across the core between the macro rows. Its
+intervals of constant height are shared out to the lanes in proportion to their area, so with
+four lanes three strips lie under the reconstruction banks and the fourth continues under the
+notch, where the band is lower.
+
+Each strip is divided from north to south into a few rows for the reference register, the
+eight lane rows and a tail. Within a lane row the columns are the 64 bit positions of the row
+word, pixel 0 bit 0 at the west edge, and the registers lie in this order:
+
+- the current-block row (64 bits, in staggered sub-rows),
+- the row sums and the row carries of each half row, on a grid of 12 weights over the columns
+  of the half's four pixels,
+- the partial sums on the same weight grid, so that bit w of row r sits above bit w of row
+  r + 1,
+- in rows 4 to 7, the delayed top quadrant sums.
+
+The tail holds the lane's pair sums (A10). The partition costs (A11), the min-tree registers
+(A12) and the running best (A13) form one block in the east leg under the notch, directly under
+the last strip. Its columns are partition and bit, so that the min-tree compares the costs of
+every lane for one partition bit on a single column, with the running best below them.
+
+The reference register is shared between lanes after synthesis, because lane l reads pixels
+l to l + 7 of the aligned row. Each of its 11 pixels is placed on the north edge, next to the
+aligner, halfway between the columns of the first and the last lane that read it.
+
+Reasons
+-------
+
+- The current-block row of a lane row lies on the columns of its absolute-difference units,
+  and every column carries the reference bit straight down through the eight lane rows.
+- The partial sum of row r is one lane row above the adder of row r + 1, on the same weights.
+- The long wire from the west lanes to the east leg is put in A11, which is a multiplexer for
+  four of the five partitions, rather than in A10 (three-input adds) or A12 (the min-tree).
+- Register rows are filled to at most 60 %, and every lane row has two to three times as many
+  site rows as register rows, so that the lane logic is placed between its own registers.
+
+Slots
+-----
+
+The flops are already scan flops when the slots are placed, because the scan swap follows the
+floorplan, and repair may still give a fixed flop a stronger drive. A slot is therefore as wide
+as the widest scan flop (SDFHx4) plus one site. When the script runs on plain flops, as in a
+flow that swaps them later, the rest of each slot beyond the widest drive that repair may pick
+is covered by a marked placement blockage, so that detailed placement keeps the room free. The
+swap must then be preceded by ``bitslice.py release``, because detailed placement checks reject
+a cell over a blockage.
+
+Slot positions are snapped to the sites of the row and take the row's orientation. A slot
+that falls on a tap cell or on another slot slides along its row by at most 4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - place
+   * - current rows
+     - 2048
+     - lane rows, 64 columns
+   * - row sums, row carries
+     - 576, 512
+     - lane rows, weight grid of each half
+   * - partial sums, quadrant sums
+     - 624, 192
+     - lane rows, weight grid of each half
+   * - top quadrant delay
+     - 288
+     - lane rows 4 to 7
+   * - reference row
+     - 88
+     - north edge of the band
+   * - pair sums, bottom sums, pair valid
+     - 224, 52, 4
+     - tail of each strip
+   * - partition costs, min-tree costs and lanes, running best
+     - 292, 86, 160
+     - cost block in the east leg
+
+The counts are those of the synthesized netlist with four lanes, 5146 registers in all.
+
+Checks
+------
+
+The placement script stops the flow if a pattern matches no register, if a register in a lane
+has no group, or if two registers decode to the same slot. The report mode recomputes the slots
+from the synthesized netlist and the floorplan and lists every slice register with its slot and
+its actual place. It fails when a register is missing, moved, turned, no longer fixed, wider
+than its slot, or when another cell overlaps its slot.
+
+Results
+-------
+
+Two trial placements of the scan-swapped floorplan of commit 5edded1's netlist, made with the
+flow's placement script without slots and with them, are compared here by the worst setup slack after detailed placement (parasitics estimated
+from placement, ideal clocks, before timing repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - without slots (ps)
+     - with slots (ps)
+   * - reference row (A1)
+     - 241.2
+     - 167.0
+   * - row sums (A2)
+     - 55.2
+     - 80.2
+   * - partial sums (A3 to A9)
+     - 230.5
+     - 278.5
+   * - pair sums (A10)
+     - 210.6
+     - 196.6
+   * - partition costs (A11)
+     - 302.5
+     - 220.3
+   * - min-tree (A12)
+     - 130.7
+     - 173.0
+   * - running best (A13)
+     - 142.3
+     - 168.4
+   * - clk, whole block
+     - 9.0
+     - -12.3
+
+The slots help the lane's own critical stage (A2) and the partial sums. The loss in A1 and A11
+is the price of the long reference and cost wires, and both keep more than 160 ps. The block's
+worst path with slots is the input ``org_tvalid`` into the original intake, which global
+placement has pushed away from the west edge because the band is full. Its input buffer is
+undersized, which timing repair after clock tree synthesis has not yet seen. The wirelength
+after detailed placement grows from 311 to 359 mm.
+
+A layout with all four strips under the reconstruction banks and the cost block in the band
+under the notch was also tried, on the netlist before the scan swap. It gave the same A2 slack
+with 11 % more wirelength, because the narrower strips are too dense for the lane logic.
+
+Limitations
+-----------
+
+- The reference bits of pixels 3 to 7 are read by all four strips, so their nets span about
+  2.6 strip widths.
+- The band is full at the placement density, so the lane logic spills into the macro channels
+  and other units are pushed towards the edges.
+- The loader's next-block register is not fixed. Global placement puts it near the lanes.
+- Slots are computed for one site and one row height, and for a band that is a single run
+  of rows between the macro rows.
