@@ -1,5 +1,9 @@
 # FLOORPLAN
 export CORE_UTILIZATION = 53
+# Outline frozen at RTL freeze, from the floorplan sized at 53% for the synthesis of
+# commit 08fa575's RTL.
+export CORE_WIDTH = 211.896
+export CORE_HEIGHT = 131.760
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 2.16
 export NOTCH_WIDTH_FRACTION = 0.30

@@ -33,6 +33,7 @@ module ibc_org_in (
   logic         overrun;
   logic         write_beat;
   logic [1:0]   full_next;
+  logic [1:0]   full_kept;    // full flags after this cycle's release
   logic         write_buf_next;
   logic [1:0]   write_en;     // per buffer, the write of this cycle
   logic [7:0]   write_addr;
@@ -50,7 +51,8 @@ module ibc_org_in (
   assign write_beat = accept & ~long_ctu;
 
   // BUFFER STATE
-  assign full_next = (buf_full & ~release_buf) | ({1'b0, whole} << write_buf);
+  assign full_kept = buf_full & ~release_buf;
+  assign full_next = full_kept | ({1'b0, whole} << write_buf);
   assign write_buf_next = write_buf ^ whole;
 
   always_ff @(posedge clk) begin
@@ -63,7 +65,9 @@ module ibc_org_in (
       write_en <= 2'b00;
       ctu_discard <= 1'b0;
     end else begin
-      ready <= ~full_next[write_buf_next];
+      // A whole CTU fills the buffer being written and moves on to the other one. Both
+      // outcomes are formed ahead of org_tvalid, which arrives late, and it only selects.
+      ready <= whole ? ~full_kept[~write_buf] : ~full_kept[write_buf];
       write_buf <= write_buf_next;
       if (accept) begin
         beat <= org_tlast ? 8'd0 : beat + 8'd1;

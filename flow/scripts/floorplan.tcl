@@ -40,6 +40,13 @@ set notched [expr {1.0 - $notch_width_fraction * $notch_height_fraction}]
 set height [expr {sqrt($core_area / ($::env(CORE_ASPECT_RATIO) * $notched))}]
 set height [expr {round($height / $height_step) * $height_step}]
 set width [expr {round($core_area / ($height * $notched) / $site_width) * $site_width}]
+
+# The outline is frozen with the RTL: a frozen size takes the place of the one sized from the
+# netlist, which only reports the utilization that it gives.
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+  set width $::env(CORE_WIDTH)
+  set height $::env(CORE_HEIGHT)
+}
 set notch_width [expr {round($notch_width_fraction * $width / $site_width) * $site_width}]
 set notch_height [expr {round($notch_height_fraction * $height / $row_height) * $row_height}]
 set margin $::env(CORE_MARGIN)
