@@ -562,3 +562,69 @@ at 10 ns with ``scan_en`` and ``scan_mode`` at 1 by case analysis, and
 ``func`` holds both at 0. The flow times one SDC with both left free, since
 OpenSTA passes no edge through an ICG whose enable is held at 1 and shift-mode
 hold would otherwise go unrepaired.
+
+Floorplan, power and clock
+--------------------------
+
+The outline is a rectangle of about 1.6 to 1 with its northeast corner
+notched by 30% of the width and 40% of the height for the reconstruction
+unit. It was sized for 53% utilization of the core by standard cells, taps
+and macros from the synthesized netlist, and then frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - polygon
+     - corners (um), counter-clockwise from the southwest
+   * - die
+     - (0, 0), (216.216, 0), (216.216, 83.430), (152.658, 83.430),
+       (152.658, 136.080), (0, 136.080)
+   * - core
+     - (2.16, 2.16), (214.056, 2.16), (214.056, 81.270), (150.498, 81.270),
+       (150.498, 133.920), (2.16, 133.920)
+
+The core is 211.896 by 131.760 um with a notch of 63.558 by 52.650 um, 24,573
+um2 in all. The floorplan of the frozen RTL measures 53.00% utilization at
+the start (build of commit b20f172).
+
+The two macro rows sandwich the lanes. The reconstruction banks form a row
+along the north edge, west of the notch, ending 14 um short of the notch's
+west edge; the original banks form a row along the south edge from the west
+corner. Each row is two facing pairs with 14 um channels: a pair is one macro
+in MY and one in R0, so that both pin edges (M4) face the channel, and the
+pairs abut back to back. The floorplan script places the macros from their
+rectangles and stops when they do not fit. The lanes lie side by side in the
+band between the rows, placed as bit-slice columns by the project's script
+(gyongyos-ibc bit-slice placement). The cost stages, the min-tree and the
+result queue sit in the east leg under the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - notch, both inner edges
+     - ``rec_*``
+   * - west
+     - ``org_*``, ``cmd_*``, ``clk``, ``rst_n``
+   * - east, under the notch
+     - ``res_*``
+   * - south
+     - ``axil_*``, ``scan_*``
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and a top mesh on M8
+(horizontal) and M9 (vertical). The SRAM power pins on M4 are joined by M5
+straps in a macro grid. Signals route on M1 to M7 only. The block is fed at
+the ends of its M9 straps, where the chip grid continues, and the static IR
+drop is judged with 3 mW added to each SRAM macro.
+
+There is one tree for ``clk`` and one for ``axil_clk``. The SRAM clock pins
+are taken off the tree before it is built and hung on the register tree
+afterwards, so that the macros are not clocked ahead of their flops.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b20f172, together with the outline above. A later
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded in the run records.
