@@ -4,7 +4,7 @@ include flow/flow.mk
 include flow/scan.mk
 
 SIGNOFF = signoff run signoff/gyongyos_ibc.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 PYTEST = python3 -m pytest -q
 
 .PHONY: test ci signoff-fast model-test flow-ci early check-vt check-vt-bad xcheck xcheck-bad check-bitslice check-bitslice-bad

@@ -39,10 +39,10 @@ endef
 
 FLOW_COMMON = flow/config.mk flow/stages.mk $(FLOW_SCRIPTS)/load.tcl constraints/flow.sdc
 $(eval $(call flow_stamp,synth,$(FLOW_RTL) flow/config.mk $(FLOW_SCRIPTS)/synth.tcl,$(FLOW_RTL) $(FLOW_DONT_USE_CELLS)))
-$(eval $(call flow_stamp,floorplan,$(FLOW_DIR)/1_synth.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl))
+$(eval $(call flow_stamp,floorplan,$(FLOW_DIR)/1_synth.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_swap.tcl))
 $(eval $(call flow_stamp,pdn,$(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/pdn.tcl))
 $(eval $(call flow_stamp,pdn-image,$(FLOW_DIR)/3_pdn.odb $(FLOW_SCRIPTS)/image.tcl))
-$(eval $(call flow_stamp,place,$(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/place.tcl $(REGISTER_SLICE_TCL)))
+$(eval $(call flow_stamp,place,$(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(REGISTER_SLICE_TCL) flow/bitslice/slots.py scripts/bitslice.py))
 $(eval $(call flow_stamp,place-report,$(FLOW_DIR)/3_place.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/image.tcl))
 
 # STAGES
@@ -95,3 +95,5 @@ check-floorplan-bad: $(FLOW_DIR)/3_place.odb tests/cases/floorplan_bad.tcl
 	@for miss in $(FLOW_BAD_MISSES); do grep -q "MISS .*$$miss" $(FLOW_DIR)/tests/check_floorplan_bad.txt \
 	  || { echo "check_floorplan did not report: $$miss"; exit 1; }; done
 	@echo "check_floorplan rejected the bad database as expected"
+
+include flow/backend.mk
