@@ -8,6 +8,11 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 if {[info exists ::env(IMAGE_CELLS_ONLY)]} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
 }
-save_image -area $area -resolution 0.1 [file normalize $::env(FLOW_DIR)/reports/$::env(IMAGE_NAME)]
+set resolution 0.1
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set resolution [expr {([lindex $area 2] - [lindex $area 0]) / $::env(IMAGE_WIDTH)}]
+}
+save_image -area $area -resolution $resolution [file normalize $::env(FLOW_DIR)/reports/$::env(IMAGE_NAME)]

@@ -1,0 +1,258 @@
+source [file join [file dirname [info script]] load.tcl]
+set report_procs_only 1
+source [file join [file dirname [info script]] report.tcl]
+load_stage 3_place.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The platform's clock wire estimate is 51 ohm/um; the tree runs on M5 and above, at 19.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCKS OFF THE TREE
+# The tree builder would give the SRAMs a tree of their own, clocked well ahead of their flops.
+# Their clock pins are taken off here and hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set pin [$inst findITerm clk]
+  lappend macro_clocks [list $inst [$pin getNet]]
+  puts "macro [$inst getName] clocked by [[$pin getNet] getName]"
+  $pin disconnect
+}
+
+# TREE
+set tree_buffer $::env(CTS_BUFFER)
+repair_clock_inverters
+clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
+estimate_parasitics -placement
+
+set clock_tree_built 1
+read_sdc $flow_sdc
+
+# LEAF BUFFERS
+# Legalization can leave a leaf buffer far from its registers (one sat 50 um off, in a macro
+# channel, and gave 86 ps of clock slew at the typical corner). Such buffers go back to the
+# middle of their sinks.
+set leaf_reach 15.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tree_buffer} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || ![llength $xs]} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$inst getLocation] buffer_x buffer_y
+  if {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu) > $leaf_reach} {
+    puts [format "leaf buffer %s moved %.1f um to its %d sinks" [$inst getName] \
+      [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}] [llength $xs]]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  }
+}
+
+estimate_parasitics -placement
+
+# MACRO CLOCK TAPS
+# Each SRAM gets a tree buffer of its own beside its clock pin, fed from the ungated tree net
+# whose arrival at the fast corner puts the SRAM MACRO_CLOCK_LEAD ahead of the mean of the
+# flops that drive its inputs. The SRAM inputs need 50 ps of hold and had 15 ps too little at
+# the fast corner with ideal clocks, while their setup slack at the slow corner was over 400 ps,
+# so a lead costs nothing and saves hold buffers. Taps farther than tap_reach are not used, so
+# that the feed wire stays short.
+set macro_clock_lead $::env(MACRO_CLOCK_LEAD)
+set macro_buffer_delay 50.0
+set tap_reach 90.0
+set buffer_master [[ord::get_db] findMaster $tree_buffer]
+
+# Clock arrival at the fast corner in ps, midway between early and late, as the SDC measures it.
+proc clock_arrival_at {name} {
+  sta::worst_slack_cmd max
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { return 0.0 }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk ff]} { return "" }
+  return [expr {1e12 * [dict get $times clk ff]}]
+}
+
+# Nets of the ungated tree below root, through buffers only.
+proc tree_nets {root} {
+  set nets [list $root]
+  set todo [list $root]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match macro_clk* [$inst getName]]} continue
+      set output [[$inst getMaster] findMTerm Y]
+      if {$output eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} continue
+      lappend nets [[$inst findITerm Y] getNet]
+      lappend todo [[$inst findITerm Y] getNet]
+    }
+  }
+  return $nets
+}
+
+proc driver_term {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return [lindex [$net getBTerms] 0]
+}
+
+# The candidate {net arrival reach} nearest the target arrival within tap_reach of the pin.
+proc best_tap {candidates target pin_x pin_y} {
+  set best {}
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set reach [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+    set cost [expr {abs($arrival - $target) + ($reach > $::tap_reach ? 1000.0 + $reach : 0.0)}]
+    if {$cost < $best_cost} { set best_cost $cost; set best [list $net $arrival $reach] }
+  }
+  return $best
+}
+
+proc place_feed {feed net} {
+  set box [[driver_term $net] getBBox]
+  $feed setLocation [$box xMax] [$box yMin]
+  $feed setPlacementStatus PLACED
+}
+
+set register_clock_of {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set register_clock_of [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+}
+
+set candidates {}
+foreach entry $macro_clocks {
+  set root [lindex $entry 1]
+  if {[dict exists $candidates [$root getName]]} continue
+  set found {}
+  foreach net [tree_nets $root] {
+    set term [driver_term $net]
+    if {$term eq ""} continue
+    if {[string match *dbITerm* $term]} {
+      set arrival [clock_arrival_at [[$term getInst] getName]/[[$term getMTerm] getName]]
+    } else {
+      set arrival 0.0
+    }
+    if {$arrival eq ""} continue
+    set box [$term getBBox]
+    lappend found [list $net $arrival [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  dict set candidates [$root getName] $found
+}
+
+set index 0
+set taps {}
+foreach entry $macro_clocks {
+  lassign $entry inst root
+  set name [$inst getName]
+  set inputs [lmap pin [get_pins -of_objects [get_cells $name]] {
+    expr {[get_property $pin direction] eq "input" && ![string match */clk [get_full_name $pin]] ? $pin : [continue]}
+  }]
+  set launch {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set cell_name [get_full_name $cell]
+    if {[dict exists $register_clock_of $cell_name]} {
+      set arrival [clock_arrival_at [dict get $register_clock_of $cell_name]]
+      if {$arrival ne ""} { lappend launch $arrival }
+    }
+  }
+  if {![llength $launch]} { error "no register drives the inputs of $name" }
+  set launch_mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+  set target [expr {$launch_mean - $macro_clock_lead - $macro_buffer_delay}]
+
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [best_tap [dict get $candidates [$root getName]] $target $pin_x $pin_y] best best_arrival best_reach
+
+  # The buffer goes 3 um into the channel beside the clock pin; legalization moves it onto a row.
+  set macro_box [$inst getBBox]
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set buffer_x [expr {$pin_x + $side * 3 * $dbu - ($side < 0 ? [$buffer_master getWidth] : 0)}]
+  set buffer_y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$buffer_master getHeight])}]
+  set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$index]
+  set net [odb::dbNet_create $block macro_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+
+  # A feed buffer beside the tap's driver drives the wire to the SRAM, so that the tap net gains
+  # one buffer input and its registers keep their arrival.
+  set feed [odb::dbInst_create $block $buffer_master macro_clkfeed_$index]
+  set feed_net [odb::dbNet_create $block macro_clkfeednet_$index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $best
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  place_feed $feed $best
+  puts [format "macro %s: %d launch flops at %.1f ps, tap %s at %.1f ps, %.1f um away" \
+    $name [llength $launch] $launch_mean [$best getName] $best_arrival $best_reach]
+  lappend taps [list $inst $feed $launch_mean $best_arrival $pin_x $pin_y]
+  incr index
+}
+
+# The feed wire and the SRAM's 25 fF pin make the buffer slower than assumed, so each tap is
+# chosen once more with the delay measured through its own buffer.
+estimate_parasitics -placement
+foreach tap $taps {
+  lassign $tap inst buffer launch_mean tap_arrival pin_x pin_y
+  set name [$inst getName]
+  set delay [expr {[clock_arrival_at $name/clk] - $tap_arrival}]
+  set target [expr {$launch_mean - $macro_clock_lead - $delay}]
+  set root [lindex [lsearch -exact -inline -index 0 $macro_clocks $inst] 1]
+  lassign [best_tap [dict get $candidates [$root getName]] $target $pin_x $pin_y] best best_arrival best_reach
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne $best} {
+    $input disconnect
+    $input connect $best
+    place_feed $buffer $best
+  }
+  puts [format "macro %s: buffer and feed %.1f ps, tap %s at %.1f ps, %.1f um away" \
+    $name $delay [$best getName] $best_arrival $best_reach]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+foreach entry $macro_clocks {
+  set name [[lindex $entry 0] getName]
+  puts [format "macro %s: clock at %.1f ps at the fast corner" $name [clock_arrival_at $name/clk]]
+}
+report_stage 4_cts_tree
+
+# REPAIR
+# Both corners are loaded, so each pass repairs setup at SS and hold at SS and FF together.
+# The hold margin covers the gap to sign-off's extraction and to flat timing at the top.
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+# Hold repair may use the delay cells, which the platform bars only for their weak drive.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose
+set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 4_cts
+
+write_db $flow_dir/4_cts.odb

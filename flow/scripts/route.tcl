@@ -1,0 +1,61 @@
+set clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+set report_procs_only 1
+source [file join [file dirname [info script]] report.tcl]
+set reports $flow_dir/reports
+set step $::env(ROUTE_STEP)
+
+proc route_incremental {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::reports/5_1_grt_congestion_incremental.rpt
+}
+
+if {$step eq "global"} {
+  load_stage 4_cts.odb
+  set_wire_rc -clock -layer M5
+
+  # GLOBAL ROUTE
+  # Signals stay on M2 to M7 and the clock on M4 to M7; M8 and M9 carry the supplies. The
+  # reserve is largest on M2, where pin access crowds the tracks.
+  foreach layer {M2 M3 M4 M5 M6 M7} adjustment $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt_before_repair
+
+  # REPAIR
+  repair_design
+  route_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose
+  set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+  route_incremental
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt
+
+  write_db $flow_dir/5_1_grt.odb
+} elseif {$step eq "detail"} {
+  load_stage 5_1_grt.odb
+  if {![grt::have_routes]} { error "5_1_grt.odb holds no global routes" }
+
+  # DETAILED ROUTE
+  detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $flow_dir/5_2_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} { error "nets are left unrouted" }
+  write_db $flow_dir/5_2_route.odb
+} else {
+  load_stage 5_2_route.odb
+
+  # FILL
+  # Each row segment takes the filler of its neighbours' threshold voltage.
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $flow_dir/5_3_fill.odb
+}
