@@ -66,6 +66,14 @@ name = "res_ready"
 modes = ["func"]
 input_ns = [0.0, 0.470]
 
+# The chains' ends also exist in function mode, where the tester's budget is a fifth of the
+# chain's clock period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.188]
+output_ns = [0.0, 0.188]
+
 # Scan shift runs at 10 ns and keeps the functional port delays, which bound the shift
 # budgets from below.
 [[timing.port]]
