@@ -52,3 +52,18 @@ check-bitslice-bad: $(FLOW_DIR)/3_place.odb tests/cases/bitslice_moved.tcl
 	env FLOW_DIR=$(FLOW_DIR) openroad -exit -no_init -threads 1 tests/cases/bitslice_moved.tcl
 	! $(BITSLICE) --odb $(FLOW_DIR)/tests/3_place_bitslice_bad.odb --netlist $(FLOW_DIR)/1_2_yosys.v \
 	  --out $(FLOW_DIR)/tests/bitslice_bad.txt
+
+# SIGN-OFF
+# Rebuilds the flow to GDS and the hand-off views, runs the project's own checks on the final
+# layout, then the sign-off command with every check.
+.PHONY: signoff own-checks
+own-checks: $(FLOW_DIR)/6_final.odb
+	python3 scripts/check_vt.py $(FLOW_DIR)/6_final.v
+	python3 scripts/xcheck.py $(FLOW_DIR)/6_final.v --out build/xcheck_final
+	$(MAKE) --no-print-directory check-bitslice BITSLICE_ODB=$(FLOW_DIR)/6_final.odb
+	python3 scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
+	  --out $(FLOW_DIR)/shift_final
+	$(MAKE) --no-print-directory check-floorplan
+
+signoff: gds handoff own-checks
+	$(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 --out build/signoff/gyongyos_ibc

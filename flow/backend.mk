@@ -11,7 +11,7 @@ export ROUTE_LAYER_ADJUSTMENTS = 0.45 0.30 0.20 0.20 0.15 0.15
 export ROUTE_THREADS = 8
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 # The routed database that becomes 6_final: 5_3_fill, or 6_1_eco after an ECO round.
-FINAL_SOURCE ?= 5_3_fill
+FINAL_SOURCE ?= 6_1_eco
 
 HANDOFF_DIR ?= build/handoff
 IMAGE_SMALL_WIDTH = 800
@@ -35,7 +35,7 @@ $(eval $(call flow_stamp,final,$(FLOW_DIR)/$(FINAL_SOURCE).odb $(FLOW_COMMON) $(
   $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/image.tcl,$(FINAL_SOURCE)))
 $(eval $(call flow_stamp,gds,$(FLOW_DIR)/6_final.def flow/config.mk))
 $(eval $(call flow_stamp,handoff,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds \
-  $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/handoff.tcl constraints/flow.sdc constraints/func.sdc))
+  $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/handoff.tcl scripts/lef_notch.py constraints/flow.sdc constraints/func.sdc))
 
 # STAGES
 .PHONY: cts grt route final parasitics eco gds handoff
@@ -96,6 +96,7 @@ $(HANDOFF_VIEWS) &: $(FLOW_DIR)/handoff.inputs
 	cp constraints/func.sdc $(HANDOFF_DIR)/constraints/func.sdc
 	env HANDOFF_DIR=$(HANDOFF_DIR) $(call FLOW_OPENROAD_CORNER,ss) -log $(FLOW_LOGS)/7_handoff_ss.log $(FLOW_SCRIPTS)/handoff.tcl
 	env HANDOFF_DIR=$(HANDOFF_DIR) $(call FLOW_OPENROAD_CORNER,ff) -log $(FLOW_LOGS)/7_handoff_ff.log $(FLOW_SCRIPTS)/handoff.tcl
+	python3 scripts/lef_notch.py $(HANDOFF_DIR)/gyongyos_ibc.lef
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/gyongyos_ibc.gds
 	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/gyongyos_ibc_ss.spef
 	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/gyongyos_ibc_ff.spef

@@ -117,6 +117,11 @@ reason = "held data: the hold register is taken into the shadow on the synchroni
 
 # STRUCTURE
 [[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the block answers only OKAY (0b00) and SLVERR (0b10), so bit 0 of both responses is always 0"
+
+[[allow]]
 what = "unread_input"
 names = ["cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "the interface specification ignores the command's reserved bits and the byte offset within a 32-bit register"
@@ -127,3 +132,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# POWER
+# The chip grid continues the M9 straps at their ends, so the block is fed there alone:
+# both ends of every M9 strap of the frozen floorplan, as flow/scripts/pdn.tcl draws them.
+[power]
+sources.VDD = [["M9", 16.160, 2.951], ["M9", 16.160, 133.129], ["M9", 37.760, 2.951], ["M9", 37.760, 133.129], ["M9", 59.360, 2.951], ["M9", 59.360, 133.129], ["M9", 80.960, 2.951], ["M9", 80.960, 133.129], ["M9", 102.560, 2.951], ["M9", 102.560, 133.129], ["M9", 124.160, 2.951], ["M9", 124.160, 133.129], ["M9", 145.760, 2.951], ["M9", 145.760, 133.129], ["M9", 167.360, 2.951], ["M9", 167.360, 81.630], ["M9", 188.960, 2.951], ["M9", 188.960, 81.630], ["M9", 210.560, 2.951], ["M9", 210.560, 81.630]]
+sources.VSS = [["M9", 12.960, 2.951], ["M9", 12.960, 133.129], ["M9", 34.560, 2.951], ["M9", 34.560, 133.129], ["M9", 56.160, 2.951], ["M9", 56.160, 133.129], ["M9", 77.760, 2.951], ["M9", 77.760, 133.129], ["M9", 99.360, 2.951], ["M9", 99.360, 133.129], ["M9", 120.960, 2.951], ["M9", 120.960, 133.129], ["M9", 142.560, 2.951], ["M9", 142.560, 133.129], ["M9", 164.160, 2.951], ["M9", 164.160, 81.630], ["M9", 185.760, 2.951], ["M9", 185.760, 81.630], ["M9", 207.360, 2.951], ["M9", 207.360, 81.630]]

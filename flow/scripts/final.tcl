@@ -9,7 +9,10 @@ set block [ord::get_db_block]
 # Both are written ahead of extraction, which drops the router's patches.
 global_connect
 write_db $flow_dir/6_final.odb
-foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+# Routing obstructions stay out of the DEF, except those that the database keeps for the notch.
+foreach obstruction [$block getObstructions] {
+  if {![$obstruction isSystemReserved]} { odb::dbObstruction_destroy $obstruction }
+}
 write_def $flow_dir/6_final.def
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
