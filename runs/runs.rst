@@ -38,3 +38,33 @@ clocks and estimated wires.
      - not run
      - 7,219
      - First placement
+   * - trial route
+     - ad9da2d
+     - GDS and views (no scan, no slots)
+     - +21.0
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 7,522
+     - Trial route of the first placement
+   * - integrated placement
+     - b00ee68
+     - detailed placement
+     - -24.4
+     - -24.4
+     - -11.1 (FF)
+     - not run
+     - not run
+     - 8,031
+     - Integrated route and first full sign-off
+   * - integrated route
+     - b00ee68
+     - GDS, full sign-off
+     - +12.6
+     - 0
+     - -5.3 (SS, sign-off)
+     - 0
+     - 0 (router), DRC deck passed
+     - 8,450
+     - Integrated route and first full sign-off

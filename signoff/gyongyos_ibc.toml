@@ -100,12 +100,6 @@ modes = ["shift"]
 reason = "while the chains shift, each synchronizer's second stage takes its scan input, so the handshake ends at the plain first stages"
 
 [[crossing]]
-scheme = "other"
-from = ["u_cfg_cdc/hold", "u_cfg_cdc/status_hold"]
-modes = ["shift"]
-reason = "while the chains shift, the scan flops that take the held data select their scan inputs, and no chain runs between clk and axil_clk"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc/req", "u_cfg_cdc/ack"]
 reason = "four-phase request and acknowledge of the register copy, each through a two-flop synchronizer"

@@ -8,41 +8,59 @@ adjacent offsets each cycle, and returns the best vector and cost of the 8x8
 block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 256x64 SRAM macros, built for 1.0625 GHz at the slow corner.
 
-![placed layout](runs/images/place.png)
+![routed layout](runs/images/final.png)
 
-Placed layout of run "first placement" (commit 5edded1): reconstruction
-banks along the north edge, original banks along the south edge, the lanes
-between them, the notch in the northeast corner.
+Routed layout of run "integrated route" (RTL of commit b20f172): the
+reconstruction banks along the north edge, the original banks along the south
+edge, the four lanes in bit-slice columns between them, the cost block in the
+east leg under the notch.
 
 ## Targets and results
 
-| target | limit | measured | run |
+Figures come from the first full sign-off run, on the routed layout of the
+frozen RTL without the ECO stage (record "Integrated route and first full
+sign-off"), unless the row names another run.
+
+| target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 941 ps, 28 ps setup uncertainty, 5% OCV | setup +27.0 ps, ideal clocks | first placement |
-| hold at SS and FF | 8 ps uncertainty | -15.3 ps at FF before hold repair | first placement |
-| AXI4-Lite clock | 1883 ps, asynchronous | setup +445.7 ps, ideal clocks | first placement |
-| throughput, default window | at most 26,000 cycles per CTU | 24,175 | bench `workload` |
-| result latency after the last reference read | at most 19 cycles | 8 | bench, all runs |
-| reconstructed row visible to the search | within 5 cycles | 3 | bench `r1` |
-| SLVT share | at most 35% of cells | 23% (synthesized netlist) | first synthesis |
-| utilization at start | 53% | 52.99% | first placement |
-| size | about 50,000 cells, `LANES` 4 to 6 | 53,576 synthesized at `LANES` = 4 | first synthesis |
-| signal routing | M1 to M7 | not routed yet | |
-| static IR drop | 3% per rail | not run yet | |
-| bit-slice registers at their slots | every one | not run yet | |
-| sign-off | SIGNOFF PASS | not signed off | |
+| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | +12.6 ps | met |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | -5.3 ps at SS, -3.1 ps at FF, 2 endpoints (scan inputs) | open |
+| AXI4-Lite clock | 1,883 ps, asynchronous | met (setup and hold) | met |
+| port budgets and port-register skew | locked budgets, 5% of the period | met (clocks and sdc checks) | met |
+| clock-pin slew at TT | 60 ps | 111.9 ps on 3 of 8,040 pins | open |
+| signal slew | Liberty | 6 pins 18 ps over at SS | open |
+| throughput, default window | at most 26,000 cycles per CTU | 24,175 | met |
+| result latency after the last reference read | at most 19 cycles | 8 | met |
+| reconstructed row visible to the search | within 5 cycles | 3 | met |
+| SLVT share | at most 35% of cells | 19.5% (final netlist) | met |
+| utilization at start | 53% | 53.00% on the notched core | met |
+| size | about 50,000 cells, `LANES` 4 to 6 | 55,096 synthesized, 59,031 placed, `LANES` = 4 | met |
+| signal routing | M1 to M7, M8 and M9 for power | routing check passed | met |
+| static IR drop, fed at the M9 strap ends | 3% per rail | 6.89% VDD, 6.32% VSS | open |
+| bit-slice registers at their slots | every one | 5,146 of 5,146 on the final database | met |
+| scan | every chain shifts | 8 chains, shift simulated on a trial placement | partly run |
+| DRC and LVS | no marker beyond a stock block's | passed | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, ir, slack, clocks, electrical, record | not signed off |
+
+The block is flat, so the flat timing across a hierarchy has nothing to
+judge. The SDC sets no clock-path slew limit, so no own clock-slew script is
+needed; sign-off's clocks check reads the slew at every clock pin.
 
 ## State
 
-Closed: the specification, the interface document and the review table;
-the bit-exact reference model; the RTL of every unit at full size; the
-self-checking testbench, whose twelve runs pass on the RTL and whose event
-logs the model replays; the flow through detailed placement on the notched
-floorplan; the early sign-off checks (constraints, exceptions, taps).
+Closed: the specification, the interface document, the integration notes and
+the review table; the bit-exact reference model; the RTL of every unit at
+full size, frozen at commit b20f172 together with the outline; the
+self-checking testbench (twelve runs, 100% line and branch coverage, mutants
+passed), whose event logs the model replays; scan insertion and stitching;
+the bit-slice placement and its report; the flow to a routed GDS and the
+hand-off views; a full sign-off run.
 
-Open: scan insertion, the bit-slice placement, the clock tree, routing, GDS,
-the full sign-off run and the hand-off views. The open sign-off items are
-listed in signoff/pending.
+Open, each with its figure and cause in signoff/pending: static IR drop (the
+grid needs wider and denser M8 and M9 straps), clock-pin slew on three cost
+registers, two hold endpoints and six slew pins that the ECO stage is meant
+to mend, and runs/signoff.csv, which is recorded once a sign-off run is
+quoted as final. The design is not signed off.
 
 ## Layout of the repository
 
@@ -55,7 +73,7 @@ listed in signoff/pending.
 | tests/ | model tests, the bench-log replay, own checks and their failing cases |
 | constraints/ | SDC for the flow, and for the `func` and `shift` sign-off modes |
 | flow/ | synthesis settings, OpenROAD stage scripts, make rules |
-| scripts/ | own checks (floorplan, Vt mix, four-state reset) |
+| scripts/ | own checks (floorplan, scan chains and shift, bit-slice slots, Vt mix, four-state reset, LEF notch) |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -76,5 +94,11 @@ and numpy.
 - `make synth`, `make floorplan`, `make pdn`, `make place`,
   `make place-report`: the flow stages, each redone when its inputs' content
   changes.
+- `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`,
+  `make handoff`: the back end and the hand-off views (GDS, LEF, SS and FF
+  Liberty, netlist, SPEF, SDC) in build/handoff/.
+- `make signoff`: rebuilds everything to GDS and the views, runs the project's
+  own checks on the final layout (Vt mix, four-state reset, bit-slice slots,
+  scan shift through every chain, floorplan) and then every sign-off check.
 - `make check-vt`, `make xcheck`: the SLVT share and the four-state reset
   simulation on the synthesized netlist.
