@@ -1166,6 +1166,8 @@ module gyongyos_ibc_tb;
   int  spell_high_max = 1;
   int  spell_left = 0;
   bit  spell_level = 1'b1;
+  bit  ready_aimed = 1'b0;
+  int  aim_offset = 7;
 
   function automatic bit item_due(int at, bit exact, int gap);
     if (at > cyc + 1)
@@ -1257,6 +1259,11 @@ module gyongyos_ibc_tb;
   always @(posedge clk) begin
     if (garbage_core)
       res_ready <= rng_ready.chance(50);
+    else if (ready_aimed)
+      // The waiting result leaves in exactly one cycle, aim_offset cycles after the last read
+      // of the block behind it, so that its push can meet the leaving head.
+      res_ready <= sb.nres + 1 < sb.nblk && sb.last_read[sb.nres + 1] >= 0
+                   && cyc + 1 == sb.last_read[sb.nres + 1] + aim_offset;
     else if (!ready_spells)
       res_ready <= 1'b1;
     else begin
@@ -1986,6 +1993,28 @@ module gyongyos_ibc_tb;
     finish_test();
   endtask
 
+  // Each result of the phase but the last leaves in the cycle aim_offset after the next block's
+  // last read. The last one waits for the first block of the next phase, and the first block of
+  // the CTU has no result waiting ahead of it.
+  task automatic aimed_phase(int offset, int block, int count);
+    int first;
+    int hits;
+    int expected;
+    first = sb.nblk;
+    aim_offset = offset;
+    ready_aimed = 1'b1;
+    queue_blocks(0, 4, 0, block, count);
+    wait_results(first + count - 1);
+    hits = 0;
+    expected = 0;
+    for (int k = block == 0 ? first + 1 : first; k < first + count; k++) begin
+      expected++;
+      if (sb.res_cycle[k - 1] == sb.last_read[k] + offset)
+        hits++;
+    end
+    require(hits == expected, $sformatf("%0d of %0d results left at the next last read plus %0d", hits, expected, offset));
+  endtask
+
   // TEST: RESULT BACKPRESSURE AND INPUT GAPS
   task automatic test_backpressure();
     watchdog_cycles = 120000;
@@ -2016,6 +2045,16 @@ module gyongyos_ibc_tb;
     push_ctu(3, 0);
     queue_blocks(3, 3, 0, 0, 12);
     wait_results(140);
+
+    // head leaving around the push of the next result
+    set_config(window_regs(-8, 0, 1, 1));
+    push_ctu(4, 0);
+    aimed_phase(7, 0, 12);
+    aimed_phase(6, 12, 12);
+    aimed_phase(8, 24, 12);
+    aimed_phase(7, 36, 12);
+    ready_aimed = 1'b0;
+    wait_results(sb.nblk);
     require(sb.cnt_res_stalls > 2000, $sformatf("only %0d stalled result cycles", sb.cnt_res_stalls));
     finish_test();
   endtask
