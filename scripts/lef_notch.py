@@ -4,6 +4,20 @@ import re
 import sys
 
 
+def obstructions(lines):
+    layer, in_obs = None, False
+    for number, line in enumerate(lines):
+        word = line.split()
+        if word[:1] == ["OBS"]:
+            in_obs = True
+        elif in_obs and word[:1] == ["END"]:
+            in_obs = False
+        elif in_obs and word[:1] == ["LAYER"]:
+            layer = word[1]
+        elif in_obs and word[:1] == ["RECT"]:
+            yield number, layer, tuple(map(float, word[1:5]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
@@ -15,47 +29,24 @@ def main():
     # The notch is the largest obstruction on M1 that reaches the macro's northeast corner.
     size_line = next(line for line in lines if line.strip().startswith("SIZE"))
     width, height = [float(value) for value in re.findall(r"[\d.]+", size_line)[:2]]
-    corner, layer, in_obs = [], None, False
-    for line in lines:
-        word = line.split()
-        if word[:1] == ["OBS"]:
-            in_obs = True
-        elif in_obs and word[:1] == ["END"]:
-            in_obs = False
-        elif in_obs and word[:1] == ["LAYER"]:
-            layer = word[1]
-        elif in_obs and layer == "M1" and word[:1] == ["RECT"]:
-            a, b, c, d = map(float, word[1:5])
-            if abs(c - width) < 1e-3 and abs(d - height) < 1e-3:
-                corner.append((a, b, c, d))
+    corner = [rect for _, layer, rect in obstructions(lines)
+              if layer == "M1" and abs(rect[2] - width) < 1e-3 and abs(rect[3] - height) < 1e-3]
     if not corner:
         print("lef_notch: FAIL, no obstruction at the northeast corner on M1")
         return 1
     x0, y0, x1, y1 = max(corner, key=lambda r: (r[2] - r[0]) * (r[3] - r[1]))
-    kept, layer, in_obs, dropped = [], None, False, 0
-    for line in lines:
-        word = line.split()
-        if word[:1] == ["OBS"]:
-            in_obs = True
-        elif in_obs and word[:1] == ["END"]:
-            in_obs = False
-        elif in_obs and word[:1] == ["LAYER"]:
-            layer = word[1]
-        elif in_obs and word[:1] == ["RECT"] and layer in opened:
-            a, b, c, d = map(float, word[1:5])
-            if a >= x0 - 1e-3 and b >= y0 - 1e-3 and c <= x1 + 1e-3 and d <= y1 + 1e-3:
-                dropped += 1
-                continue
-        kept.append(line)
-    if not dropped:
-        print("lef_notch: FAIL, no obstruction found inside the notch on " + args.layers)
-        return 1
+
     # The notch is left open on the pin layers so that the neighbour in it reaches the rec_* pins
     # on the notch's inner edges; every other layer keeps the notch obstructed.
-    text = "\n".join(kept)
+    inside = {number for number, layer, (a, b, c, d) in obstructions(lines)
+              if layer in opened and a >= x0 - 1e-3 and b >= y0 - 1e-3 and c <= x1 + 1e-3 and d <= y1 + 1e-3}
+    if not inside:
+        print("lef_notch: FAIL, no obstruction found inside the notch on " + args.layers)
+        return 1
+    text = "\n".join(line for number, line in enumerate(lines) if number not in inside)
     text = re.sub(r"(MACRO \w+\n)", r"\1  # notch (x0 y0 x1 y1, um): %g %g %g %g, open on %s\n" % (x0, y0, x1, y1, args.layers), text, 1)
     open(args.lef, "w").write(text)
-    print(f"lef_notch: {dropped} obstruction rectangles removed inside the notch on {args.layers}")
+    print(f"lef_notch: {len(inside)} obstruction rectangles removed inside the notch on {args.layers}")
     return 0
 
 
