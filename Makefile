@@ -20,7 +20,7 @@ signoff-fast:
 model-test:
 	$(PYTEST) tests/test_model.py tests/test_bench_log.py
 
-flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad early check-vt check-vt-bad xcheck xcheck-bad
+flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad early check-vt check-vt-bad xcheck xcheck-bad
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
@@ -67,3 +67,7 @@ own-checks: $(FLOW_DIR)/6_final.odb
 
 signoff: gds handoff own-checks
 	$(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 --out build/signoff/gyongyos_ibc
+
+# The notch script must refuse an abstract without a notch obstruction.
+lef-notch-bad:
+	! python3 scripts/lef_notch.py tests/cases/lef_no_notch.lef
