@@ -81,3 +81,12 @@ Diagnosis and the fixes that followed:
   the sign-off does not search the shift mode. The entry was removed.
 - Mutants passed with one survivor in the result queue (a new result pushed
   in the cycle the head leaves), which gets a directed test.
+
+ECO round on this route (``make final gds FLOW_DIR=build/int`` with the ECO
+stage as the final source): ``repair_design`` and hold repair gave 166 new or
+resized cells and 331 nets to route again. The ECO's detailed route stood at
+573 markers after its first pass and 284 after the second, about 24 minutes
+in, and was stopped there for the session's time. Its database was not
+written, so the figures above remain those of the layout without the ECO,
+and the next run is that ECO round taken to completion, then the sign-off run
+with ``--record``.
