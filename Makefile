@@ -7,7 +7,7 @@ SIGNOFF = signoff run signoff/gyongyos_ibc.toml
 SIGNOFF_CORES ?= 4
 PYTEST = python3 -m pytest -q
 
-.PHONY: test ci signoff-fast model-test flow-ci early check-vt check-vt-bad xcheck xcheck-bad check-bitslice check-bitslice-bad
+.PHONY: test ci signoff-fast model-test flow-ci early check-vt check-vt-bad xcheck xcheck-bad check-bitslice check-bitslice-bad power-sources-bad
 
 # CONTINUOUS INTEGRATION
 test: ci
@@ -20,7 +20,7 @@ signoff-fast:
 model-test:
 	$(PYTEST) tests/test_model.py tests/test_bench_log.py
 
-flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad early check-vt check-vt-bad xcheck xcheck-bad
+flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
@@ -64,10 +64,23 @@ own-checks: $(FLOW_DIR)/6_final.odb
 	python3 scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
 	  --out $(FLOW_DIR)/shift_final
 	$(MAKE) --no-print-directory check-floorplan
+	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def --check signoff/gyongyos_ibc.toml
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: gds handoff own-checks
-	$(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 --out build/signoff/gyongyos_ibc
+	$(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/gyongyos_ibc
 
 # The notch script must refuse an abstract without a notch obstruction.
 lef-notch-bad:
 	! python3 scripts/lef_notch.py tests/cases/lef_no_notch.lef
+
+# The feed points of the sign-off configuration must sit at the M9 strap ends of the layout
+# (make power-sources writes them); the case has one point 0.1 um off its strap's end.
+.PHONY: power-sources power-sources-bad
+power-sources: $(FLOW_DIR)/6_final.def
+	python3 scripts/power_sources.py $< --write signoff/gyongyos_ibc.toml
+
+power-sources-bad:
+	! python3 scripts/power_sources.py tests/cases/power_sources/straps.def \
+	  --check tests/cases/power_sources/shifted.toml

@@ -4,6 +4,9 @@ export CTS_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_LEAD = 45
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 10
+# Margins of the ECO round on the routed database, in ps.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
 
 # ROUTING
 # Reserve per layer at global route, M2 to M7.
@@ -30,7 +33,7 @@ $(eval $(call flow_stamp,route,$(FLOW_DIR)/5_1_grt.odb $(FLOW_COMMON) $(FLOW_SCR
 $(eval $(call flow_stamp,fill,$(FLOW_DIR)/5_2_route.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl,$(FILL_CELLS)))
 $(eval $(call flow_stamp,parasitics,$(FLOW_DIR)/5_3_fill.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/5_3_fill.spef $(FLOW_COMMON) \
-  $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(FILL_CELLS)))
+  $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
 $(eval $(call flow_stamp,final,$(FLOW_DIR)/$(FINAL_SOURCE).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl \
   $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/image.tcl,$(FINAL_SOURCE)))
 $(eval $(call flow_stamp,gds,$(FLOW_DIR)/6_final.def flow/config.mk))

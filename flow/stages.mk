@@ -10,6 +10,8 @@ export NOTCH_WIDTH_FRACTION = 0.30
 export NOTCH_HEIGHT_FRACTION = 0.40
 export MACRO_CHANNEL = 14
 export MACRO_HALO = 2
+# Halo of the SRAM power grid, inside the placement halo (flow/scripts/pdn.tcl).
+export SRAM_GRID_HALO = 1.0
 export MACRO_NOTCH_GAP = 14
 
 # PINS AND ROUTING LAYERS

@@ -30,6 +30,60 @@ estimate_parasitics -placement
 set clock_tree_built 1
 read_sdc $flow_sdc
 
+# FAR SINKS
+# A gated clock with few registers gets a single leaf, however far apart they are. The cost
+# block's pair clock reached three bit-slice registers 120 um west of the other seventeen, with
+# 112 ps of clock-pin slew at the typical corner against a limit of 60. Each leaf's sinks
+# farther than split_reach from its median sink are grouped, and each group gets a tree buffer
+# of its own at the group's middle, driven from the leaf net.
+set split_reach 30.0
+set split_index 0
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $sinks
+}
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc reach {x0 y0 x1 y1} { expr {(abs($x0 - $x1) + abs($y0 - $y1)) / double($::dbu)} }
+set buffer_master [[ord::get_db] findMaster $tree_buffer]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tree_buffer} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 2} continue
+  if {[llength [lsearch -all -inline -glob [lmap s $sinks {[[[lindex $s 0] getInst] getMaster] getName}] BUF*]]} continue
+  set mx [median [lmap s $sinks {lindex $s 1}]]
+  set my [median [lmap s $sinks {lindex $s 2}]]
+  set far [lmap s $sinks {expr {[reach [lindex $s 1] [lindex $s 2] $mx $my] > $split_reach ? $s : [continue]}}]
+  while {[llength $far]} {
+    lassign [lindex $far 0] - gx gy
+    set group [lmap s $far {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] <= $split_reach ? $s : [continue]}}]
+    set far [lmap s $far {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] > $split_reach ? $s : [continue]}}]
+    set cx [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / [llength $group]}]
+    set split [odb::dbInst_create $block $buffer_master clksplit_$split_index]
+    set split_net [odb::dbNet_create $block clksplitnet_$split_index]
+    $split_net setSigType CLOCK
+    [$split findITerm A] connect $net
+    [$split findITerm Y] connect $split_net
+    foreach s $group { set iterm [lindex $s 0]; $iterm disconnect; $iterm connect $split_net }
+    $split setLocation [expr {$cx - [$buffer_master getWidth] / 2}] [expr {$cy - [$buffer_master getHeight] / 2}]
+    $split setPlacementStatus PLACED
+    puts [format "leaf %s: %d sinks %.1f um from the median of %d go to %s" [$net getName] \
+      [llength $group] [reach $cx $cy $mx $my] [llength $sinks] [$split getName]]
+    incr split_index
+  }
+}
+puts "far sinks: $split_index split buffers"
+
 # LEAF BUFFERS
 # Legalization can leave a leaf buffer far from its registers (one sat 50 um off, in a macro
 # channel, and gave 86 ps of clock slew at the typical corner). Such buffers go back to the
@@ -44,6 +98,8 @@ foreach inst [$block getInsts] {
   set leaf 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    # A split buffer leaves its leaf a leaf, and the leaf buffer stays with the near sinks.
+    if {[string match clksplit_* [[$iterm getInst] getName]]} continue
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
     set box [[$iterm getInst] getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -241,7 +297,9 @@ report_stage 4_cts_tree
 # REPAIR
 # Both corners are loaded, so each pass repairs setup at SS and hold at SS and FF together.
 # The hold margin covers the gap to sign-off's extraction and to flat timing at the top.
-repair_design
+# Slew is repaired to 10% under the Liberty limit: routing added up to 18 ps to six pins that
+# the placement estimate had just under it.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 # Hold repair may use the delay cells, which the platform bars only for their weak drive.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]

@@ -21,10 +21,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 # Slew first: sign-off found six pins over the Liberty limit of 320 ps at SS after routing.
+# The round mends what is left, with margins of its own: at the stages' margins the first round
+# touched 166 cells and 331 nets, whose routing did not converge in two passes.
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 
 # PLACEMENT

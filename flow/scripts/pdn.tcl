@@ -15,8 +15,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 10.8
+# M8 and M9 carry the block's current from the strap ends, and the SRAMs draw two thirds of
+# it. Straps at 1.6 um on a 21.6 um pitch dropped 6.9%; at the layers' largest width of 2 um,
+# with the 1 um spacing that wide M8 and M9 need and some to spare, the grid dropped 1.4% on
+# the placed design (runs: "Grid for the strap-end feed").
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -26,8 +30,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
+# The SRAM grid's halo is less than the placement halo: at equal halos the core's M5 straps
+# ended just short of the first row's rail beside each SRAM, which then hung 40 um from its
+# nearest via and dropped 17 mV.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
-  -halo [lrepeat 4 $::env(MACRO_HALO)]
+  -halo [lrepeat 4 $::env(SRAM_GRID_HALO)]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -27,7 +27,8 @@ if {$step eq "global"} {
   report_stage 5_1_grt_before_repair
 
   # REPAIR
-  repair_design
+  # As after the tree, slew is repaired to 10% under the Liberty limit.
+  repair_design -slew_margin 10
   route_incremental
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
