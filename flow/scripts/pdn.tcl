@@ -17,8 +17,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
 # M8 and M9 carry the block's current from the strap ends, and the SRAMs draw two thirds of
 # it. Straps at 1.6 um on a 21.6 um pitch dropped 6.9%; at the layers' largest width of 2 um,
-# with the 1 um spacing that wide M8 and M9 need and some to spare, the grid dropped 1.4% on
-# the placed design (runs: "Grid for the strap-end feed").
+# with the 1 um spacing that wide M8 and M9 need and some to spare, the grid dropped 1.65% on
+# VDD and 1.45% on VSS on the placed design (run record "Grid for the strap-end feed, far clock
+# sinks and the clean rebuild", section "Grid for the strap-end feed").
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,0 +1,173 @@
+Grid for the strap-end feed, far clock sinks and the clean rebuild
+==================================================================
+
+Three changes to the back end (commit fc3125b) after the first full sign-off
+run (record "Integrated route and first full sign-off"), judged on the placed
+and globally routed design, then one ``make signoff`` from a clean checkout.
+The RTL and the outline are those of the freeze (commit b20f172).
+
+Grid for the strap-end feed
+---------------------------
+
+The first full sign-off run read 6.89% static drop on VDD and 6.32% on VSS,
+against 3%, with the block fed at both ends of its M9 straps only. Its
+instance powers put 48 mW of the block's 71 mW in the eight SRAMs, which sit
+along the north and south edges, close to the feed points.
+
+The trials ran ``runs/grid-trials/ir_trial.tcl`` on the placed database of that
+run (build/int/3_place.odb), with each grid of ``runs/grid-trials/variants/``
+built anew by pdngen in place of the database's, the layer resistances and
+instance powers of the sign-off run's ir check (its ir/VDD.tcl), and a feed
+square of the strap's width at each end of every M9 strap. Instances that the
+placed database lacks draw nothing, so the trials' total is 66.2 mW, 7% under
+the sign-off run's. Each trial took 27 s on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - M7
+     - M8 and M9
+     - SRAM grid halo (um)
+     - VDD drop
+     - VSS drop
+   * - v0 (grid of the first run)
+     - 0.544 um, 21.6 um pitch
+     - 1.6 um, 21.6 um pitch
+     - 2
+     - 6.37%
+     - not run
+   * - v2
+     - 0.544 um, 5.4 um pitch
+     - 1.6 um, 21.6 um pitch
+     - 2
+     - 5.09%
+     - not run
+   * - v3 (M6 and M7 over the SRAMs)
+     - 0.544 um, 21.6 um pitch
+     - 1.6 um, 21.6 um pitch
+     - 2
+     - 5.44%
+     - not run
+   * - v1
+     - 0.544 um, 21.6 um pitch
+     - 2.0 um, 6.0 um pitch
+     - 2
+     - 2.66%
+     - not run
+   * - v4
+     - 0.544 um, 5.4 um pitch
+     - 2.0 um, 6.0 um pitch
+     - 2
+     - 2.39%
+     - not run
+   * - v5 (v4 and M6, M7 over the SRAMs)
+     - 0.544 um, 5.4 um pitch
+     - 2.0 um, 6.0 um pitch
+     - 2
+     - 2.32%
+     - not run
+   * - v0h
+     - 0.544 um, 21.6 um pitch
+     - 1.6 um, 21.6 um pitch
+     - 1
+     - 5.81%
+     - 5.98%
+   * - v1h
+     - 0.544 um, 21.6 um pitch
+     - 2.0 um, 6.0 um pitch
+     - 1
+     - 1.40%
+     - 1.57%
+   * - v4h
+     - 0.544 um, 5.4 um pitch
+     - 2.0 um, 6.0 um pitch
+     - 1
+     - 0.81%
+     - 0.86%
+
+Two causes showed in the voltage maps. The straps themselves: 1.6 um of M9
+at 0.401 ohm a square carries each strap's share over up to 65 um from either
+end, and M8 and M9 at their largest width of 2 um on a 6 um pitch took most
+of the drop away (v1). And single rows: with v4 the worst points, 17 mV, lay
+on one row rail just above each SRAM's halo, where the core's M5 straps,
+trimmed at the SRAM grid's halo, ended just short of the rail; that rail was
+fed from 40 um away. With the SRAM grid's halo at 1 um, inside the placement
+halo of 2 um, those rails get their vias and the worst point moved to the
+general field (v1h, v4h).
+
+The grid chosen is v1h with the wide straps' spacing raised from 1.0 to
+1.2 um, above the deck's 1 um rule for wide M8 and M9 (M8.S.8, M9.S.8), on a
+6.4 um pitch; M7 keeps its 21.6 um pitch, since v4h's denser M7 was not
+needed for the limit. On the placed database of run "grid and leaves" below
+(the new grid as pdngen drew it in the flow, no variant): 1.65% on VDD and
+1.45% on VSS. The feed points of the sign-off configuration are written from
+the layout's DEF by ``scripts/power_sources.py`` (``make power-sources``): 66
+points a rail.
+
+Before the rebuild, the grid of run "grid and leaves" was streamed from its
+placed database (no signal wires) and read by the kit's DRC deck cut to its
+M5 to M9 and V4 to V9 rules (KLayout, 65 s). It gave only the deck's
+auxiliary via-shape markers (V7.M8.AUX.2 182, V6.M7.AUX.2 28, V4.M5.AUX.2 2,
+V5.M6.AUX.2 2); the same cut of the deck on the first run's grid, which
+passed sign-off's drc check, gave the same kinds (147, 28, 2, 6). The full
+deck on that placed database was stopped unfinished after 65 minutes.
+
+Far clock sinks
+---------------
+
+The first run's clocks check failed on three cost-block slice registers
+(u_cost/bottom[0..2]) with 111.9 ps of clock-pin slew at TT against 60. The
+cost block's pair clock has a leaf of 20 sinks: 17 registers near x = 150 um
+and the three slice registers at x = 3 to 10 um, in lane 0's column. The tree
+builder clusters a gated clock with few sinks into one leaf; the flow's step
+that brings a leaf buffer to the middle of its sinks put it 120 um from those
+three.
+
+The clock-tree step now gives each group of a leaf's sinks that lies farther
+than 30 um from the leaf's median sink a tree buffer of its own, driven from
+the leaf net and placed at the group's middle (flow/scripts/cts.tcl, "FAR
+SINKS"). In run "grid and leaves" it split 28 leaves; the farthest group was
+the three cost-block registers, 155 um from their leaf's median. The worst
+clock-pin slew at SS after the tree, with the flow's placement estimate, fell
+from 142.9 ps (the first run's 4_cts.odb) to 37.9 ps.
+
+Run "grid and leaves"
+---------------------
+
+``make grt FLOW_DIR=build/b2`` from the first run's synthesis (unchanged), with
+the new grid, the far-sink buffers, slew repair to 10% under the Liberty
+limit after the tree and at global route, and the ECO round's own margins
+(setup 0 ps, hold 5 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS (ps)
+     - SS hold (ps)
+     - FF hold (ps)
+     - other
+   * - 4_cts, first run
+     - +6.2
+     - +17.1
+     - +8.1
+     -
+   * - 4_cts, this run
+     - +7.6
+     - +17.8
+     - +7.9
+     - 58,945 cells, utilization 57.67%
+   * - 5_1_grt, first run
+     - +5.3
+     - +14.6
+     - +10.0
+     - overflow 0
+   * - 5_1_grt, this run
+     - +5.1
+     - +18.3
+     - +8.5
+     - overflow 0; M2 43.2%, M7 0.2%
+
+The run stopped at global route, as planned: the clean rebuild below repeats
+it from an empty build folder.
