@@ -40,7 +40,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# New and resized cells keep a site clear on either side, so that they do not take the access
+# points of their neighbours' pins.
+foreach inst $changed { dpl::set_padding_inst $inst 1 1 }
 detailed_placement
+foreach inst $changed { dpl::set_padding_inst $inst 0 0 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $statuses $name] && [$inst getPlacementStatus] eq "LOCKED"} {
@@ -50,14 +54,41 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] new or resized cells"
 
 # WIRES
-# The nets of every new or resized cell lose their wires and are routed again.
+# The nets of every new or resized cell lose their wires and are routed again, and so do the
+# signal nets of the cells beside them: on this block the router stopped the round with
+# DRT-1231 (u_seq/blk_dyp[0]$_DFF_P_/SI without an access point), a pin beside a new hold
+# buffer whose net had kept its wires.
 set touched {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach_x [expr {round(1.0 * $dbu)}]
+set reach_y [expr {round(0.27 * $dbu)}]
+set near {}
 foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  set box [$inst getBBox]
+  lappend near [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $near {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend neighbours $inst
+      break
+    }
   }
 }
+foreach inst [concat $changed $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    # Clock nets keep their wires unless a changed cell is on them.
+    if {[$net getSigType] ne "SIGNAL" && [lsearch -exact $changed $inst] < 0} continue
+    dict set touched [$net getName] $net
+  }
+}
+puts "eco: [llength $neighbours] cells beside the changed ones"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -67,7 +98,29 @@ global_route -end_incremental -congestion_report_file $reports/6_1_eco_congestio
 
 # DETAILED ROUTE
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/6_1_eco_drc.rpt -verbose 1
+# Should the router still find a pin without an access point (DRT-1231), the nets of that pin's
+# cell lose their wires too and the router runs again, at most twice.
+set log_file [file join $flow_dir logs 6_1_eco.log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/6_1_eco_drc.rpt -verbose 1} message]} break
+  if {$attempt > 2 || ![string match *DRT-1231* $message] || ![file exists $log_file]} { error $message }
+  set log [open $log_file]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set again 0
+  foreach {- pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr again
+    }
+  }
+  if {!$again} { error $message }
+  puts "eco: DRT-1231, $again nets of the pins' cells lose their wires, routing again"
+}
 if {![design_is_routed]} { error "nets are left unrouted" }
 set_thread_count 4
 
