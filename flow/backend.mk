@@ -68,8 +68,14 @@ $(FLOW_DIR)/5_3_fill.spef: $(FLOW_DIR)/parasitics.inputs
 	env EXTRACT_ODB=5_3_fill $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_3_extract.log $(FLOW_SCRIPTS)/extract.tcl
 
 eco: $(FLOW_DIR)/6_1_eco.odb
+# A round that stops with DRT-1231 is run again with the pins it named (flow/scripts/eco.tcl),
+# twice at most.
 $(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/eco.inputs
-	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_1_eco.log $(FLOW_SCRIPTS)/eco.tcl
+	for attempt in 1 2 3; do \
+	  if $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_1_eco.log $(FLOW_SCRIPTS)/eco.tcl; then exit 0; fi; \
+	  cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_1_eco_attempt$$attempt.log; \
+	  grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_LOGS)/6_1_eco.log | cut -d' ' -f3 >> $(FLOW_DIR)/6_1_eco_pins.txt || exit 1; \
+	done; exit 1
 
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.inputs

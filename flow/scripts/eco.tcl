@@ -89,6 +89,25 @@ foreach inst [concat $changed $neighbours] {
   }
 }
 puts "eco: [llength $neighbours] cells beside the changed ones"
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the round did
+# not touch; make then lists the pin in 6_1_eco_pins.txt and runs the round again, and the nets
+# of the listed pins' cells lose their wires as well.
+set pins_file [file join $flow_dir 6_1_eco_pins.txt]
+if {[file exists $pins_file]} {
+  set fh [open $pins_file]
+  foreach pin [split [string trim [read $fh]] \n] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "6_1_eco_pins.txt: no cell for $pin" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getSigType] ne "SIGNAL" && "[$inst getName]/[[$iterm getMTerm] getName]" ne $pin} continue
+      dict set touched [$net getName] $net
+    }
+    puts "eco: the nets of $pin's cell, listed after DRT-1231, are routed again"
+  }
+  close $fh
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -98,29 +117,9 @@ global_route -end_incremental -congestion_report_file $reports/6_1_eco_congestio
 
 # DETAILED ROUTE
 set_thread_count $::env(ROUTE_THREADS)
-# Should the router still find a pin without an access point (DRT-1231), the nets of that pin's
-# cell lose their wires too and the router runs again, at most twice.
-set log_file [file join $flow_dir logs 6_1_eco.log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/6_1_eco_drc.rpt -verbose 1} message]} break
-  if {$attempt > 2 || ![string match *DRT-1231* $message] || ![file exists $log_file]} { error $message }
-  set log [open $log_file]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
-  set again 0
-  foreach {- pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr again
-    }
-  }
-  if {!$again} { error $message }
-  puts "eco: DRT-1231, $again nets of the pins' cells lose their wires, routing again"
-}
+# Access points are computed again for the changed placement.
+pin_access
+detailed_route -output_drc $reports/6_1_eco_drc.rpt -verbose 1
 if {![design_is_routed]} { error "nets are left unrouted" }
 set_thread_count 4
 
