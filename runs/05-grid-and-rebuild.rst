@@ -171,3 +171,39 @@ limit after the tree and at global route, and the ECO round's own margins
 
 The run stopped at global route, as planned: the clean rebuild below repeats
 it from an empty build folder.
+
+Clean rebuild
+-------------
+
+``git clone`` of commit fc3125b into an empty folder, then
+``make signoff SIGNOFF_FLAGS=--record`` (FLOW_DIR build/flow). Synthesis,
+floorplan, grid, placement, clock tree and global route repeated run "grid
+and leaves" exactly (the same 5_1_grt report, the same 3_pdn.odb checksum).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis to global route
+     - 24 min (07:20 to 07:44)
+     - as run "grid and leaves"
+   * - detailed route (8 threads)
+     - 41 min, 23.4 GB peak
+     - 16,779 markers after the first pass, 0 after the seventh
+   * - fill and extraction
+     - 1 min
+     - flow report on the extracted route: setup -14.0 ps at SS (TNS -35.3
+       ps, 7 endpoints), hold -3.5 ps at FF (24 endpoints)
+   * - ECO round, first attempt (commit fc3125b)
+     - 26 min
+     - repair: 2 slew buffers, 4 Vt swaps (setup +4.0 ps in the flow's view),
+       13 hold buffers (hold +5.1 ps); 19 cells, 45 nets; the router
+       stopped in its third pass with DRT-1231, u_seq/blk_dyp[0]$_DFF_P_/SI
+       without an access point
+   * - ECO round, second attempt (commit f10283c)
+     - 33 min
+     - new cells padded by a site, 155 neighbouring cells' signal nets
+       rerouted too (280 nets); stopped again with DRT-1231 on the same pin,
+       18 um from the nearest changed cell, on a net that kept its wires

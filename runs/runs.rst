@@ -68,3 +68,23 @@ clocks and estimated wires.
      - 0 (router), DRC deck passed
      - 8,450
      - Integrated route and first full sign-off
+   * - grid and leaves
+     - fc3125b
+     - global route
+     - +5.1
+     - 0
+     - +8.5 (FF)
+     - 0
+     - not run
+     - 8,467
+     - Grid for the strap-end feed, far clock sinks and the clean rebuild
+   * - clean rebuild
+     - fc3125b, 7a87ae7 (ECO)
+     - GDS, full sign-off (all checks pass but pending rows)
+     - -14.0 (extracted route, before the ECO round)
+     - -35.3
+     - -3.5 (FF, before the ECO round)
+     - 0
+     - 0 (router)
+     - 8,467
+     - Grid for the strap-end feed, far clock sinks and the clean rebuild

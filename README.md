@@ -56,11 +56,24 @@ passed), whose event logs the model replays; scan insertion and stitching;
 the bit-slice placement and its report; the flow to a routed GDS and the
 hand-off views; a full sign-off run.
 
-Open, each with its figure and cause in signoff/pending: static IR drop (the
-grid needs wider and denser M8 and M9 straps), clock-pin slew on three cost
-registers, two hold endpoints and six slew pins that the ECO stage is meant
-to mend, and runs/signoff.csv, which is recorded once a sign-off run is
-quoted as final. The design is not signed off.
+Since that run (record "Grid for the strap-end feed, far clock sinks and the
+clean rebuild"): the grid has 2 um M8 and M9 straps on a 6.4 um pitch, which
+took the static drop on the placed design from 6.37% to 1.65% (VDD) and 1.45%
+(VSS) in the grid trials, with the feed points generated from the layout and
+checked by `make signoff`; far clock sinks get a leaf buffer of their own,
+which took the worst clock-pin slew at SS after the tree from 142.9 to 37.9
+ps; slew is repaired with a 10% margin; the ECO round has margins of its own
+and reroutes the nets beside its changes. These figures are from placement
+and the clock tree, not from a sign-off run.
+
+Open: a `make signoff` from a clean checkout (commit fc3125b) reached the
+routed, filled layout in one go (detailed route clean, 0 markers), and its
+ECO round stopped twice with the router's DRT-1231 on one untouched pin; the
+third attempt, with that pin's nets rerouted by the make rule, RUN_STATE.
+No sign-off run has judged the new grid, the clock leaves or the ECO round
+yet, so static IR, clock-pin slew, hold, slew and runs/signoff.csv stay open
+in signoff/pending with the figures of the first full run. The design is not
+signed off.
 
 ## Layout of the repository
 
@@ -73,9 +86,9 @@ quoted as final. The design is not signed off.
 | tests/ | model tests, the bench-log replay, own checks and their failing cases |
 | constraints/ | SDC for the flow, and for the `func` and `shift` sign-off modes |
 | flow/ | synthesis settings, OpenROAD stage scripts, make rules |
-| scripts/ | own checks (floorplan, scan chains and shift, bit-slice slots, Vt mix, four-state reset, LEF notch) |
+| scripts/ | own checks (floorplan, scan chains and shift, bit-slice slots, Vt mix, four-state reset, LEF notch, supply feed points) |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| runs/ | the table of runs and a record of each run that decided something |
+| runs/ | the table of runs, a record of each run that decided something, the grid-trial harness |
 
 ## Tools
 
@@ -99,6 +112,10 @@ and numpy.
   Liberty, netlist, SPEF, SDC) in build/handoff/.
 - `make signoff`: rebuilds everything to GDS and the views, runs the project's
   own checks on the final layout (Vt mix, four-state reset, bit-slice slots,
-  scan shift through every chain, floorplan) and then every sign-off check.
+  scan shift through every chain, floorplan, supply feed points at the M9
+  strap ends) and then every sign-off check. `SIGNOFF_FLAGS=--record` writes
+  the run's figures to runs/signoff.csv.
+- `make power-sources`: writes the sign-off configuration's feed points from
+  the final layout's DEF (scripts/power_sources.py).
 - `make check-vt`, `make xcheck`: the SLVT share and the four-state reset
   simulation on the synthesized netlist.
