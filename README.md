@@ -69,7 +69,7 @@ and the clock tree, not from a sign-off run.
 Open: a `make signoff` from a clean checkout (commit fc3125b) reached the
 routed, filled layout in one go (detailed route clean, 0 markers), and its
 ECO round stopped twice with the router's DRT-1231 on one untouched pin; the
-third attempt, with that pin's nets rerouted by the make rule, RUN_STATE.
+third attempt, with that pin's nets rerouted by the make rule (commit 7a87ae7), routed clean; its sign-off run (runs/signoff/clean-rebuild.txt) failed only on pending rows under which nothing failed any more: IR 1.69% VDD, 1.59% VSS; setup +0.05 ps at SS; hold +5.0 ps at FF; clock-pin slew 32.4 ps at TT; no slew pin over. Those rows are removed and only lock_cells stays. The Targets table above still shows the first run. No single make signoff has yet run from an empty folder at the landing commit.
 No sign-off run has judged the new grid, the clock leaves or the ECO round
 yet, so static IR, clock-pin slew, hold, slew and runs/signoff.csv stay open
 in signoff/pending with the figures of the first full run. The design is not
