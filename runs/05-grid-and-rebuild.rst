@@ -207,3 +207,140 @@ and leaves" exactly (the same 5_1_grt report, the same 3_pdn.odb checksum).
      - new cells padded by a site, 155 neighbouring cells' signal nets
        rerouted too (280 nets); stopped again with DRT-1231 on the same pin,
        18 um from the nearest changed cell, on a net that kept its wires
+   * - ECO round, third attempt (commit 7a87ae7)
+     - about 50 min, 25.9 GB peak
+     - access points computed again (``pin_access``) before the router; the
+       cell of the pin that DRT-1231 named had its signal nets rerouted too
+       (284 nets); 1,117 markers after the first pass, 0 after the fourth
+   * - final report, GDS, hand-off views, own checks
+     - about 20 min
+     - own checks passed (Vt mix, four-state reset, bit-slice slots, scan
+       shift through 8 chains, floorplan, feed points)
+   * - sign-off run (``-j 8``)
+     - 12 min
+     - 22 checks passed; failed only "nothing fails under the pending row"
+       for electrical, slack, crossings, clocks, ir and record
+
+The sign-off run's figures (runs/signoff/clean-rebuild.txt, and the timing
+reports of its slack check):
+
+- Setup at SS, ``func``: +0.1 ps, from u_ref_align/ref_rows[203] to
+  g_lane[3].u_lane/row_sum[97] (the reference row into a lane's row sum);
+  the next two, +3.7 and +4.6 ps, have the same shape. At TT and FF the worst
+  setup paths are port inputs (res_ready into the result block's clock gate,
+  +151.7 and +220.6 ps). In ``shift`` at SS: +73.4 ps (rst_n into the command
+  queue).
+- Hold at FF, ``func``: +5.0 ps, from g_lane[1].u_lane/top_right0[3] to
+  u_cur_load/next_rows[44]; then +5.1 ps (u_select/min_cost[37] to
+  u_result/tail[84]). At SS: +14.6 ps, scan_in[7] into
+  u_axil_regs/regs[1]. In ``shift`` at FF: +5.0 ps (the same path as in
+  ``func``).
+- Static drop fed at the M9 strap ends: 1.69% on VDD (worst at
+  u_rec_bank1), 1.59% on VSS, against 3%.
+- Clock-pin slew at TT: 32.4 ps at worst, none of 8,040 pins over 60 ps.
+  Signal slew: worst 0.287 ns at SS, none over.
+- Routing: 0 global-route overflow, 0 detailed-route markers, the DRC deck's
+  258 rules passed.
+
+Before and after, from the first full sign-off run (commit b00ee68) to the
+clean rebuild's sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first full run
+     - clean rebuild
+   * - setup at SS (ps)
+     - +12.6
+     - +0.1
+   * - hold, worst corner (ps)
+     - -5.3 (SS)
+     - +5.0 (FF)
+   * - clock-pin slew at TT, worst (ps)
+     - 111.9, 3 pins over
+     - 32.4, none over
+   * - signal slew
+     - 6 pins over at SS
+     - none over
+   * - static drop VDD / VSS
+     - 6.89% / 6.32%
+     - 1.69% / 1.59%
+   * - cell area (um2)
+     - 8,450
+     - 8,468
+   * - power at TT (mW)
+     - 71.19
+     - 71.35
+   * - sign-off
+     - FAIL: crossings, ir, slack, clocks, electrical, record
+     - FAIL only on pending rows with nothing under them (now removed)
+
+Setup fell from +12.6 to +0.1 ps. The extracted route of this run read
+-14.0 ps before the ECO round (the first run's +12.6 needed no round), and
+the round's setup margin is 0 ps, so it mends what misses and no more. The
+cause of the 26 ps between the two routes was not traced; the grid, the
+far-sink buffers and the slew margin all changed placement and routing. The
+margin is thin, and a change anywhere upstream can tip it.
+
+Sign-off from an empty folder
+-----------------------------
+
+Run "sign-off from empty": ``git clone`` of commit 456134a (the clean
+rebuild's fixes and its recorded runs/signoff.csv, with the pending rows that
+had nothing under them removed), a new empty build folder, then one
+``make signoff`` with no flags, 14:41 to 17:18 UTC (2 h 37 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis to global route
+     - 31 min
+     - 3_pdn.odb, 3_place.odb, 4_cts.odb and 5_1_grt.odb byte-equal to the
+       clean rebuild's
+   * - detailed route, fill, extraction
+     - 47 min
+     - 16,779 markers after the first pass, 0 at the end; 5_2_route.odb and
+       5_3_fill.odb byte-equal to the clean rebuild's
+   * - ECO round, first attempt
+     - 30 min
+     - 19 cells, 280 nets to route again; stopped with DRT-1231 on
+       u_seq/blk_dyp[0]$_DFF_P_/SI, which the make rule then listed
+   * - ECO round, second attempt
+     - 32 min
+     - that pin's cell rerouted too (284 nets); 1,117, 328, 300 and 0
+       markers after the four passes; 6_1_eco.odb and 6_final.odb
+       byte-equal to the clean rebuild's
+   * - final report, GDS, hand-off views, own checks
+     - about 4 min
+     - Vt mix 19.45% SLVT of 59,223 cells; four-state reset, 0 unknown; 5,146
+       of 5,146 slice registers at their slots; scan shift through 8 chains;
+       floorplan 53.00% at the start, 55.97% placed; 66 feed points a rail
+   * - sign-off run (``-j 8``)
+     - 12 min
+     - SIGNOFF PASS: 29 checks passed (lock included), 5 not applicable
+       (frozen, antenna, rebuilt, levels, faults); the figures equal
+       runs/signoff.csv (record, 19 of 19 items)
+
+Its sign-off output is runs/signoff/signoff-from-empty.txt. The figures are
+the clean rebuild's above: setup +0.053 ps at SS, hold +5.0 ps at FF (both
+modes), +14.6 ps at SS; clock-pin slew 32.4 ps at TT, none of 8,040 pins
+over 60 ps; port-register skew 35.9 ps at SS against 47.1; signal slew 0.287
+ns at worst against 0.32; static drop 1.69% VDD, 1.59% VSS; 0 of 59,881
+signal nets open, 0 routing violations, 0 shorts; the DRC deck's 258 rules
+with no marker outside the rules that stock blocks break too (40,423 markers
+in 17 such rules, not judged). The layout picture, runs/images/final.png, is
+byte-equal to this run's.
+
+What the sign-off run left out or estimated, from its notes: the drc check
+ran the deck on 62 of the die's 308 windows of 10 um (the command samples a
+die of this size); ASAP7 has no LVS deck, so lvs traced metal and vias to
+the cells' pins and extracted no device; equiv and rtl compared with scan_en
+at 0 and did not compare scan_out; the SRAM timing views are typical only,
+so paths through the macros are estimates; the macros' power is what their
+Liberty and power.macro_mw state, so power and IR drop are estimates; the
+crossings check takes rst_n and u_cfg_cdc/req as listed with a reason,
+without verifying them.

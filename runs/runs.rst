@@ -88,3 +88,13 @@ clocks and estimated wires.
      - 0 (router)
      - 8,467
      - Grid for the strap-end feed, far clock sinks and the clean rebuild
+   * - sign-off from empty
+     - 456134a
+     - GDS, hand-off views, full sign-off: SIGNOFF PASS
+     - +0.053
+     - 0
+     - +5.0 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows
+     - 8,468
+     - Grid for the strap-end feed, far clock sinks and the clean rebuild

@@ -10,70 +10,82 @@ block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 
 ![routed layout](runs/images/final.png)
 
-Routed layout of run "integrated route" (RTL of commit b20f172): the
-reconstruction banks along the north edge, the original banks along the south
-edge, the four lanes in bit-slice columns between them, the cost block in the
-east leg under the notch.
+Routed layout of run "sign-off from empty" (commit 456134a, RTL of commit
+b20f172): the reconstruction banks along the north edge, the original banks
+along the south edge, the four lanes in bit-slice columns between them, the
+cost block in the east leg under the notch.
 
 ## Targets and results
 
-Figures come from the first full sign-off run, on the routed layout of the
-frozen RTL without the ECO stage (record "Integrated route and first full
-sign-off"), unless the row names another run.
+Figures come from run "sign-off from empty": one `make signoff` from a clean
+checkout of commit 456134a in an empty build folder, which ended in SIGNOFF
+PASS (record "Grid for the strap-end feed, far clock sinks and the clean
+rebuild", section "Sign-off from an empty folder"; output in
+runs/signoff/signoff-from-empty.txt).
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | +12.6 ps | met |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty | -5.3 ps at SS, -3.1 ps at FF, 2 endpoints (scan inputs) | open |
+| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | +0.053 ps (`func`), +73.4 ps (`shift`) | met, with almost no margin |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +5.0 ps at FF, +11.9 ps at TT, +14.6 ps at SS | met |
 | AXI4-Lite clock | 1,883 ps, asynchronous | met (setup and hold) | met |
-| port budgets and port-register skew | locked budgets, 5% of the period | met (clocks and sdc checks) | met |
-| clock-pin slew at TT | 60 ps | 111.9 ps on 3 of 8,040 pins | open |
-| signal slew | Liberty | 6 pins 18 ps over at SS | open |
+| port budgets and port-register skew | locked budgets, 5% of the period | 35.9 ps at SS against 47.1 (clk) | met |
+| clock-pin slew at TT | 60 ps | 32.4 ps, none of 8,040 pins over | met |
+| signal slew and capacitance | Liberty | 0.287 ns at SS against 0.32, none over | met |
 | throughput, default window | at most 26,000 cycles per CTU | 24,175 | met |
 | result latency after the last reference read | at most 19 cycles | 8 | met |
 | reconstructed row visible to the search | within 5 cycles | 3 | met |
-| SLVT share | at most 35% of cells | 19.5% (final netlist) | met |
-| utilization at start | 53% | 53.00% on the notched core | met |
-| size | about 50,000 cells, `LANES` 4 to 6 | 55,096 synthesized, 59,031 placed, `LANES` = 4 | met |
-| signal routing | M1 to M7, M8 and M9 for power | routing check passed | met |
-| static IR drop, fed at the M9 strap ends | 3% per rail | 6.89% VDD, 6.32% VSS | open |
+| SLVT share | at most 35% of cells | 19.45% of 59,223 (final netlist) | met |
+| utilization at start | 53% | 53.00% on the notched core, 55.97% placed | met |
+| size | about 50,000 cells, `LANES` 4 to 6 | 55,096 synthesized, 59,223 final, `LANES` = 4 | met |
+| signal routing | M1 to M7, M8 and M9 for power | 0 nets above M7, 0 opens, 0 shorts | met |
+| static IR drop, fed at the M9 strap ends | 3% per rail | 1.69% VDD, 1.59% VSS | met |
 | bit-slice registers at their slots | every one | 5,146 of 5,146 on the final database | met |
-| scan | every chain shifts | 8 chains, shift simulated on a trial placement | partly run |
-| DRC and LVS | no marker beyond a stock block's | passed | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, ir, slack, clocks, electrical, record | not signed off |
+| scan | every chain shifts | 8 chains shifted on the final netlist | met |
+| DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signed off |
 
 The block is flat, so the flat timing across a hierarchy has nothing to
-judge. The SDC sets no clock-path slew limit, so no own clock-slew script is
-needed; sign-off's clocks check reads the slew at every clock pin.
+judge, and the levels check is not applicable. The SDC sets no clock-path
+slew limit, so no own clock-slew script is needed; sign-off's clocks check
+reads the slew at every clock pin.
 
 ## State
 
+Signed off: run "sign-off from empty" at commit 456134a; the commits after it
+change only the README and the run records.
+
+RTL freeze: the RTL is frozen at commit b20f172 (the specification, section
+"RTL freeze"), and so is the outline: a die of 216.216 by 136.080 um with its
+northeast corner notched, a core of 211.896 by 131.760 um less a notch of
+63.558 by 52.650 um (24,573 um2), 53.00% utilization at the start (the
+specification, section "Floorplan, power and clock", gives the polygons).
+
 Closed: the specification, the interface document, the integration notes and
 the review table; the bit-exact reference model; the RTL of every unit at
-full size, frozen at commit b20f172 together with the outline; the
-self-checking testbench (twelve runs, 100% line and branch coverage, mutants
-passed), whose event logs the model replays; scan insertion and stitching;
-the bit-slice placement and its report; the flow to a routed GDS and the
-hand-off views; a full sign-off run.
+full size; the self-checking testbench (twelve runs, 100% line and branch
+coverage, in CI, mutants passed), whose event logs the model replays; scan
+insertion and stitching; the bit-slice placement and its report; the grid for
+the strap-end feed (2 um M8 and M9 straps on a 6.4 um pitch) with its feed
+points generated and checked; the clock trees with a leaf buffer of their own
+for far sinks; the scripted ECO round on the routed database; the flow to a
+routed GDS and the hand-off views; a full sign-off from a clean checkout.
 
-Since that run (record "Grid for the strap-end feed, far clock sinks and the
-clean rebuild"): the grid has 2 um M8 and M9 straps on a 6.4 um pitch, which
-took the static drop on the placed design from 6.37% to 1.65% (VDD) and 1.45%
-(VSS) in the grid trials, with the feed points generated from the layout and
-checked by `make signoff`; far clock sinks get a leaf buffer of their own,
-which took the worst clock-pin slew at SS after the tree from 142.9 to 37.9
-ps; slew is repaired with a 10% margin; the ECO round has margins of its own
-and reroutes the nets beside its changes. These figures are from placement
-and the clock tree, not from a sign-off run.
+Open and weak points:
 
-Open: a `make signoff` from a clean checkout (commit fc3125b) reached the
-routed, filled layout in one go (detailed route clean, 0 markers), and its
-ECO round stopped twice with the router's DRT-1231 on one untouched pin; the
-third attempt, with that pin's nets rerouted by the make rule (commit 7a87ae7), routed clean; its sign-off run (runs/signoff/clean-rebuild.txt) failed only on pending rows under which nothing failed any more: IR 1.69% VDD, 1.59% VSS; setup +0.05 ps at SS; hold +5.0 ps at FF; clock-pin slew 32.4 ps at TT; no slew pin over. Those rows are removed and only lock_cells stays. The Targets table above still shows the first run. No single make signoff has yet run from an empty folder at the landing commit.
-No sign-off run has judged the new grid, the clock leaves or the ECO round
-yet, so static IR, clock-pin slew, hold, slew and runs/signoff.csv stay open
-in signoff/pending with the figures of the first full run. The design is not
-signed off.
+- Setup at SS has 0.053 ps of margin. The ECO round's setup margin is 0 ps,
+  so it mends what misses and no more; any change upstream may tip it, and
+  the next run that changes the layout needs a setup margin in the round.
+- The ECO round's first attempt stops with DRT-1231 on an untouched pin
+  (u_seq/blk_dyp[0]$_DFF_P_/SI); the make rule lists the pin and the second
+  attempt routes clean. The cause of the missing access point is not known.
+- What sign-off leaves out or estimates (its notes): DRC runs on a sample of
+  the die's windows; ASAP7 has no LVS deck, so no device is extracted; the
+  SRAM timing and power views are typical or stated figures, so paths
+  through the macros, power and IR drop are estimates; equiv and rtl compare
+  with scan_en at 0 only.
+- Locked limit that misstates the requirements: the locked cell count is
+  100,000 against the requirements' about 50,000 (signoff/pending, row
+  lock_cells).
 
 ## Layout of the repository
 
