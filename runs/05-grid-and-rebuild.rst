@@ -344,3 +344,9 @@ so paths through the macros are estimates; the macros' power is what their
 Liberty and power.macro_mw state, so power and IR drop are estimates; the
 crossings check takes rst_n and u_cfg_cdc/req as listed with a reason,
 without verifying them.
+
+Two more draws of the drc check's windows on the same GDS, ``signoff run
+--only drc --seed 1`` and ``--seed 2`` (each 62 windows, 4 cores, 11 min),
+passed too, with 39,668 and 39,526 markers in the same 17 stock rules. How
+far the three draws overlap was not measured, so at most 186 of the 308
+windows have been read; the full deck on the whole die was not run.

@@ -41,7 +41,7 @@ runs/signoff/signoff-from-empty.txt).
 | static IR drop, fed at the M9 strap ends | 3% per rail | 1.69% VDD, 1.59% VSS | met |
 | bit-slice registers at their slots | every one | 5,146 of 5,146 on the final database | met |
 | scan | every chain shifts | 8 chains shifted on the final netlist | met |
-| DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows) | met |
+| DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows, and on two more draws) | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signed off |
 
 The block is flat, so the flat timing across a hierarchy has nothing to
