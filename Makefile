@@ -20,7 +20,7 @@ signoff-fast:
 model-test:
 	$(PYTEST) tests/test_model.py tests/test_bench_log.py
 
-flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad
+flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad lef-pins-bad check-sdc-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
@@ -69,11 +69,26 @@ own-checks: $(FLOW_DIR)/6_final.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: gds handoff own-checks
-	$(SIGNOFF) -D flow=$(FLOW_DIR) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/gyongyos_ibc
+	$(SIGNOFF) -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/gyongyos_ibc
 
 # The notch script must refuse an abstract without a notch obstruction.
 lef-notch-bad:
 	! python3 scripts/lef_notch.py tests/cases/lef_no_notch.lef
+
+# The same script must refuse an abstract with a pin off the outline and a pin on another
+# interface's edge, and leave the file as it was.
+.PHONY: lef-pins-bad check-sdc-bad
+lef-pins-bad:
+	@mkdir -p build/tests && cp tests/cases/lef_pin_inside.lef build/tests/lef_pin_inside.lef
+	@out=$$(python3 scripts/lef_notch.py build/tests/lef_pin_inside.lef); status=$$?; echo "$$out"; \
+	  test $$status -eq 1 && grep -q "res_valid lies inside the outline" <<< "$$out" \
+	  && grep -q "rec_ready is on the west edge" <<< "$$out"
+	cmp tests/cases/lef_pin_inside.lef build/tests/lef_pin_inside.lef
+
+# A hand-off SDC must stand alone: the case sources another file.
+check-sdc-bad:
+	@out=$$(python3 scripts/check_sdc.py tests/cases/sdc_sources.sdc); status=$$?; echo "$$out"; \
+	  test $$status -eq 1 && grep -q "source is no constraint command" <<< "$$out"
 
 # The feed points of the sign-off configuration must sit at the M9 strap ends of the layout
 # (make power-sources writes them); the case has one point 0.1 um off its strap's end.
@@ -84,3 +99,35 @@ power-sources: $(FLOW_DIR)/6_final.def
 power-sources-bad:
 	! python3 scripts/power_sources.py tests/cases/power_sources/straps.def \
 	  --check tests/cases/power_sources/shifted.toml
+
+# CLOCK INSERTION
+# Insertion delay and skew of both clocks on a final database, one corner per session. The
+# paths can point at another build's database.
+.PHONY: clock-report clock-report-bad
+CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/6_final.spef
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_DIR ?= build/clock
+CLOCK_RUN = env SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
+  FAST_LIB_FILES="$(call flow_orfs_value,FAST_LIB_FILES)" \
+  openroad -exit -no_init -no_splash -threads 1 scripts/clock_insertion.tcl
+
+clock-report:
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in ss ff; do \
+	  env CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) \
+	    $(CLOCK_RUN) > $(CLOCK_DIR)/clock_$$corner.log 2>&1 \
+	    || { grep -E 'CLOCK FAIL|ERROR|Error' $(CLOCK_DIR)/clock_$$corner.log; exit 1; }; \
+	  grep -E '^(corner|arrivals|clk|axil_clk) ' $(CLOCK_DIR)/clock_$$corner.log | tee $(CLOCK_DIR)/clock_$$corner.txt; \
+	done
+
+# The script must stop on a missing SPEF, and on an SDC whose clk reaches no register.
+clock-report-bad:
+	@mkdir -p $(CLOCK_DIR)
+	if env CLOCK_CORNER=ss CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_DIR)/missing.spef CLOCK_SDC=$(CLOCK_SDC) \
+	  $(CLOCK_RUN) > $(CLOCK_DIR)/bad_missing.log 2>&1; then echo "clock report ran without its SPEF"; exit 1; fi
+	grep 'CLOCK FAIL: SPEF .* is missing' $(CLOCK_DIR)/bad_missing.log
+	if env CLOCK_CORNER=ss CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=tests/cases/clock_no_registers.sdc \
+	  $(CLOCK_RUN) > $(CLOCK_DIR)/bad_registers.log 2>&1; then echo "clock report passed a clock without registers"; exit 1; fi
+	grep 'CLOCK FAIL: clock clk reaches no register clock pin' $(CLOCK_DIR)/bad_registers.log
+	@echo "clock report rejected both bad inputs as expected"

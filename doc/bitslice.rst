@@ -17,8 +17,8 @@ intervals of constant height are shared out to the lanes in proportion to their 
 four lanes three strips lie under the reconstruction banks and the fourth continues under the
 notch, where the band is lower.
 
-Each strip is divided from north to south into a few rows for the reference register, the
-eight lane rows and a tail. Within a lane row the columns are the 64 bit positions of the row
+Each strip is divided from north to south into lane rows 0 to 3, a few rows for the lane's
+reference register, lane rows 4 to 7 and a tail. Within a lane row the columns are the 64 bit positions of the row
 word, pixel 0 bit 0 at the west edge, and the registers lie in this order:
 
 - the current-block row (64 bits, in staggered sub-rows),
@@ -33,15 +33,17 @@ The tail holds the lane's pair sums (A10). The partition costs (A11), the min-tr
 the last strip. Its columns are partition and bit, so that the min-tree compares the costs of
 every lane for one partition bit on a single column, with the running best below them.
 
-The reference register is shared between lanes after synthesis, because lane l reads pixels
-l to l + 7 of the aligned row. Each of its 11 pixels is placed on the north edge, next to the
-aligner, halfway between the columns of the first and the last lane that read it.
+Every lane has a reference register of its own (64 bits, lane l holding pixels l to l + 7
+of the aligned row), clocked by its own gate so that synthesis keeps the copies apart. Each bit
+is placed in the strip's reference rows, on the column of its pixel and bit, halfway between
+the lane rows 0 and 7 that read it.
 
 Reasons
 -------
 
 - The current-block row of a lane row lies on the columns of its absolute-difference units,
-  and every column carries the reference bit straight down through the eight lane rows.
+  and every column carries the reference bit up and down from the middle of the strip through
+  the eight lane rows.
 - The partial sum of row r is one lane row above the adder of row r + 1, on the same weights.
 - The long wire from the west lanes to the east leg is put in A11, which is a multiplexer for
   four of the five partitions, rather than in A10 (three-input adds) or A12 (the min-tree).
@@ -81,8 +83,8 @@ that falls on a tap cell or on another slot slides along its row by at most 4 um
      - 288
      - lane rows 4 to 7
    * - reference row
-     - 88
-     - north edge of the band
+     - 256
+     - middle of each strip
    * - pair sums, bottom sums, pair valid
      - 224, 52, 4
      - tail of each strip
@@ -90,7 +92,7 @@ that falls on a tap cell or on another slot slides along its row by at most 4 um
      - 292, 86, 160
      - cost block in the east leg
 
-The counts are those of the synthesized netlist with four lanes, 5146 registers in all.
+The counts are those of the synthesized netlist with four lanes, 5314 registers in all.
 
 Checks
 ------

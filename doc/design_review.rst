@@ -3,7 +3,8 @@ gyongyos-ibc design review
 
 The plan was reviewed against the requirements before design work began.
 Each finding below was worked as a concrete case, and the plan was fixed. A
-second review of the plan added S1 to S3. The table keeps the failing case,
+second review of the plan added S1 to S3, and the timing of the routed block
+added I1. The table keeps the failing case,
 its severity, the fix, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -144,3 +145,16 @@ Bench runs are named by their ``+test`` plusarg.
        last; shorter and longer ones are discarded and counted, and new-CTU
        blocks pair with whole CTUs in order.
      - ``late_org``, ``core_reset``, model tests of short and long CTUs
+   * - I1
+     - Synthesis merged the lanes' reference registers into one flop per
+       pixel (88 in all), since neighbouring lanes read the same pixels.
+       Each flop then drove up to four lanes' eight rows, 45 to 152 loads
+       spread over 160 by 80 um, through two or three buffer levels, and
+       the block's worst setup paths at SS ran from these flops into the
+       row sums (-14.0 ps after routing on the clean rebuild).
+     - serious
+     - Every lane keeps its own copy of its eight pixels, clocked by a gate
+       of its own, and each copy is placed across the middle of its lane's
+       strip, on the columns that read it. The cycle behaviour is unchanged.
+     - every bench run, ``equiv``, and sign-off's timing of the routed block
+       (record "Reference rows per lane and closure with margin")

@@ -20,8 +20,8 @@ Views
      - the routed block, streamed from the final database with the
        platform's layer map, cells kept as instances
    * - LEF
-     - the abstract, with the notch as an obstruction on every layer over
-       the notch's rectangle
+     - the abstract, with the notch as an obstruction over the notch's
+       rectangle on every layer but M4 and M5
    * - Liberty
      - one timing model for SS and one for FF, each written in a session
        that loads only its own corner, from an SDC without driving cells
@@ -32,53 +32,332 @@ Views
    * - SDC
      - ``func`` and ``shift``, as signed off
 
+The ASAP7 platform of the flow has one set of extraction rules, so a single
+SPEF, ``gyongyos_ibc.spef``, serves both the SS and the FF corner.
+
 Outline and pins
 ----------------
 
 The block is a rectangle of about 1.6 to 1 with its northeast corner
 notched by 30% of the width and 40% of the height, for the reconstruction
-unit. The exact die and core polygons are given in the specification. Pins
-sit by interface:
+unit. The exact die and core polygons are given in the specification
+(section "Floorplan, power and clock"). Every input is budgeted for a
+``BUFx4_ASAP7_75t_R`` driver and every output for a 4 fF load. The delays
+outside the block count from the mean clock arrival at the block's
+registers (see the clock section below).
+
+Pin positions and counts are from the final layout of run "sign-off from
+empty" (commit 456134a):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 16 8 30
+
+   * - interface
+     - ports
+     - edge, layer
+     - pins
+     - budget outside the block (``func``)
+   * - original stream
+     - ``org_tdata``, ``org_tvalid``, ``org_tlast``, ``org_tready``
+     - west, M4
+     - 131
+     - 470 ps input delay, 420 ps output delay
+   * - commands
+     - ``cmd_data``, ``cmd_valid``, ``cmd_ready``
+     - west, M4
+     - 66
+     - 380 ps input delay, 420 ps output delay
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - west, M4
+     - 2
+     - ``rst_n``: at most 941 ps to the registers, no clock budget
+   * - reconstructed rows
+     - ``rec_addr``, ``rec_data[23:0]``
+     - notch, west inner edge, M4
+     - 35
+     - 330 ps input delay
+   * - reconstructed rows
+     - ``rec_data[63:24]``, ``rec_valid``, ``rec_ready``
+     - notch, south inner edge, M5
+     - 42
+     - 330 ps input delay, 420 ps output delay
+   * - results
+     - ``res_data``, ``res_valid``, ``res_ready``
+     - east, below the notch, M4
+     - 162
+     - 420 ps output delay, 470 ps input delay
+   * - AXI4-Lite
+     - ``axil_*``, with ``axil_clk`` and ``axil_rst_n``
+     - south, M5
+     - 100
+     - 940 ps input and output delay on ``axil_clk``, and ``axil_rst_n``
+       as ``rst_n``
+   * - scan
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - south, M5
+     - 18
+     - 188 ps in ``func``, and 330 ps input and 420 ps output delay in
+       ``shift`` (10 ns)
+
+Signals use M1 to M7 inside the block, and M8 (horizontal) and M9
+(vertical) carry its power mesh.
+
+Abutment at the notch
+~~~~~~~~~~~~~~~~~~~~~
+
+The reconstruction unit sits in the notch, a rectangle from (152.658,
+83.430) to (216.216, 136.080) um of the die. The ``rec_*`` pins lie on the
+notch's two inner edges, 35 on the west inner edge between y = 85.6 and
+133.4 um and 42 on the south inner edge between x = 155.9 and 213.5 um.
+The abstract obstructs the notch on every layer except M4 and M5, so that
+the neighbour's wires reach these pins on their own layers. The 330 ps
+input budget is the tightest of the block's inputs, because the
+reconstruction unit abuts. ``rec_ready`` is a flop of the block, gated by the
+core reset, with a 420 ps output budget.
+
+Note that the M9 straps of the block's east leg end at y = 81.430 um, 2 um
+below the notch's south edge. Their north ends are feed points (see the
+power grid section), so the chip grid must reach them from the notch, where
+the abstract obstructs M9. How the chip grid and the reconstruction unit
+share M9 over the notch is open.
+
+Clocks
+------
+
+``clk`` (941 ps) and ``axil_clk`` (1,883 ps) are asynchronous, and each has
+one tree inside the block. The SRAM clock pins hang on the register tree.
+The port budgets count from the mean arrival at the block's registers, so
+the chip's tree must be balanced to the block's insertion delay, not to its
+clock pin.
+
+``make clock-report`` measures the insertion delay on the final database
+and its SPEF with ``func`` and propagated clocks, in one session for SS and
+one for FF. The figures are nominal (the SDC's OCV derates are removed) and
+count every flip-flop's clock pin, with the eight SRAM clock pins apart.
+Sign-off's clock figures count the registers of this level only, which is
+why they are given here. From the database of run "sign-off from empty"
+(commit 456134a):
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
+   * - clock
+     - corner
+     - registers
+     - earliest
+     - latest
+     - skew
+     - SRAM clock pins
+   * - ``clk``
+     - SS
+     - 7,665
+     - 294.8 ps
+     - 418.0 ps
+     - 123.2 ps
+     - 249.3 to 283.7 ps
+   * - ``clk``
+     - FF
+     - 7,665
+     - 177.2 ps
+     - 259.8 ps
+     - 82.6 ps
+     - 153.1 to 178.4 ps
+   * - ``axil_clk``
+     - SS
+     - 375
+     - 171.7 ps
+     - 181.6 ps
+     - 9.9 ps
+     - none
+   * - ``axil_clk``
+     - FF
+     - 375
+     - 97.6 ps
+     - 105.9 ps
+     - 8.4 ps
+     - none
+
+The earliest ``clk`` register is in lane 3 (``carry_right``), the latest in
+the cost block under the notch (``u_cost/bottom``). The mean arrivals that
+the port budgets count from are sign-off's, from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 330.4 ps
+     - 245.9 ps
+     - 198.6 ps
+   * - ``axil_clk``
+     - 172.0 ps
+     - 124.9 ps
+     - 98.8 ps
+
+Sign-off measured the skew at the port registers at 35.9 ps (SS, ``clk``)
+against 47.1 ps, 5% of the period.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. A domain is in reset from the second edge of
+its clock after the port falls to the second edge after it rises, and none
+of its ports accepts a transfer meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - empties the core (queued commands, originals, results in flight are
+       lost) and keeps the register file. The core takes a fresh register
+       copy, and ``cmd_ready`` rises within 40 ``clk`` cycles unless the
+       AXI4-Lite domain is in reset
+   * - ``axil_rst_n``
+     - 8 ``axil_clk`` cycles
+     - returns the registers to their defaults and leaves the core on its
+       copy. The first CTU that starts 48 ``clk`` cycles or more after the
+       reset ends takes the defaults
+
+The resets may come in any order, alone or together. The lengths count
+cycles of the domain's own clock, which must run during the reset because
+every register but the synchronizers clears synchronously. After power-up both resets are needed once, and commands
+are accepted only after the first register copy, so ``cmd_ready`` waits for
+the AXI4-Lite domain to leave reset. The reset tests are listed in the
+interface document (section "Reset tests").
+
+Scan and clock gating
+---------------------
+
+The block has full scan with the ASAP7 scan flop, whose output is QN only.
+A chain of odd length therefore returns its pattern inverted. The four first
+stages of the synchronizers (``u_core_reset``, ``u_axil_reset``, and the
+request and acknowledge of the register copy) are on no chain. From the
+final netlist of run "sign-off from empty":
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
      - ports
-   * - notch, both inner edges
-     - ``rec_*``
-   * - west
-     - ``org_*``, ``cmd_*``, ``clk``, ``rst_n``
-   * - east, below the notch
-     - ``res_*``
-   * - south
-     - ``axil_*``, ``scan_*``
+   * - 0 to 6
+     - ``clk``
+     - 1,094 (chains 0 and 3) or 1,095
+     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+   * - 7
+     - ``axil_clk``
+     - 373
+     - ``scan_in[7]``, ``scan_out[7]``
 
-Signals use M1 to M7 inside the block. M8 (horizontal) and M9 (vertical)
-carry the block's power mesh. The chip grid is expected to continue the M9
-straps at the block's north and south edges, where the block is fed; the
-static IR drop was judged with the feed at the ends of the M9 straps only.
-The drop limit of 3% per rail is shared between the block and the chip grid,
-since the drops add.
+The shift is signed off at 10 ns on both clocks (100 MHz, mode ``shift``)
+with ``scan_en`` and ``scan_mode`` at 1. No chain crosses a clock, so no
+lockup latch is needed, and the two clocks may shift together. In
+``func`` both must be 0.
 
-Clocks and resets
------------------
+- ``scan_en`` selects the scan input of every flop and is also the test
+  enable of every clock gate, so gated registers shift.
+- ``scan_mode`` bypasses both reset synchronizers, so each reset port then
+  drives its domain directly in the same cycle. It may only fall once the
+  reset ports have been high for two edges of each clock, or the domains
+  drop back into reset.
+- In capture (``scan_en`` at 0) every clock gate opens on its functional
+  enable.
 
-``clk`` (941 ps) and ``axil_clk`` (1,883 ps) are asynchronous, and each
-reset is synchronized inside the block. The chip must hold ``rst_n`` low for
-at least 8 ``clk`` cycles and ``axil_rst_n`` for at least 8 ``axil_clk``
-cycles. Port budgets count from the mean clock arrival at the block's
-registers, so the chip's clock tree must deliver ``clk`` to the block's pin
-with the insertion the Liberty model states.
+Clock gates are explicit in the RTL, one ``ICGx`` cell for every register
+group with a common enable. The final netlist of run "sign-off from empty"
+has 38 of them, and synthesis inserted none of its own.
 
-In function mode ``scan_en`` and ``scan_mode`` must be 0. Scan shift runs
-both clocks at 10 ns with both at 1. Chains 0 to 6 are on ``clk`` and chain 7
-on ``axil_clk``, and each chain's output is ``scan_out`` of the same index.
+Power grid and IR drop
+----------------------
 
-SRAM power
-----------
+The block's grid has M1 and M2 rails, M5 and M6 straps, a macro grid on M5
+for the SRAM pins, and a top mesh of 2 um straps on M8 and M9 at a 6.4 um
+pitch. The block is fed at both ends of each of its 33 M9 straps a rail (66
+points a rail): the south ends at y = 3.151 um, and the north ends at y =
+132.929 um west of the notch and y = 81.430 um in the east leg. The chip
+grid must continue the M9 straps at these ends. The feed points of the
+sign-off configuration are generated from the layout (``make
+power-sources``).
 
-The eight macros are ``fakeram_256x64`` of the ASAP7 platform, which has only
-a typical Liberty view. Every figure on a macro path is therefore an
-estimate, with a 10% derate on the macro in sign-off, and the IR drop
-assumes 3 mW for each macro at full rate.
+The 3% limit applies to the sum of the chip grid's drop and the block's.
+Sign-off's static analysis at TT (0.7 V), with ideal supplies at the 66
+points and the power of the sustained workload below, gives the block's own
+share. From run "sign-off from empty":
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - worst place
+     - left to the chip grid
+   * - VDD
+     - 1.69% (11.8 mV)
+     - ``u_rec_bank1/u_ram``
+     - 1.31% (9.2 mV)
+   * - VSS
+     - 1.59% (11.2 mV)
+     - a clock buffer of ``u_cost``
+     - 1.41% (9.8 mV)
+
+The figures hold only where every feed point is reached. A strap end left
+unfed raises the drop of its region, most in the east leg, whose straps are
+fed from the notch side and the south edge only.
+
+Power
+-----
+
+Sign-off computes the power at TT in mode ``func`` from the activity of the
+sustained workload (``+test=workload``, 89,945 ns at 941 ps) in a
+simulation without cell delays, so glitch power is left out. Each SRAM
+counts with its Liberty power (typical view, about 3.0 mW at the workload's
+activity) plus the 3 mW stated for it in the sign-off limits, which is added
+to every macro instance. From run "sign-off from empty":
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+   * - standard cells (clock tree 4.93, sequential 7.56, combinational
+       10.89 mW)
+     - 23.38 mW
+   * - eight SRAMs, from their Liberty
+     - 23.97 mW
+   * - eight SRAMs, stated 3 mW each
+     - 24.00 mW
+   * - total, sign-off's figure
+     - 71.35 mW
+   * - four instances
+     - 285.4 mW
+
+Whether the Liberty power and the stated 3 mW describe the same current is
+not known. With the SRAMs at the stated 3 mW alone the block takes 47.4 mW.
+The IR drop above was computed with the total of 71.35 mW.
+
+What rests on estimates
+-----------------------
+
+- The eight macros are ``fakeram_256x64`` of the ASAP7 platform, which has
+  only a typical Liberty view. Sign-off times the macro paths at every corner
+  with that view under a 10% derate, so every figure on a macro path is an
+  estimate, and so are the power and the IR drop.
+- Sign-off's DRC ran the deck on a sample of 62 of the die's 308 windows,
+  and two more draws of 62 passed on the same GDS. At most 186 windows have
+  been read, and the full deck on the whole die was not run. The SRAMs are
+  black boxes there, taken as their LEF pins.
+- ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
+  the cells' pins and extracted no device.
+- Equivalence and the RTL comparison were run with ``scan_en`` at 0 only.
+- One set of RC rules serves the slow and the fast corner.

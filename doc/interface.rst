@@ -409,3 +409,77 @@ Where requests meet
    * - two commands of one CTU without their originals
      - the first block waits for its whole CTU; the queue fills and
        ``cmd_ready`` falls
+
+Reset tests
+-----------
+
+The self-checking testbench tests the resets in three runs, named by their
+``+test`` plusarg. Its scoreboard checks in every cycle that no port of a
+domain in reset accepts a transfer, and that ``cmd_ready`` rises within 40
+``clk`` cycles of the core leaving reset. The handshake of the register copy
+is internal, so a sweep over it is placed by its distance from a port event.
+A random start state is made by random inputs with the reset released before
+the first reset. In the RTL runs the registers start from the simulator's
+initial values, and only sign-off's gate-level simulation starts every run
+from random register contents as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - case
+     - ``rst_n``
+     - ``axil_rst_n``
+   * - reset alone
+     - ``core_reset``: five resets of 8 cycles between six sessions of
+       traffic, one of 120 cycles and 33 more for the sweep below, all
+       with ``axil_rst_n`` high
+     - ``axil_reset``: a first reset of 8 cycles and 16 more of 8 or 12
+       cycles, all with the core out of reset
+   * - in mid-traffic
+     - ``core_reset``: a reset at a random point, one while a result is
+       offered and held, one in mid-CTU of the original stream (in scan
+       mode), one in a cycle with a reconstructed row transfer, one after a
+       register change, all with random gaps and ``res_ready`` spells
+     - ``axil_reset``: a write or a read response left waiting at 10 of the
+       16 resets (the write writes ``MODE``'s current value, so both
+       outcomes read the same), and a CTU whose command is presented 2
+       cycles into the reset starts inside it on the core's copy
+   * - access in the first cycle after the reset
+     - ``core_reset`` and ``both_resets``: a command, a reconstructed row
+       and the first beat of a CTU presented in the first cycle out of
+       reset, after the five resets between sessions and the last of the
+       sweep (``core_reset``) and after each of the 16 rounds
+       (``both_resets``)
+     - ``axil_reset``: a read of ``WIN_SIZE`` (after each of the 16 resets)
+       or ``MODE`` (after the first) in the first ``axil_clk`` cycle out of
+       reset, expecting the default; ``both_resets``: a read of ``MODE``
+   * - minimum length alone
+     - ``core_reset``: every reset but the long one is 8 cycles
+     - ``axil_reset``: the first reset and the 8 even-numbered rounds are
+       8 cycles
+   * - minimum length together
+     - ``both_resets``: 16 rounds, each with both resets of 8 cycles
+       started together, then a CTU on the defaults
+     - as for ``rst_n``
+   * - from a random start state
+     - ``core_reset``: 60 cycles of random core inputs, then a reset of 8
+       cycles alone
+     - ``axil_reset``: 60 ``axil_clk`` cycles of random AXI4-Lite inputs
+       with the core out of reset, then a reset of 8 cycles alone;
+       ``both_resets``: both domains on random inputs, then both resets of
+       8 cycles together
+   * - in each cycle of a transfer between the clocks
+     - ``core_reset``: 32 resets of 8 cycles, each one cycle later after
+       the first register copy that followed the previous reset (the rise
+       of ``cmd_ready``), against a handshake round of about 24 ``clk``
+       cycles, then a CTU on the kept copy
+     - ``axil_reset``: the 16 resets fall one ``axil_clk`` cycle later in
+       each round after the end of the previous reset, against a round of
+       about 12 ``axil_clk`` cycles; ``both_resets``: the same sweep with
+       both resets
+
+The sweeps cover a handshake round only if the round is as long as stated
+above, which the bench does not measure. No run places an AXI4-Lite write in
+the first cycle after a reset, and the random runs (``random``) and the
+workload apply no reset after their start.

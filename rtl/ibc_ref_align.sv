@@ -14,7 +14,6 @@ module ibc_ref_align #(
   localparam int SPAN = LANES + 7;    // pixels of one read that the lanes use
 
   logic                 select_clk;
-  logic                 ref_clk;
   logic [2:0][3:0]      bank_select;        // one-hot bank of each window word
   logic [2:0][3:0]      bank_select_next;
   logic [7:0]           shift_select;       // one-hot pixel offset in the first word
@@ -71,15 +70,20 @@ module ibc_ref_align #(
   end
 
   // REFERENCE ROWS
-  ibc_clock_gate u_ref_gate (
-    .clk    (clk),
-    .en     (ref_load),
-    .test_en(scan_en),
-    .gclk   (ref_clk)
-  );
+  // Every lane keeps a register copy of its eight pixels, clocked by a gate of its own, so
+  // that synthesis cannot merge the copies of a pixel that neighbouring lanes share and each
+  // copy sits at the centre of its own lane's loads.
+  for (genvar l = 0; l < LANES; l++) begin : g_ref
+    logic ref_clk;
 
-  always_ff @(posedge ref_clk) begin
-    for (int l = 0; l < LANES; l++) begin
+    ibc_clock_gate u_ref_gate (
+      .clk    (clk),
+      .en     (ref_load),
+      .test_en(scan_en),
+      .gclk   (ref_clk)
+    );
+
+    always_ff @(posedge ref_clk) begin
       ref_rows[l] <= aligned[l +: 8];
     end
   end

@@ -172,11 +172,22 @@ def strips(plan, intervals, lane_count):
     return result
 
 
+# A strip's rows from north to south: lane rows 0 to REF_AFTER, the reference rows, the other
+# lane rows and the tail.
 def unit_rows(rows):
-    body = rows[spec.REF_ROWS:]
+    body_count = len(rows) - spec.REF_ROWS
     units = spec.LANE_ROWS + spec.TAIL_SHARE
-    bounds = [round(unit * len(body) / units) for unit in range(spec.LANE_ROWS + 1)] + [len(body)]
+    bounds = [round(unit * body_count / units) for unit in range(spec.LANE_ROWS + 1)] + [body_count]
+    split = bounds[spec.REF_AFTER + 1]
+    body = rows[:split] + rows[split + spec.REF_ROWS:]
     return [body[bounds[unit]:bounds[unit + 1]] for unit in range(spec.LANE_ROWS + 1)]
+
+
+def reference_rows(rows):
+    body_count = len(rows) - spec.REF_ROWS
+    units = spec.LANE_ROWS + spec.TAIL_SHARE
+    split = round((spec.REF_AFTER + 1) * body_count / units)
+    return rows[split:split + spec.REF_ROWS]
 
 
 # REGISTERS
@@ -333,7 +344,7 @@ def place_slots(plan, found, lane_count, width):
             fail(f"no free sites within {spec.MAX_NUDGE} um of the slot of {name}")
         placed[name] = spot
 
-    # reference row at the north edge, between the columns of its readers
+    # reference rows across the middle of the strip, on the columns of their readers
     references = []
     for name, (_, slot) in found.items():
         if isinstance(slot, spec.RefSlot):
@@ -342,10 +353,15 @@ def place_slots(plan, found, lane_count, width):
                 x0, x1, _ = regions[("lane", lane)]
                 xs.append(x0 + (column + 0.5) / spec.ROW_BITS * (x1 - x0))
             references.append(((min(xs) + max(xs)) / 2, slot.pixel, slot.bit, name))
-    for rank, (center, _, _, name) in enumerate(sorted(references)):
-        x0, x1, rows = next((x0, x1, rows) for x0, x1, rows in intervals if x0 <= center < x1)
-        north = rows[:spec.REF_ROWS]
-        order = north[rank % len(north):] + north[:rank % len(north)]
+    ranks = Counter()
+    for center, _, _, name in sorted(references):
+        lane = next((lane for lane, (x0, x1, _) in enumerate(lanes) if x0 <= center < x1), None)
+        if lane is None:
+            fail(f"the slot of {name} lies in no lane strip")
+        middle = reference_rows(lanes[lane][2])
+        rank = ranks[lane]
+        ranks[lane] += 1
+        order = middle[rank % len(middle):] + middle[:rank % len(middle)]
         spot = plan.settle(order, round(center - width / 2), width, reach)
         if spot is None:
             fail(f"no free sites within {spec.MAX_NUDGE} um of the slot of {name}")

@@ -1,21 +1,15 @@
 import argparse
-import fnmatch
 import os
 import re
 import sys
 
 import odb
+from pin_edges import edge_of, wanted_edges
 
 SRAM = "fakeram_256x64"
 ORG_BANKS = [f"u_org_bank{bank}/u_ram" for bank in range(4)]
 REC_BANKS = [f"u_rec_bank{bank}/u_ram" for bank in range(4)]
 FACING = ["MY", "R0", "MY", "R0"]
-SIDES = [
-    (["org_*", "cmd_*", "clk", "rst_n"], {"west"}),
-    (["res_*"], {"east"}),
-    (["rec_*"], {"notch_west", "notch_south"}),
-    (["axil_*", "scan_*"], {"south"}),
-]
 SCAN_WIDTH = 8
 TOLERANCE = 0.01
 
@@ -226,23 +220,6 @@ def main():
         misses.append(f"the database routes signals up to routing level {stored_top}, above M7")
     allowed = layers[layers.index(bottom) - (1 if bottom != "M1" else 0):layers.index(top) + 1]
 
-    def side(x0, y0, x1, y1):
-        west, notch_west, east = die_xs
-        south, notch_south, north = die_ys
-        if abs(x0 - west) < TOLERANCE:
-            return "west"
-        if abs(y0 - south) < TOLERANCE:
-            return "south"
-        if abs(x1 - east) < TOLERANCE and y1 <= notch_south + TOLERANCE:
-            return "east"
-        if abs(x1 - notch_west) < TOLERANCE and y0 >= notch_south - TOLERANCE:
-            return "notch_west"
-        if abs(y1 - notch_south) < TOLERANCE and x0 >= notch_west - TOLERANCE:
-            return "notch_south"
-        if abs(y1 - north) < TOLERANCE:
-            return "north"
-        return "inside"
-
     scan = {"scan_in": 0, "scan_out": 0}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -251,8 +228,7 @@ def main():
         base = name.split("[")[0]
         if base in scan:
             scan[base] += 1
-        wanted = next((edges for patterns, edges in SIDES
-                       if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)), None)
+        wanted = wanted_edges(name)
         if wanted is None:
             misses.append(f"port {name} belongs to no interface")
             continue
@@ -262,7 +238,7 @@ def main():
             continue
         for pin in pins:
             for box in pin.getBoxes():
-                where = side(um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()))
+                where = edge_of((um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())), die_xs, die_ys)
                 if where not in wanted:
                     misses.append(f"port {name} is on the {where} edge, not {' or '.join(sorted(wanted))}")
                 if box.getTechLayer().getName() not in allowed:

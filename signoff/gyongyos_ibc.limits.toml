@@ -61,3 +61,9 @@ output_ns = [0.0, 0.940]
 [[goal]]
 figure = "bench_cycles_per_ctu"
 max = 26000
+
+# OUTLINE
+# Frozen with the RTL: the 216.216 x 136.080 um die that bounds the notched outline.
+[[goal]]
+figure = "die_area_um2"
+max = 29423

@@ -4,11 +4,26 @@ patience = 4
 
 [vars]
 flow = "build/flow"
+handoff = "build/handoff"
 
 [files]
 synth = "$flow/1_2_yosys.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
+
+# COMMITTED VIEWS
+# make views writes them from the hand-off folder with a first line naming their source.
+[[rebuilt]]
+committed = "views/gyongyos_ibc.lef"
+built = "$handoff/gyongyos_ibc.lef"
+
+[[rebuilt]]
+committed = "views/gyongyos_ibc_ss.lib"
+built = "$handoff/gyongyos_ibc_ss.lib"
+
+[[rebuilt]]
+committed = "views/gyongyos_ibc_ff.lib"
+built = "$handoff/gyongyos_ibc_ff.lib"
 
 # MACROS
 [[macro]]

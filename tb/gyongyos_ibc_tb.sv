@@ -2198,10 +2198,52 @@ module gyongyos_ibc_tb;
     join
     while (!sb.running)
       tick();
+
+    // Each reset of the sweep falls one cycle later after the register copy that followed the
+    // previous one, so that 32 resets cover every cycle of a handshake round (about 24 cycles).
+    core_reset(8, run);
+    for (int offset = 0; offset < 32; offset++) begin
+      while (!cmd_ready)
+        tick();
+      tick(offset);
+      core_reset(8, run);
+    end
+
+    // the core works on the kept copy after the sweep
+    first_cycle_access(run, tag, cx, 0);
+    queue_blocks(tag, cx, 0, 1, 3);
+    wait_idle();
     finish_test();
   endtask
 
   // TEST: AXI4-LITE RESET ALONE
+  // The AXI4-Lite side runs on random inputs before its first reset, which comes alone with the
+  // core out of reset. The core's handshake has no promise until then.
+  task automatic start_axil_garbage(output int cfg_ok);
+    int rise;
+    int arun;
+    sb.axil_run_clk = NEVER;
+    axil_arm_allowed = 1'b0;
+    axil_rst_n = 1'b1;
+    axil_garbage = 1'b1;
+    fork
+      begin
+        repeat (12) clk_edge();
+        rst_n = 1'b1;
+      end
+    join_none
+    repeat (60) axil_edge();
+    axil_garbage = 1'b0;
+    axil_clear();
+    axil_arm_allowed = 1'b1;
+    require(sb.running, "core not out of reset before the AXI4-Lite reset");
+    sb.add_free(0, cyc + 1);
+    axil_reset(8, 1'b1, rise, arun);
+    cfg_ok = rise + 56;
+    axil_expect(8'h04, 32'h0000_0003, 2'b00, arun);
+    read_id();
+  endtask
+
   function automatic regs_t nondefault(int i);
     regs_t r;
     r = window_regs(-16 - 4 * (i % 3), -8, 12 + 4 * (i % 4), 3 + (i % 3));
@@ -2251,10 +2293,9 @@ module gyongyos_ibc_tb;
     int arun;
     localparam int ROUND = 600;
     watchdog_cycles = 60000;
-    start_run();
+    start_axil_garbage(cfg_ok);
     auto_recon = 1'b1;
     base = acyc;
-    cfg_ok = 0;
     seq = 1;
     push_ctu(seq, 0);
     for (int i = 0; i < 16; i++) begin

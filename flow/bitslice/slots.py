@@ -15,7 +15,8 @@ NORTH_MACROS = re.compile(r"u_rec_bank\d/u_ram")
 # DENSITY
 # A register row is filled to at most this share, and the lane logic takes the rows between.
 ROW_FILL = 0.6
-REF_ROWS = 4            # site rows at the band's north edge
+REF_ROWS = 4            # site rows of the reference register in each strip
+REF_AFTER = 3           # the reference rows follow lane row 3, at the middle of the eight
 TAIL_SHARE = 0.5        # height of the cost tail against one lane row
 LEG_ROW_SHARE = 0.5     # share of the cost block rows that carry registers
 MAX_NUDGE = 4.0         # um a slot may slide along its row around a tap or a neighbour
@@ -44,8 +45,8 @@ LANE_INDEX_BITS = 2
 # (name and rank within the name), track span as fractions of the region width, column count
 # and column.
 Slot = namedtuple("Slot", "region unit level span count column")
-# A reference register slot lies on the band's north edge, midway between the columns of the
-# lanes that read it.
+# A reference register slot lies in the rows across the middle of its lane's strip, on the
+# columns of the lanes that read it.
 RefSlot = namedtuple("RefSlot", "pixel bit anchors")
 
 WHOLE = (0.0, 1.0)
@@ -143,17 +144,16 @@ def running_best(lane, index):
 
 
 # REFERENCE ROW
-# Synthesis keeps one flop per reference pixel, because lane l takes pixels l to l + 7 of the
-# aligned read. Whichever lane's copy survives, pixel p is read by every lane l with
-# 0 <= p - l <= 7 on the columns of its own pixel p - l.
+# Each lane has its own copy of the eight pixels that it reads (lane l takes pixels l to l + 7
+# of the aligned read), so register index 64 l + 8 q + b is read by lane l alone, on the column
+# of its pixel q.
 def reference(lane_count):
     def decode(lane, index):
         lane, rest = divmod(index, ROW_BITS)
+        if lane >= lane_count:
+            raise IndexError(f"lane {lane} of {lane_count}")
         pixel_in_lane, bit = divmod(rest, PIXEL_BITS)
-        pixel = lane + pixel_in_lane
-        anchors = tuple((reader, (pixel - reader) * PIXEL_BITS + bit) for reader in range(lane_count)
-                        if 0 <= pixel - reader < ROW_PIXELS)
-        return RefSlot(pixel, bit, anchors)
+        return RefSlot(lane + pixel_in_lane, bit, ((lane, rest),))
     return decode
 
 

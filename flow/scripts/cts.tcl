@@ -63,6 +63,10 @@ foreach inst [$block getInsts] {
   set mx [median [lmap s $sinks {lindex $s 1}]]
   set my [median [lmap s $sinks {lindex $s 2}]]
   set far [lmap s $sinks {expr {[reach [lindex $s 1] [lindex $s 2] $mx $my] > $split_reach ? $s : [continue]}}]
+  # A clock gate stays on its leaf: its own tree follows it, and a split buffer ahead of it
+  # delayed every register behind it. On the clean rebuild one put 45 ps more insertion on the
+  # reference row's gate, whose registers launch the block's worst paths.
+  set far [lmap s $far {expr {[string match ICG* [[[[lindex $s 0] getInst] getMaster] getName]] ? [continue] : $s}}]
   while {[llength $far]} {
     lassign [lindex $far 0] - gx gy
     set group [lmap s $far {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] <= $split_reach ? $s : [continue]}}]
