@@ -628,3 +628,8 @@ RTL freeze
 The RTL is frozen at commit b20f172, together with the outline above. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 recorded in the run records.
+
+One change followed, for the reason of a timing report: each lane keeps its
+own copy of the reference register (review finding I1, record "Reference rows
+per lane and closure with margin"). The cycle behaviour is unchanged, and the
+outline is still that of the freeze.
