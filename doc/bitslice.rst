@@ -155,8 +155,11 @@ with 11 % more wirelength, because the narrower strips are too dense for the lan
 Limitations
 -----------
 
-- The reference bits of pixels 3 to 7 are read by all four strips, so their nets span about
-  2.6 strip widths.
+- The aligned reference row is loaded into four copies, one a lane, so an aligned pixel that
+  several lanes read still fans out across their strips, one register stage ahead of the
+  lanes' sums. The
+  trial placements above were made before the copies, with one register for every pixel, whose
+  nets then spanned about 2.6 strip widths; they were not repeated.
 - The band is full at the placement density, so the lane logic spills into the macro channels
   and other units are pushed towards the edges.
 - The loader's next-block register is not fixed. Global placement puts it near the lanes.

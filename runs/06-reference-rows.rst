@@ -97,3 +97,179 @@ The round now reads ``flow/eco_pins.txt``, the pins that DRT-1231 named on
 earlier runs, and routes their cells' nets again from its first pass. The
 make rule's second attempt stays as a guard, and a pin that it has to list
 belongs in that file.
+
+Run "reference rows per lane"
+-----------------------------
+
+The first run with the fixes, from an rsync copy of the working tree that
+became commit 52aae88, in a build folder of its own (``make signoff``, 4
+threads a stage, 8 in detailed routing). It was stopped by a restart of the
+machine during its ECO round, so it reached no sign-off; its figures are
+from the flow's reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 55,159 cells, 12,909.8 um2
+   * - clock tree
+     - setup repair to +17.0 ps; 591 hold buffers (the clean rebuild: 1,308)
+   * - global route
+     - setup at SS +16.0 ps (the worst path group: ``scan_mode`` into
+       ``u_cmd/head_q``; the ``clk`` group +50.4 ps, was +5.1), hold at FF
+       +8.5 ps, overflow 0; 58,870 cells, 8,472.5 um2, 57.77%, 17.9% SLVT
+   * - detailed route (8 threads)
+     - 42 min, 23.6 GB peak; 15,704 markers after the first pass, 0 at the
+       end
+   * - extracted route, before the ECO round
+     - setup at SS +55.4 ps, hold -0.6 ps at SS and -3.6 ps at FF; worst
+       reference path +120.7 ps (per lane 120.7, 131.8, 128.5 and 164.1 ps;
+       ``runs/reference-trace/per-lane-copies.txt``), one buffer level a
+       copy, its loads within about 10 um across
+   * - ECO round
+     - 2 slew buffers, 20 hold buffers (22 cells). The first attempt stopped
+       with DRT-1231 on ``u_cur_load/next_rows[321]$_DFF_P_/SI`` and
+       ``u_select/min_cost[17]$_DFF_P_/SE`` in the third pass, the second on
+       ``u_result/res_data[70]$_DFF_P_/SE`` in the fourth; the third
+       attempt, with all four pins, was cut off by the restart
+
+The three pins that it named, all SI or SE pins of untouched scan flops, and
+``u_seq/blk_dyp[0]$_DFF_P_/SI`` went into ``flow/eco_pins.txt`` (commit
+52aae88), in the order of that third attempt.
+
+Run "views" and the ECO round in one attempt
+---------------------------------------------
+
+The machine came back with an empty cache, so the next run started from an
+empty build folder: ``git clone`` of commit 5f609c5 (52aae88 with a
+paragraph of the specification), ``make signoff``, 22:13 to 00:27 UTC.
+Synthesis to the extracted route repeated the dev run exactly (the same
+5_1_grt and 6_1_eco_before reports). The ECO round routed clean in its
+first attempt, with the four listed pins' cells rerouted from the first
+pass: 1 attempt log, no DRT-1231.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis
+     - 3 min
+     - 55,151 cells
+   * - floorplan, grid, placement
+     - 9 min
+     - 53.12% at the start, 56.07% placed
+   * - clock tree
+     - 4 min
+     -
+   * - global route
+     - 12 min
+     - setup at SS +16.0 ps, hold at FF +8.5 ps, overflow 0
+   * - detailed route (8 threads)
+     - 45 min (router 42 min), 23.9 GB peak
+     - 0 markers at the end
+   * - fill and extraction
+     - 1 min
+     - setup at SS +55.4 ps, hold at FF -3.6 ps
+   * - ECO round, one attempt
+     - 37 min (router 30 min), 26.2 GB peak
+     - 2 slew buffers, 20 hold buffers; 0 markers after the fourth pass;
+       flow report: setup at SS +56.4 ps, hold at FF +7.4 ps
+   * - final report, GDS, picture, hand-off views, own checks
+     - 10 min
+     - 17.86% SLVT of 58,892 cells; four-state reset, 0 unknown; 5,314 of
+       5,314 slice registers at their slots; scan shift through 8 chains;
+       556 signal pins on their edges; both hand-off SDC self-contained
+   * - sign-off run (``-j 8``)
+     - 13.5 min
+     - 28 checks passed; failed ``rebuilt`` (the committed views did not
+       exist yet) and ``record`` (setup, timed endpoints and wire length
+       moved from runs/signoff.csv, as expected after the change)
+
+The LEF and both Liberty views of this run were committed as ``views/``
+(commit bed7056), and the release run below repeated the run from an empty
+folder at that commit.
+
+Before and after
+----------------
+
+Sign-off figures of run "sign-off from empty" (commit 456134a) and of run
+"views" (commit 5f609c5), whose databases the release run repeats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off from empty
+     - views
+   * - setup at SS, ``func`` (ps)
+     - +0.053
+     - +51.2
+   * - worst setup path at SS
+     - ``u_ref_align/ref_rows[203]`` to ``g_lane[3]`` ``row_sum[97]``
+     - ``cmd_valid`` to ``u_cmd/head_q[11]`` (an input at its budget);
+       worst between registers +80.3 ps (``u_select/min_first`` to
+       ``best[100]``), worst reference path +120.4 ps
+       (``ref_rows[14]`` to ``g_lane[0]`` ``row_sum[79]``)
+   * - setup at SS, ``shift`` (ps)
+     - +73.4
+     - +113.9
+   * - hold at FF (ps)
+     - +5.0 (``g_lane[1]`` ``top_right0[3]`` to ``u_cur_load/next_rows[44]``)
+     - +7.4 (``u_cfg_cdc/status_hold[15]`` to ``u_result/status[15]``, a
+       scan input)
+   * - hold at TT and SS (ps)
+     - +11.9, +14.6
+     - +14.6, +18.9
+   * - extracted setup at SS before the ECO round (ps)
+     - -14.0
+     - +55.4
+   * - ECO round
+     - 19 cells; two attempts (DRT-1231 on the first)
+     - 22 cells; one attempt
+   * - cells, final
+     - 59,223
+     - 58,892
+   * - cell area (um2)
+     - 8,468
+     - 8,474
+   * - SLVT share
+     - 19.45%
+     - 17.86%
+   * - hold buffers from the clock tree stage
+     - 1,308
+     - 591
+   * - clock-pin slew at TT, worst (ps)
+     - 32.4
+     - 31.4
+   * - port-register skew at SS, ``clk`` (ps)
+     - 35.9
+     - 17.6
+   * - static drop VDD / VSS
+     - 1.69% / 1.59%
+     - 1.74% / 1.56%
+   * - power at TT (mW)
+     - 71.35
+     - 71.39
+   * - wire length (um)
+     - 441,830
+     - 420,649
+   * - detailed route, wall time and peak
+     - 47 min with fill and extraction, 23.4 GB
+     - 45 min, 23.9 GB
+   * - ECO round, wall time and peak
+     - 62 min (two attempts), 25.9 GB
+     - 37 min, 26.2 GB
+   * - ``make signoff`` from empty, wall time
+     - 2 h 37 min
+     - 2 h 14 min
+
+The project's margins are met: +51.2 ps of setup at SS in ``func`` (at
+least +10), reached before the ECO round (+55.4 ps on the extracted route),
+with the round's setup margin at 5 ps; and +7.4 ps of hold at FF (at least
++6), from the round's hold margin of 8 ps. The setup figure is now set by
+the ports' budgets (``cmd_valid``, ``org_tvalid``, ``res_ready`` into
+enables), not by the reference row.

@@ -98,3 +98,23 @@ clocks and estimated wires.
      - 0 (router), DRC deck passed on the sampled windows
      - 8,468
      - Grid for the strap-end feed, far clock sinks and the clean rebuild
+   * - reference rows per lane
+     - 52aae88 (working tree)
+     - ECO round, cut off by a restart
+     - +55.4 (extracted route, before the ECO round)
+     - 0
+     - -3.6 (FF, before the ECO round)
+     - 0
+     - 0 (router)
+     - 8,473
+     - Reference rows per lane and closure with margin
+   * - views
+     - 5f609c5
+     - GDS, hand-off views, full sign-off (failed only rebuilt and record)
+     - +51.2
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows
+     - 8,474
+     - Reference rows per lane and closure with margin
