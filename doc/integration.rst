@@ -28,7 +28,8 @@ Views
    * - netlist
      - the final Verilog netlist, with the scan chains
    * - SPEF
-     - parasitics for each corner, extracted from the final layout
+     - one parasitics file, ``gyongyos_ibc.spef``, extracted from the final
+       layout
    * - SDC
      - ``func`` and ``shift``, as signed off
 
@@ -46,8 +47,8 @@ unit. The exact die and core polygons are given in the specification
 outside the block count from the mean clock arrival at the block's
 registers (see the clock section below).
 
-Pin positions and counts are from the final layout of run "sign-off from
-empty" (commit 456134a):
+Pin positions and counts are from the final layout of run "release 1.0"
+(built at commit bed7056, release 1.0 at commit 8526360):
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +138,8 @@ and its SPEF with ``func`` and propagated clocks, in one session for SS and
 one for FF. The figures are nominal (the SDC's OCV derates are removed) and
 count every flip-flop's clock pin, with the eight SRAM clock pins apart.
 Sign-off's clock figures count the registers of this level only, which is
-why they are given here. From the database of run "sign-off from empty"
-(commit 456134a):
+why they are given here. From the final database of run "release 1.0",
+measured on the byte-equal database of run "views" (see the run records):
 
 .. list-table::
    :header-rows: 1
@@ -152,35 +153,35 @@ why they are given here. From the database of run "sign-off from empty"
      - SRAM clock pins
    * - ``clk``
      - SS
-     - 7,665
-     - 294.8 ps
-     - 418.0 ps
-     - 123.2 ps
-     - 249.3 to 283.7 ps
+     - 7,833
+     - 304.7 ps
+     - 411.0 ps
+     - 106.3 ps
+     - 206.7 to 262.8 ps
    * - ``clk``
      - FF
-     - 7,665
-     - 177.2 ps
-     - 259.8 ps
-     - 82.6 ps
-     - 153.1 to 178.4 ps
+     - 7,833
+     - 181.4 ps
+     - 251.6 ps
+     - 70.2 ps
+     - 126.0 to 162.1 ps
    * - ``axil_clk``
      - SS
      - 375
-     - 171.7 ps
-     - 181.6 ps
-     - 9.9 ps
+     - 171.8 ps
+     - 183.5 ps
+     - 11.7 ps
      - none
    * - ``axil_clk``
      - FF
      - 375
-     - 97.6 ps
-     - 105.9 ps
-     - 8.4 ps
+     - 97.7 ps
+     - 105.5 ps
+     - 7.8 ps
      - none
 
-The earliest ``clk`` register is in lane 3 (``carry_right``), the latest in
-the cost block under the notch (``u_cost/bottom``). The mean arrivals that
+The earliest and the latest ``clk`` register are both in the cost block
+under the notch (``u_cost/cost[297]`` and ``u_cost/bottom[6]``). The mean arrivals that
 the port budgets count from are sign-off's, from the same run:
 
 .. list-table::
@@ -191,16 +192,16 @@ the port budgets count from are sign-off's, from the same run:
      - TT
      - FF
    * - ``clk``
-     - 330.4 ps
-     - 245.9 ps
-     - 198.6 ps
+     - 323.5 ps
+     - 240.7 ps
+     - 194.5 ps
    * - ``axil_clk``
-     - 172.0 ps
-     - 124.9 ps
-     - 98.8 ps
+     - 172.3 ps
+     - 125.2 ps
+     - 99.1 ps
 
-Sign-off measured the skew at the port registers at 35.9 ps (SS, ``clk``)
-against 47.1 ps, 5% of the period.
+Sign-off measured the skew at the port registers at 17.6 ps (SS, ``clk``)
+against 47.1 ps, 5% of the period, and 19.5 ps at FF.
 
 Resets
 ------
@@ -242,7 +243,7 @@ The block has full scan with the ASAP7 scan flop, whose output is QN only.
 A chain of odd length therefore returns its pattern inverted. The four first
 stages of the synchronizers (``u_core_reset``, ``u_axil_reset``, and the
 request and acknowledge of the register copy) are on no chain. From the
-final netlist of run "sign-off from empty":
+final netlist of run "release 1.0":
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +254,7 @@ final netlist of run "sign-off from empty":
      - ports
    * - 0 to 6
      - ``clk``
-     - 1,094 (chains 0 and 3) or 1,095
+     - 1,118 (chains 0 and 3) or 1,119
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
    * - 7
      - ``axil_clk``
@@ -275,8 +276,9 @@ lockup latch is needed, and the two clocks may shift together. In
   enable.
 
 Clock gates are explicit in the RTL, one ``ICGx`` cell for every register
-group with a common enable. The final netlist of run "sign-off from empty"
-has 38 of them, and synthesis inserted none of its own.
+group with a common enable. The final netlist of run "release 1.0" has 41
+of them (each lane's copy of the reference row has its own), and synthesis
+inserted none of its own.
 
 Power grid and IR drop
 ----------------------
@@ -293,7 +295,7 @@ power-sources``).
 The 3% limit applies to the sum of the chip grid's drop and the block's.
 Sign-off's static analysis at TT (0.7 V), with ideal supplies at the 66
 points and the power of the sustained workload below, gives the block's own
-share. From run "sign-off from empty":
+share. From run "release 1.0":
 
 .. list-table::
    :header-rows: 1
@@ -303,13 +305,13 @@ share. From run "sign-off from empty":
      - worst place
      - left to the chip grid
    * - VDD
-     - 1.69% (11.8 mV)
-     - ``u_rec_bank1/u_ram``
-     - 1.31% (9.2 mV)
+     - 1.74% (12.2 mV)
+     - a repair buffer in the lane band, at (69.2, 44.0) um
+     - 1.26% (8.8 mV)
    * - VSS
-     - 1.59% (11.2 mV)
-     - a clock buffer of ``u_cost``
-     - 1.41% (9.8 mV)
+     - 1.56% (10.9 mV)
+     - the same buffer
+     - 1.44% (10.1 mV)
 
 The figures hold only where every feed point is reached. A strap end left
 unfed raises the drop of its region, most in the east leg, whose straps are
@@ -323,28 +325,28 @@ sustained workload (``+test=workload``, 89,945 ns at 941 ps) in a
 simulation without cell delays, so glitch power is left out. Each SRAM
 counts with its Liberty power (typical view, about 3.0 mW at the workload's
 activity) plus the 3 mW stated for it in the sign-off limits, which is added
-to every macro instance. From run "sign-off from empty":
+to every macro instance. From run "release 1.0":
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - power
-   * - standard cells (clock tree 4.93, sequential 7.56, combinational
-       10.89 mW)
-     - 23.38 mW
+   * - standard cells (clock tree 5.12, sequential 7.86, combinational
+       10.41 mW)
+     - 23.39 mW
    * - eight SRAMs, from their Liberty
-     - 23.97 mW
+     - 23.99 mW
    * - eight SRAMs, stated 3 mW each
      - 24.00 mW
    * - total, sign-off's figure
-     - 71.35 mW
+     - 71.39 mW
    * - four instances
-     - 285.4 mW
+     - 285.6 mW
 
 Whether the Liberty power and the stated 3 mW describe the same current is
 not known. With the SRAMs at the stated 3 mW alone the block takes 47.4 mW.
-The IR drop above was computed with the total of 71.35 mW.
+The IR drop above was computed with the total of 71.39 mW.
 
 What rests on estimates
 -----------------------
@@ -353,10 +355,12 @@ What rests on estimates
   only a typical Liberty view. Sign-off times the macro paths at every corner
   with that view under a 10% derate, so every figure on a macro path is an
   estimate, and so are the power and the IR drop.
-- Sign-off's DRC ran the deck on a sample of 62 of the die's 308 windows,
-  and two more draws of 62 passed on the same GDS. At most 186 windows have
-  been read, and the full deck on the whole die was not run. The SRAMs are
-  black boxes there, taken as their LEF pins.
+- Sign-off's DRC ran the deck on a sample of 62 of the die's 308 windows
+  of the GDS of run "release 1.0", and two more draws of 62 (seeds 1 and 2)
+  passed on the GDS of run "views", the same layout (run records, "Reference rows per lane and
+  closure with margin"). At most 186 windows have been read, and the full
+  deck on the whole die was not run. The SRAMs are black boxes there, taken
+  as their LEF pins.
 - ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
   the cells' pins and extracted no device.
 - Equivalence and the RTL comparison were run with ``scan_en`` at 0 only.

@@ -273,3 +273,72 @@ with the round's setup margin at 5 ps; and +7.4 ps of hold at FF (at least
 +6), from the round's hold margin of 8 ps. The setup figure is now set by
 the ports' budgets (``cmd_valid``, ``org_tvalid``, ``res_ready`` into
 enables), not by the reference row.
+
+Two more draws of the drc check's windows on the GDS of run "views",
+``signoff run --only drc --seed 1`` and ``--seed 2`` (each 62 windows, 4
+cores, 11 and 12 min), passed, with 39,835 and 38,594 markers in the 16
+rules that stock blocks break too (the run's own draw: 41,413). How far the
+three draws overlap was not measured, so at most 186 of the 308 windows have
+been read.
+
+``make clock-report`` on the final database and SPEF of run "views" gave the
+insertion delays of the integration notes; ``make clock-report-bad`` failed
+on both of its bad inputs (a missing SPEF, a clock without registers), as
+it should.
+
+Release 1.0
+-----------
+
+Run "release 1.0": ``git clone`` of commit bed7056 (5f609c5 with the views
+of run "views" committed), a new empty build folder, then ``make signoff
+SIGNOFF_FLAGS="--record --release"``, from 00:24 UTC. The flow repeated run
+"views" byte for byte: 5_1_grt, 5_2_route, 5_3_fill, 6_1_eco and 6_final
+databases, the final netlist, the hand-off LEF, both Liberty views, the
+hand-off SDC and the picture are equal, and the SPEF and GDS differ only in
+their date stamps. The ECO round again routed in one attempt. After the
+own checks passed, the sign-off command stopped at 02:45 with "SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run
+of your own": it takes ``--record`` and ``--release`` only in separate
+runs. The release was then completed on that build folder, each run with
+its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - result
+   * - ``signoff run --record``, 02:46 to 03:01
+     - bed7056
+     - SIGNOFF PASS, 29 checks passed (``rebuilt`` 3 of 3: the committed
+       views equal the ones just built), 5 not applicable (the record only
+       written); runs/signoff.csv renewed and committed as 8526360
+   * - ``signoff run --release``, 03:05 to 03:19
+     - 8526360
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable (frozen, antenna,
+       levels, faults), record 19 of 19 within 2%
+       (runs/signoff/release-1.0.txt)
+
+Commit 8526360 differs from bed7056 in runs/signoff.csv, the run records
+and a paragraph of the bit-slice document, none of which the flow reads, so
+the build folder is the one a clean checkout of 8526360 makes. A full
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 8526360 in
+another empty folder was started at 03:05 to show that in one run.
+
+The figures of the release are those of run "views" in the table above:
+setup +51.2 ps at SS (``func``), +113.9 ps (``shift``); hold +7.4 ps at FF,
++14.6 ps at TT, +18.9 ps at SS; clock-pin slew 31.4 ps at TT, none of 8,208
+pins over 60 ps; port-register skew 17.6 ps at SS against 47.1; signal slew
+0.277 ns at worst against 0.32; static drop 1.74% VDD, 1.56% VSS; power
+71.39 mW at TT; 0 routing violations; the DRC deck's rules with no marker
+outside the 16 rules that stock blocks break too.
+
+What the release run left out or estimated, from its notes: the drc check
+ran the deck on 62 of the die's 308 windows; ASAP7 has no LVS deck, so lvs
+traced metal and vias to the cells' pins and extracted no device; equiv and
+rtl compared with scan_en at 0 and did not compare scan_out; the SRAM timing
+views are typical only, so paths through the macros are estimates; the
+macros' power is what their Liberty and power.macro_mw state, so power and
+IR drop are estimates; the crossings check takes rst_n and u_cfg_cdc/req as
+listed with a reason, without verifying them; activity comes from a run
+without cell delays, so glitch power is left out.

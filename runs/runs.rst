@@ -118,3 +118,13 @@ clocks and estimated wires.
      - 0 (router), DRC deck passed on the sampled windows
      - 8,474
      - Reference rows per lane and closure with margin
+   * - release 1.0
+     - bed7056 (build), 8526360 (release sign-off)
+     - GDS, hand-off views, full sign-off with --release: SIGNOFF PASS
+     - +51.2
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows and two more draws
+     - 8,474
+     - Reference rows per lane and closure with margin

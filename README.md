@@ -10,88 +10,131 @@ block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 
 ![routed layout](runs/images/final.png)
 
-Routed layout of run "sign-off from empty" (commit 456134a, RTL of commit
-b20f172): the reconstruction banks along the north edge, the original banks
-along the south edge, the four lanes in bit-slice columns between them, the
-cost block in the east leg under the notch.
+Routed layout of run "release 1.0" (built at commit bed7056), cells only,
+with the power straps and signal wires hidden: the reconstruction banks
+along the north edge, the original banks along the south edge, the four
+lanes in bit-slice columns between them, the cost block in the east leg
+under the notch. The picture is the flow's final stage output (6_final.png).
+
+## Release 1.0
+
+Release 1.0 is commit 8526360. Run "release 1.0" signed it off: one `make
+signoff` from a clean checkout of commit bed7056 in an empty build folder
+built the flow, the hand-off views and the project's own checks; a
+`signoff run --record` on that build (SIGNOFF PASS, 29 checks) wrote
+runs/signoff.csv, committed as 8526360; and `signoff run --release` at
+8526360 on the same build ended in SIGNOFF PASS (30 checks passed, 4 not
+applicable; output in runs/signoff/release-1.0.txt). Commit 8526360 differs
+from bed7056 only in runs/signoff.csv, the run records and a paragraph of
+the bit-slice document, none of them a flow input (record "Reference rows
+per lane and closure with margin", section "Release 1.0"). The sign-off
+command refuses `--record` and `--release` in one run, so a release takes a
+recorded run first.
+
+A full `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+8526360 in an empty build folder was started at 03:05 UTC and had not ended
+when this README was written; its result is not part of this release's
+figures. The commits after 8526360 change only the README, the documents,
+the run records and the layout picture.
 
 ## Targets and results
 
-Figures come from run "sign-off from empty": one `make signoff` from a clean
-checkout of commit 456134a in an empty build folder, which ended in SIGNOFF
-PASS (record "Grid for the strap-end feed, far clock sinks and the clean
-rebuild", section "Sign-off from an empty folder"; output in
-runs/signoff/signoff-from-empty.txt).
-
-| target | limit | measured | state |
+| target | limit | measured (run "release 1.0") | state |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | +0.053 ps (`func`), +73.4 ps (`shift`) | met, with almost no margin |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty | +5.0 ps at FF, +11.9 ps at TT, +14.6 ps at SS | met |
+| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | +51.2 ps (`func`, an input at its budget), +80.3 ps between registers, +113.9 ps (`shift`) | met, project margin of +10 ps met |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.4 ps at FF, +14.6 ps at TT, +18.9 ps at SS | met, project margin of +6 ps at FF met |
 | AXI4-Lite clock | 1,883 ps, asynchronous | met (setup and hold) | met |
-| port budgets and port-register skew | locked budgets, 5% of the period | 35.9 ps at SS against 47.1 (clk) | met |
-| clock-pin slew at TT | 60 ps | 32.4 ps, none of 8,040 pins over | met |
-| signal slew and capacitance | Liberty | 0.287 ns at SS against 0.32, none over | met |
+| port budgets and port-register skew | locked budgets, 5% of the period | 17.6 ps at SS against 47.1 (clk) | met |
+| clock-pin slew at TT | 60 ps | 31.4 ps, none of 8,208 pins over | met |
+| signal slew and capacitance | Liberty | 0.277 ns at SS against 0.32, none over | met |
 | throughput, default window | at most 26,000 cycles per CTU | 24,175 | met |
 | result latency after the last reference read | at most 19 cycles | 8 | met |
 | reconstructed row visible to the search | within 5 cycles | 3 | met |
-| SLVT share | at most 35% of cells | 19.45% of 59,223 (final netlist) | met |
-| utilization at start | 53% | 53.00% on the notched core, 55.97% placed | met |
-| size | about 50,000 cells, `LANES` 4 to 6 | 55,096 synthesized, 59,223 final, `LANES` = 4 | met |
+| SLVT share | at most 35% of cells | 17.86% of 58,892 (final netlist) | met |
+| utilization at start | 53% | 53.12% on the notched core, 56.07% placed | met |
+| size | about 50,000 cells, `LANES` 4 to 6 | 55,151 synthesized, 58,892 final, `LANES` = 4 | met |
+| outline | die at most 29,423 um2 (locked goal) | 216.216 x 136.080 um, 29,423 um2, notched | met |
 | signal routing | M1 to M7, M8 and M9 for power | 0 nets above M7, 0 opens, 0 shorts | met |
-| static IR drop, fed at the M9 strap ends | 3% per rail | 1.69% VDD, 1.59% VSS | met |
-| bit-slice registers at their slots | every one | 5,146 of 5,146 on the final database | met |
+| static IR drop, fed at the M9 strap ends | 3% per rail | 1.74% VDD, 1.56% VSS | met |
+| bit-slice registers at their slots | every one | 5,314 of 5,314 on the final database | met |
 | scan | every chain shifts | 8 chains shifted on the final netlist | met |
-| DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows, and on two more draws) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signed off |
+| ECO round | routes in one attempt | one attempt, 22 cells | met |
+| hand-off views | built from the final database, committed views equal | `make handoff`; `rebuilt` passed for the LEF and both Liberty views | met |
+| DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows, and on two more draws) | met, on samples |
+| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS | signed off |
 
 The block is flat, so the flat timing across a hierarchy has nothing to
 judge, and the levels check is not applicable. The SDC sets no clock-path
 slew limit, so no own clock-slew script is needed; sign-off's clocks check
-reads the slew at every clock pin.
+reads the slew at every clock pin. The locked cell count (100,000) is a
+ceiling that sign-off's size check reads at 1.5 times; the size the project
+designs to is the requirements' estimate of about 50,000 cells.
 
 ## State
 
-Signed off: run "sign-off from empty" at commit 456134a; the commits after it
-change only the README and the run records.
+Signed off and released: release 1.0 (commit 8526360), run "release 1.0".
 
-RTL freeze: the RTL is frozen at commit b20f172 (the specification, section
-"RTL freeze"), and so is the outline: a die of 216.216 by 136.080 um with its
+RTL freeze: the RTL was frozen at commit b20f172 (the specification, section
+"RTL freeze"), with the outline: a die of 216.216 by 136.080 um with its
 northeast corner notched, a core of 211.896 by 131.760 um less a notch of
-63.558 by 52.650 um (24,573 um2), 53.00% utilization at the start (the
-specification, section "Floorplan, power and clock", gives the polygons).
+63.558 by 52.650 um (24,573 um2). One change followed for a timing report's
+reason (review finding I1): each lane keeps its own copy of the reference
+row register, with its own clock gate, placed across the middle of its
+strip. The cycle behaviour is unchanged.
 
-Closed: the specification, the interface document, the integration notes and
+Closed: the specification, the interface document with its reset tests, the
+integration notes with the measured clock, IR drop and power figures, and
 the review table; the bit-exact reference model; the RTL of every unit at
 full size; the self-checking testbench (twelve runs, 100% line and branch
 coverage, in CI, mutants passed), whose event logs the model replays; scan
-insertion and stitching; the bit-slice placement and its report; the grid for
-the strap-end feed (2 um M8 and M9 straps on a 6.4 um pitch) with its feed
-points generated and checked; the clock trees with a leaf buffer of their own
-for far sinks; the scripted ECO round on the routed database; the flow to a
-routed GDS and the hand-off views; a full sign-off from a clean checkout.
+insertion and stitching; the bit-slice placement and its report; the grid
+for the strap-end feed with its feed points generated and checked; the
+clock trees; the scripted ECO round on the routed database, in one attempt;
+the flow to a routed GDS; the hand-off views with the committed LEF and
+Liberty views compared at every sign-off run; a release sign-off of a build
+from an empty folder.
 
 Open and weak points:
 
-- Setup at SS has 0.053 ps of margin. The ECO round's setup margin is 0 ps,
-  so it mends what misses and no more; any change upstream may tip it, and
-  the next run that changes the layout needs a setup margin in the round.
-- The ECO round's first attempt stops with DRT-1231 on an untouched pin
-  (u_seq/blk_dyp[0]$_DFF_P_/SI); the make rule lists the pin and the second
-  attempt routes clean. The cause of the missing access point is not known.
+- The release was signed off in two sign-off runs (record, then release) on
+  one build from an empty folder at commit bed7056, because the sign-off
+  command takes `--record` and `--release` only apart. One `make signoff`
+  with `--release` from a clean checkout of 8526360 in an empty folder is
+  running; until its result is recorded here, that single run is not shown.
+
+- DRT-1231 in the ECO round: on earlier runs the router lost the access
+  point of untouched scan pins (SI or SE of SDFH flops) in its third or
+  fourth pass. A probe found no access point changed by the round's edits.
+  The round reroutes the cells of the pins listed in `flow/eco_pins.txt`
+  from its first pass, which makes this layout's round pass in one attempt;
+  the cause in the router is not fixed, and a changed layout may name new
+  pins (the make rule then retries and lists them).
 - What sign-off leaves out or estimates (its notes): DRC runs on a sample of
-  the die's windows; ASAP7 has no LVS deck, so no device is extracted; the
-  SRAM timing and power views are typical or stated figures, so paths
-  through the macros, power and IR drop are estimates; equiv and rtl compare
-  with scan_en at 0 only.
-- Locked limit that misstates the requirements: the locked cell count is
-  100,000 against the requirements' about 50,000 (signoff/pending, row
-  lock_cells).
+  the die's windows (62 of 308, and two more draws); ASAP7 has no LVS deck,
+  so no device is extracted; the SRAM timing and power views are typical
+  only or stated figures, so paths through the macros, power and IR drop
+  are estimates; equiv and rtl compare with scan_en at 0 only.
+- SRAM power: sign-off adds the stated 3 mW a macro on top of the macros'
+  Liberty power, 71.39 mW in all; with the stated figure alone the block
+  takes 47.4 mW. Which of the two describes the macro is not known.
+- The LEF obstructs the notch on every layer but M4 and M5, and the M9
+  straps of the east leg end as feed points at y = 81.43 um, just below the
+  notch: how the chip grid reaches them past the reconstruction unit is open
+  (integration notes, "Abutment at the notch").
+- Reset tests: no bench run places an AXI4-Lite write in the first cycle
+  after a reset; that the reset sweeps cover every cycle of a transfer
+  between the clocks rests on the handshake round's length, which the bench
+  does not measure (interface document, "Reset tests").
+- The hold margin at FF (+7.4 ps) is the block's own; a flat SoC timing
+  run reads hold a few ps worse, and that was not run here.
+- One set of RC rules serves the slow and the fast corner, so one SPEF is
+  shipped.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review |
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | the self-checking testbench and the project's SRAM overwrite model |
 | model/ | the Python reference model |
@@ -100,6 +143,7 @@ Open and weak points:
 | flow/ | synthesis settings, OpenROAD stage scripts, make rules |
 | scripts/ | own checks (floorplan, scan chains and shift, bit-slice slots, Vt mix, four-state reset, LEF notch, supply feed points) |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
+| views/ | the hand-off LEF and SS and FF Liberty views of release 1.0, generated by `make handoff` and copied by `make views` |
 | runs/ | the table of runs, a record of each run that decided something, the grid-trial harness |
 
 ## Tools
@@ -119,14 +163,30 @@ and numpy.
 - `make synth`, `make floorplan`, `make pdn`, `make place`,
   `make place-report`: the flow stages, each redone when its inputs' content
   changes.
-- `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`,
-  `make handoff`: the back end and the hand-off views (GDS, LEF, SS and FF
-  Liberty, netlist, SPEF, SDC) in build/handoff/.
+- `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`:
+  the back end, to the routed GDS and the picture (6_final.png).
+- `make handoff`: the hand-off views in build/handoff/, from the final
+  database: GDS; LEF with the notch and every pin on its edge (checked by
+  scripts/lef_notch.py); SS and FF Liberty, each written in a session of its
+  own corner from an SDC without driving cells; the netlist; one SPEF (the
+  platform has one set of RC rules); the SDC of `func` and of `shift`,
+  checked self-contained by scripts/check_sdc.py. `make lef-pins-bad` and
+  `make check-sdc-bad` show both checks failing on bad inputs.
+- `make views`: copies the LEF and both Liberty views into views/, where
+  they are committed; sign-off's `rebuilt` check compares them with the
+  views of every run.
+- `make clock-report`: the insertion delay and skew of `clk` and `axil_clk`
+  at SS and FF on the final database and its SPEF (scripts/clock_insertion.tcl;
+  `CLOCK_ODB`, `CLOCK_SPEF`), for the integration notes; `make
+  clock-report-bad` shows it failing on a missing SPEF and on a clock
+  without registers.
 - `make signoff`: rebuilds everything to GDS and the views, runs the project's
   own checks on the final layout (Vt mix, four-state reset, bit-slice slots,
   scan shift through every chain, floorplan, supply feed points at the M9
   strap ends) and then every sign-off check. `SIGNOFF_FLAGS=--record` writes
-  the run's figures to runs/signoff.csv.
+  the run's figures to runs/signoff.csv; `SIGNOFF_FLAGS=--release` applies
+  the release bars and compares the figures with that file, so a release
+  follows a recorded, committed run.
 - `make power-sources`: writes the sign-off configuration's feed points from
   the final layout's DEF (scripts/power_sources.py).
 - `make check-vt`, `make xcheck`: the SLVT share and the four-state reset
