@@ -323,7 +323,8 @@ Commit 8526360 differs from bed7056 in runs/signoff.csv, the run records
 and a paragraph of the bit-slice document, none of which the flow reads, so
 the build folder is the one a clean checkout of 8526360 makes. A full
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 8526360 in
-another empty folder was started at 03:05 to show that in one run.
+another empty folder, 03:05 to 05:25 UTC, showed it in one run: SIGNOFF
+PASS (30 checks passed, 4 not applicable), with the same figures (runs/signoff/release-1.0-clean.txt).
 
 The figures of the release are those of run "views" in the table above:
 setup +51.2 ps at SS (``func``), +113.9 ps (``shift``); hold +7.4 ps at FF,

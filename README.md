@@ -31,9 +31,9 @@ per lane and closure with margin", section "Release 1.0"). The sign-off
 command refuses `--record` and `--release` in one run, so a release takes a
 recorded run first.
 
-A full `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-8526360 in an empty build folder was started at 03:05 UTC and had not ended
-when this README was written; its result is not part of this release's
+One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 8526360
+in an empty build folder, 03:05 to 05:25 UTC, ended in SIGNOFF PASS too
+(30 checks passed, 4 not applicable; output in runs/signoff/release-1.0-clean.txt), with the same
 figures. The commits after 8526360 change only the README, the documents,
 the run records and the layout picture.
 
@@ -91,16 +91,10 @@ insertion and stitching; the bit-slice placement and its report; the grid
 for the strap-end feed with its feed points generated and checked; the
 clock trees; the scripted ECO round on the routed database, in one attempt;
 the flow to a routed GDS; the hand-off views with the committed LEF and
-Liberty views compared at every sign-off run; a release sign-off of a build
-from an empty folder.
+Liberty views compared at every sign-off run; a release sign-off from a
+clean checkout in an empty folder.
 
 Open and weak points:
-
-- The release was signed off in two sign-off runs (record, then release) on
-  one build from an empty folder at commit bed7056, because the sign-off
-  command takes `--record` and `--release` only apart. One `make signoff`
-  with `--release` from a clean checkout of 8526360 in an empty folder is
-  running; until its result is recorded here, that single run is not shown.
 
 - DRT-1231 in the ECO round: on earlier runs the router lost the access
   point of untouched scan pins (SI or SE of SDFH flops) in its third or
