@@ -348,8 +348,8 @@ Registers are 32 bits wide at byte addresses, ``axil_awaddr[1:0]`` and
      - 0
 
 A register written mid-CTU takes effect at the next CTU start. The status
-registers lag the core's counts by one handshake round (about 24 ``clk``
-cycles).
+registers lag the core's counts by one handshake round (16 or 17 ``clk``
+cycles at the specified clock periods, as the bench's reset runs measure).
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -417,7 +417,17 @@ The self-checking testbench tests the resets in three runs, named by their
 ``+test`` plusarg. Its scoreboard checks in every cycle that no port of a
 domain in reset accepts a transfer, and that ``cmd_ready`` rises within 40
 ``clk`` cycles of the core leaving reset. The handshake of the register copy
-is internal, so a sweep over it is placed by its distance from a port event.
+is internal, so a sweep over it is placed by its distance from a port event,
+and its length is measured from the ports: each reset run first offers a
+reconstructed row in every cycle with no CTU under way, so that every row is
+dropped and the drop count advances once a ``clk`` cycle, and reads
+``STAT_DROPS`` back to back. The count reaches that register once a round, so
+the step between two successive values read is one round in ``clk`` cycles.
+The run fails if it sees fewer than eight rounds, a round under 8 ``clk``
+cycles, or a round longer than its sweep. At the specified periods the runs
+measured 16 to 17 ``clk`` cycles (8 or 9 ``axil_clk`` cycles) over 21 or 22
+rounds each. A copy of the bench with the sweeps set to 12 ``clk`` and 6
+``axil_clk`` cycles failed all three runs on that check.
 A random start state is made by random inputs with the reset released before
 the first reset. In the RTL runs the registers start from the simulator's
 initial values, and only sign-off's gate-level simulation starts every run
@@ -453,7 +463,15 @@ from random register contents as well.
        (``both_resets``)
      - ``axil_reset``: a read of ``WIN_SIZE`` (after each of the 16 resets)
        or ``MODE`` (after the first) in the first ``axil_clk`` cycle out of
-       reset, expecting the default; ``both_resets``: a read of ``MODE``
+       reset, expecting the default; after each of the 16 resets a write in
+       that same cycle moves one register (``MODE``, ``WIN_POS``,
+       ``WIN_SIZE``, ``PIC_SIZE``, ``TILE_COL0``, ``TILE_COL1`` in turn)
+       away from its default, answers OKAY and reads back, and the defaults
+       are written again before the next CTU; ``both_resets``: a read and a
+       write of ``MODE`` in that cycle (the write writes the default, so the
+       CTU that follows takes the defaults from either copy). All three
+       channels must be ready in that cycle, and the bench fails if the
+       access is placed in any other cycle.
    * - minimum length alone
      - ``core_reset``: every reset but the long one is 8 cycles
      - ``axil_reset``: the first reset and the 8 even-numbered rounds are
@@ -472,14 +490,21 @@ from random register contents as well.
    * - in each cycle of a transfer between the clocks
      - ``core_reset``: 32 resets of 8 cycles, each one cycle later after
        the first register copy that followed the previous reset (the rise
-       of ``cmd_ready``), against a handshake round of about 24 ``clk``
-       cycles, then a CTU on the kept copy
+       of ``cmd_ready``), against a handshake round measured at 16 or 17
+       ``clk`` cycles, then a CTU on the kept copy
      - ``axil_reset``: the 16 resets fall one ``axil_clk`` cycle later in
-       each round after the end of the previous reset, against a round of
-       about 12 ``axil_clk`` cycles; ``both_resets``: the same sweep with
-       both resets
+       each round after the end of the previous reset, against a round
+       measured at 8 or 9 ``axil_clk`` cycles; ``both_resets``: the same
+       sweep with both resets
 
-The sweeps cover a handshake round only if the round is as long as stated
-above, which the bench does not measure. No run places an AXI4-Lite write in
-the first cycle after a reset, and the random runs (``random``) and the
-workload apply no reset after their start.
+Each reset run measures the round before its sweep and fails if the round
+is longer than the sweep, so the sweeps cover a round at the periods that
+the runs use. The ``axil_reset`` sweep places its resets by their distance
+from the previous reset's end, about 600 ``axil_clk`` cycles earlier; that
+the handshake's phase then moves by one cycle from round to round rests on
+the handshake running free at a fixed ratio of the two clocks, which the bench
+does not measure. Before the first-cycle write was added, the check that now
+places the access found that the read after the reset in scan mode (round 7
+of ``axil_reset``) came one cycle after the first; it now comes in the first.
+The random runs (``random``) and the workload apply no reset after their
+start.

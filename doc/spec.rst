@@ -418,7 +418,8 @@ handshake that the core starts:
 
 The hold register is loaded only at step 2 and is not cleared by either
 reset, so a shadow copy is always all old or all new. The handshake runs
-continuously, about once every 24 ``clk`` cycles. Both ends reset to idle.
+continuously: at the specified clock periods a round takes 16 or 17 ``clk``
+cycles (8 or 9 ``axil_clk`` cycles), as the bench's reset runs measure. Both ends reset to idle.
 After a core reset the core waits for ``ack`` to be low before step 1.
 
 Each CTU takes the newest complete shadow copy at its start (cycle S_k of its

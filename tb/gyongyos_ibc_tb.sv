@@ -1295,7 +1295,10 @@ module gyongyos_ibc_tb;
   logic [31:0] prev_rdata = '0;
   event axil_sampled;
 
+  realtime axil_rise_time = 0.0;
+
   always @(posedge axil_clk) begin
+    axil_rise_time = $realtime;
     axil_edges <= axil_edges + 1;
     arst_sync1 <= axil_rst_n;
     arst_sync2 <= arst_sync1;
@@ -1764,6 +1767,133 @@ module gyongyos_ibc_tb;
     end
   endtask
 
+  // First cycle out of an AXI4-Lite reset: a read and a write raise their valid together in
+  // axil cycle run_acyc, which must accept all three channels. The read is taken in that cycle
+  // and the write performed at the next edge, so the read returns the value from before it.
+  task automatic axil_first_cycle(int run_acyc, logic [7:0] read_addr, logic [31:0] read_value,
+                                  logic [7:0] write_addr, logic [31:0] write_data, output int done_clk);
+    logic [31:0] rdata;
+    logic [1:0]  rresp;
+    logic [1:0]  bresp;
+    axil_acquire();
+    // Called just after the edge that ended cycle run_acyc - 1 (a reset in scan mode), the task
+    // drives at once; otherwise it waits for that edge.
+    if (acyc >= run_acyc - 1 && $realtime - axil_rise_time > 0.1)
+      bench_fail($sformatf("first-cycle AXI4-Lite access called too late for axil cycle %0d", run_acyc));
+    while (acyc < run_acyc - 1)
+      axil_edge();
+    // acyc names the cycle that the edge just passed ended; the next edge samples cycle run_acyc
+    if (acyc != run_acyc - 1)
+      bench_fail($sformatf("first-cycle AXI4-Lite access placed in axil cycle %0d, not %0d", acyc + 1, run_acyc));
+    axil_araddr = read_addr;
+    axil_arvalid = 1'b1;
+    axil_awaddr = write_addr;
+    axil_awvalid = 1'b1;
+    axil_wdata = write_data;
+    axil_wstrb = 4'hf;
+    axil_wvalid = 1'b1;
+    @(negedge axil_clk);
+    if (!(axil_arready && axil_awready && axil_wready))
+      bench_fail($sformatf("AXI4-Lite channels not all ready in the first cycle out of reset: arready %0d awready %0d wready %0d",
+                           axil_arready, axil_awready, axil_wready));
+    axil_edge();
+    axil_arvalid = 1'b0;
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_araddr = 8'(rng_axil.next());
+    axil_awaddr = 8'(rng_axil.next());
+    axil_wdata = rng_axil.next();
+    axil_rready = 1'b1;
+    axil_bready = 1'b1;
+    fork
+      begin
+        @(negedge axil_clk);
+        while (!axil_rvalid)
+          @(negedge axil_clk);
+        rdata = axil_rdata;
+        rresp = axil_rresp;
+      end
+      begin
+        @(negedge axil_clk);
+        while (!axil_bvalid)
+          @(negedge axil_clk);
+        bresp = axil_bresp;
+      end
+    join
+    axil_edge();
+    axil_rready = 1'b0;
+    axil_bready = 1'b0;
+    done_clk = cyc;
+    axil_busy = 1'b0;
+    if (rresp != 2'b00 || rdata != read_value)
+      bench_fail($sformatf("first-cycle read of 0x%02h returned %h (resp %0d), expected %h", read_addr, rdata, rresp,
+                           read_value));
+    if (bresp != 2'b00)
+      bench_fail($sformatf("first-cycle write to 0x%02h answered %0d", write_addr, bresp));
+  endtask
+
+  // HANDSHAKE ROUND
+  // With no CTU under way every reconstructed row is dropped and counted, so with a row offered
+  // in every cycle the drop count advances once a clk cycle. The count reaches STAT_DROPS by the
+  // register copy, once a handshake round, so the step between two successive values read back
+  // is one round in clk cycles (the first step is left out, as it may start before the rows). The
+  // reset sweeps must span the longest round seen: sweep_clk clk cycles, sweep_axil axil_clk
+  // cycles (0: no such sweep).
+  task automatic measure_round(int sweep_clk, int sweep_axil);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int prev;
+    int changes;
+    int step;
+    int round_min;
+    int round_max;
+    int round_axil;
+    int last_read;
+    int saved_jitter;
+    require(sb.running && !sb.ctu_valid && rec_q.size() == 0 && !rec_valid,
+            "the handshake measurement needs a running core with no CTU and no row waiting");
+    saved_jitter = axil_jitter;
+    axil_jitter = 0;
+    for (int i = 0; i < 480; i++)
+      push_row(rng_test.range(0, 3), rng_test.range(0, 7), rng_test.range(0, 63), {rng_test.next(), rng_test.next()},
+               0, 1'b1);
+    tick(80);
+    prev = -1;
+    changes = 0;
+    round_min = NEVER;
+    round_max = 0;
+    last_read = cyc;
+    while (rec_q.size() > 40) begin
+      axil_read(8'h20, data, resp);
+      require(resp == 2'b00, "STAT_DROPS read answered an error");
+      require(cyc - last_read < 12, $sformatf("STAT_DROPS reads %0d clk cycles apart", cyc - last_read));
+      last_read = cyc;
+      if (prev >= 0 && int'(data[15:0]) != prev) begin
+        if (changes > 0) begin
+          step = (int'(data[15:0]) - prev) & 16'hffff;
+          if (step < round_min)
+            round_min = step;
+          if (step > round_max)
+            round_max = step;
+        end
+        changes++;
+      end
+      prev = int'(data[15:0]);
+    end
+    axil_jitter = saved_jitter;
+    while (rec_q.size() > 0 || rec_valid)
+      tick();
+    round_axil = int'($ceil(real'(round_max) * period_ns / 1.883));
+    $display("NOTE test %s: handshake round of %0d to %0d clk cycles (%0d axil_clk cycles at most) over %0d rounds",
+             test_name, round_min, round_max, round_axil, changes - 1);
+    require(changes - 1 >= 8, $sformatf("only %0d handshake rounds seen", changes - 1));
+    require(round_min >= 8, $sformatf("a handshake round of %0d clk cycles", round_min));
+    require(sweep_clk == 0 || round_max <= sweep_clk,
+            $sformatf("the reset sweep of %0d clk cycles is shorter than a round of %0d", sweep_clk, round_max));
+    require(sweep_axil == 0 || round_axil <= sweep_axil,
+            $sformatf("the reset sweep of %0d axil_clk cycles is shorter than a round of %0d", sweep_axil, round_axil));
+  endtask
+
   task automatic start_run();
     fork
       begin
@@ -2199,8 +2329,12 @@ module gyongyos_ibc_tb;
     while (!sb.running)
       tick();
 
+    // the sweep below must span a handshake round, measured here
+    measure_round(32, 0);
+
     // Each reset of the sweep falls one cycle later after the register copy that followed the
-    // previous one, so that 32 resets cover every cycle of a handshake round (about 24 cycles).
+    // previous one, so that 32 resets cover every cycle of a handshake round (16 or 17 cycles,
+    // as measured above).
     core_reset(8, run);
     for (int offset = 0; offset < 32; offset++) begin
       while (!cmd_ready)
@@ -2253,6 +2387,24 @@ module gyongyos_ibc_tb;
     return r;
   endfunction
 
+  // The register file with one register away from its default, for the write in the first
+  // cycle out of AXI4-Lite reset round i
+  function automatic regs_t first_cycle_regs(int i);
+    regs_t r;
+    regs_t other;
+    r = REGS_DEFAULT;
+    other = nondefault(i);
+    case (i % 6)
+      0: r.mode = 32'h0000_0001;
+      1: r.win_pos = other.win_pos;
+      2: r.win_size = other.win_size;
+      3: r.pic_size = {16'd700, 16'd900};
+      4: r.tile0 = 32'h0000_0f00 << (i % 4);
+      default: r.tile1 = 32'h00f0_0000 >> (i % 4);
+    endcase
+    return regs_mask(r);
+  endfunction
+
   task automatic axil_leave_pending(bit read);
     axil_acquire();
     axil_edge();
@@ -2291,9 +2443,14 @@ module gyongyos_ibc_tb;
     int k;
     int rise;
     int arun;
+    int done;
+    int idx;
+    regs_t fc;
     localparam int ROUND = 600;
     watchdog_cycles = 60000;
     start_axil_garbage(cfg_ok);
+    // the sweep below must span a handshake round, measured here
+    measure_round(0, 16);
     auto_recon = 1'b1;
     base = acyc;
     seq = 1;
@@ -2327,12 +2484,23 @@ module gyongyos_ibc_tb;
         end
       join
       require(sb.nstart > k && sb.start[k] < rise, "CTU B did not start inside the AXI4-Lite reset");
-      cfg_ok = rise + 56;
-      axil_expect(8'h0c, 32'h0000_0f3f, 2'b00, arun);
+      // a read of WIN_SIZE, expecting its default, and a write that moves one register away
+      // from its default, both in the first cycle out of reset
+      fc = first_cycle_regs(i);
+      idx = i % 6;
+      axil_first_cycle(arun, 8'h0c, 32'h0000_0f3f, reg_addr(idx), regs_field(fc, idx), done);
+      sb.regfile = fc;
+      sb.add_free(rise, done + 50);
+      sb.add_cfg(done + 50, fc);
 
       // scan mode ends once the synchronizer has released
       repeat (2) axil_edge();
       scan_mode = 1'b0;
+
+      // the write landed; the defaults are written back before CTU A
+      axil_expect(reg_addr(idx), regs_field(fc, idx));
+      set_config(REGS_DEFAULT);
+      cfg_ok = cyc;
       base = arun;
       seq = seq + 2;
       push_ctu(seq, 0);
@@ -2355,9 +2523,12 @@ module gyongyos_ibc_tb;
     int arun;
     int k;
     int session;
+    int done;
     localparam int ROUND = 800;
     watchdog_cycles = 80000;
     start_garbage(1'b1);
+    // the sweep below must span a handshake round, measured here
+    measure_round(0, 16);
     auto_recon = 1'b1;
     base = acyc;
     seq = 1;
@@ -2389,7 +2560,10 @@ module gyongyos_ibc_tb;
         end
         begin
           axil_reset(8, 1'b0, rise, arun);
-          axil_expect(8'h04, 32'h0000_0003, 2'b00, arun);
+          // a read and a write of MODE in the first cycle out of reset; the write writes the
+          // default, so that CTU Y takes the defaults whichever copy it gets
+          axil_first_cycle(arun, 8'h04, 32'h0000_0003, 8'h04, 32'h0000_0003, done);
+          axil_expect(8'h04, 32'h0000_0003);
         end
       join
       while (!(sb.running && sb.session > session && sb.nstart > 0))
