@@ -48,7 +48,8 @@ outside the block count from the mean clock arrival at the block's
 registers (see the clock section below).
 
 Pin positions and counts are from the final layout of run "release 1.0"
-(built at commit bed7056, release 1.0 at commit 8526360):
+(built at commit bed7056; release 1.0 at commit 7e2f0d2, whose release
+build is byte for byte the same layout):
 
 .. list-table::
    :header-rows: 1

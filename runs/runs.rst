@@ -128,3 +128,13 @@ clocks and estimated wires.
      - 0 (router), DRC deck passed on the sampled windows and two more draws
      - 8,474
      - Reference rows per lane and closure with margin
+   * - release 1.0 with reset tests
+     - 7e2f0d2
+     - GDS, hand-off views, full sign-off with --release from an empty folder: SIGNOFF PASS
+     - +51.2
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows
+     - 8,474
+     - Reset tests and the release at commit 7e2f0d2

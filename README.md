@@ -10,7 +10,8 @@ block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 
 ![routed layout](runs/images/final.png)
 
-Routed layout of run "release 1.0" (built at commit bed7056), cells only,
+Routed layout of run "release 1.0" (built at commit bed7056; the release
+build of commit 7e2f0d2 drew the same file byte for byte), cells only,
 with the power straps and signal wires hidden: the reconstruction banks
 along the north edge, the original banks along the south edge, the four
 lanes in bit-slice columns between them, the cost block in the east leg
@@ -18,28 +19,30 @@ under the notch. The picture is the flow's final stage output (6_final.png).
 
 ## Release 1.0
 
-Release 1.0 is commit 8526360. Run "release 1.0" signed it off: one `make
-signoff` from a clean checkout of commit bed7056 in an empty build folder
-built the flow, the hand-off views and the project's own checks; a
-`signoff run --record` on that build (SIGNOFF PASS, 29 checks) wrote
-runs/signoff.csv, committed as 8526360; and `signoff run --release` at
-8526360 on the same build ended in SIGNOFF PASS (30 checks passed, 4 not
-applicable; output in runs/signoff/release-1.0.txt). Commit 8526360 differs
-from bed7056 only in runs/signoff.csv, the run records and a paragraph of
-the bit-slice document, none of them a flow input (record "Reference rows
-per lane and closure with margin", section "Release 1.0"). The sign-off
-command refuses `--record` and `--release` in one run, so a release takes a
-recorded run first.
+Release 1.0 is commit 7e2f0d2. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of 7e2f0d2 in an empty build folder, 05:59 to 07:55
+UTC on 2026-12-25 (run "release 1.0 with reset tests"), ended in SIGNOFF
+PASS: 30 checks passed, 4 not applicable (frozen, antenna, levels, faults),
+the record's 19 figures within 2% of runs/signoff.csv (output in
+runs/signoff/release-1.0-final.txt; record "Reset tests and the release at
+commit 7e2f0d2"). The ECO round routed in one attempt.
 
-One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 8526360
-in an empty build folder, 03:05 to 05:25 UTC, ended in SIGNOFF PASS too
-(30 checks passed, 4 not applicable; output in runs/signoff/release-1.0-clean.txt), with the same
-figures. The commits after 8526360 change only the README, the documents,
-the run records and the layout picture.
+Commit 7e2f0d2 adds two reset tests to the bench (the handshake round
+measured from the ports, and an AXI4-Lite write in the first cycle after
+every AXI4-Lite reset) to commit 8526360, which had been signed off with
+`--release` the same way (runs/signoff/release-1.0.txt and
+release-1.0-clean.txt). The flow inputs are the same: the two builds are
+byte for byte equal from the synthesized netlist to the final database and
+the hand-off views, so the figures below, recorded in runs/signoff.csv by
+`signoff run --record` on the build of commit bed7056 (committed as
+8526360), are the release's. The sign-off command refuses `--record` and
+`--release` in one run, so a release takes a recorded run first. The
+commits after 7e2f0d2 change only the README, the run records and the
+release reference in the integration notes.
 
 ## Targets and results
 
-| target | limit | measured (run "release 1.0") | state |
+| target | limit | measured (run "release 1.0 with reset tests", commit 7e2f0d2) | state |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | +51.2 ps (`func`, an input at its budget), +80.3 ps between registers, +113.9 ps (`shift`) | met, project margin of +10 ps met |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.4 ps at FF, +14.6 ps at TT, +18.9 ps at SS | met, project margin of +6 ps at FF met |
@@ -72,7 +75,8 @@ designs to is the requirements' estimate of about 50,000 cells.
 
 ## State
 
-Signed off and released: release 1.0 (commit 8526360), run "release 1.0".
+Signed off and released: release 1.0 (commit 7e2f0d2), run "release 1.0
+with reset tests".
 
 RTL freeze: the RTL was frozen at commit b20f172 (the specification, section
 "RTL freeze"), with the outline: a die of 216.216 by 136.080 um with its
@@ -115,10 +119,13 @@ Open and weak points:
   straps of the east leg end as feed points at y = 81.43 um, just below the
   notch: how the chip grid reaches them past the reconstruction unit is open
   (integration notes, "Abutment at the notch").
-- Reset tests: no bench run places an AXI4-Lite write in the first cycle
-  after a reset; that the reset sweeps cover every cycle of a transfer
-  between the clocks rests on the handshake round's length, which the bench
-  does not measure (interface document, "Reset tests").
+- Reset tests: every case that the requirements list has a bench run
+  (interface document, "Reset tests"). The `axil_reset` sweep places each
+  reset by its distance from the previous reset's end; that the handshake's
+  phase moves by one cycle from round to round rests on the handshake
+  running free at a fixed clock ratio, which the bench does not measure
+  (it measures the round: 16 to 17 `clk` cycles). The runs `random` and
+  `workload` apply no reset after their start.
 - The hold margin at FF (+7.4 ps) is the block's own; a flat SoC timing
   run reads hold a few ps worse, and that was not run here.
 - One set of RC rules serves the slow and the fast corner, so one SPEF is
