@@ -20,7 +20,7 @@ signoff-fast:
 model-test:
 	$(PYTEST) tests/test_model.py tests/test_bench_log.py
 
-flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad lef-pins-bad check-sdc-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad
+flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad lef-pins-bad lef-notch-blocked-bad check-views-lef check-sdc-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
@@ -74,6 +74,19 @@ signoff: gds handoff own-checks
 # The notch script must refuse an abstract without a notch obstruction.
 lef-notch-bad:
 	! python3 scripts/lef_notch.py tests/cases/lef_no_notch.lef
+
+# The committed abstract: nothing obstructs the notch, every M9 supply strap end is open to the
+# outline edge that its strap runs to, and every signal pin is on its interface's edge.
+.PHONY: check-views-lef lef-notch-blocked-bad
+check-views-lef:
+	python3 scripts/lef_notch.py --check views/gyongyos_ibc.lef
+
+# The check must refuse an abstract with an obstruction reaching into the notch and one between
+# a supply strap's end and its edge.
+lef-notch-blocked-bad:
+	@out=$$(python3 scripts/lef_notch.py --check tests/cases/lef_notch_blocked.lef); status=$$?; echo "$$out"; \
+	  test $$status -eq 1 && grep -q "obstruction on M4 reaches into the notch" <<< "$$out" \
+	  && grep -q "supply pin VDD on M9: an obstruction lies between the end and the north edge" <<< "$$out"
 
 # The same script must refuse an abstract with a pin off the outline and a pin on another
 # interface's edge, and leave the file as it was.
