@@ -20,7 +20,7 @@ signoff-fast:
 model-test:
 	$(PYTEST) tests/test_model.py tests/test_bench_log.py
 
-flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad lef-pins-bad lef-notch-blocked-bad check-views-lef check-sdc-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad
+flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad lef-pins-bad lef-notch-blocked-bad check-views-lef notch-access notch-access-bad check-sdc-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
@@ -87,6 +87,25 @@ lef-notch-blocked-bad:
 	@out=$$(python3 scripts/lef_notch.py --check tests/cases/lef_notch_blocked.lef); status=$$?; echo "$$out"; \
 	  test $$status -eq 1 && grep -q "obstruction on M4 reaches into the notch" <<< "$$out" \
 	  && grep -q "supply pin VDD on M9: an obstruction lies between the end and the north edge" <<< "$$out"
+
+# A router reaches every rec_* pin of the committed abstract from the notch: 77 nets from ports
+# on the die edge across the notch, global and detailed route, no violation. The failing case
+# obstructs the notch on M1 to M9 first, as the abstract writer's own abstract did.
+NOTCH_ACCESS = env PLATFORM_DIR=$(PLATFORM_DIR) NOTCH_LEF=views/gyongyos_ibc.lef NOTCH_THREADS=4 \
+  openroad -exit -no_init -threads 4
+.PHONY: notch-access notch-access-bad
+notch-access:
+	@mkdir -p build/notch_access
+	env NOTCH_OUT=build/notch_access $(NOTCH_ACCESS) -log build/notch_access/notch_access.log \
+	  scripts/notch_access.tcl >/dev/null
+	@grep "notch_access:" build/notch_access/notch_access.log
+
+notch-access-bad:
+	@mkdir -p build/notch_access_bad
+	@! env NOTCH_OUT=build/notch_access_bad NOTCH_BLOCKED=1 $(NOTCH_ACCESS) \
+	  -log build/notch_access_bad/notch_access.log scripts/notch_access.tcl >/dev/null
+	grep -q "the notch obstructed on M1 to M9" build/notch_access_bad/notch_access.log
+	grep -q "GRT-0116\|notch_access: FAIL" build/notch_access_bad/notch_access.log
 
 # The same script must refuse an abstract with a pin off the outline and a pin on another
 # interface's edge, and leave the file as it was.

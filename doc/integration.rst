@@ -20,8 +20,9 @@ Views
      - the routed block, streamed from the final database with the
        platform's layer map, cells kept as instances
    * - LEF
-     - the abstract, with the notch as an obstruction over the notch's
-       rectangle on every layer but M4 and M5
+     - the abstract: the bounding rectangle as its size, the notch free of
+       obstructions on every layer, every pin on its edge, and the supply
+       straps' ends on M9 open to the outline
    * - Liberty
      - one timing model for SS and one for FF, each written in a session
        that loads only its own corner, from an SDC without driving cells
@@ -113,17 +114,38 @@ The reconstruction unit sits in the notch, a rectangle from (152.658,
 83.430) to (216.216, 136.080) um of the die. The ``rec_*`` pins lie on the
 notch's two inner edges, 35 on the west inner edge between y = 85.6 and
 133.4 um and 42 on the south inner edge between x = 155.9 and 213.5 um.
-The abstract obstructs the notch on every layer except M4 and M5, so that
-the neighbour's wires reach these pins on their own layers. The 330 ps
-input budget is the tightest of the block's inputs, because the
-reconstruction unit abuts. ``rec_ready`` is a flop of the block, gated by the
-core reset, with a 420 ps output budget.
+The layout draws nothing inside the notch on any layer, and the abstract
+obstructs nothing there: its first line under the macro records the notch's
+rectangle, and the neighbour's wires reach the ``rec_*`` pins on M4 and M5
+from inside the notch. The 330 ps input budget is the tightest of the
+block's inputs, because the reconstruction unit abuts. ``rec_ready`` is a
+flop of the block, gated by the core reset, with a 420 ps output budget.
 
-Note that the M9 straps of the block's east leg end at y = 81.430 um, 2 um
-below the notch's south edge. Their north ends are feed points (see the
-power grid section), so the chip grid must reach them from the notch, where
-the abstract obstructs M9. How the chip grid and the reconstruction unit
-share M9 over the notch is open.
+``make notch-access`` routes the 77 ``rec_*`` pins of the committed
+abstract from the notch, as a chip router would: a top of the block's
+outline holds the block and one port for each pin on the die edge across
+the notch from it, and global and detailed routing must connect all 77
+nets with no violation (scripts/notch_access.tcl). On the abstract of
+release 1.0 it routed all 77 with 0 violations. The abstract that
+OpenROAD's writer gives, with the notch obstructed on every layer and 89%
+of M4 and 44% of M5 inside the notch still obstructed beside the pins,
+failed global routing (GRT-0116) in the same script (run record "Open
+notch in the abstract").
+
+The abstract's size is the bounding rectangle, 216.216 by 136.080 um,
+because LEF gives a block one rectangle and the kit's technology LEF
+defines no OVERLAP layer for a rectilinear outline. The notch shows only
+as the absence of obstructions. A placer that takes a block's size as its
+footprint sees the reconstruction unit overlap the block; the top must
+place the neighbour in the notch itself, as fixed.
+
+The block's M9 straps end 1 um short of the outline: at y = 2.151 um on
+the south edge, at y = 133.929 um on the north edge west of the notch, and
+at y = 82.430 um in the east leg, 1 um below the notch's south edge. The
+abstract leaves M9 free between each strap's end and its edge, so the chip
+grid continues every strap at its end, the east leg's through the notch
+over the reconstruction unit. How the chip grid and the reconstruction
+unit share M9 over the notch is the chip's to plan.
 
 Clocks
 ------
@@ -287,9 +309,10 @@ Power grid and IR drop
 The block's grid has M1 and M2 rails, M5 and M6 straps, a macro grid on M5
 for the SRAM pins, and a top mesh of 2 um straps on M8 and M9 at a 6.4 um
 pitch. The block is fed at both ends of each of its 33 M9 straps a rail (66
-points a rail): the south ends at y = 3.151 um, and the north ends at y =
-132.929 um west of the notch and y = 81.430 um in the east leg. The chip
-grid must continue the M9 straps at these ends. The feed points of the
+points a rail), 1 um inside each strap's end: at y = 3.151 um in the south,
+and at y = 132.929 um west of the notch and y = 81.430 um in the east leg
+in the north. The chip grid must continue the M9 straps at these ends. The
+feed points of the
 sign-off configuration are generated from the layout (``make
 power-sources``).
 
