@@ -49,8 +49,10 @@ outside the block count from the mean clock arrival at the block's
 registers (see the clock section below).
 
 Pin positions and counts are from the final layout of run "release 1.0"
-(built at commit bed7056; release 1.0 at commit 7e2f0d2, whose release
-build is byte for byte the same layout):
+(built at commit bed7056). Release 1.0 is commit 218bda5, whose release
+build (run "release 1.0 with the open notch") is byte for byte the same
+layout, so every figure of these notes from run "release 1.0" or run
+"views" holds for it:
 
 .. list-table::
    :header-rows: 1

@@ -138,3 +138,13 @@ clocks and estimated wires.
      - 0 (router), DRC deck passed on the sampled windows
      - 8,474
      - Reset tests and the release at commit 7e2f0d2
+   * - release 1.0 with the open notch
+     - 218bda5
+     - GDS, hand-off views, full sign-off with --release from an empty folder: SIGNOFF PASS
+     - +51.2
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows
+     - 8,474
+     - Open notch in the abstract

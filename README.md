@@ -11,7 +11,7 @@ block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 ![routed layout](runs/images/final.png)
 
 Routed layout of run "release 1.0" (built at commit bed7056; the release
-build of commit 7e2f0d2 drew the same file byte for byte), cells only,
+builds of commits 7e2f0d2 and 218bda5 drew the same file byte for byte), cells only,
 with the power straps and signal wires hidden: the reconstruction banks
 along the north edge, the original banks along the south edge, the four
 lanes in bit-slice columns between them, the cost block in the east leg
@@ -19,30 +19,32 @@ under the notch. The picture is the flow's final stage output (6_final.png).
 
 ## Release 1.0
 
-Release 1.0 is commit 7e2f0d2. One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of 7e2f0d2 in an empty build folder, 05:59 to 07:55
-UTC on 2026-12-25 (run "release 1.0 with reset tests"), ended in SIGNOFF
+Release 1.0 is commit 218bda5. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of 218bda5 in an empty build folder, 08:34 to 10:43
+UTC on 2026-12-25 (run "release 1.0 with the open notch"), ended in SIGNOFF
 PASS: 30 checks passed, 4 not applicable (frozen, antenna, levels, faults),
-the record's 19 figures within 2% of runs/signoff.csv (output in
-runs/signoff/release-1.0-final.txt; record "Reset tests and the release at
-commit 7e2f0d2"). The ECO round routed in one attempt.
+`rebuilt` 3 of 3, and the record's 19 figures within 2% of
+runs/signoff.csv (output in runs/signoff/release-1.0-notch.txt; record
+"Open notch in the abstract"). The ECO round routed in one attempt.
 
-Commit 7e2f0d2 adds two reset tests to the bench (the handshake round
-measured from the ports, and an AXI4-Lite write in the first cycle after
-every AXI4-Lite reset) to commit 8526360, which had been signed off with
-`--release` the same way (runs/signoff/release-1.0.txt and
-release-1.0-clean.txt). The flow inputs are the same: the two builds are
-byte for byte equal from the synthesized netlist to the final database and
-the hand-off views, so the figures below, recorded in runs/signoff.csv by
-`signoff run --record` on the build of commit bed7056 (committed as
-8526360), are the release's. The sign-off command refuses `--record` and
-`--release` in one run, so a release takes a recorded run first. The
-commits after 7e2f0d2 change only the README, the run records and the
-release reference in the integration notes.
+Commit 218bda5 changes the hand-off abstract of commit 7e2f0d2, which had
+been signed off with `--release` the same way (run "release 1.0 with reset
+tests"): the notch is now free of obstructions on every layer, and the
+east leg's M9 strap ends are open to the notch edge. The layout is the
+same: the two builds are byte for byte equal from the synthesized netlist
+to the final database, in the Liberty, netlist and SDC views and in the
+picture; only the LEF differs, and it equals the committed one. The figures
+below were recorded in runs/signoff.csv by `signoff run --record` on the
+build of commit bed7056 (committed as 8526360), the same layout, and the
+release run's figures equal them. The sign-off command refuses `--record`
+and `--release` in one run, so a release takes a recorded run first. The
+commits after 218bda5 add a routing check of the committed abstract from
+the notch (`make notch-access`, in CI) and change the README, the
+integration notes and the run records.
 
 ## Targets and results
 
-| target | limit | measured (run "release 1.0 with reset tests", commit 7e2f0d2) | state |
+| target | limit | measured (run "release 1.0 with the open notch", commit 218bda5) | state |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | +51.2 ps (`func`, an input at its budget), +80.3 ps between registers, +113.9 ps (`shift`) | met, project margin of +10 ps met |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.4 ps at FF, +14.6 ps at TT, +18.9 ps at SS | met, project margin of +6 ps at FF met |
@@ -62,7 +64,7 @@ release reference in the integration notes.
 | bit-slice registers at their slots | every one | 5,314 of 5,314 on the final database | met |
 | scan | every chain shifts | 8 chains shifted on the final netlist | met |
 | ECO round | routes in one attempt | one attempt, 22 cells | met |
-| hand-off views | built from the final database, committed views equal | `make handoff`; `rebuilt` passed for the LEF and both Liberty views | met |
+| hand-off views | built from the final database, committed views equal | `make handoff`; `rebuilt` passed for the LEF and both Liberty views; the 77 `rec_*` pins routed from the notch (`make notch-access`) | met |
 | DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows, and on two more draws) | met, on samples |
 | sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS | signed off |
 
@@ -75,8 +77,8 @@ designs to is the requirements' estimate of about 50,000 cells.
 
 ## State
 
-Signed off and released: release 1.0 (commit 7e2f0d2), run "release 1.0
-with reset tests".
+Signed off and released: release 1.0 (commit 218bda5), run "release 1.0
+with the open notch".
 
 RTL freeze: the RTL was frozen at commit b20f172 (the specification, section
 "RTL freeze"), with the outline: a die of 216.216 by 136.080 um with its
@@ -95,8 +97,9 @@ insertion and stitching; the bit-slice placement and its report; the grid
 for the strap-end feed with its feed points generated and checked; the
 clock trees; the scripted ECO round on the routed database, in one attempt;
 the flow to a routed GDS; the hand-off views with the committed LEF and
-Liberty views compared at every sign-off run; a release sign-off from a
-clean checkout in an empty folder.
+Liberty views compared at every sign-off run, the LEF open at the notch
+and its 77 `rec_*` pins routed from there; a release sign-off from a clean
+checkout in an empty folder.
 
 Open and weak points:
 
@@ -115,10 +118,21 @@ Open and weak points:
 - SRAM power: sign-off adds the stated 3 mW a macro on top of the macros'
   Liberty power, 71.39 mW in all; with the stated figure alone the block
   takes 47.4 mW. Which of the two describes the macro is not known.
-- The LEF obstructs the notch on every layer but M4 and M5, and the M9
-  straps of the east leg end as feed points at y = 81.43 um, just below the
-  notch: how the chip grid reaches them past the reconstruction unit is open
-  (integration notes, "Abutment at the notch").
+- The LEF gives the block its bounding rectangle as size, since LEF has one
+  rectangle a block and the kit defines no OVERLAP layer; the notch shows
+  only as the absence of obstructions. A placer that takes the size as the
+  footprint sees the reconstruction unit overlap the block. The east leg's
+  M9 straps end 1 um below the notch, and the chip grid reaches them
+  through the notch over the reconstruction unit: how the two share M9
+  there is for the chip to plan (integration notes, "Abutment at the
+  notch"). The routing check of the notch reaches the pins from ports on
+  the die edge; it places no cell in the notch and routes no supply.
+- Until commit 218bda5 the hand-off LEF obstructed the notch (89% of M4
+  and 44% of M5 beside the `rec_*` pins, every other layer whole) and
+  buried the east leg's M9 strap ends, while the integration notes said
+  that M4 and M5 were open. The own LEF check then tested only the pins'
+  edges. Releases before 218bda5 carry that LEF (run record "Open notch in
+  the abstract").
 - Reset tests: every case that the requirements list has a bench run
   (interface document, "Reset tests"). The `axil_reset` sweep places each
   reset by its distance from the previous reset's end; that the handshake's
@@ -160,19 +174,27 @@ and numpy.
 - `make test`: the test command that CI runs (`.ci/run`): sign-off's lock,
   design, bench, coverage and mutant checks, the model's tests and the
   bench-log replay, the flow through placement with the floorplan check and
-  its failing case, and the early sign-off run on the placed database.
+  its failing case, the early sign-off run on the placed database, and the
+  own checks that need no routed layout (Vt mix, four-state reset, scan,
+  bit-slice slots, committed LEF and its routing from the notch, hand-off
+  SDC, feed points), each with its failing case.
 - `make synth`, `make floorplan`, `make pdn`, `make place`,
   `make place-report`: the flow stages, each redone when its inputs' content
   changes.
 - `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`:
   the back end, to the routed GDS and the picture (6_final.png).
 - `make handoff`: the hand-off views in build/handoff/, from the final
-  database: GDS; LEF with the notch and every pin on its edge (checked by
-  scripts/lef_notch.py); SS and FF Liberty, each written in a session of its
+  database: GDS; LEF with the notch free of obstructions on every layer,
+  the M9 strap ends open to the outline and every pin on its edge (made and
+  checked by scripts/lef_notch.py); SS and FF Liberty, each written in a session of its
   own corner from an SDC without driving cells; the netlist; one SPEF (the
   platform has one set of RC rules); the SDC of `func` and of `shift`,
-  checked self-contained by scripts/check_sdc.py. `make lef-pins-bad` and
-  `make check-sdc-bad` show both checks failing on bad inputs.
+  checked self-contained by scripts/check_sdc.py. `make lef-pins-bad`,
+  `make lef-notch-blocked-bad` and `make check-sdc-bad` show the checks
+  failing on bad inputs; `make check-views-lef` checks the committed LEF.
+- `make notch-access`: routes the 77 `rec_*` pins of the committed LEF from
+  ports across the notch (global and detailed route, no violation);
+  `make notch-access-bad` shows it failing with the notch obstructed.
 - `make views`: copies the LEF and both Liberty views into views/, where
   they are committed; sign-off's `rebuilt` check compares them with the
   views of every run.
