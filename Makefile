@@ -144,6 +144,30 @@ CLOCK_RUN = env SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
   FAST_LIB_FILES="$(call flow_orfs_value,FAST_LIB_FILES)" \
   openroad -exit -no_init -no_splash -threads 1 scripts/clock_insertion.tcl
 
+# VIEW CHECK
+# The Liberty views against the flat block they were written from: the worst setup and hold
+# slack at every data port, at SS and FF, each side in a session of its own. The failing case
+# is a view written from the SDC with the input driving cell. The check fails on the views of
+# release 1.0 (the README lists it as a miss), so CI does not run it.
+.PHONY: view-check view-check-bad
+VIEW_FLOW ?= $(FLOW_DIR)
+VIEW_HANDOFF ?= $(HANDOFF_DIR)
+VIEW_LEFS = --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --block-lef views/gyongyos_ibc.lef
+VIEW_ENV = env SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
+  FAST_LIB_FILES="$(call flow_orfs_value,FAST_LIB_FILES)"
+view-check:
+	$(VIEW_ENV) python3 scripts/view_check.py --odb $(VIEW_FLOW)/6_final.odb --spef $(VIEW_HANDOFF)/gyongyos_ibc.spef \
+	  --netlist $(VIEW_HANDOFF)/gyongyos_ibc.v --lib views/gyongyos_ibc_CORNER.lib $(VIEW_LEFS) --out build/view_check
+
+view-check-bad:
+	@mkdir -p build/view_check_bad
+	$(VIEW_ENV) FLOW_DIR=$(VIEW_FLOW) PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" FLOW_CORNERS=ff VIEW_BAD_LIB=build/view_check_bad/driven_ff.lib \
+	  openroad -exit -no_init -no_splash -threads 1 -log build/view_check_bad/write.log tests/cases/view_driven.tcl >/dev/null
+	! $(VIEW_ENV) python3 scripts/view_check.py --odb $(VIEW_FLOW)/6_final.odb --spef $(VIEW_HANDOFF)/gyongyos_ibc.spef \
+	  --netlist $(VIEW_HANDOFF)/gyongyos_ibc.v --lib build/view_check_bad/driven_CORNER.lib $(VIEW_LEFS) --corners ff \
+	  --out build/view_check_bad
+
 clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@for corner in ss ff; do \

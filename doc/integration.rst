@@ -37,6 +37,65 @@ Views
 The ASAP7 platform of the flow has one set of extraction rules, so a single
 SPEF, ``gyongyos_ibc.spef``, serves both the SS and the FF corner.
 
+Accuracy of the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make view-check`` (scripts/view_check.py) compares each Liberty view with
+the flat block it was written from. At SS and at FF, one session times the
+final database with its SPEF and another the view in a wrapper, both with
+the clocks at their ports, every data port at 0 ps against its clock, 4 fF
+on every output, scan off, and the block SDC's 5% OCV derates on every cell
+and net, as a top applies them. It compares the worst setup and hold slack
+at each of the 517 data ports. On the views of release 1.0 and the final
+database of run "release 1.0 with the open notch", the view's slack minus
+the flat block's, in ps (positive: the view is optimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - data inputs (``org_*``, ``cmd_*``, ``rec_*``, ``res_ready``,
+       ``axil_*``)
+     - +7.0 to +33.6
+     - +11.6 to +25.2
+     - +3.9 to +20.5
+     - +6.4 to +15.0
+   * - ``res_data``, ``axil_rdata``, ``axil_bresp``, ``axil_rresp``
+     - +0.2 to +0.3
+     - +8.0 to +20.6
+     - +0.2 to +0.3
+     - +3.8 to +10.0
+   * - ready and valid outputs
+     - +0.2 to +0.3
+     - +22.8 to +139.7 (``res_valid``)
+     - +0.2 to +0.3
+     - +12.4 to +90.8 (``res_valid``)
+
+Two things make the views optimistic, and both come from the timing-model
+writer, not from the layout:
+
+- An output has one clock-to-output arc, the latest path. A top reads hold
+  against that arc as well, while the earliest path can be much shorter:
+  ``res_valid`` changes 482.7 ps after the ``clk`` edge at SS on its
+  earliest path (``u_result/offer`` through three gates and the output
+  buffer), and the view, under the same derate, 622.4 ps.
+- The inputs' setup and hold constraints are written without the OCV
+  derates, and a top's ``set_timing_derate -cell_delay`` does not reach
+  constraint arcs, so each input reads 4 to 34 ps better than flat.
+
+The clock-to-output arcs for setup agree within 0.3 ps. Hold at the top,
+and setup into the block's inputs, must therefore be signed with the
+block flat (the hand-off netlist and SPEF, one ``read_spef -path`` for each
+instance), or with the differences of this table added as margin. The check
+fails on the views of release 1.0 (tolerance 3 ps), and is listed as a miss
+in the README. ``make view-check-bad`` runs it on a view written from the
+SDC with driving cells (run records, "Liberty views against the flat
+block").
+
 Outline and pins
 ----------------
 

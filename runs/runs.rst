@@ -148,3 +148,13 @@ clocks and estimated wires.
      - 0 (router), DRC deck passed on the sampled windows
      - 8,474
      - Open notch in the abstract
+   * - view check
+     - 218bda5 (database and views)
+     - the Liberty views against the flat block at SS and FF: failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Liberty views against the flat block

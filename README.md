@@ -65,6 +65,7 @@ integration notes and the run records.
 | scan | every chain shifts | 8 chains shifted on the final netlist | met |
 | ECO round | routes in one attempt | one attempt, 22 cells | met |
 | hand-off views | built from the final database, committed views equal | `make handoff`; `rebuilt` passed for the LEF and both Liberty views; the 77 `rec_*` pins routed from the notch (`make notch-access`) | met |
+| Liberty views against the flat block | the project's check: each port's setup and hold slack within 3 ps (`make view-check`, after the release) | clock-to-output for setup within 0.3 ps; inputs up to 33.6 ps optimistic, hold at outputs up to 139.7 ps optimistic (SS) | missed, listed below |
 | DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows, and on two more draws) | met, on samples |
 | sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS | signed off |
 
@@ -140,6 +141,15 @@ Open and weak points:
   running free at a fixed clock ratio, which the bench does not measure
   (it measures the round: 16 to 17 `clk` cycles). The runs `random` and
   `workload` apply no reset after their start.
+- The Liberty views are optimistic against the flat block (`make view-check`
+  fails; run record "Liberty views against the flat block"): each output
+  has one clock-to-output arc, the latest path, which a top also reads for
+  hold (`res_valid`: 622.4 ps from the view, 482.7 ps on its earliest path
+  at SS, 139.7 ps apart), and the inputs' setup and hold constraints carry
+  no OCV derate (4 to 34 ps). The views are right for setup at the outputs.
+  Hold at the top, and setup into the block's inputs, must be read with the
+  block flat, or with the integration notes' table as margin. A view with
+  earliest-path arcs was not built.
 - The hold margin at FF (+7.4 ps) is the block's own; a flat SoC timing
   run reads hold a few ps worse, and that was not run here.
 - One set of RC rules serves the slow and the fast corner, so one SPEF is
@@ -198,6 +208,12 @@ and numpy.
 - `make views`: copies the LEF and both Liberty views into views/, where
   they are committed; sign-off's `rebuilt` check compares them with the
   views of every run.
+- `make view-check`: compares the SS and FF Liberty views of views/ with the
+  final database, SPEF and netlist (`VIEW_FLOW`, `VIEW_HANDOFF` point at
+  another build): the worst setup and hold slack at each data port, flat
+  and through the view; fails beyond 3 ps, and fails on release 1.0's
+  views (a listed miss). `make view-check-bad` runs it on a view written
+  from the SDC with driving cells.
 - `make clock-report`: the insertion delay and skew of `clk` and `axil_clk`
   at SS and FF on the final database and its SPEF (scripts/clock_insertion.tcl;
   `CLOCK_ODB`, `CLOCK_SPEF`), for the integration notes; `make
