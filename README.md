@@ -39,8 +39,10 @@ build of commit bed7056 (committed as 8526360), the same layout, and the
 release run's figures equal them. The sign-off command refuses `--record`
 and `--release` in one run, so a release takes a recorded run first. The
 commits after 218bda5 add a routing check of the committed abstract from
-the notch (`make notch-access`, in CI) and change the README, the
-integration notes and the run records.
+the notch (`make notch-access`, in CI) and a comparison of the Liberty
+views with the flat block (`make view-check`, which fails on the views of
+release 1.0; see the weak points), and change the README, the integration
+notes and the run records.
 
 ## Targets and results
 
