@@ -57,7 +57,7 @@ check-bitslice-bad: $(FLOW_DIR)/3_place.odb tests/cases/bitslice_moved.tcl
 # Rebuilds the flow to GDS and the hand-off views, runs the project's own checks on the final
 # layout, then the sign-off command with every check.
 .PHONY: signoff own-checks
-own-checks: $(FLOW_DIR)/6_final.odb
+own-checks: $(FLOW_DIR)/6_final.odb handoff
 	python3 scripts/check_vt.py $(FLOW_DIR)/6_final.v
 	python3 scripts/xcheck.py $(FLOW_DIR)/6_final.v --out build/xcheck_final
 	$(MAKE) --no-print-directory check-bitslice BITSLICE_ODB=$(FLOW_DIR)/6_final.odb
@@ -65,6 +65,7 @@ own-checks: $(FLOW_DIR)/6_final.odb
 	  --out $(FLOW_DIR)/shift_final
 	$(MAKE) --no-print-directory check-floorplan
 	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def --check signoff/gyongyos_ibc.toml
+	$(MAKE) --no-print-directory view-check VIEW_LIBS=$(HANDOFF_DIR)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -147,17 +148,19 @@ CLOCK_RUN = env SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
 # VIEW CHECK
 # The Liberty views against the flat block they were written from: the worst setup and hold
 # slack at every data port, at SS and FF, each side in a session of its own. The failing case
-# is a view written from the SDC with the input driving cell. The check fails on the views of
-# release 1.0 (the README lists it as a miss), so CI does not run it.
+# is a view written from the SDC with the input driving cell and not completed by
+# scripts/view_min.py. make signoff runs the check on the hand-off folder's views.
 .PHONY: view-check view-check-bad
 VIEW_FLOW ?= $(FLOW_DIR)
 VIEW_HANDOFF ?= $(HANDOFF_DIR)
 VIEW_LEFS = --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --block-lef views/gyongyos_ibc.lef
 VIEW_ENV = env SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
   FAST_LIB_FILES="$(call flow_orfs_value,FAST_LIB_FILES)"
+VIEW_LIBS ?= views
 view-check:
 	$(VIEW_ENV) python3 scripts/view_check.py --odb $(VIEW_FLOW)/6_final.odb --spef $(VIEW_HANDOFF)/gyongyos_ibc.spef \
-	  --netlist $(VIEW_HANDOFF)/gyongyos_ibc.v --lib views/gyongyos_ibc_CORNER.lib $(VIEW_LEFS) --out build/view_check
+	  --netlist $(VIEW_HANDOFF)/gyongyos_ibc.v --lib $(VIEW_LIBS)/gyongyos_ibc_CORNER.lib \
+	  --min-lib $(VIEW_LIBS)/gyongyos_ibc_CORNER_min.lib $(VIEW_LEFS) --out build/view_check
 
 view-check-bad:
 	@mkdir -p build/view_check_bad

@@ -45,6 +45,7 @@ $(eval $(call flow_stamp,final,$(FLOW_DIR)/$(FINAL_SOURCE).odb $(FLOW_COMMON) $(
 $(eval $(call flow_stamp,gds,$(FLOW_DIR)/6_final.def flow/config.mk))
 $(eval $(call flow_stamp,handoff,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds \
   $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/handoff.tcl scripts/lef_notch.py scripts/pin_edges.py scripts/check_sdc.py \
+  scripts/view_min.py scripts/view_min.tcl scripts/view_session.tcl \
   constraints/flow.sdc constraints/func.sdc constraints/shift.sdc,$(HANDOFF_ORIGIN)))
 
 # STAGES
@@ -107,7 +108,14 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.inputs
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 HANDOFF_CONSTRAINTS = $(FLOW_DIR)/handoff_constraints
 HANDOFF_MODES = func shift
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/gyongyos_ibc,.gds .lef _ss.lib _ff.lib .v .spef $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_LIBS = _ss.lib _ff.lib _ss_min.lib _ff_min.lib
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/gyongyos_ibc,.gds .lef $(HANDOFF_LIBS) .v .spef $(HANDOFF_MODES:%=_%.sdc))
+# The timing-model writer gives each output its latest clock-to-output path only and each input
+# its constraints at nominal delay: scripts/view_min.py writes the inputs' constraints with the
+# OCV derates and the views of the earliest paths (_min), from the flat block at each corner.
+HANDOFF_VIEW_MIN = env SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
+  FAST_LIB_FILES="$(call flow_orfs_value,FAST_LIB_FILES)" python3 scripts/view_min.py \
+  --odb $(FLOW_DIR)/6_final.odb --spef $(FLOW_DIR)/6_final.spef --work $(FLOW_DIR)/handoff_views
 handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_VIEWS) &: $(FLOW_DIR)/handoff.inputs
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CONSTRAINTS)
@@ -122,9 +130,11 @@ $(HANDOFF_VIEWS) &: $(FLOW_DIR)/handoff.inputs
 	  env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=constraints/$$mode.sdc HANDOFF_MODE=$$mode $(FLOW_OPENROAD) \
 	    -log $(FLOW_LOGS)/7_handoff_$$mode.log $(FLOW_SCRIPTS)/handoff.tcl || exit 1; \
 	done
+	$(HANDOFF_VIEW_MIN) --corner ss --lib $(HANDOFF_DIR)/gyongyos_ibc_ss.lib
+	$(HANDOFF_VIEW_MIN) --corner ff --lib $(HANDOFF_DIR)/gyongyos_ibc_ff.lib
 	python3 scripts/lef_notch.py $(HANDOFF_DIR)/gyongyos_ibc.lef
 	sed -i '1i # $(HANDOFF_ORIGIN)' $(HANDOFF_DIR)/gyongyos_ibc.lef
-	sed -i '1i /* $(HANDOFF_ORIGIN) */' $(HANDOFF_DIR)/gyongyos_ibc_ss.lib $(HANDOFF_DIR)/gyongyos_ibc_ff.lib
+	sed -i '1i /* $(HANDOFF_ORIGIN) */' $(addprefix $(HANDOFF_DIR)/gyongyos_ibc,$(HANDOFF_LIBS))
 	python3 scripts/check_sdc.py $(HANDOFF_MODES:%=$(HANDOFF_DIR)/gyongyos_ibc_%.sdc)
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/gyongyos_ibc.gds
 	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/gyongyos_ibc.spef
@@ -133,6 +143,6 @@ $(HANDOFF_VIEWS) &: $(FLOW_DIR)/handoff.inputs
 # The abstract and the timing models are committed under views/, and sign-off compares them with
 # the hand-off folder's.
 .PHONY: views
-views: $(addprefix $(HANDOFF_DIR)/gyongyos_ibc,.lef _ss.lib _ff.lib)
+views: $(addprefix $(HANDOFF_DIR)/gyongyos_ibc,.lef $(HANDOFF_LIBS))
 	@mkdir -p views
 	cp $^ views/

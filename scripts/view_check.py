@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Compare the block's Liberty views with the flat block they were written from.
 
-For each corner, one session times the flat block (final database and SPEF) and one the view in
-a wrapper, with the same constraints (scripts/view_check.tcl), and the worst setup and hold slack
+For each corner, one session times the flat block (final database and SPEF) and one the views in
+a wrapper (the view of the latest paths, and with --min-lib the view of the earliest paths read
+with -min), with the same constraints (scripts/view_check.tcl), and the worst setup and hold slack
 at every data port are compared. A view that is right gives the flat block's slack at each port
 within the tolerance, which stands for the interpolation in the view's tables. The check fails
 on a larger difference, on a port that one side times and the other doesn't, or on a session
@@ -43,7 +44,8 @@ def session(side, corner, args, out, env):
     env = dict(env, VIEW_SIDE=side, VIEW_CORNER=corner, VIEW_OUT=out, VIEW_ODB=args.odb,
                VIEW_SPEF=args.spef, VIEW_LIB=args.lib.replace("CORNER", corner),
                VIEW_WRAPPER=os.path.join(args.out, "view_top.v"), VIEW_TECH_LEF=args.tech_lef,
-               VIEW_BLOCK_LEF=args.block_lef)
+               VIEW_BLOCK_LEF=args.block_lef,
+               VIEW_MIN_LIB=args.min_lib.replace("CORNER", corner) if args.min_lib else "")
     log = out.replace(".txt", ".log")
     with open(log, "w") as handle:
         status = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", SCRIPT],
@@ -66,6 +68,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", required=True, help="the view's path, with CORNER for ss or ff")
+    parser.add_argument("--min-lib", default="", help="the view of the earliest paths, with CORNER, read with -min")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--block-lef", required=True)
     parser.add_argument("--out", required=True)
@@ -84,9 +87,10 @@ def main():
         return 1
     failed = False
     for corner in args.corners.split(","):
-        if not os.path.exists(args.lib.replace("CORNER", corner)):
-            print(f"view_check: FAIL, {args.lib.replace('CORNER', corner)} is missing")
-            return 1
+        for view in (args.lib, args.min_lib):
+            if view and not os.path.exists(view.replace("CORNER", corner)):
+                print(f"view_check: FAIL, {view.replace('CORNER', corner)} is missing")
+                return 1
         try:
             flat = session("flat", corner, args, os.path.join(args.out, f"flat_{corner}.txt"), os.environ)
             model = session("model", corner, args, os.path.join(args.out, f"model_{corner}.txt"), os.environ)

@@ -25,6 +25,14 @@ built = "$handoff/gyongyos_ibc_ss.lib"
 committed = "views/gyongyos_ibc_ff.lib"
 built = "$handoff/gyongyos_ibc_ff.lib"
 
+[[rebuilt]]
+committed = "views/gyongyos_ibc_ss_min.lib"
+built = "$handoff/gyongyos_ibc_ss_min.lib"
+
+[[rebuilt]]
+committed = "views/gyongyos_ibc_ff_min.lib"
+built = "$handoff/gyongyos_ibc_ff_min.lib"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
