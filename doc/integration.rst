@@ -24,8 +24,13 @@ Views
        obstructions on every layer, every pin on its edge, and the supply
        straps' ends on M9 open to the outline
    * - Liberty
-     - one timing model for SS and one for FF, each written in a session
-       that loads only its own corner, from an SDC without driving cells
+     - two timing models a corner, for SS and for FF: ``gyongyos_ibc_ss.lib``
+       with each output's latest clock-to-output paths, read with ``-max``,
+       and ``gyongyos_ibc_ss_min.lib`` with its earliest, read with
+       ``-min`` (FF likewise); the inputs' setup and hold constraints in
+       both carry the block's 5% OCV derates. Each corner's models are
+       written in a session that loads only that corner, from an SDC
+       without driving cells
    * - netlist
      - the final Verilog netlist, with the scan chains
    * - SPEF
@@ -40,61 +45,63 @@ SPEF, ``gyongyos_ibc.spef``, serves both the SS and the FF corner.
 Accuracy of the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make view-check`` (scripts/view_check.py) compares each Liberty view with
-the flat block it was written from. At SS and at FF, one session times the
-final database with its SPEF and another the view in a wrapper, both with
-the clocks at their ports, every data port at 0 ps against its clock, 4 fF
-on every output, scan off, and the block SDC's 5% OCV derates on every cell
-and net, as a top applies them. It compares the worst setup and hold slack
-at each of the 517 data ports. On the views of release 1.0 and the final
-database of run "release 1.0 with the open notch", the view's slack minus
-the flat block's, in ps (positive: the view is optimistic):
+OpenROAD's ``write_timing_model`` writes each output's latest
+clock-to-output path only, and each input's setup and hold constraint at
+nominal delay. A top then reads hold at the outputs against the latest
+path, and its ``set_timing_derate -cell_delay`` does not reach constraint
+arcs. ``make handoff`` therefore completes the models
+(scripts/view_min.py): it times the flat block at each corner and writes
+the inputs' constraints with the block's OCV derates (5%), and a second
+model a corner whose output arcs are the earliest clock-to-output paths at
+nominal delay, at each load of the table. A top reads both of a corner:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max gyongyos_ibc_ss.lib
+   read_liberty -corner ss -min gyongyos_ibc_ss_min.lib
+
+and applies the same 5% OCV derate as the block's SDC to cells and nets. A
+top with a different derate gets the inputs' constraints at 5% all the same.
+
+``make view-check`` (scripts/view_check.py, and part of ``make
+signoff``) compares the models with the flat block at SS and at FF: one
+session times the final database with its SPEF, another the two models in
+a wrapper, both with the clocks at their ports, every data port at 0 ps
+against its clock, 4 fF on every output, scan off and the 5% derates, and
+it compares the worst setup and hold slack at each of the 533 data and
+scan ports within 3 ps. View minus flat, in ps (positive: the view is
+optimistic), on the final database of run "release 1.0 with the open
+notch":
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - models
      - setup, SS
      - hold, SS
      - setup, FF
      - hold, FF
-   * - data inputs (``org_*``, ``cmd_*``, ``rec_*``, ``res_ready``,
-       ``axil_*``)
-     - +7.0 to +33.6
-     - +11.6 to +25.2
-     - +3.9 to +20.5
-     - +6.4 to +15.0
-   * - ``res_data``, ``axil_rdata``, ``axil_bresp``, ``axil_rresp``
-     - +0.2 to +0.3
-     - +8.0 to +20.6
-     - +0.2 to +0.3
-     - +3.8 to +10.0
-   * - ready and valid outputs
-     - +0.2 to +0.3
-     - +22.8 to +139.7 (``res_valid``)
-     - +0.2 to +0.3
-     - +12.4 to +90.8 (``res_valid``)
+   * - as written by ``write_timing_model`` (release 1.0, commit 218bda5;
+       517 ports, the scan ports not compared)
+     - +0.2 to +33.6
+     - +8.0 to +139.7 (``res_valid``)
+     - +0.2 to +20.5
+     - +3.8 to +90.8 (``res_valid``)
+   * - completed, with the models of the earliest paths (commit f12723f;
+       533 ports)
+     - 0.0 to +0.3
+     - -0.3 to 0.0
+     - 0.0 to +0.3
+     - -0.3 to 0.0
 
-Two things make the views optimistic, and both come from the timing-model
-writer, not from the layout:
-
-- An output has one clock-to-output arc, the latest path. A top reads hold
-  against that arc as well, while the earliest path can be much shorter:
-  ``res_valid`` changes 482.7 ps after the ``clk`` edge at SS on its
-  earliest path (``u_result/offer`` through three gates and the output
-  buffer), and the view, under the same derate, 622.4 ps.
-- The inputs' setup and hold constraints are written without the OCV
-  derates, and a top's ``set_timing_derate -cell_delay`` does not reach
-  constraint arcs, so each input reads 4 to 34 ps better than flat.
-
-The clock-to-output arcs for setup agree within 0.3 ps. Hold at the top,
-and setup into the block's inputs, must therefore be signed with the
-block flat (the hand-off netlist and SPEF, one ``read_spef -path`` for each
-instance), or with the differences of this table added as margin. The check
-fails on the views of release 1.0 (tolerance 3 ps), and is listed as a miss
-in the README. ``make view-check-bad`` runs it on a view written from the
-SDC with driving cells (run records, "Liberty views against the flat
-block").
+``res_valid`` shows the gap that the completed models close: at SS it
+changes 482.7 ps after the ``clk`` edge on its earliest path
+(``u_result/offer`` through three gates and the output buffer), while the
+model of the latest paths gives 622.4 ps under the early derate. The
+models' input constraints are computed at an ideal input slew, as the
+writer's were. ``make view-check-bad`` runs the check on a model written
+from the SDC with driving cells and not completed, which fails (run
+records, "Liberty views against the flat block").
 
 Outline and pins
 ----------------

@@ -81,14 +81,64 @@ clock-to-output arc, so the outputs read 7.2 to 8.5 ps pessimistic for setup and
 the ready and valid outputs up to 98.7 ps optimistic for hold (``res_valid``,
 against 90.8 with the hand-off view).
 
-What follows
-------------
+Completed views (commit f12723f)
+--------------------------------
 
-The views of release 1.0 stay as they are, and the check stays a listed
-miss. The integration notes give the table, and say that hold at the top,
-and setup into the block's inputs, must be read with the block flat (the
-hand-off netlist and SPEF) or with these differences as margin. A view
-with earliest-path arcs (a second Liberty file a corner, read with
-``read_liberty -min``) was not built: ``write_timing_model`` writes only
-the latest paths, and a table of earliest arrivals by load would have to be
-written by a script of the project's.
+``make handoff`` now completes each corner's model with
+scripts/view_min.py, which times the flat block at that corner with the
+constraints of the check (scripts/view_min.tcl, sharing
+scripts/view_session.tcl with it):
+
+- each input's setup and hold constraint, data rising and falling, from the
+  port's worst slack with the 5% derates and the port at 0 ps: the setup
+  constraint is the period less the setup slack, the hold constraint the
+  negated hold slack; 1,288 constraints a corner (the 15 unread inputs have
+  none);
+- each output's earliest arrival, rising and falling, at nominal delay and
+  at each of the table's seven loads (1.44 to 92.16 fF), written as the
+  clock-to-output arcs of a second model, gyongyos_ibc_ss_min.lib and
+  gyongyos_ibc_ff_min.lib, for the top to read with ``-min``; 211 outputs
+  (the two constant outputs have no arc).
+
+The script fails on a missing figure, on an arc against another clock than
+the port's, and on an earliest arrival later than the latest. Scan chain 7
+runs on ``axil_clk``, so ``scan_in[7]`` and ``scan_out[7]`` are taken
+against that clock. The first form of the session read path objects after
+changing the output load, and OpenROAD crashed in getProperty (signal 11)
+at the seventh load; the session now reads the ports' slack properties.
+
+The check now reads both models of a corner (``-max`` and ``-min``) and
+compares all 533 data and scan ports. On the final database of run
+"release 1.0 with the open notch", every port's setup and hold slack
+through the completed models was within 0.3 ps of the flat block's at SS
+and at FF: setup 0.0 to +0.3 ps, hold -0.3 to 0.0 ps. The hand-off step
+took 6.5 minutes with the two completions (about 2 minutes each).
+
+Run "completed views"
+~~~~~~~~~~~~~~~~~~~~~
+
+The build folder of run "release 1.0 with the open notch" was copied, and
+``make handoff`` redid the hand-off views on the copy from the working tree
+that became commit f12723f (6.5 minutes; no stage before the hand-off ran
+again, since their inputs' content was unchanged). Its four Liberty models
+were committed as views/ in f12723f. Then ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of f12723f on that folder,
+11:51 to 12:08 UTC (17 minutes, 9.5 GB peak): the own checks passed, the
+view check among them (runs/view-check/completed.txt: 533 ports, setup 0.0
+to +0.3 ps and hold -0.3 to 0.0 ps at both corners), and sign-off ended in
+SIGNOFF PASS, 30 checks passed, 4 not applicable, ``rebuilt`` 5 of 5, the
+record's 19 figures within 2% and equal to the release's
+(runs/signoff/views-completed.txt).
+
+This run is not a release run: its build folder was not empty. A
+``make signoff SIGNOFF_FLAGS=--release`` from an empty folder at f12723f
+is open.
+
+What was left out
+-----------------
+
+- The models' input constraints are computed at an ideal input slew, as the
+  writer's were; the top's driver changes them a little.
+- A top with another OCV derate than 5% gets the inputs' constraints at 5%.
+- A top that reads only the model of the latest paths reads hold at the
+  outputs optimistic by the figures of the first table.

@@ -150,11 +150,21 @@ clocks and estimated wires.
      - Open notch in the abstract
    * - view check
      - 218bda5 (database and views)
-     - the Liberty views against the flat block at SS and FF: failed
+     - the Liberty views of release 1.0 against the flat block at SS and FF: failed
      -
      -
      -
      -
      -
      -
+     - Liberty views against the flat block
+   * - completed views
+     - f12723f
+     - hand-off views redone on a copy of the release build, own checks and full sign-off with --release (not from an empty folder): SIGNOFF PASS, view check passed
+     - +51.2
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows
+     - 8,474
      - Liberty views against the flat block

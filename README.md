@@ -40,9 +40,26 @@ release run's figures equal them. The sign-off command refuses `--record`
 and `--release` in one run, so a release takes a recorded run first. The
 commits after 218bda5 add a routing check of the committed abstract from
 the notch (`make notch-access`, in CI) and a comparison of the Liberty
-views with the flat block (`make view-check`, which fails on the views of
-release 1.0; see the weak points), and change the README, the integration
-notes and the run records.
+views with the flat block (`make view-check`), and change the README, the
+integration notes and the run records.
+
+### After the release: completed Liberty views (commit f12723f)
+
+The view check found release 1.0's Liberty views optimistic against the
+flat block: up to 33.6 ps on the inputs' constraints and up to 139.7 ps for
+hold at the outputs (run record "Liberty views against the flat block").
+Commit f12723f completes them in `make handoff` (scripts/view_min.py): the
+inputs' setup and hold constraints carry the OCV derates, and each corner
+gains a model of the earliest paths (`gyongyos_ibc_ss_min.lib`,
+`gyongyos_ibc_ff_min.lib`, read with `-min`). Through the completed models
+every port's setup and hold slack is within 0.3 ps of the flat block's at
+SS and FF. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+f12723f on a copy of the release's build folder, with the hand-off views
+redone and the flow unchanged, ended in SIGNOFF PASS: 30 checks passed,
+`rebuilt` 5 of 5, the same figures (run "completed views",
+runs/signoff/views-completed.txt). It is not a release run, since its
+build folder was not empty; the views of commit f12723f are the ones to
+take, and release 1.0 at 218bda5 carries the writer's views.
 
 ## Targets and results
 
@@ -66,8 +83,8 @@ notes and the run records.
 | bit-slice registers at their slots | every one | 5,314 of 5,314 on the final database | met |
 | scan | every chain shifts | 8 chains shifted on the final netlist | met |
 | ECO round | routes in one attempt | one attempt, 22 cells | met |
-| hand-off views | built from the final database, committed views equal | `make handoff`; `rebuilt` passed for the LEF and both Liberty views; the 77 `rec_*` pins routed from the notch (`make notch-access`) | met |
-| Liberty views against the flat block | the project's check: each port's setup and hold slack within 3 ps (`make view-check`, after the release) | clock-to-output for setup within 0.3 ps; inputs up to 33.6 ps optimistic, hold at outputs up to 139.7 ps optimistic (SS) | missed, listed below |
+| hand-off views | built from the final database, committed views equal | `make handoff`; `rebuilt` passed for the LEF and both Liberty views (5 of 5 with the completed views, run "completed views"); the 77 `rec_*` pins routed from the notch (`make notch-access`) | met |
+| Liberty views against the flat block | the project's check: each port's setup and hold slack within 3 ps (`make view-check`) | release 1.0's views: inputs up to 33.6 ps and hold at outputs up to 139.7 ps optimistic (SS); completed views (f12723f, run "completed views"): within 0.3 ps at all 533 ports, SS and FF | met at f12723f, after the release |
 | DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows, and on two more draws) | met, on samples |
 | sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS | signed off |
 
@@ -81,7 +98,9 @@ designs to is the requirements' estimate of about 50,000 cells.
 ## State
 
 Signed off and released: release 1.0 (commit 218bda5), run "release 1.0
-with the open notch".
+with the open notch". After it, commit f12723f completes the Liberty
+views, signed off with `--release` on a copy of the release's build folder
+(run "completed views"); its release run from an empty folder is open.
 
 RTL freeze: the RTL was frozen at commit b20f172 (the specification, section
 "RTL freeze"), with the outline: a die of 216.216 by 136.080 um with its
@@ -101,7 +120,8 @@ for the strap-end feed with its feed points generated and checked; the
 clock trees; the scripted ECO round on the routed database, in one attempt;
 the flow to a routed GDS; the hand-off views with the committed LEF and
 Liberty views compared at every sign-off run, the LEF open at the notch
-and its 77 `rec_*` pins routed from there; a release sign-off from a clean
+and its 77 `rec_*` pins routed from there, the Liberty models completed and
+checked against the flat block (after the release); a release sign-off from a clean
 checkout in an empty folder.
 
 Open and weak points:
@@ -143,15 +163,15 @@ Open and weak points:
   running free at a fixed clock ratio, which the bench does not measure
   (it measures the round: 16 to 17 `clk` cycles). The runs `random` and
   `workload` apply no reset after their start.
-- The Liberty views are optimistic against the flat block (`make view-check`
-  fails; run record "Liberty views against the flat block"): each output
-  has one clock-to-output arc, the latest path, which a top also reads for
-  hold (`res_valid`: 622.4 ps from the view, 482.7 ps on its earliest path
-  at SS, 139.7 ps apart), and the inputs' setup and hold constraints carry
-  no OCV derate (4 to 34 ps). The views are right for setup at the outputs.
-  Hold at the top, and setup into the block's inputs, must be read with the
-  block flat, or with the integration notes' table as margin. A view with
-  earliest-path arcs was not built.
+- Release 1.0 (218bda5) carries the timing-model writer's Liberty views,
+  which are optimistic against the flat block (each output's latest path
+  only, read for hold too: `res_valid` 139.7 ps at SS; inputs' constraints
+  without OCV: 4 to 34 ps). The completed views of commit f12723f pass the
+  view check, and were signed off with `--release` on a copy of the
+  release's build folder, not from an empty folder. They need a top that
+  reads the `_min` models with `-min` and applies the block's 5% OCV; their
+  input constraints are at an ideal input slew and at 5% OCV whatever the
+  top's derate (integration notes, "Accuracy of the Liberty views").
 - The hold margin at FF (+7.4 ps) is the block's own; a flat SoC timing
   run reads hold a few ps worse, and that was not run here.
 - One set of RC rules serves the slow and the fast corner, so one SPEF is
@@ -170,7 +190,7 @@ Open and weak points:
 | flow/ | synthesis settings, OpenROAD stage scripts, make rules |
 | scripts/ | own checks (floorplan, scan chains and shift, bit-slice slots, Vt mix, four-state reset, LEF notch, supply feed points) |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| views/ | the hand-off LEF and SS and FF Liberty views of release 1.0, generated by `make handoff` and copied by `make views` |
+| views/ | the hand-off LEF and the SS and FF Liberty models (latest and earliest paths), generated by `make handoff` and copied by `make views` |
 | runs/ | the table of runs, a record of each run that decided something, the grid-trial harness |
 
 ## Tools
@@ -198,8 +218,10 @@ and numpy.
 - `make handoff`: the hand-off views in build/handoff/, from the final
   database: GDS; LEF with the notch free of obstructions on every layer,
   the M9 strap ends open to the outline and every pin on its edge (made and
-  checked by scripts/lef_notch.py); SS and FF Liberty, each written in a session of its
-  own corner from an SDC without driving cells; the netlist; one SPEF (the
+  checked by scripts/lef_notch.py); SS and FF Liberty, each written in a
+  session of its own corner from an SDC without driving cells and completed
+  by scripts/view_min.py (inputs' constraints with the OCV derates, and a
+  `_min` model a corner with the outputs' earliest arcs); the netlist; one SPEF (the
   platform has one set of RC rules); the SDC of `func` and of `shift`,
   checked self-contained by scripts/check_sdc.py. `make lef-pins-bad`,
   `make lef-notch-blocked-bad` and `make check-sdc-bad` show the checks
@@ -207,15 +229,16 @@ and numpy.
 - `make notch-access`: routes the 77 `rec_*` pins of the committed LEF from
   ports across the notch (global and detailed route, no violation);
   `make notch-access-bad` shows it failing with the notch obstructed.
-- `make views`: copies the LEF and both Liberty views into views/, where
+- `make views`: copies the LEF and the four Liberty models into views/, where
   they are committed; sign-off's `rebuilt` check compares them with the
   views of every run.
-- `make view-check`: compares the SS and FF Liberty views of views/ with the
-  final database, SPEF and netlist (`VIEW_FLOW`, `VIEW_HANDOFF` point at
-  another build): the worst setup and hold slack at each data port, flat
-  and through the view; fails beyond 3 ps, and fails on release 1.0's
-  views (a listed miss). `make view-check-bad` runs it on a view written
-  from the SDC with driving cells.
+- `make view-check`: compares the SS and FF Liberty models of views/
+  (`VIEW_LIBS`) with the final database, SPEF and netlist (`VIEW_FLOW`,
+  `VIEW_HANDOFF` point at another build): the worst setup and hold slack
+  at each of the 533 data and scan ports, flat and through the models read
+  with `-max` and `-min`; fails beyond 3 ps. `make signoff` runs it on the
+  hand-off folder's models. `make view-check-bad` shows it failing on a
+  model written from the SDC with driving cells and not completed.
 - `make clock-report`: the insertion delay and skew of `clk` and `axil_clk`
   at SS and FF on the final database and its SPEF (scripts/clock_insertion.tcl;
   `CLOCK_ODB`, `CLOCK_SPEF`), for the integration notes; `make
