@@ -247,7 +247,8 @@ and numpy.
 - `make signoff`: rebuilds everything to GDS and the views, runs the project's
   own checks on the final layout (Vt mix, four-state reset, bit-slice slots,
   scan shift through every chain, floorplan, supply feed points at the M9
-  strap ends) and then every sign-off check. `SIGNOFF_FLAGS=--record` writes
+  strap ends, the Liberty models against the flat block) and then every
+  sign-off check. `SIGNOFF_FLAGS=--record` writes
   the run's figures to runs/signoff.csv; `SIGNOFF_FLAGS=--release` applies
   the release bars and compares the figures with that file, so a release
   follows a recorded, committed run.
