@@ -81,13 +81,14 @@ notch":
      - hold, SS
      - setup, FF
      - hold, FF
-   * - as written by ``write_timing_model`` (release 1.0, commit 218bda5;
+   * - as written by ``write_timing_model`` (commit 218bda5;
        517 ports, the scan ports not compared)
      - +0.2 to +33.6
      - +8.0 to +139.7 (``res_valid``)
      - +0.2 to +20.5
      - +3.8 to +90.8 (``res_valid``)
-   * - completed, with the models of the earliest paths (commit f12723f;
+   * - completed, with the models of the earliest paths (release 1.0,
+       commit f12723f;
        533 ports)
      - 0.0 to +0.3
      - -0.3 to 0.0
@@ -115,9 +116,9 @@ outside the block count from the mean clock arrival at the block's
 registers (see the clock section below).
 
 Pin positions and counts are from the final layout of run "release 1.0"
-(built at commit bed7056). Release 1.0 is commit 218bda5, whose release
-build (run "release 1.0 with the open notch") is byte for byte the same
-layout, so every figure of these notes from run "release 1.0" or run
+(built at commit bed7056). Release 1.0 is commit f12723f, whose release
+build (run "release 1.0 with the completed views") is byte for byte the
+same layout, so every figure of these notes from run "release 1.0" or run
 "views" holds for it:
 
 .. list-table::
@@ -194,7 +195,8 @@ abstract from the notch, as a chip router would: a top of the block's
 outline holds the block and one port for each pin on the die edge across
 the notch from it, and global and detailed routing must connect all 77
 nets with no violation (scripts/notch_access.tcl). On the abstract of
-release 1.0 it routed all 77 with 0 violations. The abstract that
+release 1.0 (unchanged since commit 218bda5) it routed all 77 with 0
+violations. The abstract that
 OpenROAD's writer gives, with the notch obstructed on every layer and 89%
 of M4 and 44% of M5 inside the notch still obstructed beside the pins,
 failed global routing (GRT-0116) in the same script (run record "Open

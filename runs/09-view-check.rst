@@ -130,9 +130,20 @@ SIGNOFF PASS, 30 checks passed, 4 not applicable, ``rebuilt`` 5 of 5, the
 record's 19 figures within 2% and equal to the release's
 (runs/signoff/views-completed.txt).
 
-This run is not a release run: its build folder was not empty. A
-``make signoff SIGNOFF_FLAGS=--release`` from an empty folder at f12723f
-is open.
+This run is not a release run: its build folder was not empty.
+
+Run "release 1.0 with the completed views"
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``git clone`` of commit f12723f, a new empty build folder, then ``make
+signoff SIGNOFF_FLAGS=--release``, 12:12 to 14:18 UTC. The flow repeated
+run "release 1.0 with the open notch" byte for byte from the synthesized
+netlist to the final database, the picture and the LEF; the ECO round
+routed in one attempt; the hand-off's four Liberty models equal those of
+run "completed views" and the committed ones. The own checks passed, the
+view check among them, and sign-off ended in SIGNOFF PASS, 30 checks
+passed, 4 not applicable, ``rebuilt`` 5 of 5, the record's 19 figures
+within 2% and equal to the release's (runs/signoff/release-1.0-views.txt).
 
 What was left out
 -----------------

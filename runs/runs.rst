@@ -168,3 +168,13 @@ clocks and estimated wires.
      - 0 (router), DRC deck passed on the sampled windows
      - 8,474
      - Liberty views against the flat block
+   * - release 1.0 with the completed views
+     - f12723f
+     - GDS, hand-off views, full sign-off with --release from an empty folder: SIGNOFF PASS
+     - +51.2
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows
+     - 8,474
+     - Liberty views against the flat block

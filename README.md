@@ -11,7 +11,7 @@ block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 ![routed layout](runs/images/final.png)
 
 Routed layout of run "release 1.0" (built at commit bed7056; the release
-builds of commits 7e2f0d2 and 218bda5 drew the same file byte for byte), cells only,
+builds of commits 7e2f0d2, 218bda5 and f12723f drew the same file byte for byte), cells only,
 with the power straps and signal wires hidden: the reconstruction banks
 along the north edge, the original banks along the south edge, the four
 lanes in bit-slice columns between them, the cost block in the east leg
@@ -19,51 +19,38 @@ under the notch. The picture is the flow's final stage output (6_final.png).
 
 ## Release 1.0
 
-Release 1.0 is commit 218bda5. One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of 218bda5 in an empty build folder, 08:34 to 10:43
-UTC on 2026-12-25 (run "release 1.0 with the open notch"), ended in SIGNOFF
-PASS: 30 checks passed, 4 not applicable (frozen, antenna, levels, faults),
-`rebuilt` 3 of 3, and the record's 19 figures within 2% of
-runs/signoff.csv (output in runs/signoff/release-1.0-notch.txt; record
-"Open notch in the abstract"). The ECO round routed in one attempt.
+Release 1.0 is commit f12723f. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of f12723f in an empty build folder, 12:12 to 14:18
+UTC on 2026-12-25 (run "release 1.0 with the completed views"), ended in
+SIGNOFF PASS: 30 checks passed, 4 not applicable (frozen, antenna, levels,
+faults), `rebuilt` 5 of 5, the view check among the own checks, and the
+record's 19 figures within 2% of runs/signoff.csv (output in
+runs/signoff/release-1.0-views.txt; record "Liberty views against the flat
+block"). The ECO round routed in one attempt.
 
-Commit 218bda5 changes the hand-off abstract of commit 7e2f0d2, which had
-been signed off with `--release` the same way (run "release 1.0 with reset
-tests"): the notch is now free of obstructions on every layer, and the
-east leg's M9 strap ends are open to the notch edge. The layout is the
-same: the two builds are byte for byte equal from the synthesized netlist
-to the final database, in the Liberty, netlist and SDC views and in the
-picture; only the LEF differs, and it equals the committed one. The figures
-below were recorded in runs/signoff.csv by `signoff run --record` on the
-build of commit bed7056 (committed as 8526360), the same layout, and the
-release run's figures equal them. The sign-off command refuses `--record`
-and `--release` in one run, so a release takes a recorded run first. The
-commits after 218bda5 add a routing check of the committed abstract from
-the notch (`make notch-access`, in CI) and a comparison of the Liberty
-views with the flat block (`make view-check`), and change the README, the
-integration notes and the run records.
-
-### After the release: completed Liberty views (commit f12723f)
-
-The view check found release 1.0's Liberty views optimistic against the
-flat block: up to 33.6 ps on the inputs' constraints and up to 139.7 ps for
-hold at the outputs (run record "Liberty views against the flat block").
-Commit f12723f completes them in `make handoff` (scripts/view_min.py): the
-inputs' setup and hold constraints carry the OCV derates, and each corner
-gains a model of the earliest paths (`gyongyos_ibc_ss_min.lib`,
-`gyongyos_ibc_ff_min.lib`, read with `-min`). Through the completed models
-every port's setup and hold slack is within 0.3 ps of the flat block's at
-SS and FF. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-f12723f on a copy of the release's build folder, with the hand-off views
-redone and the flow unchanged, ended in SIGNOFF PASS: 30 checks passed,
-`rebuilt` 5 of 5, the same figures (run "completed views",
-runs/signoff/views-completed.txt). It is not a release run, since its
-build folder was not empty; the views of commit f12723f are the ones to
-take, and release 1.0 at 218bda5 carries the writer's views.
+Commit f12723f completes the Liberty views in `make handoff`
+(scripts/view_min.py): the inputs' setup and hold constraints carry the OCV
+derates, and each corner gains a model of the earliest paths
+(`gyongyos_ibc_ss_min.lib`, `gyongyos_ibc_ff_min.lib`, read with `-min`).
+The view check had found the timing-model writer's views optimistic against
+the flat block, by up to 33.6 ps on the inputs' constraints and up to
+139.7 ps for hold at the outputs; through the completed models every port's
+setup and hold slack is within 0.3 ps of the flat block's at SS and FF.
+Before it, commit 218bda5 opened the notch of the hand-off abstract (run
+"release 1.0 with the open notch", SIGNOFF PASS with `--release` from an
+empty folder, record "Open notch in the abstract"). The layout is that of
+runs "release 1.0 with reset tests" (7e2f0d2) and "release 1.0 with the
+open notch", byte for byte from the synthesized netlist to the final
+database and the picture. The figures below were recorded in
+runs/signoff.csv by `signoff run --record` on the build of commit bed7056
+(committed as 8526360), the same layout, and the release run's figures
+equal them. The sign-off command refuses `--record` and `--release` in one
+run, so a release takes a recorded run first. The commits after f12723f
+change the README, the integration notes and the run records.
 
 ## Targets and results
 
-| target | limit | measured (run "release 1.0 with the open notch", commit 218bda5) | state |
+| target | limit | measured (run "release 1.0 with the completed views", commit f12723f) | state |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | +51.2 ps (`func`, an input at its budget), +80.3 ps between registers, +113.9 ps (`shift`) | met, project margin of +10 ps met |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.4 ps at FF, +14.6 ps at TT, +18.9 ps at SS | met, project margin of +6 ps at FF met |
@@ -83,8 +70,8 @@ take, and release 1.0 at 218bda5 carries the writer's views.
 | bit-slice registers at their slots | every one | 5,314 of 5,314 on the final database | met |
 | scan | every chain shifts | 8 chains shifted on the final netlist | met |
 | ECO round | routes in one attempt | one attempt, 22 cells | met |
-| hand-off views | built from the final database, committed views equal | `make handoff`; `rebuilt` passed for the LEF and both Liberty views (5 of 5 with the completed views, run "completed views"); the 77 `rec_*` pins routed from the notch (`make notch-access`) | met |
-| Liberty views against the flat block | the project's check: each port's setup and hold slack within 3 ps (`make view-check`) | release 1.0's views: inputs up to 33.6 ps and hold at outputs up to 139.7 ps optimistic (SS); completed views (f12723f, run "completed views"): within 0.3 ps at all 533 ports, SS and FF | met at f12723f, after the release |
+| hand-off views | built from the final database, committed views equal | `make handoff`; `rebuilt` passed for the LEF and the four Liberty models (5 of 5); the 77 `rec_*` pins routed from the notch (`make notch-access`) | met |
+| Liberty views against the flat block | the project's check: each port's setup and hold slack within 3 ps (`make view-check`) | release 1.0's views: inputs up to 33.6 ps and hold at outputs up to 139.7 ps optimistic (SS); completed views (f12723f): within 0.3 ps at all 533 ports, SS and FF | met |
 | DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows, and on two more draws) | met, on samples |
 | sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS | signed off |
 
@@ -97,10 +84,8 @@ designs to is the requirements' estimate of about 50,000 cells.
 
 ## State
 
-Signed off and released: release 1.0 (commit 218bda5), run "release 1.0
-with the open notch". After it, commit f12723f completes the Liberty
-views, signed off with `--release` on a copy of the release's build folder
-(run "completed views"); its release run from an empty folder is open.
+Signed off and released: release 1.0 (commit f12723f), run "release 1.0
+with the completed views".
 
 RTL freeze: the RTL was frozen at commit b20f172 (the specification, section
 "RTL freeze"), with the outline: a die of 216.216 by 136.080 um with its
@@ -121,7 +106,7 @@ clock trees; the scripted ECO round on the routed database, in one attempt;
 the flow to a routed GDS; the hand-off views with the committed LEF and
 Liberty views compared at every sign-off run, the LEF open at the notch
 and its 77 `rec_*` pins routed from there, the Liberty models completed and
-checked against the flat block (after the release); a release sign-off from a clean
+checked against the flat block; a release sign-off from a clean
 checkout in an empty folder.
 
 Open and weak points:
@@ -163,15 +148,13 @@ Open and weak points:
   running free at a fixed clock ratio, which the bench does not measure
   (it measures the round: 16 to 17 `clk` cycles). The runs `random` and
   `workload` apply no reset after their start.
-- Release 1.0 (218bda5) carries the timing-model writer's Liberty views,
-  which are optimistic against the flat block (each output's latest path
-  only, read for hold too: `res_valid` 139.7 ps at SS; inputs' constraints
-  without OCV: 4 to 34 ps). The completed views of commit f12723f pass the
-  view check, and were signed off with `--release` on a copy of the
-  release's build folder, not from an empty folder. They need a top that
-  reads the `_min` models with `-min` and applies the block's 5% OCV; their
-  input constraints are at an ideal input slew and at 5% OCV whatever the
-  top's derate (integration notes, "Accuracy of the Liberty views").
+- The completed Liberty views need a top that reads the `_min` models with
+  `-min` and applies the block's 5% OCV; their input constraints are at an
+  ideal input slew and at 5% OCV whatever the top's derate (integration
+  notes, "Accuracy of the Liberty views"). The earlier release commits
+  (218bda5 and before) carry the timing-model writer's views, which are
+  optimistic against the flat block (`res_valid` hold 139.7 ps at SS,
+  inputs' constraints 4 to 34 ps).
 - The hold margin at FF (+7.4 ps) is the block's own; a flat SoC timing
   run reads hold a few ps worse, and that was not run here.
 - One set of RC rules serves the slow and the fast corner, so one SPEF is
