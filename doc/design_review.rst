@@ -71,7 +71,9 @@ Bench runs are named by their ``+test`` plusarg.
        start, minimum AXI4-Lite reset of 8 cycles so the hold register is
        not reloaded while the core reads it.
      - ``axil_reset``, ``core_reset``, ``both_resets`` (resets swept over
-       a handshake round, whose length each of the three runs measures)
+       a handshake round, whose length each of the three runs measures);
+       the reset phase check (``tests/test_reset_phase.py``) measures that
+       the swept resets fall in every cycle of the round
    * - R7
      - ``rec_addr`` could not tell the left CTU from the current one or a
        stale one, so a late row of CTU n after CTU n+1 started landed in

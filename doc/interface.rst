@@ -459,7 +459,7 @@ from random register contents as well.
      - ``core_reset`` and ``both_resets``: a command, a reconstructed row
        and the first beat of a CTU presented in the first cycle out of
        reset, after the five resets between sessions and the last of the
-       sweep (``core_reset``) and after each of the 16 rounds
+       sweep (``core_reset``) and after each of the 17 rounds
        (``both_resets``)
      - ``axil_reset``: a read of ``WIN_SIZE`` (after each of the 16 resets)
        or ``MODE`` (after the first) in the first ``axil_clk`` cycle out of
@@ -477,8 +477,9 @@ from random register contents as well.
      - ``axil_reset``: the first reset and the 8 even-numbered rounds are
        8 cycles
    * - minimum length together
-     - ``both_resets``: 16 rounds, each with both resets of 8 cycles
-       started together, then a CTU on the defaults
+     - ``both_resets``: 17 rounds, each with both resets of 8 cycles
+       started together (from round 10 on the core reset one ``clk`` cycle
+       after the AXI4-Lite reset), then a CTU on the defaults
      - as for ``rst_n``
    * - from a random start state
      - ``core_reset``: 60 cycles of random core inputs, then a reset of 8
@@ -493,17 +494,71 @@ from random register contents as well.
        of ``cmd_ready``), against a handshake round measured at 16 or 17
        ``clk`` cycles, then a CTU on the kept copy
      - ``axil_reset``: the 16 resets fall one ``axil_clk`` cycle later in
-       each round after the end of the previous reset, against a round
+       each round after the end of the previous reset, the port falling in
+       that cycle whether or not an access is left waiting, against a round
        measured at 8 or 9 ``axil_clk`` cycles; ``both_resets``: the same
-       sweep with both resets
+       sweep with both resets over 17 rounds, the core reset one ``clk``
+       cycle later from round 10 on, so that rounds 2 to 9 and 10 to 17
+       reach the core's round in its odd and its even cycles
 
 Each reset run measures the round before its sweep and fails if the round
 is longer than the sweep, so the sweeps cover a round at the periods that
-the runs use. The ``axil_reset`` sweep places its resets by their distance
-from the previous reset's end, about 600 ``axil_clk`` cycles earlier; that
-the handshake's phase then moves by one cycle from round to round rests on
-the handshake running free at a fixed ratio of the two clocks, which the bench
-does not measure. Before the first-cycle write was added, the check that now
+the runs use. Where each reset falls in the round is measured by the
+project's reset phase check (``tests/test_reset_phase.py``, part of ``make
+test``): it builds the bench with a monitor bound into the handshake
+(``tests/probes/reset_phase_probe.sv``, which only this check compiles and
+which drives nothing), runs the three reset runs, and takes each reset's
+first active cycle as a position in the round under way, counted from the
+cycle that raises ``req`` (the core's round, ``clk`` cycles) or that loads
+the hold register (the AXI4-Lite round, ``axil_clk`` cycles). It fails
+unless every position from 1 to the round's length, the length that the
+run's rounds without a reset have most often, was hit by a reset of the
+swept domain. On the bench of this commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - domain
+     - resets
+     - round (rounds without a reset)
+     - positions hit
+   * - ``core_reset``
+     - ``rst_n``
+     - 40
+     - 16 ``clk`` cycles (456; 19 of 15, 5 of 17)
+     - 1 to 16, each 1 to 4 times
+   * - ``axil_reset``
+     - ``axil_rst_n``
+     - 17
+     - 8 ``axil_clk`` cycles (1,264)
+     - 1 to 8, each 1 to 3 times
+   * - ``both_resets``
+     - ``rst_n``
+     - 18
+     - 16 ``clk`` cycles (1,793; 16 of 17)
+     - 1 to 16, each once or twice
+   * - ``both_resets``
+     - ``axil_rst_n``
+     - 18
+     - 8 ``axil_clk`` cycles (1,822)
+     - 1 to 8, each 2 or 3 times
+
+The counts include each run's reset from a random start. The 17th cycle of
+the occasional 17-cycle core round, which the drift between the two clocks
+brings, was hit by no reset, and the check does not require it. On the
+bench of release 1.0 the check failed twice: the ``axil_reset`` sweep had no
+reset in position 1, the cycle after the hold register's load: the sweep
+counted its distance before the access left waiting at 10 of its 16
+resets, so the positions did not step by one cycle from round to round;
+and the ``both_resets`` sweep reached the core's round only in its
+odd cycles (and position 14 from the random start), its resets falling on
+``axil_clk`` edges two ``clk`` cycles apart. The bench now places the
+``axil_reset`` port at its cycle after the waiting access, and delays the
+core reset of ``both_resets`` by one ``clk`` cycle from round 10 on. The
+failing case (``tests/cases/reset_phase_gap.log``, made by ``make
+reset-phase-gap-case`` from the release's bench) keeps that ``axil_reset``
+run. Before the first-cycle write was added, the check that now
 places the access found that the read after the reset in scan mode (round 7
 of ``axil_reset``) came one cycle after the first; it now comes in the first.
 The random runs (``random``) and the workload apply no reset after their

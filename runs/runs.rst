@@ -178,3 +178,13 @@ clocks and estimated wires.
      - 0 (router), DRC deck passed on the sampled windows
      - 8,474
      - Liberty views against the flat block
+   * - reset phase
+     - this record's commit (bench and check); release build of f12723f for gatesim
+     - RTL bench runs with a handshake monitor; sign-off's lock, design, bench, coverage, gatesim and mutants checks: passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Where the resets fall in the handshake's round

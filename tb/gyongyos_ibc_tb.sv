@@ -2447,6 +2447,7 @@ module gyongyos_ibc_tb;
     int idx;
     regs_t fc;
     localparam int ROUND = 600;
+    localparam int PEND = 16;
     watchdog_cycles = 60000;
     start_axil_garbage(cfg_ok);
     // the sweep below must span a handshake round, measured here
@@ -2466,13 +2467,20 @@ module gyongyos_ibc_tb;
       push_ctu(seq + 1, 0);
       while (!(sb.nres > k && sb.nwhole >= 2 * i + 2 && sb.idle() && rec_q.size() == 0))
         tick();
-      require(acyc < base + ROUND + i, $sformatf("round %0d overran its %0d axil cycles", i, ROUND));
-      while (acyc < base + ROUND + i)
+      // The reset port falls just after the edge that ends axil cycle base + ROUND + i + 1, so
+      // that each reset falls one cycle later than the last after its domain's release, whether
+      // or not an access is left pending.
+      require(acyc < base + ROUND + i - PEND, $sformatf("round %0d overran its %0d axil cycles", i, ROUND));
+      while (acyc < base + ROUND + i - PEND)
         axil_edge();
 
       // CTU B starts inside the reset and keeps the core's copy, searching A's cells on its left
       if (i % 3 != 0)
         axil_leave_pending(i % 3 == 1);
+      require(acyc < base + ROUND + i, $sformatf("round %0d: the access left pending overran its %0d axil cycles",
+                                                 i, PEND));
+      while (acyc < base + ROUND + i)
+        axil_edge();
       // round 7 resets in scan mode, with a read response waiting
       k = sb.nblk;
       scan_mode = i == 7;
@@ -2533,7 +2541,10 @@ module gyongyos_ibc_tb;
     base = acyc;
     seq = 1;
     push_ctu(seq, 0);
-    for (int i = 0; i < 16; i++) begin
+    // Each round's resets fall one axil_clk cycle, two clk cycles, later than the last after the
+    // release; from round 9 on the core reset starts one clk cycle after the AXI4-Lite reset, so
+    // that rounds 1 to 8 and 9 to 16 cover the core's round in odd and even cycles.
+    for (int i = 0; i < 17; i++) begin
       // CTU X on its own copy, its top cells back before its second and third block
       set_config(nondefault(i));
       k = sb.nblk + cmd_q.size();
@@ -2554,6 +2565,8 @@ module gyongyos_ibc_tb;
       session = sb.session;
       fork
         begin
+          if (i >= 9)
+            clk_edge();
           core_reset(8, run);
           first_cycle_access(run, seq & 3, seq, 0);
           push_ctu(seq + 1, 0);

@@ -1,0 +1,145 @@
+Where the resets fall in the handshake's round
+==============================================
+
+The requirements ask for the resets "in each cycle of a transfer between
+clocks". The bench places its reset sweeps from port events, and until this
+record the documents said that the ``axil_reset`` sweep covered the
+handshake's round only on the assumption that the handshake ran free at a
+fixed clock ratio, which nothing measured. This record adds the
+measurement, the gaps that it found in the bench of release 1.0, and the
+bench change that closes them.
+
+The measurement
+---------------
+
+``tests/test_reset_phase.py`` (in ``make test``) builds the bench with
+``tests/probes/reset_phase_probe.sv``, a monitor bound into the register
+copy's handshake (``ibc_cfg_cdc``) that drives nothing and that only this
+check compiles; the sign-off bench does not reach inside the design. The
+monitor numbers the rounds of each half of the handshake: the core's round
+starts in the ``clk`` cycle that raises ``req``, the AXI4-Lite round in the
+``axil_clk`` cycle that loads the hold register. At each reset's first active
+cycle it prints that cycle's position in the round under way. The check runs
+``core_reset``, ``axil_reset`` and ``both_resets`` at the specified periods
+(941 and 1,883 ps, ``axil_clk`` 0.2 ns after ``clk``) and fails unless each
+swept domain's resets hit every position from 1 to the round's length,
+taken as the length that the run's rounds without a reset have most often.
+It fails as well on a run that does not end in BENCH PASS, a monitor line
+that does not parse, or a domain without a reset or without a clean round.
+
+Seen failing: on the bench of release 1.0 (commit f12723f) the check failed
+on two runs, and ``tests/cases/reset_phase_gap.log`` keeps the first of them
+(``make reset-phase-gap-case`` makes it from that commit's bench; the
+check's test requires the refusal), and a line with an unreadable position
+is refused (``test_unparsed_line_is_refused``).
+
+What the bench of release 1.0 showed
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - domain
+     - positions hit by the resets (position: count)
+     - missing
+   * - ``axil_reset``
+     - ``axil_rst_n``, round of 8 ``axil_clk`` cycles
+     - 2:2 3:2 4:2 5:2 6:2 7:4 8:3
+     - 1
+   * - ``both_resets``
+     - ``rst_n``, round of 16 ``clk`` cycles
+     - 1:2 3:2 5:2 7:2 9:1 11:3 13:2 14:1 15:2
+     - 2, 4, 6, 8, 10, 12, 16
+   * - ``both_resets``
+     - ``axil_rst_n``
+     - 1:2 2:2 3:2 4:1 5:3 6:2 7:3 8:2
+     - none
+   * - ``core_reset``
+     - ``rst_n``
+     - every position 1 to 16
+     - none
+
+Causes, read from the monitor's lines: in ``axil_reset`` the sweep counted
+its distance from the previous reset's end and then left an access waiting
+at 10 of its 16 resets before applying the reset, so the reset came later
+by that access's length and the positions jumped (8, 3, 4, 7, 6, 7, 2, 7, 2,
+5, 4, 5, 8, 7, 8, 3) instead of stepping by one. Every round after a
+release was 8 ``axil_clk`` cycles long and the first hold-register load came
+in the first cycle out of reset, so the handshake itself was as regular as
+the documents assumed. In ``both_resets`` the two resets start together on
+``axil_clk`` edges, which lie two ``clk`` cycles apart, so the core's
+positions stepped by two; position 14 came from the reset from the random
+start.
+
+The bench change
+----------------
+
+- ``axil_reset``: the access left waiting starts 16 ``axil_clk`` cycles
+  before the reset's cycle, and the reset port falls in that cycle whether
+  or not an access was left waiting; the run fails if the access overruns
+  its 16 cycles. The positions now step by one from round to round, except
+  for the reset in scan mode (round 7), which acts two cycles earlier
+  since the port drives the reset directly.
+- ``both_resets``: 17 rounds instead of 16, and from round 10 on the core
+  reset starts one ``clk`` cycle after the AXI4-Lite reset, so that rounds 2
+  to 9 reach the core's round in its odd cycles and rounds 10 to 17 in its
+  even ones.
+
+Every other case of the runs is as before: the reset lengths, the accesses
+left waiting and in the first cycle, the CTUs started inside the reset.
+
+Result on the changed bench
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - domain
+     - resets
+     - clean rounds
+     - positions hit
+   * - ``core_reset``
+     - ``rst_n``
+     - 40
+     - 456 of 16, 19 of 15, 5 of 17 ``clk`` cycles
+     - 1 to 16 (1 to 4 times each)
+   * - ``axil_reset``
+     - ``axil_rst_n``
+     - 17
+     - 1,264 of 8 ``axil_clk`` cycles
+     - 1 to 8 (1 to 3 times each)
+   * - ``both_resets``
+     - ``rst_n``
+     - 18
+     - 1,793 of 16, 16 of 17 ``clk`` cycles
+     - 1 to 16 (once or twice each)
+   * - ``both_resets``
+     - ``axil_rst_n``
+     - 18
+     - 1,822 of 8 ``axil_clk`` cycles
+     - 1 to 8 (2 or 3 times each)
+
+The resets counted include each run's reset from a random start. Not hit
+and not required: the 17th cycle of the occasional 17-cycle core round,
+which the 1 ps a cycle of drift between ``clk`` (941 ps) and half of
+``axil_clk`` (1,883 ps) brings now and then.
+
+With the bench change alone, ``signoff run --only
+lock,design,bench,coverage,gatesim,mutants`` passed all six checks (bench
+16 of 16, coverage 3 of 3, gatesim 24 of 24 on the synthesized and final
+netlists of the release build of commit f12723f, whose flow inputs are
+unchanged, mutants 2 of 2; 2 min 36 s), and ``make model-test`` passed its
+62 tests, the reset phase check among them.
+
+Not done
+--------
+
+- The check measures the RTL runs only; the gate-level runs of sign-off's
+  gatesim check run the same bench, whose placement of the resets depends
+  on port events alone, but no monitor is bound there.
+- Positions are counted in each domain's own cycles. Where in a ``clk``
+  cycle the ``axil_clk`` edge falls (0.2 ns after the ``clk`` edge in these
+  runs, drifting 1 ps a cycle) is not swept; the second random run moves
+  the ``axil_clk`` phase to 0.7 ns but applies no reset after its start.

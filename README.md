@@ -46,7 +46,9 @@ runs/signoff.csv by `signoff run --record` on the build of commit bed7056
 (committed as 8526360), the same layout, and the release run's figures
 equal them. The sign-off command refuses `--record` and `--release` in one
 run, so a release takes a recorded run first. The commits after f12723f
-change the README, the integration notes and the run records.
+change the README, the integration notes and the run records, and then the
+bench's reset sweeps with the new reset phase check (record "Where the
+resets fall in the handshake's round"); the flow's inputs are unchanged.
 
 ## Targets and results
 
@@ -142,12 +144,18 @@ Open and weak points:
   edges. Releases before 218bda5 carry that LEF (run record "Open notch in
   the abstract").
 - Reset tests: every case that the requirements list has a bench run
-  (interface document, "Reset tests"). The `axil_reset` sweep places each
-  reset by its distance from the previous reset's end; that the handshake's
-  phase moves by one cycle from round to round rests on the handshake
-  running free at a fixed clock ratio, which the bench does not measure
-  (it measures the round: 16 to 17 `clk` cycles). The runs `random` and
-  `workload` apply no reset after their start.
+  (interface document, "Reset tests"), and the reset phase check
+  (`tests/test_reset_phase.py`, in `make test`) measures with a monitor
+  bound into the handshake that the swept resets of each domain fall in
+  every cycle of the handshake's round (16 `clk`, 8 `axil_clk` cycles).
+  That check found the sweeps of release 1.0's bench short: no
+  `axil_rst_n` reset in the cycle after the hold register's load, and the
+  `both_resets` core resets in the odd `clk` cycles of the round only; the
+  bench now covers both. The 17th cycle of the occasional 17-cycle core
+  round (5 of 480 rounds in `core_reset`) is hit by no reset and not
+  required. The runs `random` and `workload` apply no reset after their
+  start, and the RTL runs start from the simulator's initial register
+  values (sign-off's gate-level runs start from random ones).
 - The completed Liberty views need a top that reads the `_min` models with
   `-min` and applies the block's 5% OCV; their input constraints are at an
   ideal input slew and at 5% OCV whatever the top's derate (integration
@@ -168,7 +176,7 @@ Open and weak points:
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | the self-checking testbench and the project's SRAM overwrite model |
 | model/ | the Python reference model |
-| tests/ | model tests, the bench-log replay, own checks and their failing cases |
+| tests/ | model tests, the bench-log replay, the reset phase check with its handshake monitor, own checks and their failing cases |
 | constraints/ | SDC for the flow, and for the `func` and `shift` sign-off modes |
 | flow/ | synthesis settings, OpenROAD stage scripts, make rules |
 | scripts/ | own checks (floorplan, scan chains and shift, bit-slice slots, Vt mix, four-state reset, LEF notch, supply feed points) |
@@ -187,8 +195,8 @@ and numpy.
 ## Commands
 
 - `make test`: the test command that CI runs (`.ci/run`): sign-off's lock,
-  design, bench, coverage and mutant checks, the model's tests and the
-  bench-log replay, the flow through placement with the floorplan check and
+  design, bench, coverage and mutant checks, the model's tests, the
+  bench-log replay and the reset phase check, the flow through placement with the floorplan check and
   its failing case, the early sign-off run on the placed database, and the
   own checks that need no routed layout (Vt mix, four-state reset, scan,
   bit-slice slots, committed LEF and its routing from the notch, hand-off
