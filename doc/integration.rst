@@ -42,6 +42,14 @@ Views
 The ASAP7 platform of the flow has one set of extraction rules, so a single
 SPEF, ``gyongyos_ibc.spef``, serves both the SS and the FF corner.
 
+Each Liberty model is written by its own OpenROAD process with one corner's
+libraries loaded (``make handoff``; logs ``7_handoff_ss.log`` and
+``7_handoff_ff.log``), since a session with several corners gives the fast
+model the slow corner's delays and hides hold misses at the top. In the
+committed views, ``res_valid``'s clock-to-output at the smallest load
+(1.44 fF) is 390.5 ps in ``gyongyos_ibc_ff.lib`` and 656.2 ps in
+``gyongyos_ibc_ss.lib`` (295.1 and 501.3 ps in the ``_min`` models).
+
 Accuracy of the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -87,8 +95,8 @@ notch":
      - +8.0 to +139.7 (``res_valid``)
      - +0.2 to +20.5
      - +3.8 to +90.8 (``res_valid``)
-   * - completed, with the models of the earliest paths (release 1.0,
-       commit f12723f;
+   * - completed, with the models of the earliest paths (commit f12723f,
+       the views of release 1.0;
        533 ports)
      - 0.0 to +0.3
      - -0.3 to 0.0
@@ -116,10 +124,11 @@ outside the block count from the mean clock arrival at the block's
 registers (see the clock section below).
 
 Pin positions and counts are from the final layout of run "release 1.0"
-(built at commit bed7056). Release 1.0 is commit f12723f, whose release
-build (run "release 1.0 with the completed views") is byte for byte the
-same layout, so every figure of these notes from run "release 1.0" or run
-"views" holds for it:
+(built at commit bed7056). Release 1.0 is commit da0d4ad, whose release
+build (run "release 1.0 with the reset phase check") is byte for byte the
+same layout, as were those of commit f12723f (run "release 1.0 with the
+completed views") and earlier, so every figure of these notes from run
+"release 1.0" or run "views" holds for it:
 
 .. list-table::
    :header-rows: 1
@@ -450,11 +459,15 @@ What rests on estimates
   with that view under a 10% derate, so every figure on a macro path is an
   estimate, and so are the power and the IR drop.
 - Sign-off's DRC ran the deck on a sample of 62 of the die's 308 windows
-  of the GDS of run "release 1.0", and two more draws of 62 (seeds 1 and 2)
-  passed on the GDS of run "views", the same layout (run records, "Reference rows per lane and
-  closure with margin"). At most 186 windows have been read, and the full
-  deck on the whole die was not run. The SRAMs are black boxes there, taken
-  as their LEF pins.
+  of the GDS of run "release 1.0", and more draws of 62 passed on the same
+  layout: seeds 1 and 2 on the GDS of run "views" (run records, "Reference
+  rows per lane and closure with margin") and seeds 3 to 14 on the release
+  build of commit f12723f (runs/signoff/drc-seeds-3-14.txt). The command's
+  draw favours the windows that hold more signal wires (read in its source),
+  so windows over the SRAMs and in the notch are the least likely to be
+  read; how many distinct windows the fifteen draws reached was not
+  counted, and the full deck on the whole die was not run. The SRAMs are
+  black boxes there, taken as their LEF pins.
 - ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
   the cells' pins and extracted no device.
 - Equivalence and the RTL comparison were run with ``scan_en`` at 0 only.

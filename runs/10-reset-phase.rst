@@ -133,6 +133,40 @@ netlists of the release build of commit f12723f, whose flow inputs are
 unchanged, mutants 2 of 2; 2 min 36 s), and ``make model-test`` passed its
 62 tests, the reset phase check among them.
 
+Run "release 1.0 with the reset phase check"
+---------------------------------------------
+
+``git clone`` of commit da0d4ad, a new empty build folder, then ``make
+signoff SIGNOFF_FLAGS=--release``, 4 threads a stage and 8 in detailed
+routing, 14:57 to 17:09 UTC (2 h 12 min, peak 26.4 GB). SIGNOFF PASS: 30
+checks passed, 4 not applicable (frozen, antenna, levels, faults),
+``rebuilt`` 5 of 5, the record's 19 figures within 2% of runs/signoff.csv
+and equal to the earlier release runs' (runs/signoff/release-1.0-phase.txt);
+the own checks passed, the view check among them (533 ports within 0.3 ps
+at SS and FF). The ECO round routed in one attempt (one round log). The
+flow repeated the release build of commit f12723f byte for byte: the
+synthesized netlist, the 3_place, 4_cts, 5_1_grt, 5_2_route, 5_3_fill,
+6_1_eco and 6_final databases, the final netlist, the picture, the LEF and
+the four Liberty models are equal (compared with ``cmp``); the SPEF differs
+in its date line only.
+
+More DRC draws
+--------------
+
+While the release run went on, ``signoff run --only drc --seed N`` ran for
+N = 3 to 14 on the release build of commit f12723f, the same layout, one
+after the other on 4 cores (about 10 min each). All twelve passed: 0
+markers beyond the stock rules, 37,886 to 42,781 markers in the 16 or 17
+rules that stock blocks break (runs/signoff/drc-seeds-3-14.txt). With the
+release run's own draw and seeds 1 and 2 of the record "Reference rows per
+lane and closure with margin", fifteen draws of 62 windows have passed on
+this layout. The command's draw favours windows with more signal wires
+(read in its source), so the windows over the SRAMs and in the notch are
+the least likely to be read. A script that named each drawn window from its
+GDS was tried and dropped: the files hold whole shapes and cells near the
+window and a tap cell, and sparse windows could not be placed without
+doubt, so the number of distinct windows reached was not counted.
+
 Not done
 --------
 

@@ -179,12 +179,32 @@ clocks and estimated wires.
      - 8,474
      - Liberty views against the flat block
    * - reset phase
-     - this record's commit (bench and check); release build of f12723f for gatesim
+     - da0d4ad (bench and check); release build of f12723f for gatesim
      - RTL bench runs with a handshake monitor; sign-off's lock, design, bench, coverage, gatesim and mutants checks: passed
      -
      -
      -
      -
      -
+     -
+     - Where the resets fall in the handshake's round
+   * - release 1.0 with the reset phase check
+     - da0d4ad
+     - GDS, hand-off views, full sign-off with --release from an empty folder: SIGNOFF PASS
+     - +51.2
+     - 0
+     - +7.4 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows
+     - 8,474
+     - Where the resets fall in the handshake's round
+   * - DRC draws 3 to 14
+     - f12723f (release build, same layout)
+     - sign-off's drc check with seeds 3 to 14: 12 of 12 passed
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules in each draw
      -
      - Where the resets fall in the handshake's round

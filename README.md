@@ -11,7 +11,8 @@ block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 ![routed layout](runs/images/final.png)
 
 Routed layout of run "release 1.0" (built at commit bed7056; the release
-builds of commits 7e2f0d2, 218bda5 and f12723f drew the same file byte for byte), cells only,
+builds of commits 7e2f0d2, 218bda5, f12723f and da0d4ad drew the same file
+byte for byte), cells only,
 with the power straps and signal wires hidden: the reconstruction banks
 along the north edge, the original banks along the south edge, the four
 lanes in bit-slice columns between them, the cost block in the east leg
@@ -19,40 +20,52 @@ under the notch. The picture is the flow's final stage output (6_final.png).
 
 ## Release 1.0
 
-Release 1.0 is commit f12723f. One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of f12723f in an empty build folder, 12:12 to 14:18
-UTC on 2026-12-25 (run "release 1.0 with the completed views"), ended in
+Release 1.0 is commit da0d4ad. One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of da0d4ad in an empty build folder, 14:57 to 17:09
+UTC on 2026-12-25 (run "release 1.0 with the reset phase check"), ended in
 SIGNOFF PASS: 30 checks passed, 4 not applicable (frozen, antenna, levels,
 faults), `rebuilt` 5 of 5, the view check among the own checks, and the
 record's 19 figures within 2% of runs/signoff.csv (output in
-runs/signoff/release-1.0-views.txt; record "Liberty views against the flat
-block"). The ECO round routed in one attempt.
+runs/signoff/release-1.0-phase.txt; record "Where the resets fall in the
+handshake's round"). The ECO round routed in one attempt. The run took
+2 h 12 min with a peak of 26.4 GB.
 
-Commit f12723f completes the Liberty views in `make handoff`
+Commit da0d4ad changes the bench and adds the reset phase check
+(`tests/test_reset_phase.py`): a monitor bound into the register copy's
+handshake, compiled only by that check, measures where each reset of the
+three reset runs falls in the handshake's round. It found the sweeps of the
+earlier release commits short: no `axil_rst_n` reset in the cycle after
+the hold register's load, and the `both_resets` core resets in odd `clk`
+cycles only. The bench now hits every cycle of the round in each swept
+domain. The flow's inputs are unchanged: the release
+build repeated that of commit f12723f byte for byte, from the synthesized
+netlist through every database to the final netlist, the picture, the LEF
+and the four Liberty models (the SPEF differs in its date line only).
+
+Commit f12723f completed the Liberty views in `make handoff`
 (scripts/view_min.py): the inputs' setup and hold constraints carry the OCV
 derates, and each corner gains a model of the earliest paths
 (`gyongyos_ibc_ss_min.lib`, `gyongyos_ibc_ff_min.lib`, read with `-min`).
 The view check had found the timing-model writer's views optimistic against
 the flat block, by up to 33.6 ps on the inputs' constraints and up to
 139.7 ps for hold at the outputs; through the completed models every port's
-setup and hold slack is within 0.3 ps of the flat block's at SS and FF.
-Before it, commit 218bda5 opened the notch of the hand-off abstract (run
-"release 1.0 with the open notch", SIGNOFF PASS with `--release` from an
-empty folder, record "Open notch in the abstract"). The layout is that of
-runs "release 1.0 with reset tests" (7e2f0d2) and "release 1.0 with the
-open notch", byte for byte from the synthesized netlist to the final
-database and the picture. The figures below were recorded in
+setup and hold slack is within 0.3 ps of the flat block's at SS and FF
+(run "release 1.0 with the completed views", record "Liberty views against
+the flat block"). Before it, commit 218bda5 opened the notch of the
+hand-off abstract (run "release 1.0 with the open notch", record "Open
+notch in the abstract"). The layout is that of runs "release 1.0 with reset
+tests" (7e2f0d2), "release 1.0 with the open notch" and "release 1.0 with
+the completed views", byte for byte from the synthesized netlist to the
+final database and the picture. The figures below were recorded in
 runs/signoff.csv by `signoff run --record` on the build of commit bed7056
 (committed as 8526360), the same layout, and the release run's figures
 equal them. The sign-off command refuses `--record` and `--release` in one
-run, so a release takes a recorded run first. The commits after f12723f
-change the README, the integration notes and the run records, and then the
-bench's reset sweeps with the new reset phase check (record "Where the
-resets fall in the handshake's round"); the flow's inputs are unchanged.
+run, so a release takes a recorded run first. The commits after da0d4ad
+change the README, the integration notes and the run records.
 
 ## Targets and results
 
-| target | limit | measured (run "release 1.0 with the completed views", commit f12723f) | state |
+| target | limit | measured (run "release 1.0 with the reset phase check", commit da0d4ad) | state |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | +51.2 ps (`func`, an input at its budget), +80.3 ps between registers, +113.9 ps (`shift`) | met, project margin of +10 ps met |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.4 ps at FF, +14.6 ps at TT, +18.9 ps at SS | met, project margin of +6 ps at FF met |
@@ -74,7 +87,7 @@ resets fall in the handshake's round"); the flow's inputs are unchanged.
 | ECO round | routes in one attempt | one attempt, 22 cells | met |
 | hand-off views | built from the final database, committed views equal | `make handoff`; `rebuilt` passed for the LEF and the four Liberty models (5 of 5); the 77 `rec_*` pins routed from the notch (`make notch-access`) | met |
 | Liberty views against the flat block | the project's check: each port's setup and hold slack within 3 ps (`make view-check`) | release 1.0's views: inputs up to 33.6 ps and hold at outputs up to 139.7 ps optimistic (SS); completed views (f12723f): within 0.3 ps at all 533 ports, SS and FF | met |
-| DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows, and on two more draws) | met, on samples |
+| DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows, and on 14 more draws of 62, seeds 1 to 14, on the same layout) | met, on samples |
 | sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS | signed off |
 
 The block is flat, so the flat timing across a hierarchy has nothing to
@@ -86,8 +99,8 @@ designs to is the requirements' estimate of about 50,000 cells.
 
 ## State
 
-Signed off and released: release 1.0 (commit f12723f), run "release 1.0
-with the completed views".
+Signed off and released: release 1.0 (commit da0d4ad), run "release 1.0
+with the reset phase check".
 
 RTL freeze: the RTL was frozen at commit b20f172 (the specification, section
 "RTL freeze"), with the outline: a die of 216.216 by 136.080 um with its
@@ -101,7 +114,9 @@ Closed: the specification, the interface document with its reset tests, the
 integration notes with the measured clock, IR drop and power figures, and
 the review table; the bit-exact reference model; the RTL of every unit at
 full size; the self-checking testbench (twelve runs, 100% line and branch
-coverage, in CI, mutants passed), whose event logs the model replays; scan
+coverage, in CI, mutants passed), whose event logs the model replays, and
+whose reset sweeps hit every cycle of the handshake's round (reset phase
+check); scan
 insertion and stitching; the bit-slice placement and its report; the grid
 for the strap-end feed with its feed points generated and checked; the
 clock trees; the scripted ECO round on the routed database, in one attempt;
@@ -121,7 +136,10 @@ Open and weak points:
   the cause in the router is not fixed, and a changed layout may name new
   pins (the make rule then retries and lists them).
 - What sign-off leaves out or estimates (its notes): DRC runs on a sample of
-  the die's windows (62 of 308, and two more draws); ASAP7 has no LVS deck,
+  the die's windows (62 of 308 a draw; 15 draws passed on this layout, the
+  draw favouring windows with more signal wires, so those over the SRAMs
+  and in the notch are the least read, and the distinct windows reached
+  were not counted); ASAP7 has no LVS deck,
   so no device is extracted; the SRAM timing and power views are typical
   only or stated figures, so paths through the macros, power and IR drop
   are estimates; equiv and rtl compare with scan_en at 0 only.
