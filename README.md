@@ -86,7 +86,7 @@ change the README, the integration notes and the run records.
 | scan | every chain shifts | 8 chains shifted on the final netlist | met |
 | ECO round | routes in one attempt | one attempt, 22 cells | met |
 | hand-off views | built from the final database, committed views equal | `make handoff`; `rebuilt` passed for the LEF and the four Liberty models (5 of 5); the 77 `rec_*` pins routed from the notch (`make notch-access`) | met |
-| Liberty views against the flat block | the project's check: each port's setup and hold slack within 3 ps (`make view-check`) | release 1.0's views: inputs up to 33.6 ps and hold at outputs up to 139.7 ps optimistic (SS); completed views (f12723f): within 0.3 ps at all 533 ports, SS and FF | met |
+| Liberty views against the flat block | the project's check: each port's setup and hold slack within 3 ps (`make view-check`) | the timing-model writer's views (commit 218bda5 and before): inputs up to 33.6 ps and hold at outputs up to 139.7 ps optimistic (SS); completed views (since f12723f): within 0.3 ps at all 533 ports, SS and FF | met |
 | DRC and LVS | no marker beyond a stock block's | passed (DRC on the command's sample of 62 of 308 windows, and on 14 more draws of 62, seeds 1 to 14, on the same layout) | met, on samples |
 | sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS | signed off |
 
@@ -166,12 +166,14 @@ Open and weak points:
   (`tests/test_reset_phase.py`, in `make test`) measures with a monitor
   bound into the handshake that the swept resets of each domain fall in
   every cycle of the handshake's round (16 `clk`, 8 `axil_clk` cycles).
-  That check found the sweeps of release 1.0's bench short: no
+  That check found the sweeps of the bench before da0d4ad short: no
   `axil_rst_n` reset in the cycle after the hold register's load, and the
   `both_resets` core resets in the odd `clk` cycles of the round only; the
   bench now covers both. The 17th cycle of the occasional 17-cycle core
   round (5 of 480 rounds in `core_reset`) is hit by no reset and not
-  required. The runs `random` and `workload` apply no reset after their
+  required. The check measures the RTL runs only, with `axil_clk` 0.2 ns
+  after `clk`; where the two edges fall against each other is not swept
+  in the reset runs. The runs `random` and `workload` apply no reset after their
   start, and the RTL runs start from the simulator's initial register
   values (sign-off's gate-level runs start from random ones).
 - The completed Liberty views need a top that reads the `_min` models with
