@@ -308,10 +308,11 @@ against 47.1 ps, 5% of the period, and 19.5 ps at FF.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. A domain is in reset from the second edge of
-its clock after the port falls to the second edge after it rises, and none
-of its ports accepts a transfer meanwhile.
+Each reset port may fall and rise at any time: a two-flop synchronizer in
+its own domain carries both edges (in scan mode the port drives the reset
+directly). A domain is in reset from the second edge of its clock after the
+port falls to the second edge after it rises, and none of its ports accepts
+a transfer meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +337,8 @@ cycles of the domain's own clock, which must run during the reset because
 every register but the synchronizers clears synchronously. After power-up both resets are needed once, and commands
 are accepted only after the first register copy, so ``cmd_ready`` waits for
 the AXI4-Lite domain to leave reset. The reset tests are listed in the
-interface document (section "Reset tests").
+interface document (section "Reset tests"), with the measurement that the
+swept resets fall in every cycle of the register copy's handshake.
 
 Scan and clock gating
 ---------------------
