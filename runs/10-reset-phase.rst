@@ -174,6 +174,9 @@ Not done
   gatesim check run the same bench, whose placement of the resets depends
   on port events alone, but no monitor is bound there.
 - Positions are counted in each domain's own cycles. Where in a ``clk``
-  cycle the ``axil_clk`` edge falls (0.2 ns after the ``clk`` edge in these
-  runs, drifting 1 ps a cycle) is not swept; the second random run moves
-  the ``axil_clk`` phase to 0.7 ns but applies no reset after its start.
+  cycle the ``axil_clk`` edge falls starts at 0.2 ns in these runs and
+  drifts by 1 ps an ``axil_clk`` cycle, a full ``clk`` period in 941
+  cycles, so resets some 600 cycles apart meet different phases; the check
+  does not sort them by that phase, and no run sets it on purpose (the
+  second random run starts ``axil_clk`` at 0.7 ns but applies no reset
+  after its start).

@@ -171,9 +171,11 @@ Open and weak points:
   `both_resets` core resets in the odd `clk` cycles of the round only; the
   bench now covers both. The 17th cycle of the occasional 17-cycle core
   round (5 of 480 rounds in `core_reset`) is hit by no reset and not
-  required. The check measures the RTL runs only, with `axil_clk` 0.2 ns
-  after `clk`; where the two edges fall against each other is not swept
-  in the reset runs. The runs `random` and `workload` apply no reset after their
+  required. The check measures the RTL runs only. Where the two clocks' edges
+  fall against each other drifts by 1 ps an `axil_clk` cycle (1,883 ps
+  against two `clk` cycles of 941 ps), so the resets of a run, about 600
+  `axil_clk` cycles apart, meet different phases; the check counts cycles
+  and does not sort the resets by that phase. The runs `random` and `workload` apply no reset after their
   start, and the RTL runs start from the simulator's initial register
   values (sign-off's gate-level runs start from random ones).
 - The completed Liberty views need a top that reads the `_min` models with
