@@ -166,6 +166,20 @@ CLOCK_RUN = env SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
   FAST_LIB_FILES="$(call flow_orfs_value,FAST_LIB_FILES)" \
   openroad -exit -no_init -no_splash -threads 1 scripts/clock_insertion.tcl
 
+# FLAT TOP
+# Four instances of the block under a modelled chip clock tree, timed flat with the hand-off
+# netlist, SPEF and func SDC, against the block alone (scripts/flat_top.py). The failing case
+# reads one instance without its SPEF.
+.PHONY: flat-top flat-top-bad
+FLAT_HANDOFF ?= $(HANDOFF_DIR)
+FLAT_ARGS = --netlist $(FLAT_HANDOFF)/gyongyos_ibc.v --spef $(FLAT_HANDOFF)/gyongyos_ibc.spef \
+  --sdc $(FLAT_HANDOFF)/gyongyos_ibc_func.sdc
+flat-top:
+	$(VIEW_ENV) python3 scripts/flat_top.py $(FLAT_ARGS) --out build/flat_top
+
+flat-top-bad:
+	! $(VIEW_ENV) python3 scripts/flat_top.py $(FLAT_ARGS) --corners ff --skip-spef ibc2 --out build/flat_top_bad
+
 # VIEW CHECK
 # The Liberty views against the flat block they were written from: the worst setup and hold
 # slack at every data port, at SS and FF, each side in a session of its own. The failing case

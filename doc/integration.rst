@@ -305,6 +305,33 @@ the port budgets count from are sign-off's, from the same run:
 Sign-off measured the skew at the port registers at 17.6 ps (SS, ``clk``)
 against 47.1 ps, 5% of the period, and 19.5 ps at FF.
 
+Flat timing of four instances
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-top`` (scripts/flat_top.py) times four instances flat in
+``sta`` under a modelled chip tree: for each clock a ``BUFx24`` root and
+one ``BUFx12f`` leaf an instance, set wire loads, no layout. Each instance
+keeps the hand-off ``func`` SDC with its names prefixed and takes the
+hand-off SPEF. On the hand-off folder of release 1.0 (run records, "Four
+instances timed flat under a modelled chip clock tree"):
+
+- between registers, hold and setup inside each instance equal the block
+  alone within 0.3 ps at SS and FF (+7.8 ps of hold at FF against +7.4);
+- the ports' budgets lose the early and late spread of the chip's tree
+  above the block: hold at FF from ``rec_data[45]`` fell from +7.4 to
+  +5.2 ps with 43.6/39.0 ps of derated arrival at the leaf, and to +1.7 ps
+  with 76.6/68.9 ps. The hand-off SDC gives each input delay with
+  ``-reference_pin`` at a register clock pin of the block, and the timer
+  removes no common clock path for such a delay, so the loss grows with
+  the chip's latency above the block.
+
+A top should therefore time the ports from the neighbours' own registers
+(for the ``rec_*`` pins, the reconstruction unit's), where the common part
+of the tree is removed as it is inside the block, and not place the
+block's port budgets under its tree unchanged. The model has no skew
+between the leaves and no wire resistance; a real top's figures are the
+chip's to measure.
+
 Resets
 ------
 

@@ -208,3 +208,23 @@ clocks and estimated wires.
      - 0 beyond the stock rules in each draw
      -
      - Where the resets fall in the handshake's round
+   * - flat top
+     - hand-off folder of the release build of da0d4ad; scripts at the commit that adds this row
+     - four instances timed flat in sta under a modelled chip clock tree, SS and FF: passed; failing case (one instance without SPEF) failed
+     - +59.4 (SS, top)
+     -
+     - +5.2 (FF, top; +7.8 between registers)
+     -
+     -
+     -
+     - Four instances timed flat under a modelled chip clock tree
+   * - flat top, slower tree
+     - as above
+     - the same with 60 ps clock slew, 150 fF trunk and 40 fF leaf wire: passed
+     - +53.2 (SS, top)
+     -
+     - +1.7 (FF, top; +7.5 between registers)
+     -
+     -
+     -
+     - Four instances timed flat under a modelled chip clock tree

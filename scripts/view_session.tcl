@@ -1,7 +1,7 @@
-# Shared by scripts/view_check.tcl and scripts/view_min.tcl: the corner's libraries, the flat
-# block, and the constraints that both compare and write the views with: the clocks at their
-# ports and propagated, scan off, every data port at 0 ps against its clock, 4 fF on every
-# output, and the block SDC's OCV derates.
+# Shared by scripts/view_check.tcl and scripts/view_min.tcl (and view_libraries by
+# scripts/flat_top.tcl): the corner's libraries, the flat block, and the constraints that both
+# compare and write the views with: the clocks at their ports and propagated, scan off, every
+# data port at 0 ps against its clock, 4 fF on every output, and the block SDC's OCV derates.
 proc fail {text} {
   puts "VIEW FAIL: $text"
   exit 1
