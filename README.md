@@ -61,7 +61,11 @@ runs/signoff.csv by `signoff run --record` on the build of commit bed7056
 (committed as 8526360), the same layout, and the release run's figures
 equal them. The sign-off command refuses `--record` and `--release` in one
 run, so a release takes a recorded run first. The commits after da0d4ad
-change the README, the integration notes and the run records.
+change the README, the integration notes and the run records, and add
+`make flat-top` (scripts/flat_top.py and flat_top.tcl, the flat timing of
+four instances), which reads the hand-off folder and changes no view; a
+comment of scripts/view_session.tcl, an input of `make handoff`, changed
+with it, so a build at a later commit redoes the hand-off step.
 
 ## Targets and results
 
