@@ -41,7 +41,7 @@ reset-phase-gap-case:
 	  '# refuse it.'; \
 	  grep -E '^(PHASE|ROUND|BENCH)' $(RESET_PHASE_OLD)/axil_reset.log; } > tests/cases/reset_phase_gap.log
 
-flow-ci: place check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad lef-pins-bad lef-notch-blocked-bad check-views-lef notch-access notch-access-bad check-sdc-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad
+flow-ci: place power-table-bad check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad lef-pins-bad lef-notch-blocked-bad check-views-lef notch-access notch-access-bad check-sdc-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
@@ -179,6 +179,42 @@ flat-top:
 
 flat-top-bad:
 	! $(VIEW_ENV) python3 scripts/flat_top.py $(FLAT_ARGS) --corners ff --skip-spef ibc2 --out build/flat_top_bad
+
+# POWER TABLE
+# Where the standard-cell power of a sign-off run goes: by group, by unit and by register clock
+# root, from the run's power report and activity and the final netlist (scripts/power_table.py).
+# POWER_RUN can name another run's folder. The failing case is a power report cut short in its
+# last row; the script reads the report first, so the case needs no build.
+.PHONY: power-table power-table-bad
+POWER_RUN ?= build/signoff/gyongyos_ibc
+POWER_ARGS = --netlist $(FLOW_DIR)/6_final.v --activity $(POWER_RUN)/activity/activity.tcl
+power-table:
+	@mkdir -p build/power_table
+	python3 scripts/power_table.py $(POWER_ARGS) --instances $(POWER_RUN)/power/instances.tsv \
+	  --out build/power_table/table.txt
+
+power-table-bad:
+	@out=$$(python3 scripts/power_table.py $(POWER_ARGS) --instances tests/cases/power_table_bad.tsv 2>&1); \
+	  status=$$?; echo "$$out"; test $$status -eq 1 \
+	  && grep -q "power_table_bad.tsv line 6: 4 fields, the header has 6" <<< "$$out"
+
+# POWER AT A STAGE
+# Standard-cell power of a placed or globally routed database at TT, to judge a change before a
+# full run. Sign-off's power check is run on the database for the workload's activity of its
+# netlist; the check itself fails there, since nothing is routed to extract, and the script then
+# reports with the placement's parasitics.
+.PHONY: power-estimate
+POWER_ODB ?= $(FLOW_DIR)/4_cts.odb
+POWER_STAGE = build/power_estimate
+power-estimate:
+	rm -rf $(POWER_STAGE) && mkdir -p $(POWER_STAGE)/flow
+	ln -s $(abspath $(POWER_ODB)) $(POWER_STAGE)/flow/6_final.odb
+	ln -s $(abspath $(FLOW_DIR)/1_2_yosys.v) $(POWER_STAGE)/flow/1_2_yosys.v
+	-$(SIGNOFF) -j 2 --only power -D flow=$(POWER_STAGE)/flow --out $(POWER_STAGE)/signoff > $(POWER_STAGE)/signoff.log
+	test -s $(POWER_STAGE)/signoff/activity/activity.tcl
+	env PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) POWER_ODB=$(POWER_ODB) \
+	  POWER_ACTIVITY=$(POWER_STAGE)/signoff/activity/activity.tcl openroad -exit -no_init -threads 2 \
+	  -log $(POWER_STAGE)/power.log scripts/power_estimate.tcl
 
 # VIEW CHECK
 # The Liberty views against the flat block they were written from: the worst setup and hold

@@ -3,8 +3,8 @@ gyongyos-ibc design review
 
 The plan was reviewed against the requirements before design work began.
 Each finding below was worked as a concrete case, and the plan was fixed. A
-second review of the plan added S1 to S3, and the timing of the routed block
-added I1. The table keeps the failing case,
+second review of the plan added S1 to S3, the timing of the routed block
+added I1, and a review of the clock gates added for power added P1 to P3. The table keeps the failing case,
 its severity, the fix, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -160,3 +160,38 @@ Bench runs are named by their ``+test`` plusarg.
        strip, on the columns that read it. The cycle behaviour is unchanged.
      - every bench run, ``equiv``, and sign-off's timing of the routed block
        (record "Reference rows per lane and closure with margin")
+   * - P1
+     - In the sustained workload, 601 registers of the command queue, the
+       reconstruction bitmaps, the running best and the status counts were
+       clocked in 69% to 100% of the cycles while their outputs changed in
+       under 1% of them (0.70 mW in sign-off's power report of release 1.0).
+     - minor
+     - Each group gets a clock gate that is open exactly in the cycles in
+       which the group may load, on ``scan_en`` as its test enable. The
+       cycle behaviour is unchanged.
+     - every bench run on the RTL and in ``gatesim``, ``equiv`` and ``rtl``
+       of the release 1.1 run; a 2,000,000-cycle random co-simulation of
+       the four modules before and after the change, with reset bursts, that
+       compared every output in every cycle (0 mismatches; five planted
+       enable faults each caught), run once and not kept in the repository
+   * - P2
+     - The comment on the running best's gate said that ``best_next``
+       equals ``best`` in every other cycle. With ``min_valid`` low it does
+       not (``min_first`` keeps the last row's value), although the gate is
+       closed then and no result is pushed.
+     - minor
+     - The comment names valid rows only. The new per-entry and per-slot
+       writes of a packed array from several gated clocks give Verilator
+       MULTIDRIVEN warnings, as the per-lane reference rows already did;
+       they slow simulation only.
+     - reading; every bench run
+   * - P3
+     - Paths that ended at register inputs now end at the enables of the
+       new gates, whose clock arrives ahead of their registers': the
+       command port (``cmd_valid``) at the four entry gates, the block
+       start (``pop``) at the head gate and the slot clear at the bitmap
+       gates.
+     - minor
+     - Sign-off times the gates' enables as clock-gating checks at every
+       corner, and the port budgets of ``cmd_*`` hold for them.
+     - sign-off's ``slack`` (gating items) and ``sdc`` of the release 1.1 run

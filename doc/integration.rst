@@ -487,16 +487,31 @@ What rests on estimates
   only a typical Liberty view. Sign-off times the macro paths at every corner
   with that view under a 10% derate, so every figure on a macro path is an
   estimate, and so are the power and the IR drop.
-- Sign-off's DRC ran the deck on a sample of 62 of the die's 308 windows
-  of the GDS of run "release 1.0", and more draws of 62 passed on the same
-  layout: seeds 1 and 2 on the GDS of run "views" (run records, "Reference
-  rows per lane and closure with margin") and seeds 3 to 14 on the release
-  build of commit f12723f (runs/signoff/drc-seeds-3-14.txt). The command's
-  draw favours the windows that hold more signal wires (read in its source),
-  so windows over the SRAMs and in the notch are the least likely to be
-  read; how many distinct windows the fifteen draws reached was not
-  counted, and the full deck on the whole die was not run. The SRAMs are
-  black boxes there, taken as their LEF pins.
+- Sign-off's drc check runs the deck on a sample of the die's windows. In
+  run "release 1.0 with the reset phase check" it printed:
+
+  ::
+
+     PASS  drc          3 of 3 items passed, 704 s
+             note: black boxes with no layout, taken as their LEF pins: fakeram_256x64
+             note: the deck ran on 62 of the die's 308 windows; --seed draws others
+             note: 41413 markers lie in 16 rules that stock blocks break too, and are not judged
+
+  The following draws were run on this layout. Each printed the same window
+  count, passed 3 of 3 items and had no marker outside the rules that stock
+  blocks break too:
+
+  - the draw without ``--seed`` in run "views" and in every sign-off run
+    since, from run "release 1.0" to run "release 1.0 with the reset phase
+    check" (41,413 markers in 16 such rules each time)
+  - ``signoff run --only drc --seed 1`` and ``--seed 2`` on the GDS of run
+    "views" (record "Reference rows per lane and closure with margin")
+  - seeds 3 to 14 on the release build of commit f12723f (record "Where the
+    resets fall in the handshake's round", section "More DRC draws")
+
+  The number of distinct windows that these fifteen draws reached was not
+  counted, and the full deck was not run on the whole die. The SRAMs are
+  black boxes in the deck's runs, taken as their LEF pins.
 - ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
   the cells' pins and extracted no device.
 - Equivalence and the RTL comparison were run with ``scan_en`` at 0 only.

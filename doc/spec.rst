@@ -553,6 +553,22 @@ next-block register, the cost stages, the running best, the result queue,
 the register file, the hold register and the shadow copy. The gate's test
 enable is ``scan_en``, so every gated register shifts.
 
+Registers that hold their value through a feedback path are gated too, each
+group by a gate that is open exactly in the cycles in which the group may
+change:
+
+- each of the four command queue entries, on a push into that entry;
+- the command queue head, on a pop or while the queue is empty;
+- each CTU slot's reconstruction bitmap, in reset, on a clear of the slot or
+  on a set in the slot;
+- each of the five partitions' running best, on a valid min-tree row that is
+  the block's first row or has a cost below the partition's best;
+- the three status counts, in reset or on a result leaving, a row dropped or
+  a CTU discarded.
+
+In every other cycle the register's next value equals its value, so the
+cycle behaviour is that of the ungated RTL.
+
 The design has full scan with the ASAP7 scan flop (SDFHx*, output QN only, so
 chains invert). There are eight chains: chains 0 to 6 in the ``clk`` domain
 and chain 7 in the ``axil_clk`` domain, so no chain needs a lockup latch.
@@ -634,3 +650,12 @@ One change followed, for the reason of a timing report: each lane keeps its
 own copy of the reference register (review finding I1, record "Reference rows
 per lane and closure with margin"). The cycle behaviour is unchanged, and the
 outline is still that of the freeze.
+
+A second change followed for the reason of the power table of release 1.0
+(record "Power recovery"): 601 registers in the command queue, the
+reconstruction bitmaps, the running best and the status counts were clocked in
+69% to 100% of the cycles of the sustained workload while their outputs changed
+in under 1% of the cycles, and took 0.70 mW in sign-off's power report.
+They gained the clock gates listed under "Clock gating and scan" (review
+finding P1). The cycle behaviour is unchanged, and the outline is still that
+of the freeze.

@@ -1,11 +1,19 @@
 # CLOCK TREE
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
+# Buffer of the sink clusters, the tree's leaves. In release 1.0 every one of the 557 leaves was
+# a BUFx12, which takes 2.9 fJ a cycle inside the cell against 1.0 for a BUFx4 and has twice its
+# input load, while a leaf drives at most 20 clock pins within 40 um (record "Power recovery").
+export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
 # Lead of the SRAM clocks over their launch flops at the fast corner, in ps.
 export MACRO_CLOCK_LEAD = 45
 # Setup margin of the stages' repair: on the clean rebuild, extracted setup at SS read 19 ps
 # below the global route's (+5.1 against -14.0 ps), and the project keeps 10 ps after routing.
 export SETUP_MARGIN = 15
 export HOLD_MARGIN = 10
+# Setup slack that the power recovery at global route leaves on every path, in ps.
+export RECOVER_MARGIN = 35
 # Margins of the ECO round on the routed database, in ps. The project keeps at least 6 ps of
 # hold at FF, since flat timing at the SoC top reads hold inside the block a few ps worse.
 export ECO_SETUP_MARGIN = 5
@@ -29,8 +37,8 @@ FLOW_OPENROAD_ROUTE = $(subst -threads $(FLOW_THREADS),-threads $(ROUTE_THREADS)
 FLOW_OPENROAD_CORNER = $(subst openroad -exit,env FLOW_CORNERS=$(1) openroad -exit,$(FLOW_OPENROAD))
 
 # CONTENT STAMPS
-FLOW_CTS_SETTINGS = $(CTS_BUFFER) $(MACRO_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN)
-FLOW_ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+FLOW_CTS_SETTINGS = $(CTS_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(MACRO_CLOCK_LEAD) $(SETUP_MARGIN) $(HOLD_MARGIN)
+FLOW_ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(RECOVER_MARGIN)
 $(eval $(call flow_stamp,cts,$(FLOW_DIR)/3_place.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/cts.tcl \
   $(FLOW_SCRIPTS)/report.tcl,$(FLOW_CTS_SETTINGS)))
 $(eval $(call flow_stamp,grt,$(FLOW_DIR)/4_cts.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl \
@@ -39,7 +47,7 @@ $(eval $(call flow_stamp,route,$(FLOW_DIR)/5_1_grt.odb $(FLOW_COMMON) $(FLOW_SCR
 $(eval $(call flow_stamp,fill,$(FLOW_DIR)/5_2_route.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl,$(FILL_CELLS)))
 $(eval $(call flow_stamp,parasitics,$(FLOW_DIR)/5_3_fill.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/5_3_fill.spef $(FLOW_COMMON) \
-  $(FLOW_SCRIPTS)/eco.tcl flow/eco_pins.txt,$(FLOW_ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
+  $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
 $(eval $(call flow_stamp,final,$(FLOW_DIR)/$(FINAL_SOURCE).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl \
   $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/image.tcl,$(FINAL_SOURCE)))
 $(eval $(call flow_stamp,gds,$(FLOW_DIR)/6_final.def flow/config.mk))
@@ -76,12 +84,15 @@ $(FLOW_DIR)/5_3_fill.spef: $(FLOW_DIR)/parasitics.inputs
 	env EXTRACT_ODB=5_3_fill $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_3_extract.log $(FLOW_SCRIPTS)/extract.tcl
 
 eco: $(FLOW_DIR)/6_1_eco.odb
-# A round that stops with DRT-1231 is run again with the pins it named (flow/scripts/eco.tcl),
-# twice at most. Each such pin belongs in flow/eco_pins.txt, so that the next run of the same
-# layout passes in one attempt.
+# A round that stops with DRT-1231 is run again with the pins that the router named, twice at
+# most. The report gives the attempt that routed.
 $(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/eco.inputs
+	rm -f $(FLOW_DIR)/6_1_eco_pins.txt $(FLOW_LOGS)/6_1_eco_attempt*.log
+	@mkdir -p $(FLOW_DIR)/reports
 	for attempt in 1 2 3; do \
-	  if $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_1_eco.log $(FLOW_SCRIPTS)/eco.tcl; then exit 0; fi; \
+	  if $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_1_eco.log $(FLOW_SCRIPTS)/eco.tcl; then \
+	    echo "ECO round routed in attempt $$attempt of 3" > $(FLOW_DIR)/reports/6_1_eco_attempts.rpt; \
+	    cat $(FLOW_DIR)/6_1_eco_pins.txt >> $(FLOW_DIR)/reports/6_1_eco_attempts.rpt 2>/dev/null; exit 0; fi; \
 	  cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_1_eco_attempt$$attempt.log; \
 	  grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_LOGS)/6_1_eco.log | cut -d' ' -f3 >> $(FLOW_DIR)/6_1_eco_pins.txt || exit 1; \
 	done; exit 1

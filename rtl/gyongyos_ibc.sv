@@ -274,6 +274,7 @@ module gyongyos_ibc
   ibc_bitmap u_bitmap (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .set_valid(set_valid),
     .set_slot (set_slot),
     .set_cell (set_cell),
@@ -292,6 +293,7 @@ module gyongyos_ibc
   ibc_cmd u_cmd (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .shadow_valid(shadow_valid),
     .cmd_data    (cmd_data),
     .cmd_valid   (cmd_valid),

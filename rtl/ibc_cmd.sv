@@ -4,6 +4,7 @@ module ibc_cmd
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        shadow_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] cmd_data,       // reserved bits ignored
@@ -47,9 +48,21 @@ module ibc_cmd
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= cmd_data[FIELD_BITS-1:0];
+  // ENTRIES
+  // Each entry holds its command until its slot is written again, so each has a clock gate
+  // of its own, open only on a push into that slot (power, record "Power recovery").
+  logic [3:0] entry_clk;
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    ibc_clock_gate u_entry_gate (
+      .clk    (clk),
+      .en     (push && write_ptr == 2'(e)),
+      .test_en(scan_en),
+      .gclk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry[e] <= cmd_data[FIELD_BITS-1:0];
     end
   end
 
@@ -60,7 +73,17 @@ module ibc_cmd
   assign head_after_pop = push && write_ptr == second_ptr ? cmd_data[FIELD_BITS-1:0] : entry[second_ptr];
   assign head_kept = count == 3'd0 ? cmd_data[FIELD_BITS-1:0] : head_q;
 
-  always_ff @(posedge clk) begin
+  // The head changes only on a pop or while the queue is empty; its gate is open then alone.
+  logic head_clk;
+
+  ibc_clock_gate u_head_gate (
+    .clk    (clk),
+    .en     (pop || count == 3'd0),
+    .test_en(scan_en),
+    .gclk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (pop) begin
       head_q <= head_after_pop;
     end else begin

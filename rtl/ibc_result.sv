@@ -73,7 +73,18 @@ module ibc_result
   end
 
   // STATUS COUNTS
-  always_ff @(posedge clk) begin
+  // The counts change only in reset or on one of their events, and their clock gate is open
+  // in those cycles alone (power, record "Power recovery").
+  logic status_clk;
+
+  ibc_clock_gate u_status_gate (
+    .clk    (clk),
+    .en     (rst || res_pop || row_dropped || ctu_discard),
+    .test_en(scan_en),
+    .gclk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (rst) begin
       status <= '0;
     end else begin

@@ -23,7 +23,6 @@ module ibc_select #(
 
   logic                           min_valid;
   logic                           min_clk;
-  logic                           best_clk;
   logic [4:0][15:0]               min_cost;
   logic [4:0][LANE_BITS-1:0]      min_lane;
   logic [7:0]                     min_dx;
@@ -97,15 +96,22 @@ module ibc_select #(
     end
   end
 
-  ibc_clock_gate u_best_gate (
-    .clk    (clk),
-    .en     (min_valid),
-    .test_en(scan_en),
-    .gclk   (best_clk)
-  );
+  // A partition's best changes only on a valid row that is a block's first row or has a lower
+  // cost, so each partition has a clock gate of its own, open in those cycles alone (power,
+  // record "Power recovery"). On every other valid row best_next equals best.
+  logic [4:0] best_clk;
 
-  always_ff @(posedge best_clk) begin
-    best <= best_next;
+  for (genvar p = 0; p < 5; p++) begin : g_best
+    ibc_clock_gate u_best_gate (
+      .clk    (clk),
+      .en     (min_valid && (min_first || min_cost[p] < best[p][31:16])),
+      .test_en(scan_en),
+      .gclk   (best_clk[p])
+    );
+
+    always_ff @(posedge best_clk[p]) begin
+      best[p] <= best_next[p];
+    end
   end
 
 endmodule

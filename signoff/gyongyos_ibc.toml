@@ -66,6 +66,13 @@ max = 19
 figure = "bench_rec_visible_cycles"
 max = 5
 
+# POWER
+# Release 1.1 takes at least 2.0 mW (8.5%) off release 1.0's standard cells, whose 23.39 mW came
+# with 47.99 mW of SRAM power (Liberty plus the stated 3 mW a macro) to 71.39 mW.
+[[goal]]
+figure = "power_mw"
+max = 69.4
+
 # PORT BUDGETS
 # The ready outputs and res_ready are left open by the requirements; the interface
 # specification gives them these budgets.

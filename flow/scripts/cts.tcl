@@ -22,9 +22,12 @@ foreach inst [$block getInsts] {
 
 # TREE
 set tree_buffer $::env(CTS_BUFFER)
+set leaf_buffer $::env(CTS_LEAF_BUFFER)
+set tree_buffers [list $tree_buffer $leaf_buffer]
 repair_clock_inverters
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -sink_clustering_buffer $leaf_buffer -repair_clock_nets
 estimate_parasitics -placement
 
 set clock_tree_built 1
@@ -35,7 +38,9 @@ read_sdc $flow_sdc
 # block's pair clock reached three bit-slice registers 120 um west of the other seventeen, with
 # 112 ps of clock-pin slew at the typical corner against a limit of 60. Each leaf's sinks
 # farther than split_reach from its median sink are grouped, and each group gets a tree buffer
-# of its own at the group's middle, driven from the leaf net.
+# of its own at the group's middle. It is driven from the leaf buffer's input, beside the leaf:
+# driven from the leaf net, it put its registers a buffer's delay, 32 ps at SS, behind the rest,
+# and one of them was the latest port register of the block.
 set split_reach 30.0
 set split_index 0
 proc leaf_sinks {net} {
@@ -52,9 +57,10 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 proc reach {x0 y0 x1 y1} { expr {(abs($x0 - $x1) + abs($y0 - $y1)) / double($::dbu)} }
+# A split buffer drives a long wire, so it is a tree buffer.
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tree_buffer} continue
+  if {[[$inst getMaster] getName] ni $tree_buffers} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
   set sinks [leaf_sinks $net]
@@ -76,7 +82,7 @@ foreach inst [$block getInsts] {
     set split [odb::dbInst_create $block $buffer_master clksplit_$split_index]
     set split_net [odb::dbNet_create $block clksplitnet_$split_index]
     $split_net setSigType CLOCK
-    [$split findITerm A] connect $net
+    [$split findITerm A] connect [[$inst findITerm A] getNet]
     [$split findITerm Y] connect $split_net
     foreach s $group { set iterm [lindex $s 0]; $iterm disconnect; $iterm connect $split_net }
     $split setLocation [expr {$cx - [$buffer_master getWidth] / 2}] [expr {$cy - [$buffer_master getHeight] / 2}]
@@ -94,7 +100,7 @@ puts "far sinks: $split_index split buffers"
 # middle of their sinks.
 set leaf_reach 15.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tree_buffer} continue
+  if {[[$inst getMaster] getName] ni $tree_buffers} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
   set xs {}
@@ -121,6 +127,33 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
+
+# LEAF SIZES
+# A leaf buffer whose clock pins see more than leaf_slew at the slow corner is upsized, one size
+# a pass. The limit is 60 ps at the typical corner, which the slow corner reads about 1.3 times
+# higher, and routing adds a few ps: a BUFx4 leaf of the first trial gave 76 ps at SS.
+set leaf_slew 55.0
+set leaf_sizes [list $leaf_buffer BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L $tree_buffer]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set upsized 0
+  foreach inst [$block getInsts] {
+    set size [lsearch -exact [lrange $leaf_sizes 0 end-1] [[$inst getMaster] getName]]
+    if {$size < 0} continue
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} { error "no timing pin for a sink of [$inst getName]" }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $leaf_slew} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
+    incr upsized
+  }
+  puts "leaf sizes: pass $pass upsized $upsized leaf buffers"
+  if {!$upsized} break
+  estimate_parasitics -placement
+}
 
 # MACRO CLOCK TAPS
 # Each SRAM gets a tree buffer of its own beside its clock pin, fed from the ungated tree net

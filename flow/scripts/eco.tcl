@@ -90,25 +90,22 @@ foreach inst [concat $changed $neighbours] {
 }
 puts "eco: [llength $neighbours] cells beside the changed ones"
 # DRT-1231 PINS
-# The router stops the round with DRT-1231 (a pin without an access point) on pins that the
-# round did not touch, in its third pass, while the pins' access points are the same as before.
-# The nets of the named pins' cells are routed again from the first pass: those of
-# flow/eco_pins.txt, named on earlier runs of this layout, and those that make lists in
-# 6_1_eco_pins.txt when a round stops so and runs again.
-foreach pins_file [list $::env(PROJECT_ROOT)/flow/eco_pins.txt [file join $flow_dir 6_1_eco_pins.txt]] {
-  if {![file exists $pins_file]} continue
+# The router can stop the round with DRT-1231 (a pin without an access point) in its third pass,
+# on pins that the round did not touch. make then runs the round again, and the nets of every
+# pin named so far (6_1_eco_pins.txt) are routed again from the first pass.
+set pins_file [file join $flow_dir 6_1_eco_pins.txt]
+if {[file exists $pins_file]} {
   set fh [open $pins_file]
   foreach pin [split [string trim [read $fh]] \n] {
-    if {$pin eq "" || [string index $pin 0] eq "#"} continue
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "[file tail $pins_file]: no cell for $pin" }
+    if {$inst eq "NULL"} { error "6_1_eco_pins.txt: no cell for $pin" }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       if {[$net getSigType] ne "SIGNAL" && "[$inst getName]/[[$iterm getMTerm] getName]" ne $pin} continue
       dict set touched [$net getName] $net
     }
-    puts "eco: the nets of $pin's cell are routed again ([file tail $pins_file])"
+    puts "eco: the nets of $pin's cell are routed again"
   }
   close $fh
 }

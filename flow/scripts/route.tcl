@@ -32,6 +32,16 @@ if {$step eq "global"} {
   route_incremental
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+
+  # POWER RECOVERY
+  # Cells on paths with more than RECOVER_MARGIN of slack are downsized on the global route's
+  # parasitics, ahead of detailed routing. On the tree's database the step resized 12,957 cells,
+  # which on the routed database would send most nets back to the router. The margin is wider
+  # than the stages' own, since the downsized paths all end near it and extraction read setup
+  # up to 19 ps worse than the global route.
+  repair_timing -recover_power 100 -setup_margin $::env(RECOVER_MARGIN)
+  estimate_parasitics -global_routing
+
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose
   set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
