@@ -170,7 +170,7 @@ Bench runs are named by their ``+test`` plusarg.
        which the group may load, on ``scan_en`` as its test enable. The
        cycle behaviour is unchanged.
      - every bench run on the RTL and in ``gatesim``, ``equiv`` and ``rtl``
-       of the release 1.1 run; a 2,000,000-cycle random co-simulation of
+       of run "power recovery" (record "Power recovery"); a 2,000,000-cycle random co-simulation of
        the four modules before and after the change, with reset bursts, that
        compared every output in every cycle (0 mismatches; five planted
        enable faults each caught), run once and not kept in the repository
@@ -194,4 +194,5 @@ Bench runs are named by their ``+test`` plusarg.
      - minor
      - Sign-off times the gates' enables as clock-gating checks at every
        corner, and the port budgets of ``cmd_*`` hold for them.
-     - sign-off's ``slack`` (gating items) and ``sdc`` of the release 1.1 run
+     - sign-off's ``slack`` (gating items) and ``sdc`` of run "power
+       recovery"

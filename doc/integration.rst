@@ -128,7 +128,8 @@ Pin positions and counts are from the final layout of run "release 1.0"
 build (run "release 1.0 with the reset phase check") is byte for byte the
 same layout, as were those of commit f12723f (run "release 1.0 with the
 completed views") and earlier, so every figure of these notes from run
-"release 1.0" or run "views" holds for it:
+"release 1.0" or run "views" holds for it. The pins of run "power
+recovery" lie at the same places, since the floorplan stage is unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +241,7 @@ and its SPEF with ``func`` and propagated clocks, in one session for SS and
 one for FF. The figures are nominal (the SDC's OCV derates are removed) and
 count every flip-flop's clock pin, with the eight SRAM clock pins apart.
 Sign-off's clock figures count the registers of this level only, which is
-why they are given here. From the final database of run "release 1.0",
-measured on the byte-equal database of run "views" (see the run records):
+why they are given here. From the final database of run "power recovery":
 
 .. list-table::
    :header-rows: 1
@@ -256,35 +256,38 @@ measured on the byte-equal database of run "views" (see the run records):
    * - ``clk``
      - SS
      - 7,833
-     - 304.7 ps
-     - 411.0 ps
-     - 106.3 ps
-     - 206.7 to 262.8 ps
+     - 303.4 ps
+     - 393.5 ps
+     - 90.1 ps
+     - 253.3 to 303.1 ps
    * - ``clk``
      - FF
      - 7,833
-     - 181.4 ps
-     - 251.6 ps
-     - 70.2 ps
-     - 126.0 to 162.1 ps
+     - 180.1 ps
+     - 235.0 ps
+     - 54.9 ps
+     - 154.0 to 182.6 ps
    * - ``axil_clk``
      - SS
      - 375
-     - 171.8 ps
-     - 183.5 ps
-     - 11.7 ps
+     - 174.5 ps
+     - 184.5 ps
+     - 10.0 ps
      - none
    * - ``axil_clk``
      - FF
      - 375
-     - 97.7 ps
-     - 105.5 ps
-     - 7.8 ps
+     - 98.9 ps
+     - 106.1 ps
+     - 7.2 ps
      - none
 
-The earliest and the latest ``clk`` register are both in the cost block
-under the notch (``u_cost/cost[297]`` and ``u_cost/bottom[6]``). The mean arrivals that
-the port budgets count from are sign-off's, from the same run:
+At SS the earliest ``clk`` register is in the register copy
+(``u_cfg_cdc/shadow[64]``) and the latest in the bitmaps
+(``u_bitmap/bitmap[110]``), behind one of the gates added for power. At FF
+they are a lane's row sum and ``u_cost/bottom[6]`` in the cost block. The
+mean arrivals that the port budgets count from are sign-off's, from the same
+run:
 
 .. list-table::
    :header-rows: 1
@@ -294,16 +297,17 @@ the port budgets count from are sign-off's, from the same run:
      - TT
      - FF
    * - ``clk``
-     - 323.5 ps
-     - 240.7 ps
-     - 194.5 ps
+     - 341.9 ps
+     - 252.0 ps
+     - 201.9 ps
    * - ``axil_clk``
-     - 172.3 ps
-     - 125.2 ps
-     - 99.1 ps
+     - 174.8 ps
+     - 126.9 ps
+     - 100.5 ps
 
-Sign-off measured the skew at the port registers at 17.6 ps (SS, ``clk``)
-against 47.1 ps, 5% of the period, and 19.5 ps at FF.
+Sign-off measured the skew at the port registers at 42.5 ps (SS, ``clk``,
+the register copy's ``u_cfg_cdc/shadow[31]`` early) against 47.1 ps, 5% of
+the period, and 23.2 ps at FF. Release 1.0 had 17.6 ps at SS.
 
 Flat timing of four instances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,6 +328,10 @@ instances timed flat under a modelled chip clock tree"):
   ``-reference_pin`` at a register clock pin of the block, and the timer
   removes no common clock path for such a delay, so the loss grows with
   the chip's latency above the block.
+
+On the hand-off folder of run "power recovery" (runs/flat-top/power-recovery.txt)
+the same check passed with hold at FF of +6.2 ps at the top against +7.5 ps
+for the block alone, and setup at SS of +21.2 ps in both.
 
 A top should therefore time the ports from the neighbours' own registers
 (for the ``rec_*`` pins, the reconstruction unit's), where the common part
@@ -374,7 +382,8 @@ The block has full scan with the ASAP7 scan flop, whose output is QN only.
 A chain of odd length therefore returns its pattern inverted. The four first
 stages of the synchronizers (``u_core_reset``, ``u_axil_reset``, and the
 request and acknowledge of the register copy) are on no chain. From the
-final netlist of run "release 1.0":
+final netlists of run "release 1.0" and run "power recovery", which have
+the same chains:
 
 .. list-table::
    :header-rows: 1
@@ -407,9 +416,10 @@ lockup latch is needed, and the two clocks may shift together. In
   enable.
 
 Clock gates are explicit in the RTL, one ``ICGx`` cell for every register
-group with a common enable. The final netlist of run "release 1.0" has 41
-of them (each lane's copy of the reference row has its own), and synthesis
-inserted none of its own.
+group with a common enable. The final netlist of run "power recovery" has
+53 of them (each lane's copy of the reference row has its own, and so have
+the command queue's entries, the bitmap slots and the running best's
+partitions), and synthesis inserted none of its own.
 
 Power grid and IR drop
 ----------------------
@@ -427,7 +437,7 @@ power-sources``).
 The 3% limit applies to the sum of the chip grid's drop and the block's.
 Sign-off's static analysis at TT (0.7 V), with ideal supplies at the 66
 points and the power of the sustained workload below, gives the block's own
-share. From run "release 1.0":
+share. From run "power recovery":
 
 .. list-table::
    :header-rows: 1
@@ -437,13 +447,13 @@ share. From run "release 1.0":
      - worst place
      - left to the chip grid
    * - VDD
-     - 1.74% (12.2 mV)
-     - a repair buffer in the lane band, at (69.2, 44.0) um
-     - 1.26% (8.8 mV)
+     - 1.66% (11.6 mV)
+     - at ``u_rec_bank1``, (80.7, 113.1) um
+     - 1.34% (9.4 mV)
    * - VSS
-     - 1.56% (10.9 mV)
-     - the same buffer
-     - 1.44% (10.1 mV)
+     - 1.51% (10.6 mV)
+     - a macro clock buffer, at (69.8, 43.7) um
+     - 1.49% (10.4 mV)
 
 The figures hold only where every feed point is reached. A strap end left
 unfed raises the drop of its region, most in the east leg, whose straps are
@@ -457,28 +467,29 @@ sustained workload (``+test=workload``, 89,945 ns at 941 ps) in a
 simulation without cell delays, so glitch power is left out. Each SRAM
 counts with its Liberty power (typical view, about 3.0 mW at the workload's
 activity) plus the 3 mW stated for it in the sign-off limits, which is added
-to every macro instance. From run "release 1.0":
+to every macro instance. From run "power recovery" (release 1.0 in
+brackets):
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - power
-   * - standard cells (clock tree 5.12, sequential 7.86, combinational
-       10.41 mW)
-     - 23.39 mW
+   * - standard cells (clock tree 4.01, sequential 6.87, combinational
+       10.10 mW by sign-off's groups)
+     - 20.98 mW (23.39)
    * - eight SRAMs, from their Liberty
-     - 23.99 mW
+     - 23.98 mW (23.99)
    * - eight SRAMs, stated 3 mW each
      - 24.00 mW
    * - total, sign-off's figure
-     - 71.39 mW
+     - 68.96 mW (71.39)
    * - four instances
-     - 285.6 mW
+     - 275.8 mW (285.6)
 
 Whether the Liberty power and the stated 3 mW describe the same current is
-not known. With the SRAMs at the stated 3 mW alone the block takes 47.4 mW.
-The IR drop above was computed with the total of 71.39 mW.
+not known. With the SRAMs at the stated 3 mW alone the block takes 45.0 mW.
+The IR drop above was computed with the total of 68.96 mW.
 
 What rests on estimates
 -----------------------

@@ -18,14 +18,18 @@ export RECOVER_MARGIN = 35
 # hold at FF, since flat timing at the SoC top reads hold inside the block a few ps worse.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 8
+# The second round starts from extracted wires, and its own estimates held within 0.1 ps once
+# extracted, so it repairs setup to the project's 10 ps at SS with room for sign-off's timing,
+# which read the release 1.0 layout 5 ps under the flow's.
+ECO2_SETUP_MARGIN = 20
 
 # ROUTING
 # Reserve per layer at global route, M2 to M7.
 export ROUTE_LAYER_ADJUSTMENTS = 0.45 0.30 0.20 0.20 0.15 0.15
 export ROUTE_THREADS = 8
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-# The routed database that becomes 6_final: 5_3_fill, or 6_1_eco after an ECO round.
-FINAL_SOURCE ?= 6_1_eco
+# The routed database that becomes 6_final: 5_3_fill, or the last ECO round's.
+FINAL_SOURCE ?= 6_2_eco
 
 HANDOFF_DIR ?= build/handoff
 # First line of the abstract and the timing models. It names no folder, so that a build in
@@ -48,6 +52,9 @@ $(eval $(call flow_stamp,fill,$(FLOW_DIR)/5_2_route.odb $(FLOW_COMMON) $(FLOW_SC
 $(eval $(call flow_stamp,parasitics,$(FLOW_DIR)/5_3_fill.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/5_3_fill.spef $(FLOW_COMMON) \
   $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
+$(eval $(call flow_stamp,eco-parasitics,$(FLOW_DIR)/6_1_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
+$(eval $(call flow_stamp,eco2,$(FLOW_DIR)/6_1_eco.odb $(FLOW_DIR)/6_1_eco.spef $(FLOW_COMMON) \
+  $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO2_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
 $(eval $(call flow_stamp,final,$(FLOW_DIR)/$(FINAL_SOURCE).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl \
   $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/image.tcl,$(FINAL_SOURCE)))
 $(eval $(call flow_stamp,gds,$(FLOW_DIR)/6_final.def flow/config.mk))
@@ -83,19 +90,30 @@ parasitics: $(FLOW_DIR)/5_3_fill.spef
 $(FLOW_DIR)/5_3_fill.spef: $(FLOW_DIR)/parasitics.inputs
 	env EXTRACT_ODB=5_3_fill $(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_3_extract.log $(FLOW_SCRIPTS)/extract.tcl
 
-eco: $(FLOW_DIR)/6_1_eco.odb
+eco: $(FLOW_DIR)/6_2_eco.odb
 # A round that stops with DRT-1231 is run again with the pins that the router named, twice at
 # most. The report gives the attempt that routed.
-$(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/eco.inputs
-	rm -f $(FLOW_DIR)/6_1_eco_pins.txt $(FLOW_LOGS)/6_1_eco_attempt*.log
+define eco_round
+	rm -f $(FLOW_DIR)/$(1)_pins.txt $(FLOW_LOGS)/$(1)_attempt*.log
 	@mkdir -p $(FLOW_DIR)/reports
 	for attempt in 1 2 3; do \
-	  if $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_1_eco.log $(FLOW_SCRIPTS)/eco.tcl; then \
-	    echo "ECO round routed in attempt $$attempt of 3" > $(FLOW_DIR)/reports/6_1_eco_attempts.rpt; \
-	    cat $(FLOW_DIR)/6_1_eco_pins.txt >> $(FLOW_DIR)/reports/6_1_eco_attempts.rpt 2>/dev/null; exit 0; fi; \
-	  cp $(FLOW_LOGS)/6_1_eco.log $(FLOW_LOGS)/6_1_eco_attempt$$attempt.log; \
-	  grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_LOGS)/6_1_eco.log | cut -d' ' -f3 >> $(FLOW_DIR)/6_1_eco_pins.txt || exit 1; \
+	  if env ECO_SOURCE=$(2) ECO_ROUND=$(1) ECO_SETUP_MARGIN=$(3) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/$(1).log $(FLOW_SCRIPTS)/eco.tcl; then \
+	    echo "ECO round routed in attempt $$attempt of 3" > $(FLOW_DIR)/reports/$(1)_attempts.rpt; \
+	    cat $(FLOW_DIR)/$(1)_pins.txt >> $(FLOW_DIR)/reports/$(1)_attempts.rpt 2>/dev/null; exit 0; fi; \
+	  cp $(FLOW_LOGS)/$(1).log $(FLOW_LOGS)/$(1)_attempt$$attempt.log; \
+	  grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_LOGS)/$(1).log | cut -d' ' -f3 >> $(FLOW_DIR)/$(1)_pins.txt || exit 1; \
 	done; exit 1
+endef
+$(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/eco.inputs
+	$(call eco_round,6_1_eco,5_3_fill,$(ECO_SETUP_MARGIN))
+
+# The first round's repairs are judged on estimated wires. On the layout of record "Power
+# recovery" its rerouted nets read 34 ps of setup worse once extracted, and a second round from
+# the extracted first one mended the few endpoints left.
+$(FLOW_DIR)/6_1_eco.spef: $(FLOW_DIR)/eco-parasitics.inputs
+	env EXTRACT_ODB=6_1_eco $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_1_extract.log $(FLOW_SCRIPTS)/extract.tcl
+$(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/eco2.inputs
+	$(call eco_round,6_2_eco,6_1_eco,$(ECO2_SETUP_MARGIN))
 
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.inputs

@@ -228,3 +228,43 @@ clocks and estimated wires.
      -
      -
      - Four instances timed flat under a modelled chip clock tree
+   * - power recovery, attempt 1
+     - a181a52 without the far-sink change, leaf sizing and downsizing
+     - global route; detailed route lost (script edited under the run)
+     - +15.2 (global route)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - not run
+     -
+     - Power recovery
+   * - power recovery, first ECO round
+     - a181a52 (build folder flow2)
+     - routed, one ECO round
+     - -34.3
+     - -51.5
+     - +5.4 (FF)
+     - 0
+     - 0 (router)
+     - 8,390
+     - Power recovery
+   * - power recovery, second round at 5 ps
+     - flow2 with the second ECO round
+     - routed, two ECO rounds
+     - +6.1
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 (router)
+     - 8,391
+     - Power recovery
+   * - power recovery
+     - this record's commit (build folders flow2 and flow3)
+     - routed, two ECO rounds (second at 20 ps), GDS, views, sign-off with --record: SIGNOFF PASS; power 68.96 mW
+     - +21.2
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows
+     - 8,392
+     - Power recovery

@@ -4,10 +4,12 @@ set report_procs_only 1
 source [file join [file dirname [info script]] report.tcl]
 set reports $flow_dir/reports
 set_thread_count 4
-load_stage 5_3_fill.odb
+set source $::env(ECO_SOURCE)
+set round $::env(ECO_ROUND)
+load_stage $source.odb
 set block [ord::get_db_block]
-foreach corner $flow_corners { read_spef -corner $corner $flow_dir/5_3_fill.spef }
-report_stage 6_1_eco_before
+foreach corner $flow_corners { read_spef -corner $corner $flow_dir/$source.spef }
+report_stage ${round}_before
 
 # CELLS BEFORE THE ROUND
 set masters {}
@@ -92,13 +94,13 @@ puts "eco: [llength $neighbours] cells beside the changed ones"
 # DRT-1231 PINS
 # The router can stop the round with DRT-1231 (a pin without an access point) in its third pass,
 # on pins that the round did not touch. make then runs the round again, and the nets of every
-# pin named so far (6_1_eco_pins.txt) are routed again from the first pass.
-set pins_file [file join $flow_dir 6_1_eco_pins.txt]
+# pin named so far (ROUND_pins.txt) are routed again from the first pass.
+set pins_file [file join $flow_dir ${round}_pins.txt]
 if {[file exists $pins_file]} {
   set fh [open $pins_file]
   foreach pin [split [string trim [read $fh]] \n] {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "6_1_eco_pins.txt: no cell for $pin" }
+    if {$inst eq "NULL"} { error "${round}_pins.txt: no cell for $pin" }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
@@ -114,13 +116,13 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/6_1_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${round}_congestion.rpt
 
 # DETAILED ROUTE
 set_thread_count $::env(ROUTE_THREADS)
 # Access points are computed again for the changed placement.
 pin_access
-detailed_route -output_drc $reports/6_1_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${round}_drc.rpt -verbose 1
 if {![design_is_routed]} { error "nets are left unrouted" }
 set_thread_count 4
 
@@ -128,4 +130,4 @@ set_thread_count 4
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $flow_dir/6_1_eco.odb
+write_db $flow_dir/$round.odb

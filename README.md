@@ -8,77 +8,79 @@ adjacent offsets each cycle, and returns the best vector and cost of the 8x8
 block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 256x64 SRAM macros, built for 1.0625 GHz at the slow corner.
 
-![routed layout](runs/images/final.png)
+![routed layout](runs/images/power-recovery.png)
 
-Routed layout of run "release 1.0" (commit bed7056), cells only, with the
-power straps and signal wires hidden. The release build of commit da0d4ad
-drew the same picture byte for byte. The reconstruction banks run along the
+Routed layout of run "power recovery", cells only, with the power straps
+and signal wires hidden (release 1.0's is runs/images/final.png). The reconstruction banks run along the
 north edge and the original banks along the south edge, with the four lanes
 in bit-slice columns between them and the cost block in the east leg under
 the notch.
 
 ## Targets and results
 
-Release 1.0 is commit da0d4ad and stays buildable at its commit. A build at
-a later commit is not release 1.0, since later commits change inputs of the
-build. Every figure below is from run "release 1.0 with the reset phase
-check": one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit da0d4ad in an empty build folder, which ended in SIGNOFF PASS with
-the record's 19 figures within 2% of runs/signoff.csv.
+Release 1.0 is commit da0d4ad and stays buildable at its commit; it is the
+signed-off release. Its figures are from run "release 1.0 with the reset
+phase check": one `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of da0d4ad in an empty build folder, which ended in SIGNOFF PASS
+with the record's figures within 2% of runs/signoff.csv.
 
-| target | limit | measured | state |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV | +51.2 ps (`func`, an input at its budget), +80.3 ps between registers, +113.9 ps (`shift`) | met, project margin of +10 ps met |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty | +7.4 ps at FF, +14.6 ps at TT, +18.9 ps at SS | met, project margin of +6 ps at FF met |
-| AXI4-Lite clock | 1,883 ps, asynchronous | met (setup and hold) | met |
-| port budgets and port-register skew | locked budgets, 5% of the period | 17.6 ps at SS against 47.1 (clk) | met |
-| clock-pin slew at TT | 60 ps | 31.4 ps, none of 8,208 pins over | met |
-| signal slew and capacitance | Liberty | 0.277 ns at SS against 0.32, none over | met |
-| throughput, default window | at most 26,000 cycles per CTU | 24,175 | met |
-| result latency after the last reference read | at most 19 cycles | 8 | met |
-| reconstructed row visible to the search | within 5 cycles | 3 | met |
-| SLVT share | at most 35% of cells | 17.86% of 58,892 (final netlist) | met |
-| utilization at start | 53% | 53.12% on the notched core, 56.07% placed | met |
-| size | about 50,000 cells, `LANES` 4 to 6 | 55,151 synthesized, 58,892 final, `LANES` = 4 | met |
-| outline | die at most 29,423 um2 (locked goal) | 216.216 x 136.080 um, 29,423 um2, notched | met |
-| signal routing | M1 to M7, M8 and M9 for power | 0 nets above M7, 0 opens, 0 shorts | met |
-| static IR drop, fed at the M9 strap ends | 3% per rail | 1.74% VDD, 1.56% VSS | met |
-| bit-slice registers at their slots | every one | 5,314 of 5,314 on the final database | met |
-| scan | every chain shifts | 8 chains shifted on the final netlist | met |
-| ECO round | routes in one attempt | one attempt, 22 cells | met |
-| hand-off views | built from the final database, committed views equal | `rebuilt` 5 of 5 (LEF and four Liberty models), 77 of 77 `rec_*` pins routed from the notch | met |
-| Liberty views against the flat block | each port's setup and hold slack within 3 ps (`make view-check`) | within 0.3 ps at all 533 ports, SS and FF | met |
-| DRC and LVS | no marker beyond a stock block's | passed, DRC on the command's draw of 62 of 308 windows and on 14 more draws (seeds 1 to 14) of the same layout | met, on samples |
-| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 checks passed | signed off |
+The power recovery (record "Power recovery") is built from the files of
+this commit. Its figures are from run "power recovery", a sign-off run with
+`--record` on that layout, which ended in SIGNOFF PASS (29 passed) and wrote
+runs/signoff.csv. Its release run from an empty folder has not been made, so
+it is not yet release 1.1.
 
-Four checks were not applicable, for the reasons that the command printed:
-frozen (the configuration freezes nothing), antenna (the kit has no antenna
-rules), levels (no macro is a hardened block with a GDS and no netlist) and
-faults (no fault is listed for the run). The SDC sets no clock-path slew
-limit, and sign-off's clocks check reads the slew at every clock pin. The
-locked cell count of 100,000 is a ceiling that the size check reads at 1.5
-times, while the block is designed to the requirements' estimate of about
-50,000 cells.
+| target | limit | release 1.0 | power recovery | state |
+|---|---|---|---|---|
+| standard-cell power, TT, sustained workload | goal at most 21.4 mW (`power_mw` at most 69.4) | 23.39 mW (71.39) | 20.98 mW (68.96) | goal met by the record run |
+| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +51.2 ps (`func`), +113.9 ps (`shift`) | +21.2 ps (`func`), +57.8 ps (`shift`) | met |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty; project margin +6 ps at FF | +7.4 FF, +14.6 TT, +18.9 SS | +7.5 FF, +19.1 TT, +28.9 SS | met |
+| AXI4-Lite clock | 1,883 ps, asynchronous | met | met | met |
+| port-register skew at SS (`clk`) | 5% of the period, 47.1 ps | 17.6 ps | 42.5 ps | met |
+| clock-pin slew at TT | 60 ps | 31.4 ps | 42.5 ps | met |
+| signal slew | Liberty, 0.32 ns at SS | 0.277 ns | 0.304 ns | met |
+| throughput, default window | at most 26,000 cycles per CTU | 24,175 | 24,175 | met |
+| result latency after the last reference read | at most 19 cycles | 8 | 8 | met |
+| reconstructed row visible to the search | within 5 cycles | 3 | 3 | met |
+| SLVT share | at most 35% of cells | 17.86% | 13.44% of 58,838 | met |
+| utilization at start | 53% | 53.12% | 52.74% (the gated registers lost their feedback muxes) | met by the floorplan check |
+| size | about 50,000 cells, `LANES` 4 to 6 | 55,151 synthesized, 58,892 final | 54,233 synthesized, 58,838 final, `LANES` = 4 | met |
+| outline | die at most 29,423 um2 (locked goal) | 216.216 x 136.080 um, notched | the same | met |
+| signal routing | M1 to M7 | 0 opens, 0 shorts | 0 opens, 0 shorts, 416,623 um | met |
+| static IR drop, fed at the M9 strap ends | 3% per rail | 1.74% VDD, 1.56% VSS | 1.66% VDD, 1.51% VSS | met |
+| bit-slice registers at their slots | every one | 5,314 of 5,314 | 5,314 of 5,314 | met |
+| scan | every chain shifts | 8 chains | 8 chains | met |
+| ECO rounds | route without a hand-kept pin list | one attempt (with the list) | two rounds, each in one attempt, pins found by the round | met |
+| hand-off views | committed views equal the built ones | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 | met |
+| Liberty views against the flat block | within 3 ps at every port (`make view-check`) | within 0.3 ps | within 0.4 ps at all 533 ports | met |
+| DRC and LVS | no marker beyond a stock block's | passed, on samples | passed, on the command's draw of 62 of 308 windows | met, on samples |
+| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS with `--record`, 29 passed; release run not made | open |
+
+Four checks were not applicable in both runs, for the reasons that the
+command printed: frozen, antenna (the kit has no antenna rules), levels and
+faults, and record in the run that wrote the file. The locked cell count of
+100,000 is a ceiling that the size check reads at 1.5 times, while the block
+is designed to the requirements' estimate of about 50,000 cells.
 
 ## State
 
-Release 1.0 is signed off with SIGNOFF PASS. Closed with it are the
-specification, interface document, integration notes and review table, the
-reference model, the RTL at full size, the self-checking bench (twelve runs,
-100% line and branch coverage, mutants passed) with a run for every reset
-case of the requirements and the reset phase check, scan, the bit-slice
-placement, the strap-end feed grid, the clock trees, the ECO round, the flow
-to GDS, and the hand-off views with their checks.
+Release 1.0 is signed off with SIGNOFF PASS and stays the signed-off
+release. The power recovery is built and its record run passes every check,
+with standard-cell power at 20.98 mW against the goal of 21.4 mW. Open for
+release 1.1: one `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of this commit in an empty build folder (about 2.5 hours), and the
+README then naming release 1.1. The list of open items (tb/pending) is
+empty.
 
-A power recovery toward release 1.1 is under way and open. Its goals are at
-most 21.4 mW of standard-cell power against 23.39 mW, and a sign-off
-`power_mw` of at most 69.4 mW against 71.39 mW. The table above stays that
-of release 1.0 until it lands.
-
-The release commits and the notes behind the weak points are in [History of release 1.0](runs/history.rst).
+The release commits of 1.0 and the notes behind the weak points are in
+[History of release 1.0](runs/history.rst).
 
 ## Weak points
 
+- The power recovery's figures come from a record run on a layout that was built in two build folders from the same files (the tree and the routing in one, the ECO rounds in the other, after a second ECO round was added), not from one run from empty. Its release run will rebuild it in one.
+- The mutant check of run "power recovery" passed 29 of 30 and 20 of 20; the survivor (bit 15 of the command queue's entry 1, `ctu_y[1]`, stuck at 0) needs a command through that entry whose search window crosses the picture's bottom in a CTU row with that bit set. The bench is locked for the power job, so no better test was added; no seed of the `random` run from 1 to 80 caught it.
+- The port registers of `clk` lie within 42.5 ps of the mean at SS against 47.1 ps (release 1.0: 17.6 ps). The new gates put 601 registers behind a gate, and the earliest port register is in the register copy.
+- The downsizing runs on the global route's parasitics, ahead of detailed routing, not on the routed database; it left 200 nets over the slew limit for the ECO rounds, which needed two rounds to reach +21.2 ps of setup at SS.
 - The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took.
 - DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and fifteen draws passed on this layout (the draw without a seed in every sign-off run since run "views", and seeds 1 to 14). The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
@@ -112,6 +114,8 @@ The release commits and the notes behind the weak points are in [History of rele
 - `make flat-top`: times four instances flat under a modelled chip clock tree at SS and FF against the block alone (`FLAT_HANDOFF`), and fails on a negative slack, an instance without its parasitics or an unknown SDC line. `make flat-top-bad` shows it failing on an instance read without its SPEF.
 - `make clock-report`: the insertion delay and skew of `clk` and `axil_clk` at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`). `make clock-report-bad` shows it failing on a missing SPEF and on a clock without registers.
 - `make signoff`: rebuilds to GDS and the views, runs the own checks on the final layout (Vt mix, four-state reset, bit-slice slots, scan shift, floorplan, feed points, view check) and then every sign-off check. `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars against that file in a separate run.
+- `make power-table`: standard-cell power by group, unit and register clock from a sign-off run's power report and activity (`POWER_RUN`); `make power-table-bad` shows it failing on a report cut short.
+- `make power-estimate`: standard-cell power of a placed database (`POWER_ODB`) at TT with the workload's activity, to judge a change before routing.
 - `make power-sources`: writes the sign-off configuration's feed points from the final layout's DEF.
 - `make check-vt`, `make xcheck`: the SLVT share and the four-state reset simulation on the synthesized netlist.
 
@@ -129,12 +133,12 @@ Python 3.11 with pytest and numpy.
 |---|---|
 | doc/ | specification, interface, integration notes, design review |
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | the self-checking testbench and the project's SRAM overwrite model |
+| tb/ | the self-checking testbench and the project's SRAM overwrite model, both locked, and the list of open items (tb/pending) |
 | model/ | the Python reference model |
 | tests/ | model tests, the bench-log replay, the reset phase check with its handshake monitor, own checks and their failing cases |
 | constraints/ | SDC for the flow, and for the `func` and `shift` sign-off modes |
 | flow/ | synthesis settings, OpenROAD stage scripts, make rules |
-| scripts/ | own checks (floorplan, scan chains and shift, bit-slice slots, Vt mix, four-state reset, LEF notch, supply feed points, Liberty views, clock insertion, flat timing of four instances) |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| scripts/ | own checks (floorplan, scan chains and shift, bit-slice slots, Vt mix, four-state reset, LEF notch, supply feed points, Liberty views, clock insertion, flat timing of four instances), the power table and the power estimate of a placed database |
+| signoff/ | the sign-off configuration and the locked limits |
 | views/ | the hand-off LEF and the SS and FF Liberty models (latest and earliest paths), generated by `make handoff` and copied by `make views` |
 | runs/ | the table of runs, a record of each run that decided something, the history of release 1.0, the grid-trial harness |
