@@ -520,8 +520,18 @@ What rests on estimates
   - seeds 3 to 14 on the release build of commit f12723f (record "Where the
     resets fall in the handshake's round", section "More DRC draws")
 
-  The number of distinct windows that these fifteen draws reached was not
-  counted, and the full deck was not run on the whole die. The SRAMs are
+  On the layout of release 1.1 (commit 2442909), the draws below were run,
+  with the same window count, 3 of 3 items passed each time and no marker
+  outside the rules that stock blocks break too:
+
+  - the draw without ``--seed`` in run "power recovery" and in run
+    "release 1.1" (42,077 markers in 16 such rules each time)
+  - seeds 1 to 12 on the build of run "release 1.1"
+    (runs/signoff/drc-seeds-1-12-release-1.1.txt; 39,222 to 42,384 markers
+    in 16 or 17 such rules)
+
+  The number of distinct windows that the draws on either layout reached
+  was not counted, and the full deck was not run on the whole die. The SRAMs are
   black boxes in the deck's runs, taken as their LEF pins.
 - ASAP7 has no LVS deck. Sign-off's LVS traced the GDS's metal and vias to
   the cells' pins and extracted no device.

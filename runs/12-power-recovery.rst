@@ -240,14 +240,43 @@ Standard-cell power is 2.41 mW (10.3%) under release 1.0, so the goal of
 21.4 mW is met with 0.42 mW to spare. Setup at SS kept +21.2 ps against the
 project's +10 ps, and every other target of release 1.0 holds.
 
+Release 1.1
+-----------
+
+Run "release 1.1": ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit 2442909 in an empty build folder, at the pinned thread
+counts (four for the flow, eight for detailed routing and for sign-off),
+2026-12-26 from 03:24 to 06:52 UTC (3 h 27 min of wall time, 26.6 GB of peak
+memory). It ended in SIGNOFF PASS with 30 passed and frozen, antenna, levels
+and faults not applicable, the lock equal, and the record check passing
+against runs/signoff.csv (runs/signoff/release-1.1.txt).
+
+The run rebuilt the layout of run "power recovery" in one folder. Compared
+with the two build folders of that run: the synthesized netlist and the
+placed and clock-tree databases are equal byte for byte; the flow's logs of
+global and detailed routing and of the first ECO round are equal apart from
+times and memory; each SPEF differs only in its date line; the final GDS's
+records are equal apart from the date stamps of the library and its
+structures; the hand-off LEF and the four Liberty views equal the committed
+views/; the layout picture is equal byte for byte. Each ECO round routed in
+attempt 1 of 3. Every item of the two sign-off reports (report.json) is
+equal apart from the run times, the paths, the release flag and the record
+check, which the record run does not apply. The project's own checks in the
+run passed: Vt mix (13.44% SLVT of 58,838 cells), four-state reset (267 core
+and 139 AXI4-Lite cycles, no unknown), bit-slice slots (5,314 of 5,314),
+scan shift through 8 chains, floorplan (52.74% at the start), feed points
+(66 a rail) and ``make view-check`` (within 0.4 ps at 533 ports).
+Twelve more DRC draws (``signoff run --only drc --seed N`` for N = 1 to 12,
+on this build) passed, each on 62 of the die's 308 windows with no marker
+outside the rules that stock blocks break too
+(runs/signoff/drc-seeds-1-12-release-1.1.txt).
+``make flat-top`` was not run again on this folder: the files of its hand-off
+folder equal those of the record run's, apart from the SPEF's date line and
+the GDS's date stamps.
+
 Not done
 --------
 
-- The release run from an empty folder (``make signoff
-  SIGNOFF_FLAGS=--release``) has not been made at this commit, so the
-  figures above are those of one record run, on a layout built in two build
-  folders (flow2 to the first ECO round, flow3 for the second round with
-  its margin of 20 ps) from the same files.
 - The mutant check kept one survivor, bit 15 of the command queue's entry 1
   (``ctu_y[1]``) stuck at 0. The bench is locked for this job; no seed of
   the ``random`` run from 1 to 80 caught it on a hand-made copy of the

@@ -259,7 +259,7 @@ clocks and estimated wires.
      - 8,391
      - Power recovery
    * - power recovery
-     - this record's commit (build folders flow2 and flow3)
+     - 2442909 (build folders flow2 and flow3)
      - routed, two ECO rounds (second at 20 ps), GDS, views, sign-off with --record: SIGNOFF PASS; power 68.96 mW
      - +21.2
      - 0
@@ -267,4 +267,24 @@ clocks and estimated wires.
      - 0
      - 0 (router), DRC deck passed on the sampled windows
      - 8,392
+     - Power recovery
+   * - release 1.1
+     - 2442909
+     - GDS, hand-off views, full sign-off with --release from an empty folder: SIGNOFF PASS, 30 passed; power 68.96 mW
+     - +21.2
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows
+     - 8,392
+     - Power recovery
+   * - DRC draws 1 to 12, release 1.1
+     - 2442909 (build of run "release 1.1")
+     - sign-off's drc check with seeds 1 to 12: 12 of 12 passed
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules in each draw
+     -
      - Power recovery

@@ -10,29 +10,35 @@ block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 
 ![routed layout](runs/images/power-recovery.png)
 
-Routed layout of run "power recovery", cells only, with the power straps
-and signal wires hidden (release 1.0's is runs/images/final.png). The reconstruction banks run along the
+Routed layout of release 1.1 (run "release 1.1", the same picture as run
+"power recovery"), cells only, with the power straps and signal wires hidden
+(release 1.0's is runs/images/final.png). The reconstruction banks run along the
 north edge and the original banks along the south edge, with the four lanes
 in bit-slice columns between them and the cost block in the east leg under
 the notch.
 
 ## Targets and results
 
-Release 1.0 is commit da0d4ad and stays buildable at its commit; it is the
-signed-off release. Its figures are from run "release 1.0 with the reset
-phase check": one `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of da0d4ad in an empty build folder, which ended in SIGNOFF PASS
-with the record's figures within 2% of runs/signoff.csv.
+Release 1.1 is commit 2442909, the signed-off release. It recovers standard-cell
+power from release 1.0 at the same clock, outline, pins and function (record
+"Power recovery"). Its figures are from run "release 1.1": one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 2442909 in an
+empty build folder, which ended in SIGNOFF PASS (30 passed) with the
+record's figures within 2% of runs/signoff.csv
+(runs/signoff/release-1.1.txt). It rebuilt the layout of the record run
+"power recovery", which wrote runs/signoff.csv and was built across two build
+folders: the GDS records are equal apart from their date stamps, the final
+SPEF differs only in its date, the views equal the committed ones byte for
+byte, and every item of the two sign-off reports is equal apart from run
+times, paths and the record check.
 
-The power recovery (record "Power recovery") is built from the files of
-this commit. Its figures are from run "power recovery", a sign-off run with
-`--record` on that layout, which ended in SIGNOFF PASS (29 passed) and wrote
-runs/signoff.csv. Its release run from an empty folder has not been made, so
-it is not yet release 1.1.
+Release 1.0 is commit da0d4ad and stays buildable at its commit. Its figures
+are from run "release 1.0 with the reset phase check", a release run of the
+same kind.
 
-| target | limit | release 1.0 | power recovery | state |
+| target | limit | release 1.0 | release 1.1 | state |
 |---|---|---|---|---|
-| standard-cell power, TT, sustained workload | goal at most 21.4 mW (`power_mw` at most 69.4) | 23.39 mW (71.39) | 20.98 mW (68.96) | goal met by the record run |
+| standard-cell power, TT, sustained workload | goal at most 21.4 mW (`power_mw` at most 69.4) | 23.39 mW (71.39) | 20.98 mW (68.96) | goal met |
 | core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +51.2 ps (`func`), +113.9 ps (`shift`) | +21.2 ps (`func`), +57.8 ps (`shift`) | met |
 | hold at SS, TT and FF, both modes | 8 ps uncertainty; project margin +6 ps at FF | +7.4 FF, +14.6 TT, +18.9 SS | +7.5 FF, +19.1 TT, +28.9 SS | met |
 | AXI4-Lite clock | 1,883 ps, asynchronous | met | met | met |
@@ -53,36 +59,33 @@ it is not yet release 1.1.
 | ECO rounds | route without a hand-kept pin list | one attempt (with the list) | two rounds, each in one attempt, pins found by the round | met |
 | hand-off views | committed views equal the built ones | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 | met |
 | Liberty views against the flat block | within 3 ps at every port (`make view-check`) | within 0.3 ps | within 0.4 ps at all 533 ports | met |
-| DRC and LVS | no marker beyond a stock block's | passed, on samples | passed, on the command's draw of 62 of 308 windows | met, on samples |
-| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS with `--record`, 29 passed; release run not made | open |
+| DRC and LVS | no marker beyond a stock block's | passed, on samples | passed, on 13 draws of 62 of 308 windows | met, on samples |
+| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | met |
 
-Four checks were not applicable in both runs, for the reasons that the
-command printed: frozen, antenna (the kit has no antenna rules), levels and
-faults, and record in the run that wrote the file. The locked cell count of
-100,000 is a ceiling that the size check reads at 1.5 times, while the block
-is designed to the requirements' estimate of about 50,000 cells.
+Four checks were not applicable in both release runs, for the reasons that
+the command printed: frozen, antenna (the kit has no antenna rules), levels
+and faults. The locked cell count of 100,000 is a ceiling that the size check
+reads at 1.5 times, while the block is designed to the requirements' estimate
+of about 50,000 cells.
 
 ## State
 
-Release 1.0 is signed off with SIGNOFF PASS and stays the signed-off
-release. The power recovery is built and its record run passes every check,
-with standard-cell power at 20.98 mW against the goal of 21.4 mW. Open for
-release 1.1: one `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of this commit in an empty build folder (about 2.5 hours), and the
-README then naming release 1.1. The list of open items (tb/pending) is
-empty.
+Release 1.1 (commit 2442909) is signed off with SIGNOFF PASS from an empty
+build folder, and every target of release 1.0 is still met, with standard-cell
+power at 20.98 mW against the goal of 21.4 mW. The list of open items
+(tb/pending) is empty. What stays open is in the weak points below.
 
 The release commits of 1.0 and the notes behind the weak points are in
-[History of release 1.0](runs/history.rst).
+[History of release 1.0](runs/history.rst); the power recovery and its
+release run are in record "Power recovery".
 
 ## Weak points
 
-- The power recovery's figures come from a record run on a layout that was built in two build folders from the same files (the tree and the routing in one, the ECO rounds in the other, after a second ECO round was added), not from one run from empty. Its release run will rebuild it in one.
-- The mutant check of run "power recovery" passed 29 of 30 and 20 of 20; the survivor (bit 15 of the command queue's entry 1, `ctu_y[1]`, stuck at 0) needs a command through that entry whose search window crosses the picture's bottom in a CTU row with that bit set. The bench is locked for the power job, so no better test was added; no seed of the `random` run from 1 to 80 caught it.
+- The mutant check of run "release 1.1" passed 29 of 30 and 20 of 20; the survivor (bit 15 of the command queue's entry 1, `ctu_y[1]`, stuck at 0) needs a command through that entry whose search window crosses the picture's bottom in a CTU row with that bit set. The bench is locked for the power job, so no better test was added; no seed of the `random` run from 1 to 80 caught it.
 - The port registers of `clk` lie within 42.5 ps of the mean at SS against 47.1 ps (release 1.0: 17.6 ps). The new gates put 601 registers behind a gate, and the earliest port register is in the register copy.
 - The downsizing runs on the global route's parasitics, ahead of detailed routing, not on the routed database; it left 200 nets over the slew limit for the ECO rounds, which needed two rounds to reach +21.2 ps of setup at SS.
 - The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took.
-- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and fifteen draws passed on this layout (the draw without a seed in every sign-off run since run "views", and seeds 1 to 14). The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
+- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on the layout of release 1.1 (the draw without a seed in runs "power recovery" and "release 1.1", and seeds 1 to 12), as fifteen did on release 1.0's. The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
 - Equivalence and the RTL comparison run with `scan_en` at 0 only and do not compare `scan_out`.
