@@ -2,6 +2,7 @@ PROJECT_ROOT := $(abspath .)
 SHELL := /bin/bash
 include flow/flow.mk
 include flow/scan.mk
+include flow/eco/eco.mk
 
 SIGNOFF = signoff run signoff/gyongyos_ibc.toml
 SIGNOFF_CORES ?= 4
@@ -12,7 +13,7 @@ PYTEST = python3 -m pytest -q
 # CONTINUOUS INTEGRATION
 test: ci
 
-ci: signoff-fast model-test flow-ci
+ci: signoff-fast model-test flow-ci eco-ci
 
 signoff-fast:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-fast
@@ -76,7 +77,8 @@ check-bitslice-bad: $(FLOW_DIR)/3_place.odb tests/cases/bitslice_moved.tcl
 
 # SIGN-OFF
 # Rebuilds the flow to GDS and the hand-off views, runs the project's own checks on the final
-# layout, then the sign-off command with every check.
+# layout, then the sign-off command with every check, for release 1.1 and then for the ECO of
+# release 1.2 (flow/eco/eco.mk).
 .PHONY: signoff own-checks
 own-checks: $(FLOW_DIR)/6_final.odb handoff
 	python3 scripts/check_vt.py $(FLOW_DIR)/6_final.v
@@ -92,6 +94,7 @@ own-checks: $(FLOW_DIR)/6_final.odb handoff
 SIGNOFF_FLAGS ?=
 signoff: gds handoff own-checks
 	$(SIGNOFF) -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/gyongyos_ibc
+	$(MAKE) --no-print-directory eco-signoff
 
 # The notch script must refuse an abstract without a notch obstruction.
 lef-notch-bad:
@@ -224,14 +227,16 @@ power-estimate:
 .PHONY: view-check view-check-bad
 VIEW_FLOW ?= $(FLOW_DIR)
 VIEW_HANDOFF ?= $(HANDOFF_DIR)
-VIEW_LEFS = --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --block-lef views/gyongyos_ibc.lef
+VIEW_BLOCK_LEF ?= views/gyongyos_ibc.lef
+VIEW_OUT ?= build/view_check
+VIEW_LEFS = --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --block-lef $(VIEW_BLOCK_LEF)
 VIEW_ENV = env SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
   FAST_LIB_FILES="$(call flow_orfs_value,FAST_LIB_FILES)"
 VIEW_LIBS ?= views
 view-check:
 	$(VIEW_ENV) python3 scripts/view_check.py --odb $(VIEW_FLOW)/6_final.odb --spef $(VIEW_HANDOFF)/gyongyos_ibc.spef \
 	  --netlist $(VIEW_HANDOFF)/gyongyos_ibc.v --lib $(VIEW_LIBS)/gyongyos_ibc_CORNER.lib \
-	  --min-lib $(VIEW_LIBS)/gyongyos_ibc_CORNER_min.lib $(VIEW_LEFS) --out build/view_check
+	  --min-lib $(VIEW_LIBS)/gyongyos_ibc_CORNER_min.lib $(VIEW_LEFS) --out $(VIEW_OUT)
 
 view-check-bad:
 	@mkdir -p build/view_check_bad

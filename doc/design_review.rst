@@ -4,7 +4,9 @@ gyongyos-ibc design review
 The plan was reviewed against the requirements before design work began.
 Each finding below was worked as a concrete case, and the plan was fixed. A
 second review of the plan added S1 to S3, the timing of the routed block
-added I1, and a review of the clock gates added for power added P1 to P3. The table keeps the failing case,
+added I1, a review of the clock gates added for power added P1 to P3, and a
+review of release 1.2's search load register (``STAT_LOAD``), which read the
+requirements, the plan and the changed specification only, added L1 to L12. The table keeps the failing case,
 its severity, the fix, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -196,3 +198,93 @@ Bench runs are named by their ``+test`` plusarg.
        corner, and the port budgets of ``cmd_*`` hold for them.
      - sign-off's ``slack`` (gating items) and ``sdc`` of run "power
        recovery"
+   * - L1
+     - A core reset early in a handshake round, before the AXI4-Lite side
+       has answered, while the text let the status hold register follow
+       the counts with ``req`` low: the reset clears the counts 0.47 ns
+       before the AXI4-Lite side captures the 80 bits, so ``STAT_LOAD``
+       could take a mix of old and new bits in reset.
+     - serious
+     - None in the design: the status hold register was already loaded
+       only in the cycle that raises ``req`` and cleared by neither reset.
+       The specification now says so ("Configuration copy").
+     - ``core_reset``, ``both_resets``: ``STAT_LOAD`` read in the first
+       ``axil_clk`` cycle after each core reset and compared with the
+       figures of the 48 cycles before it; sign-off's ``crossings``
+   * - L2
+     - Two CTU starts 10 cycles apart (a one-block CTU at a 4 by 1 window):
+       a read 1.5 cycles after the second start returns the figures from
+       two changes back, which the text did not allow. The status lag is
+       4 to 23 cycles, not one round.
+     - minor
+     - One rule, given once in the interface: a read returns the figures
+       as they stood in one of the 48 ``clk`` cycles before it.
+     - ``load`` (one-block CTUs at 4 by 1), every STAT_LOAD read of the
+       bench against the allowed set, the model's LOAD check
+   * - L3
+     - After a long AXI4-Lite reset, the first capture brings figures that
+       the core held when the reset began, two CTUs back, and the text gave
+       no outcome for such a read.
+     - minor
+     - The interface gives the outcomes around each reset, and a fixed
+       outcome only 48 cycles after the end of any reset.
+     - ``axil_reset``, ``both_resets`` (reads after each reset against the
+       allowed set)
+   * - L4
+     - "Read zero after a core reset once a round has completed" is false
+       for ``STAT_DROPS``, whose count moves at once after a reset.
+     - minor
+     - The counts and figures restart from zero at a core reset, and the
+       first round carries them as they stand then.
+     - ``core_reset`` (drop counts read back after each reset)
+   * - L5
+     - With both resets and the core reset ending last, a read in the first
+       cycle after the core reset returns 0, not the figures from before.
+     - editorial
+     - The first-cycle outcome is given for a core reset alone; after both
+       resets ``STAT_LOAD`` reads 0.
+     - ``both_resets``
+   * - L6
+     - "Held for a reconstructed row" did not say whether dropped rows
+       count, though they occupy their bank and hold reads.
+     - editorial
+     - Held counts rows written or dropped, in the specification and the
+       register text.
+     - ``load`` (stale rows saturate held)
+   * - L7
+     - A tag that repeats (a jump by four) starts no CTU, so two CTUs'
+       figures are taken together.
+     - editorial
+     - Stated under "Search load".
+     - the model's unit tests
+   * - L8
+     - The reset runs did not read ``STAT_LOAD``, and no run had a one-block
+       CTU, two starts within a round or saturation.
+     - minor
+     - The patched bench reads it in the first cycle after every reset and
+       after every CTU start, and ``load`` adds the directed cases.
+     - ``load``, ``workload``, ``random``, the three reset runs
+   * - L9
+     - The change was missing from the record of RTL changes, with no word
+       on the new registers' clock gates and scan chains.
+     - editorial
+     - "RTL freeze" and "Clock gating and scan" list them.
+     - reading; the scan shift simulation of the ECO's database
+   * - L10
+     - Firmware could not tell that a reading of 0 means no complete CTU
+       since the core reset.
+     - editorial
+     - The interface says so, and that busy minus held gives the reads.
+     - reading
+   * - L11
+     - "Worst case 24,064 cycles a CTU" is an average over CTUs; one CTU can
+       see more holds.
+     - editorial
+     - "Throughput" says so.
+     - reading
+   * - L12
+     - The text gave the round as 16 or 17 cycles while the reset phase
+       table lists rounds of 15.
+     - editorial
+     - 15 to 17 cycles in both documents.
+     - reading

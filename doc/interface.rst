@@ -303,8 +303,8 @@ Registers are 32 bits wide at byte addresses, ``axil_awaddr[1:0]`` and
    * - 0x00
      - ``ID``
      - RO
-     - 31:16 0x1BC0, 15:8 version 0x01, 7:0 ``LANES``
-     - 0x1BC0_01nn
+     - 31:16 0x1BC0, 15:8 version 0x02, 7:0 ``LANES``
+     - 0x1BC0_02nn
    * - 0x04
      - ``MODE``
      - RW
@@ -346,10 +346,46 @@ Registers are 32 bits wide at byte addresses, ``axil_awaddr[1:0]`` and
      - 15:0 rows dropped for their tag, 31:16 original CTUs discarded (both
        wrap)
      - 0
+   * - 0x24
+     - ``STAT_LOAD``
+     - RO
+     - 15:0 cycles of the last complete CTU with a block's reads in
+       progress, 31:16 those of them with the read held for a reconstructed
+       row (both stop at 0xFFFF)
+     - 0
 
 A register written mid-CTU takes effect at the next CTU start. The status
-registers lag the core's counts by one handshake round (16 or 17 ``clk``
-cycles at the specified clock periods, as the bench's reset runs measure).
+registers lag the core by up to 48 ``clk`` cycles, as given below.
+
+``STAT_LOAD`` gives the search load of the last complete CTU, as the
+specification defines it under "Search load". Held cycles count rows that
+are dropped as well as rows that are written, since both occupy their bank.
+The figures are taken at the next CTU start, so with a CTU every 24,000
+cycles or so the register holds one CTU's figures for the whole of the next.
+A real CTU has at least 8 busy cycles, so busy reads 0 only while no CTU has
+completed since the core reset. Below saturation, busy minus held is the
+CTU's blocks times ``G * (WIN_H + 7)``.
+
+A read of a status register returns the core's counts and figures as they
+stood in one of the 48 ``clk`` cycles before the edge that accepts its
+address. Its outcome is therefore fixed when they held still over those 48
+cycles and neither domain was in reset in them. Around a reset the outcomes
+are these:
+
+- after an AXI4-Lite reset, a read in its first ``axil_clk`` cycle returns 0,
+  and one in the next 48 ``clk`` cycles returns 0 or values that the core
+  held since the reset began or in the 48 cycles before it;
+- after a core reset alone, a read in the first ``axil_clk`` cycle that
+  begins after the core leaves reset returns values that the core held in
+  the 48 ``clk`` cycles before it entered reset, since the status registers
+  are frozen while the core is in reset, and one in the next 48 ``clk``
+  cycles returns those or the restarted ones;
+- after both resets, ``STAT_LOAD`` reads 0 until the figures of a complete
+  CTU arrive.
+
+Release 1.1 reads version 0x01
+in ``ID`` and answers a read or write of 0x24 with SLVERR, the read with
+zero. Release 1.2 answers both with OKAY and ignores the write.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -425,9 +461,20 @@ dropped and the drop count advances once a ``clk`` cycle, and reads
 the step between two successive values read is one round in ``clk`` cycles.
 The run fails if it sees fewer than eight rounds, a round under 8 ``clk``
 cycles, or a round longer than its sweep. At the specified periods the runs
-measured 16 to 17 ``clk`` cycles (8 or 9 ``axil_clk`` cycles) over 21 or 22
+measured 15 to 17 ``clk`` cycles (8 or 9 ``axil_clk`` cycles) over 21 or 22
 rounds each. A copy of the bench with the sweeps set to 12 ``clk`` and 6
 ``axil_clk`` cycles failed all three runs on that check.
+From release 1.2 the bench checks ``STAT_LOAD`` against its scoreboard in
+every run: each read whose outcome is fixed must return the figures exactly,
+every other read one of the values that the rule under "Registers" allows,
+and every CTU's figures must be read back once. A run named ``load`` adds
+the directed cases: a CTU of one block, a tag jump, a CTU start in the cycle
+after the previous block's last read, both figures saturated (two blocks at
+the largest window and 65,600 dropped rows on a needed bank), and a command
+through the second entry of the command queue whose window crosses the
+picture's bottom edge in a CTU row with ``ctu_y[1]`` set, which catches that
+bit stuck at 0 (a mutant that release 1.1's bench let through).
+
 A random start state is made by random inputs with the reset released before
 the first reset. In the RTL runs the registers start from the simulator's
 initial values, and only sign-off's gate-level simulation starts every run
@@ -461,17 +508,21 @@ from random register contents as well.
        reset, after the five resets between sessions and the last of the
        sweep (``core_reset``) and after each of the 17 rounds
        (``both_resets``)
-     - ``axil_reset``: a read of ``WIN_SIZE`` (after each of the 16 resets)
-       or ``MODE`` (after the first) in the first ``axil_clk`` cycle out of
-       reset, expecting the default; after each of the 16 resets a write in
-       that same cycle moves one register (``MODE``, ``WIN_POS``,
-       ``WIN_SIZE``, ``PIC_SIZE``, ``TILE_COL0``, ``TILE_COL1`` in turn)
-       away from its default, answers OKAY and reads back, and the defaults
-       are written again before the next CTU; ``both_resets``: a read and a
-       write of ``MODE`` in that cycle (the write writes the default, so the
-       CTU that follows takes the defaults from either copy). All three
-       channels must be ready in that cycle, and the bench fails if the
-       access is placed in any other cycle.
+     - ``axil_reset``: a read of ``STAT_LOAD`` in the first ``axil_clk``
+       cycle out of reset, expecting 0, with ``WIN_SIZE`` or ``MODE`` read
+       back at their defaults in the next access; after each of the 16
+       resets a write in that same cycle moves one register (``MODE``,
+       ``WIN_POS``, ``WIN_SIZE``, ``PIC_SIZE``, ``TILE_COL0``,
+       ``TILE_COL1`` in turn) away from its default, answers OKAY and reads
+       back, and the defaults are written again before the next CTU;
+       ``both_resets``: a read of ``STAT_LOAD`` and a write of ``MODE`` in
+       that cycle (the write writes the default, so the CTU that follows
+       takes the defaults from either copy); ``core_reset``: a read of
+       ``STAT_LOAD`` in the first ``axil_clk`` cycle after each of its 40
+       core resets, against the figures of the 48 cycles before the reset.
+       All three channels must be ready in that cycle, and the bench fails
+       if the access is placed in any other cycle. Release 1.1's bench read
+       ``WIN_SIZE`` or ``MODE`` in that cycle instead.
    * - minimum length alone
      - ``core_reset``: every reset but the long one is 8 cycles
      - ``axil_reset``: the first reset and the 8 even-numbered rounds are
@@ -491,7 +542,7 @@ from random register contents as well.
    * - in each cycle of a transfer between the clocks
      - ``core_reset``: 32 resets of 8 cycles, each one cycle later after
        the first register copy that followed the previous reset (the rise
-       of ``cmd_ready``), against a handshake round measured at 16 or 17
+       of ``cmd_ready``), against a handshake round measured at 15 to 17
        ``clk`` cycles, then a CTU on the kept copy
      - ``axil_reset``: the 16 resets fall one ``axil_clk`` cycle later in
        each round after the end of the previous reset, the port falling in
@@ -513,7 +564,8 @@ cycle that raises ``req`` (the core's round, ``clk`` cycles) or that loads
 the hold register (the AXI4-Lite round, ``axil_clk`` cycles). It fails
 unless every position from 1 to the round's length, the length that the
 run's rounds without a reset have most often, was hit by a reset of the
-swept domain. On the bench of this commit:
+swept domain. On release 1.2's bench (the patched copy), whose runs are
+longer than release 1.1's by the ``STAT_LOAD`` reads:
 
 .. list-table::
    :header-rows: 1
@@ -526,17 +578,17 @@ swept domain. On the bench of this commit:
    * - ``core_reset``
      - ``rst_n``
      - 40
-     - 16 ``clk`` cycles (456; 19 of 15, 5 of 17)
+     - 16 ``clk`` cycles (610; 17 of 15, 6 of 17)
      - 1 to 16, each 1 to 4 times
    * - ``axil_reset``
      - ``axil_rst_n``
      - 17
-     - 8 ``axil_clk`` cycles (1,264)
+     - 8 ``axil_clk`` cycles (1,266)
      - 1 to 8, each 1 to 3 times
    * - ``both_resets``
      - ``rst_n``
      - 18
-     - 16 ``clk`` cycles (1,793; 16 of 17)
+     - 16 ``clk`` cycles (1,810; 16 of 17)
      - 1 to 16, each once or twice
    * - ``both_resets``
      - ``axil_rst_n``

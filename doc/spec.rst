@@ -220,12 +220,46 @@ Throughput
 
 At the default window (64 by 16) with four lanes a block has 16 groups of 23
 reads, 368 cycles, and a CTU 23,552 cycles. Each of the CTU's 512
-reconstructed rows can hold one read, so the worst case is 24,064 cycles a
-CTU. The load of the next block (17 cycles) and the result queue are hidden
+reconstructed rows can hold one read, so over many CTUs the worst case is
+24,064 cycles a CTU. One CTU can see more holds, from the previous CTU's last
+rows and from dropped rows, which hold reads as well. The load of the next block (17 cycles) and the result queue are hidden
 behind the current block's reads when the commands and the originals are
 ahead of the search. That leaves 1,936 cycles a CTU of margin under the
 26,000 of the requirements. At 26,000 cycles a CTU and 1.0625 GHz an instance
 handles 40,865 CTUs a second, against 30,600 for 1080p60.
+
+Search load
+~~~~~~~~~~~
+
+Release 1.2 reports how long each CTU kept the reads busy, so that the
+encoder's firmware can size each instance's window (``WIN_SIZE``) from the
+load that the instance sees. Release 1.1 has no such figure.
+
+A block's reads are **in progress** in every cycle from S_k to E_k, both
+included, held cycles too. For each CTU the core counts two figures:
+
+- busy: the cycles in which one of the CTU's blocks has its reads in progress.
+  Blocks never read at once, so this is the sum of ``E_k - S_k + 1`` over the
+  CTU's blocks.
+- held: those of the busy cycles in which the read was held because a row
+  accepted two cycles before, written or dropped, occupies one of its needed
+  banks. For each block this is ``E_k - S_k + 1 - G * (WIN_H + 7)``.
+
+Each figure stops at 0xFFFF. The largest window (128 by 64) takes 2,272
+reads a block and 145,408 a CTU with four lanes, so busy saturates there.
+
+A CTU's figures are taken in cycle S of the next CTU's first block, whether
+its tag follows or jumps, and are kept until the CTU start after that. A
+command with the current tag continues the current CTU, so two CTUs in a row
+with the same tag (a jump by four) give their figures together. A CTU
+start in the cycle after the previous block's last read (S = E_{k-1} + 1)
+leaves cycle E_{k-1} with the CTU that ends. A CTU is complete only once the
+next one starts, so the last CTU of a stream has its figures taken at the
+following CTU start. A core reset clears the counts and the figures: both
+read 0 up to and including the first CTU start after it, which has no
+complete CTU before it, and a CTU cut short by the reset gives no figures.
+The figures reach ``STAT_LOAD`` with the status counts, one handshake round
+behind (see "Configuration copy").
 
 Search order and tie-break
 --------------------------
@@ -418,7 +452,7 @@ handshake that the core starts:
 
 The hold register is loaded only at step 2 and is not cleared by either
 reset, so a shadow copy is always all old or all new. The handshake runs
-continuously: at the specified clock periods a round takes 16 or 17 ``clk``
+continuously: at the specified clock periods a round takes 15 to 17 ``clk``
 cycles (8 or 9 ``axil_clk`` cycles), as the bench's reset runs measure. Both ends reset to idle.
 After a core reset the core waits for ``ack`` to be low before step 1.
 
@@ -437,9 +471,16 @@ takes the defaults.
 A core reset alone empties the core and keeps the register file. The core
 then takes a fresh copy before it accepts a command.
 
-The status registers follow the core's counts with a delay of one handshake
-round. They are frozen while the core is in reset and read zero after a core
-reset once a round has completed.
+The status hold register is loaded only in the cycle that raises ``req`` and
+is cleared by neither reset, as the configuration hold register. A round cut
+short by a core reset is therefore answered with the copy taken before the
+reset, and the status registers (the counts and the search load figures)
+never take a value that the core did not hold. They follow the core with a
+lag of at most 48 ``clk`` cycles (a round of 15 to 17 cycles, the
+synchronizers and the capture), are frozen while the core is in reset, and
+after a core reset the first round carries the counts and figures as they
+stand then, restarted from zero. The outcome of a read is given in the
+interface document, with the register map.
 
 Crossing structure
 ~~~~~~~~~~~~~~~~~~
@@ -564,7 +605,10 @@ change:
 - each of the five partitions' running best, on a valid min-tree row that is
   the block's first row or has a cost below the partition's best;
 - the three status counts, in reset or on a result leaving, a row dropped or
-  a CTU discarded.
+  a CTU discarded;
+- the two search load counts, in reset, at a CTU start or while a block's
+  reads are in progress, and the search load figures, in reset or at a CTU
+  start (release 1.2).
 
 In every other cycle the register's next value equals its value, so the
 cycle behaviour is that of the ungated RTL.
@@ -574,7 +618,9 @@ chains invert). There are eight chains: chains 0 to 6 in the ``clk`` domain
 and chain 7 in the ``axil_clk`` domain, so no chain needs a lockup latch.
 Flops are swapped for scan flops by an odb script after the floorplan and
 stitched by location after global placement. No chain ends on a
-synchronizer's first stage. In the sign-off modes, ``shift`` runs both clocks
+synchronizer's first stage. The registers that release 1.2 adds join the
+chains beside them, the ``clk`` ones one chain of 0 to 6 and the status
+registers of ``axil_clk`` chain 7. In the sign-off modes, ``shift`` runs both clocks
 at 10 ns with ``scan_en`` and ``scan_mode`` at 1 by case analysis, and
 ``func`` holds both at 0. The flow times one SDC with both left free, since
 OpenSTA passes no edge through an ICG whose enable is held at 1 and shift-mode
@@ -659,3 +705,11 @@ in under 1% of the cycles, and took 0.70 mW in sign-off's power report.
 They gained the clock gates listed under "Clock gating and scan" (review
 finding P1). The cycle behaviour is unchanged, and the outline is still that
 of the freeze.
+
+Release 1.2 adds ``STAT_LOAD`` (see "Search load"), which the encoder's
+firmware asked for to size each instance's window. It adds two load counts
+and two figures (64 registers) with their clock gates, 32 bits of the status
+hold and status registers, the decode of 0x24 and version 0x02 in ``ID``.
+Release 1.1's RTL and testbench stay as they are. The change is a patch
+that make applies to a copy, and it is built as an ECO on release 1.1's
+routed database (record "Release 1.2: STAT_LOAD as an ECO").
