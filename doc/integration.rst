@@ -46,8 +46,8 @@ Release 1.2 is built as an ECO on release 1.1's layout. ``make eco`` writes
 its views into ``build/eco/handoff/`` in the same form, and the abstract and
 the Liberty models are committed under ``eco/views/`` (release 1.1's stay in
 ``views/``). Its pins, pin order, outline and port budgets are release
-1.1's, so a top that reads release 1.1's abstract places release 1.2's GDS
-unchanged. The timing models differ in the AXI4-Lite read data, whose
+1.1's. The abstract's obstructions follow the wires that the ECO routed
+again, and the timing models differ most in the AXI4-Lite read data, whose
 decode the ECO rebuilt.
 
 Each Liberty model is written by its own OpenROAD process with one corner's

@@ -288,3 +288,13 @@ clocks and estimated wires.
      - 0 beyond the stock rules in each draw
      -
      - Power recovery
+   * - release 1.2 ECO record
+     - a5fe97e (ECO on the final database of run "release 1.1")
+     - ECO to GDS and views, sign-off with --record: 27 passed, frozen, goals and electrical failed
+     - +19.5
+     - 0
+     - +8.2
+     - 0
+     - 0 beyond the stock rules
+     - 8,471
+     - Release 1.2: STAT_LOAD as an ECO

@@ -102,7 +102,15 @@ class Patch:
                 fail(f"no port {point[1]}")
             if bterm.getNet() is None:
                 fail(f"port {point[1]} has no net")
-            return bterm.getNet()
+            # An input that the flow buffered is read behind its buffers, as the start's logic
+            # reads it (sign-off's port_buffers failed 8 ports that the patch read directly).
+            net = bterm.getNet()
+            for _ in range(8):
+                loads = [t for t in net.getITerms() if not t.isOutputSignal()]
+                if len(loads) != 1 or not re.match(r"^(BUF|HB)", loads[0].getInst().getMaster().getName()):
+                    break
+                net = self.output_net(loads[0].getInst(), "Y")
+            return net
         if kind == "cell":
             inst = self.block.findInst(escaped(point[1]))
             if inst is None:

@@ -32,35 +32,50 @@ SPEF differs only in its date, the views equal the committed ones byte for
 byte, and every item of the two sign-off reports is equal apart from run
 times, paths and the record check.
 
+Release 1.2 adds the read-only register `STAT_LOAD` (the search load of the
+last complete CTU) as an ECO on release 1.1's routed database, with release
+1.1's RTL, bench and flow scripts left as they are (record "Release 1.2:
+STAT_LOAD as an ECO"). It is not signed off yet. Its figures below are from
+run "release 1.2 ECO record": `make eco` at commit a5fe97e on release 1.1's
+final database (the build folder of run "release 1.1", copied), then the ECO's
+sign-off configuration with `--record` (runs/signoff/release-1.2-eco-record.txt).
+That run passed 27 checks and failed three, which the commit after it
+addresses but no run has yet confirmed on a rebuilt layout: `frozen` (8 start
+cells that the rounds resized were moved by a site, and the exceptions named
+no resized cell), the goal on moved cells (the same 8), and `electrical`
+port buffers (the patch read 8 input ports ahead of their buffers, and
+removed those buffers as dead). The release run from a clean checkout in an
+empty build folder has not been made.
+
 Release 1.0 is commit da0d4ad and stays buildable at its commit. Its figures
 are from run "release 1.0 with the reset phase check", a release run of the
 same kind.
 
-| target | limit | release 1.0 | release 1.1 | state |
-|---|---|---|---|---|
-| standard-cell power, TT, sustained workload | goal at most 21.4 mW (`power_mw` at most 69.4) | 23.39 mW (71.39) | 20.98 mW (68.96) | goal met |
-| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +51.2 ps (`func`), +113.9 ps (`shift`) | +21.2 ps (`func`), +57.8 ps (`shift`) | met |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty; project margin +6 ps at FF | +7.4 FF, +14.6 TT, +18.9 SS | +7.5 FF, +19.1 TT, +28.9 SS | met |
-| AXI4-Lite clock | 1,883 ps, asynchronous | met | met | met |
-| port-register skew at SS (`clk`) | 5% of the period, 47.1 ps | 17.6 ps | 42.5 ps | met |
-| clock-pin slew at TT | 60 ps | 31.4 ps | 42.5 ps | met |
-| signal slew | Liberty, 0.32 ns at SS | 0.277 ns | 0.304 ns | met |
-| throughput, default window | at most 26,000 cycles per CTU | 24,175 | 24,175 | met |
-| result latency after the last reference read | at most 19 cycles | 8 | 8 | met |
-| reconstructed row visible to the search | within 5 cycles | 3 | 3 | met |
-| SLVT share | at most 35% of cells | 17.86% | 13.44% of 58,838 | met |
-| utilization at start | 53% | 53.12% | 52.74% (the gated registers lost their feedback muxes) | met by the floorplan check |
-| size | about 50,000 cells, `LANES` 4 to 6 | 55,151 synthesized, 58,892 final | 54,233 synthesized, 58,838 final, `LANES` = 4 | met |
-| outline | die at most 29,423 um2 (locked goal) | 216.216 x 136.080 um, notched | the same | met |
-| signal routing | M1 to M7 | 0 opens, 0 shorts | 0 opens, 0 shorts, 416,623 um | met |
-| static IR drop, fed at the M9 strap ends | 3% per rail | 1.74% VDD, 1.56% VSS | 1.66% VDD, 1.51% VSS | met |
-| bit-slice registers at their slots | every one | 5,314 of 5,314 | 5,314 of 5,314 | met |
-| scan | every chain shifts | 8 chains | 8 chains | met |
-| ECO rounds | route without a hand-kept pin list | one attempt (with the list) | two rounds, each in one attempt, pins found by the round | met |
-| hand-off views | committed views equal the built ones | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 | met |
-| Liberty views against the flat block | within 3 ps at every port (`make view-check`) | within 0.3 ps | within 0.4 ps at all 533 ports | met |
-| DRC and LVS | no marker beyond a stock block's | passed, on samples | passed, on 13 draws of 62 of 308 windows | met, on samples |
-| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | met |
+| target | limit | release 1.0 | release 1.1 | release 1.2 (ECO record) | state |
+|---|---|---|---|---|---|
+| standard-cell power, TT, sustained workload | goal at most 21.4 mW (`power_mw` at most 69.4) | 23.39 mW (71.39) | 20.98 mW (68.96) | 21.08 mW (69.06) | goal met |
+| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +51.2 ps (`func`), +113.9 ps (`shift`) | +21.2 ps (`func`), +57.8 ps (`shift`) | +19.5 ps (`func`), +15.9 ps (`shift`) | met |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty; project margin +6 ps at FF | +7.4 FF, +14.6 TT, +18.9 SS | +7.5 FF, +19.1 TT, +28.9 SS | +8.2 FF, +18.4 TT, +23.8 SS | met |
+| AXI4-Lite clock | 1,883 ps, asynchronous | met | met | met | met |
+| port-register skew at SS (`clk`) | 5% of the period, 47.1 ps | 17.6 ps | 42.5 ps | 42.9 ps | met |
+| clock-pin slew at TT | 60 ps | 31.4 ps | 42.5 ps | 42.5 ps | met |
+| signal slew | Liberty, 0.32 ns at SS | 0.277 ns | 0.304 ns | 0.305 ns | met |
+| throughput, default window | at most 26,000 cycles per CTU | 24,175 | 24,175 | 24,175 | met |
+| result latency after the last reference read | at most 19 cycles | 8 | 8 | 8 | met |
+| reconstructed row visible to the search | within 5 cycles | 3 | 3 | 3 | met |
+| SLVT share | at most 35% of cells | 17.86% | 13.44% of 58,838 | 13.54% of 59,303 | met |
+| utilization at start | 53% | 53.12% | 52.74% (the gated registers lost their feedback muxes) | 52.23% (patched synthesis, floorplan check) | met by the floorplan check |
+| size | about 50,000 cells, `LANES` 4 to 6 | 55,151 synthesized, 58,892 final | 54,233 synthesized, 58,838 final, `LANES` = 4 | 52,953 synthesized (patched RTL), 59,303 final, 632 added by the ECO | met |
+| outline | die at most 29,423 um2 (locked goal) | 216.216 x 136.080 um, notched | the same | the same | met |
+| signal routing | M1 to M7 | 0 opens, 0 shorts | 0 opens, 0 shorts, 416,623 um | 0 opens, 0 shorts, 425,241 um | met |
+| static IR drop, fed at the M9 strap ends | 3% per rail | 1.74% VDD, 1.56% VSS | 1.66% VDD, 1.51% VSS | 1.66% VDD, 1.51% VSS | met |
+| bit-slice registers at their slots | every one | 5,314 of 5,314 | 5,314 of 5,314 | 5,314 of 5,314 | met |
+| scan | every chain shifts | 8 chains | 8 chains | 8 chains, the 128 new registers in chains 3 and 7 | met |
+| ECO rounds | route without a hand-kept pin list | one attempt (with the list) | two rounds, each in one attempt, pins found by the round | patch round in one attempt, second round in two (DRT-1231 on a new register's SI) | met |
+| hand-off views | committed views equal the built ones | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 (eco/views/) | met |
+| Liberty views against the flat block | within 3 ps at every port (`make view-check`) | within 0.3 ps | within 0.4 ps at all 533 ports | within 0.4 ps | met |
+| DRC and LVS | no marker beyond a stock block's | passed, on samples | passed, on 13 draws of 62 of 308 windows | passed, on the draw without a seed | met, on samples |
+| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 27 passed, `frozen`, `goals` and `electrical` failed | met for 1.1, open for 1.2 |
 
 Four checks were not applicable in both release runs, for the reasons that
 the command printed: frozen, antenna (the kit has no antenna rules), levels
@@ -72,16 +87,32 @@ of about 50,000 cells.
 
 Release 1.1 (commit 2442909) is signed off with SIGNOFF PASS from an empty
 build folder, and every target of release 1.0 is still met, with standard-cell
-power at 20.98 mW against the goal of 21.4 mW. The list of open items
-(tb/pending) is empty. What stays open is in the weak points below.
+power at 20.98 mW against the goal of 21.4 mW. Its list of open items
+(tb/pending) is empty.
+
+Release 1.2 is open. Its patches, its ECO stages and its sign-off
+configuration (signoff/gyongyos_ibc_eco.toml) are in place, and the ECO
+record run met every target of release 1.1 with the project's margins, but
+sign-off failed `frozen`, a goal and `electrical` there (see above). The fixes
+are committed and unproven: the patch now reads buffered inputs behind their
+buffers, and the exceptions name the 8 resized cells that moved. Still to be
+done, in this order: `make eco` from the patch stage on, `make
+eco-frozen-except` and `make eco-views` for the rebuilt layout, the ECO
+configuration with `--record`, and one `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout in an empty build folder (release 1.1's flow, about
+3.5 hours, and the ECO, about 2 hours).
 
 The release commits of 1.0 and the notes behind the weak points are in
 [History of release 1.0](runs/history.rst); the power recovery and its
-release run are in record "Power recovery".
+release run are in record "Power recovery"; release 1.2 is in record
+"Release 1.2: STAT_LOAD as an ECO".
 
 ## Weak points
 
-- The mutant check of run "release 1.1" passed 29 of 30 and 20 of 20; the survivor (bit 15 of the command queue's entry 1, `ctu_y[1]`, stuck at 0) needs a command through that entry whose search window crosses the picture's bottom in a CTU row with that bit set. The bench is locked for the power job, so no better test was added; no seed of the `random` run from 1 to 80 caught it.
+- The mutant check of run "release 1.1" passed 29 of 30 and 20 of 20; the survivor (bit 15 of the command queue's entry 1, `ctu_y[1]`, stuck at 0) needs a command through that entry whose search window crosses the picture's bottom in a CTU row with that bit set. Release 1.1's bench stays as it is; release 1.2's patched bench has that case in its `edges` run, and the ECO configuration's mutant check caught 30 of 30 (the same mutant among them, caught by `edges`) and 20 of 20.
+- In release 1.2's bench, a mutant that drops the clear of the load figures in a core reset is not caught: the counts are cleared in the first cycle of a reset and taken into the figures while the gate is open, so the figures read 0 after any reset of two cycles or more either way. Only two core resets of the bench clear figures that are not 0, both in `core_reset`.
+- The ECO's cone step picks the changed registers by random simulation (2,048 patterns) of the two synthesized netlists; sign-off's `equiv` proves the final netlist against the patched one. The patch builds its own copy of the core reset's scan bypass (four gates from `scan_mode`) rather than reading the start's reset net, and its worst path before the second round ran from `scan_mode` into the load counts.
+- The make rule that runs release 1.1's ECO rounds again after DRT-1231 (flow/backend.mk) runs them again after any failure, since `grep | cut` returns `cut`'s status. The rule is release 1.1's and stays as it is; the patch round's own rule stops unless the router named a pin.
 - The port registers of `clk` lie within 42.5 ps of the mean at SS against 47.1 ps (release 1.0: 17.6 ps). The new gates put 601 registers behind a gate, and the earliest port register is in the register copy.
 - The downsizing runs on the global route's parasitics, ahead of detailed routing, not on the routed database; it left 200 nets over the slew limit for the ECO rounds, which needed two rounds to reach +21.2 ps of setup at SS.
 - The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took.
@@ -101,7 +132,8 @@ release run are in record "Power recovery".
 ## Commands
 
 - `make test`: the test command that CI runs (`.ci/run`): sign-off's lock,
-  design, bench, coverage and mutant checks, the model's tests, the
+  design, bench, coverage and mutant checks (and the ECO configuration's
+  lock, design and bench checks with the patched model's tests), the model's tests, the
   bench-log replay and the reset phase check, the flow through placement with the floorplan check and
   its failing case, the early sign-off run on the placed database, and the
   own checks that need no routed layout (Vt mix, four-state reset, scan,
@@ -117,6 +149,8 @@ release run are in record "Power recovery".
 - `make flat-top`: times four instances flat under a modelled chip clock tree at SS and FF against the block alone (`FLAT_HANDOFF`), and fails on a negative slack, an instance without its parasitics or an unknown SDC line. `make flat-top-bad` shows it failing on an instance read without its SPEF.
 - `make clock-report`: the insertion delay and skew of `clk` and `axil_clk` at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`). `make clock-report-bad` shows it failing on a missing SPEF and on a clock without registers.
 - `make signoff`: rebuilds to GDS and the views, runs the own checks on the final layout (Vt mix, four-state reset, bit-slice slots, scan shift, floorplan, feed points, view check) and then every sign-off check. `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars against that file in a separate run.
+- `make eco`: release 1.2 on top of release 1.1's final database: the patched copy of the RTL, bench, model and tests (`make eco-src`), the patched RTL's synthesis (`make eco-synth`), the cone and patch steps, the patch round and release 1.1's second round, then the final, GDS and hand-off stages in build/eco/. `make eco-signoff` adds the own checks on the ECO's layout and the ECO configuration's sign-off, which `make signoff` runs after release 1.1's. `make eco-views` copies the ECO's views into eco/views/, and `make eco-frozen-except` writes the configuration's [frozen] exceptions from the patch and the databases.
+- `make eco-ci`: the ECO configuration's lock, design and bench checks and the patched copy's model tests, part of `make test`.
 - `make power-table`: standard-cell power by group, unit and register clock from a sign-off run's power report and activity (`POWER_RUN`); `make power-table-bad` shows it failing on a report cut short.
 - `make power-estimate`: standard-cell power of a placed database (`POWER_ODB`) at TT with the workload's activity, to judge a change before routing.
 - `make power-sources`: writes the sign-off configuration's feed points from the final layout's DEF.
@@ -142,6 +176,7 @@ Python 3.11 with pytest and numpy.
 | constraints/ | SDC for the flow, and for the `func` and `shift` sign-off modes |
 | flow/ | synthesis settings, OpenROAD stage scripts, make rules |
 | scripts/ | own checks (floorplan, scan chains and shift, bit-slice slots, Vt mix, four-state reset, LEF notch, supply feed points, Liberty views, clock insertion, flat timing of four instances), the power table and the power estimate of a placed database |
-| signoff/ | the sign-off configuration and the locked limits |
+| signoff/ | the sign-off configurations of release 1.1 and of the ECO of release 1.2, and the locked limits |
+| eco/ | release 1.2's patches to the RTL, bench, model and tests, its design file and its hand-off views |
 | views/ | the hand-off LEF and the SS and FF Liberty models (latest and earliest paths), generated by `make handoff` and copied by `make views` |
 | runs/ | the table of runs, a record of each run that decided something, the history of release 1.0, the grid-trial harness |
