@@ -189,6 +189,11 @@ What failed on the way
   (flow/backend.mk), which the second round uses, has the same fault and is
   frozen.
 
+``make flat-top FLAT_HANDOFF=build/eco/handoff`` passed on the record run's
+views (runs/flat-top/release-1.2-eco-record.txt): between registers the four
+instances are within 0.3 ps of the block alone, and the ports' hold at FF is
++6.3 ps against +8.2 ps alone, at ``u_cfg_cdc/shadow[31]``'s scan input.
+
 Not run or not checked
 ----------------------
 
@@ -203,5 +208,5 @@ Not run or not checked
   signed-off release.
 - DRC ran on the default draw of windows only; no seeded draws were run on
   this layout.
-- Flat timing of four instances (``make flat-top``) was not run on release
-  1.2's views.
+- DRC, LVS and the rest ran on the record layout only, not on the layout
+  that the fixed patch will give.
