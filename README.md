@@ -87,8 +87,9 @@ of about 50,000 cells.
 
 Release 1.1 (commit 2442909) is signed off with SIGNOFF PASS from an empty
 build folder, and every target of release 1.0 is still met, with standard-cell
-power at 20.98 mW against the goal of 21.4 mW. Its list of open items
-(tb/pending) is empty.
+power at 20.98 mW against the goal of 21.4 mW. The list of open items
+(tb/pending) holds one row, release 1.2's port buffers below, and none of
+release 1.1's.
 
 Release 1.2 is open. Its patches, its ECO stages and its sign-off
 configuration (signoff/gyongyos_ibc_eco.toml) are in place, and the ECO
