@@ -339,7 +339,10 @@ instances timed flat under a modelled chip clock tree"):
 
 On the hand-off folder of run "power recovery" (runs/flat-top/power-recovery.txt)
 the same check passed with hold at FF of +6.2 ps at the top against +7.5 ps
-for the block alone, and setup at SS of +21.2 ps in both.
+for the block alone, and setup at SS of +21.2 ps in both. On release 1.2's views
+from run "release 1.2 ECO record 2" (runs/flat-top/release-1.2-eco-record-2.txt)
+it passed with hold at FF of +6.5 ps at the top against +8.7 ps alone, and
+setup at SS of +20.2 ps in both.
 
 A top should therefore time the ports from the neighbours' own registers
 (for the ``rec_*`` pins, the reconstruction unit's), where the common part

@@ -86,17 +86,44 @@ The stages are flow/eco/eco.mk's, after release 1.1's final database:
 #. The second round is release 1.1's own (flow/scripts/eco.tcl) from the
    first round's extracted wires, then the final, GDS and hand-off stages.
 
-The patch round legalized the 619 cells with a largest displacement of 16
-um, repaired with a 20 ps setup margin (9 cells resized, 2 hold buffers) and
-routed 4,858 nets again in one attempt (42 minutes of detailed routing).
-Extracted, it read -7.6 ps of setup at SS, on the patch's copy of the core
-reset's scan bypass into the load counts, and +6.1 ps of hold at FF. The
-second round (17 cells resized, 8 buffers, 3 hold buffers) stopped once on
-DRT-1231 at ``u_cfg_cdc/status_axil[17]$_SDFF_PP0_/SI``, a new register, and
-routed 715 nets in its second attempt.
+Two record runs were made. The first, run "release 1.2 ECO record",
+failed three sign-off checks, whose causes were fixed in the flow; the
+second, run "release 1.2 ECO record 2", rebuilt the ECO with the fixes and
+passed.
 
-Record run "release 1.2 ECO record" (commit a5fe97e's ECO stages on the final
-database of run "release 1.1", runs/signoff/release-1.2-eco-record.txt):
+Run "release 1.2 ECO record 2"
+------------------------------
+
+``make eco`` with commit 6a51c36's flow on release 1.1's final database (the
+build folder of run "release 1.1", copied), then ``make eco-frozen-except``
+and ``make eco-views`` for the rebuilt layout, the project's own checks
+(``make eco-own-checks``) and the ECO configuration with ``--record``
+(runs/signoff/release-1.2-eco-record-2.txt). The exceptions and views that
+it wrote, and tb/pending without the row of the port buffers, are in the
+commit that lands this record.
+
+The cone step found the same 130 new cells and 34 changed registers as in
+the first run. The patch added 619 cells and removed 161, and no patch gate
+sits on a port's net. The patch round legalized the 619 cells (largest
+displacement 16.5 um), found no setup miss at its 20 ps margin on estimated
+wires, inserted 2 hold buffers and routed 4,722 nets again in its first
+attempt (39 minutes of detailed routing on 4 threads, 26.1 GB at the peak).
+Extracted, it read +6.2 ps of setup at SS and +7.5 ps of hold at FF. The
+second round (8 buffers on 6 slew misses, 7 cells resized, 22 endpoints
+under its margin repaired, 1 hold buffer) routed 412 nets again in its first
+attempt; no round stopped on DRT-1231. ``make eco`` took 94 minutes.
+
+The first sign-off of this layout failed one item: ``electrical`` passed its
+port-buffer check, and the command then refused the pending row that still
+listed that miss ("nothing fails under the pending row ...: remove the
+row"). With the row removed, the ECO configuration's run ended in SIGNOFF
+PASS, 30 passed, with antenna, levels, faults and record not applicable, as
+in release 1.1's release run. ``frozen`` passed 6 of 6: pins, pin order,
+outline, placement (162 exceptions: 161 removed cells and the one resized
+start cell that moved, ``_51897_``) and the clock tree (140 exceptions: the
+patch's clock gates, leaf buffers and registers), with no exception left
+unmatched. The ECO's goals held: 630 cells added against at most 904, and
+moved minus resized -4 (1 moved, 5 resized) against at most 0.
 
 .. list-table::
    :header-rows: 1
@@ -104,36 +131,90 @@ database of run "release 1.1", runs/signoff/release-1.2-eco-record.txt):
    * - figure
      - release 1.1
      - release 1.2 ECO record
+     - release 1.2 ECO record 2
    * - setup at SS, ``func`` and ``shift``
      - +21.2, +57.8 ps
      - +19.5, +15.9 ps
+     - +20.2, +50.7 ps
    * - hold at FF, TT, SS
      - +7.5, +19.1, +28.9 ps
      - +8.2, +18.4, +23.8 ps
+     - +8.6, +20.3, +23.5 ps
    * - port-register skew of ``clk`` at SS
      - 42.5 ps
      - 42.9 ps
+     - 43.1 ps
    * - clock-pin slew at TT
      - 42.5 ps
      - 42.5 ps
+     - 42.5 ps
+   * - signal slew at SS
+     - 0.304 ns
+     - 0.305 ns
+     - 0.305 ns
    * - standard cells (``power_mw``)
      - 20.98 mW (68.96)
      - 21.08 mW (69.06)
+     - 21.08 mW (69.05)
    * - IR drop VDD, VSS
+     - 1.66%, 1.51%
      - 1.66%, 1.51%
      - 1.66%, 1.51%
    * - SLVT share
      - 13.44%
      - 13.54%
+     - 13.51%
    * - cells (final), cell area
      - 58,838, 8,391.6 um2
      - 59,303, 8,470.9 um2
+     - 59,307, 8,471.2 um2
    * - wire
      - 416,623 um
      - 425,241 um
-   * - ECO: added, removed, resized, moved, nets rerouted
+     - 424,902 um
+   * - ECO: added, removed, resized, moved, nets rerouted (``frozen``)
      -
      - 632, 167, 23, 8, 4,802
+     - 630, 161, 5, 1, 4,481
+   * - sign-off
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF FAIL, 27 passed
+     - SIGNOFF PASS, 30 passed
+
+Standard-cell power is from the power table of each run (scripts/power_table.py
+on the run's power report and final netlist): clock tree 4.02 mW, registers
+6.92 mW, combinational logic 9.85 mW in run "release 1.2 ECO record 2",
+against 3.96, 6.87 and 9.84 mW in release 1.1. The worst hold path at FF is
+new: ``u_cfg_cdc/shadow[72]`` into the scan input of ``u_result/status[33]``,
+one of the widened status registers, at +8.6 ps. The worst setup path at SS
+is release 1.1's (``u_seq/group_lambda[2]`` to ``u_seq/tag2_rate[9]``).
+The port-register skew of ``clk`` rose by 0.6 ps over release 1.1's, since
+the new leaf buffers load nets that also drive start leaves; it stays within
+its 47.1 ps.
+
+The project's own checks passed on the layout: Vt mix (13.51%), four-state
+reset, bit-slice slots (5,314 of 5,314), scan shift through all 8 chains
+(chain 3 1,214 flops, chain 7 405), the floorplan check, the feed points,
+the frozen exceptions against the databases and their failing case (one
+removed cell left out), the view check (every port within 0.3 ps of the flat
+block) and the reset phase check on the patched bench. ``mutants`` caught 30
+of 30 and 20 of 20.
+
+Run "release 1.2 ECO record"
+----------------------------
+
+The first run's patch round legalized the 619 cells with a largest
+displacement of 16 um, repaired with a 20 ps setup margin (9 cells resized, 2 hold buffers) and
+routed 4,858 nets again in one attempt (42 minutes of detailed routing).
+Extracted, it read -7.6 ps of setup at SS, on the patch's copy of the core
+reset's scan bypass into the load counts, and +6.1 ps of hold at FF. The
+second round (17 cells resized, 8 buffers, 3 hold buffers) stopped once on
+DRT-1231 at ``u_cfg_cdc/status_axil[17]$_SDFF_PP0_/SI``, a new register, and
+routed 715 nets in its second attempt.
+
+The run used commit a5fe97e's ECO stages on the final database of run
+"release 1.1" (runs/signoff/release-1.2-eco-record.txt); its figures are in
+the table above.
 
 ``shift`` mode lost setup margin (+57.8 to +15.9 ps), on paths that the
 rounds did not repair beyond their 20 ps margin. Standard-cell power rose by
@@ -165,8 +246,9 @@ bench. It failed three:
   patch read the port's own net and its sweep then removed the input
   buffers, whose only loads had been the old read decode. The patch now
   reads an input behind its buffers; on release 1.1's database it then
-  removes 161 cells and leaves no patch gate on a port net. The rounds have
-  not been run again with it.
+  removes 161 cells and leaves no patch gate on a port net. Run "release
+  1.2 ECO record 2" rebuilt the layout with both fixes, and its
+  ``frozen``, goals and ``electrical`` passed.
 
 What failed on the way
 ----------------------
@@ -189,10 +271,12 @@ What failed on the way
   (flow/backend.mk), which the second round uses, has the same fault and is
   frozen.
 
-``make flat-top FLAT_HANDOFF=build/eco/handoff`` passed on the record run's
-views (runs/flat-top/release-1.2-eco-record.txt): between registers the four
-instances are within 0.3 ps of the block alone, and the ports' hold at FF is
-+6.3 ps against +8.2 ps alone, at ``u_cfg_cdc/shadow[31]``'s scan input.
+``make flat-top FLAT_HANDOFF=build/eco/handoff`` passed on the views of run
+"release 1.2 ECO record 2" (runs/flat-top/release-1.2-eco-record-2.txt):
+between registers the four instances are within 0.4 ps of the block alone,
+and the ports' hold at FF is +6.5 ps against +8.7 ps alone, at
+``u_cfg_cdc/shadow[31]``'s scan input. On the first record run's views it
+had passed with +6.3 ps (runs/flat-top/release-1.2-eco-record.txt).
 
 Not run or not checked
 ----------------------

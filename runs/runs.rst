@@ -298,3 +298,13 @@ clocks and estimated wires.
      - 0 beyond the stock rules
      - 8,471
      - Release 1.2: STAT_LOAD as an ECO
+   * - release 1.2 ECO record 2
+     - 6a51c36 (ECO on the final database of run "release 1.1")
+     - ECO rebuilt from the patch stage with the port-buffer and exception fixes, to GDS and views, sign-off with --record: SIGNOFF PASS, 30 passed; power 69.05 mW
+     - +20.2
+     - 0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0 (router), DRC deck passed on the sampled windows
+     - 8,471
+     - Release 1.2: STAT_LOAD as an ECO

@@ -20,16 +20,17 @@ gyongyos_ibc_eco,bench_cycles,95957
 gyongyos_ibc_eco,bench_cycles_per_ctu,24175
 gyongyos_ibc_eco,bench_rec_visible_cycles,3
 gyongyos_ibc_eco,bench_result_latency_max,8
-gyongyos_ibc_eco,cell_area_um2,8470.89
+gyongyos_ibc_eco,cell_area_um2,8471.18
+gyongyos_ibc_eco,cells_moved_beyond_resized,-4
 gyongyos_ibc_eco,core_area_um2,27919.4
 gyongyos_ibc_eco,die_area_um2,29422.7
 gyongyos_ibc_eco,excepted_endpoints,2025
 gyongyos_ibc_eco,exceptions,11
-gyongyos_ibc_eco,hold_slack_ns,0.008154
+gyongyos_ibc_eco,hold_slack_ns,0.008647
 gyongyos_ibc_eco,max_delays_ns,0.941
 gyongyos_ibc_eco,period_ns,0.941
-gyongyos_ibc_eco,power_mw,69.0555
-gyongyos_ibc_eco,setup_slack_ns,0.015874
+gyongyos_ibc_eco,power_mw,69.0528
+gyongyos_ibc_eco,setup_slack_ns,0.020222
 gyongyos_ibc_eco,synth_cells,52953
 gyongyos_ibc_eco,timed_endpoints,35055
-gyongyos_ibc_eco,wire_length_um,425241
+gyongyos_ibc_eco,wire_length_um,424902

@@ -12,8 +12,9 @@ block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 
 Routed layout of release 1.1 (run "release 1.1", the same picture as run
 "power recovery"), cells only, with the power straps and signal wires hidden
-(release 1.0's is runs/images/final.png). The reconstruction banks run along the
-north edge and the original banks along the south edge, with the four lanes
+(release 1.0's is runs/images/final.png, and that of release 1.2's record run
+"release 1.2 ECO record 2" is runs/images/release-1.2-eco-record-2.png). The
+reconstruction banks run along the north edge and the original banks along the south edge, with the four lanes
 in bit-slice columns between them and the cost block in the east leg under
 the notch.
 
@@ -35,47 +36,48 @@ times, paths and the record check.
 Release 1.2 adds the read-only register `STAT_LOAD` (the search load of the
 last complete CTU) as an ECO on release 1.1's routed database, with release
 1.1's RTL, bench and flow scripts left as they are (record "Release 1.2:
-STAT_LOAD as an ECO"). It is not signed off yet. Its figures below are from
-run "release 1.2 ECO record": `make eco` at commit a5fe97e on release 1.1's
-final database (the build folder of run "release 1.1", copied), then the ECO's
-sign-off configuration with `--record` (runs/signoff/release-1.2-eco-record.txt).
-That run passed 27 checks and failed three, which the commit after it
-addresses but no run has yet confirmed on a rebuilt layout: `frozen` (8 start
-cells that the rounds resized were moved by a site, and the exceptions named
-no resized cell), the goal on moved cells (the same 8), and `electrical`
-port buffers (the patch read 8 input ports ahead of their buffers, and
-removed those buffers as dead). The release run from a clean checkout in an
-empty build folder has not been made.
+STAT_LOAD as an ECO"). It is not signed off yet: its release run from a clean
+checkout in an empty build folder has not been made. Its figures below are
+from record run "release 1.2 ECO record 2": `make eco` with commit 6a51c36's
+flow on release 1.1's final database (the build folder of run "release 1.1",
+copied), `make eco-frozen-except` and `make eco-views`, then the ECO's own
+checks and its sign-off configuration with `--record`, which ended in SIGNOFF
+PASS, 30 passed (runs/signoff/release-1.2-eco-record-2.txt). The exceptions,
+views and open items that it needs are those of the commit that landed the
+record. The first record run, "release 1.2 ECO record" (commit a5fe97e),
+failed `frozen`, a goal and `electrical` port buffers; the second rebuilt
+the layout with the fixes of both causes.
 
 Release 1.0 is commit da0d4ad and stays buildable at its commit. Its figures
 are from run "release 1.0 with the reset phase check", a release run of the
 same kind.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 (ECO record) | state |
+| target | limit | release 1.0 | release 1.1 | release 1.2 (ECO record 2) | state |
 |---|---|---|---|---|---|
-| standard-cell power, TT, sustained workload | goal at most 21.4 mW (`power_mw` at most 69.4) | 23.39 mW (71.39) | 20.98 mW (68.96) | 21.08 mW (69.06) | goal met |
-| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +51.2 ps (`func`), +113.9 ps (`shift`) | +21.2 ps (`func`), +57.8 ps (`shift`) | +19.5 ps (`func`), +15.9 ps (`shift`) | met |
-| hold at SS, TT and FF, both modes | 8 ps uncertainty; project margin +6 ps at FF | +7.4 FF, +14.6 TT, +18.9 SS | +7.5 FF, +19.1 TT, +28.9 SS | +8.2 FF, +18.4 TT, +23.8 SS | met |
+| standard-cell power, TT, sustained workload | goal at most 21.4 mW (`power_mw` at most 69.4) | 23.39 mW (71.39) | 20.98 mW (68.96) | 21.08 mW (69.05) | goal met |
+| core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +51.2 ps (`func`), +113.9 ps (`shift`) | +21.2 ps (`func`), +57.8 ps (`shift`) | +20.2 ps (`func`), +50.7 ps (`shift`) | met |
+| hold at SS, TT and FF, both modes | 8 ps uncertainty; project margin +6 ps at FF | +7.4 FF, +14.6 TT, +18.9 SS | +7.5 FF, +19.1 TT, +28.9 SS | +8.6 FF, +20.3 TT, +23.5 SS | met |
 | AXI4-Lite clock | 1,883 ps, asynchronous | met | met | met | met |
-| port-register skew at SS (`clk`) | 5% of the period, 47.1 ps | 17.6 ps | 42.5 ps | 42.9 ps | met |
+| port-register skew at SS (`clk`) | 5% of the period, 47.1 ps | 17.6 ps | 42.5 ps | 43.1 ps | met |
 | clock-pin slew at TT | 60 ps | 31.4 ps | 42.5 ps | 42.5 ps | met |
 | signal slew | Liberty, 0.32 ns at SS | 0.277 ns | 0.304 ns | 0.305 ns | met |
 | throughput, default window | at most 26,000 cycles per CTU | 24,175 | 24,175 | 24,175 | met |
 | result latency after the last reference read | at most 19 cycles | 8 | 8 | 8 | met |
 | reconstructed row visible to the search | within 5 cycles | 3 | 3 | 3 | met |
-| SLVT share | at most 35% of cells | 17.86% | 13.44% of 58,838 | 13.54% of 59,303 | met |
+| SLVT share | at most 35% of cells | 17.86% | 13.44% of 58,838 | 13.51% of 59,307 | met |
 | utilization at start | 53% | 53.12% | 52.74% (the gated registers lost their feedback muxes) | 52.23% (patched synthesis, floorplan check) | met by the floorplan check |
-| size | about 50,000 cells, `LANES` 4 to 6 | 55,151 synthesized, 58,892 final | 54,233 synthesized, 58,838 final, `LANES` = 4 | 52,953 synthesized (patched RTL), 59,303 final, 632 added by the ECO | met |
+| size | about 50,000 cells, `LANES` 4 to 6 | 55,151 synthesized, 58,892 final | 54,233 synthesized, 58,838 final, `LANES` = 4 | 52,953 synthesized (patched RTL), 59,307 final, 630 added by the ECO | met |
 | outline | die at most 29,423 um2 (locked goal) | 216.216 x 136.080 um, notched | the same | the same | met |
-| signal routing | M1 to M7 | 0 opens, 0 shorts | 0 opens, 0 shorts, 416,623 um | 0 opens, 0 shorts, 425,241 um | met |
+| signal routing | M1 to M7 | 0 opens, 0 shorts | 0 opens, 0 shorts, 416,623 um | 0 opens, 0 shorts, 424,902 um | met |
 | static IR drop, fed at the M9 strap ends | 3% per rail | 1.74% VDD, 1.56% VSS | 1.66% VDD, 1.51% VSS | 1.66% VDD, 1.51% VSS | met |
 | bit-slice registers at their slots | every one | 5,314 of 5,314 | 5,314 of 5,314 | 5,314 of 5,314 | met |
 | scan | every chain shifts | 8 chains | 8 chains | 8 chains, the 128 new registers in chains 3 and 7 | met |
-| ECO rounds | route without a hand-kept pin list | one attempt (with the list) | two rounds, each in one attempt, pins found by the round | patch round in one attempt, second round in two (DRT-1231 on a new register's SI) | met |
+| ECO rounds | route without a hand-kept pin list | one attempt (with the list) | two rounds, each in one attempt, pins found by the round | both rounds in one attempt | met |
+| ECO on the frozen database | pins, pin order, outline, placement and clock tree kept, exceptions only for what the patch adds, removes or resizes; added cells at most 904, moved minus resized at most 0 (goals) | | | `frozen` 6 of 6; 630 added, 161 removed, 5 resized, 1 moved, 4,481 nets rerouted | met |
 | hand-off views | committed views equal the built ones | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 (eco/views/) | met |
-| Liberty views against the flat block | within 3 ps at every port (`make view-check`) | within 0.3 ps | within 0.4 ps at all 533 ports | within 0.4 ps | met |
+| Liberty views against the flat block | within 3 ps at every port (`make view-check`) | within 0.3 ps | within 0.4 ps at all 533 ports | within 0.3 ps | met |
 | DRC and LVS | no marker beyond a stock block's | passed, on samples | passed, on 13 draws of 62 of 308 windows | passed, on the draw without a seed | met, on samples |
-| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF FAIL, 27 passed, `frozen`, `goals` and `electrical` failed | met for 1.1, open for 1.2 |
+| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed, with `--record` | met for 1.1; for 1.2 at `--record`, the release run not made |
 
 Four checks were not applicable in both release runs, for the reasons that
 the command printed: frozen, antenna (the kit has no antenna rules), levels
@@ -88,20 +90,17 @@ of about 50,000 cells.
 Release 1.1 (commit 2442909) is signed off with SIGNOFF PASS from an empty
 build folder, and every target of release 1.0 is still met, with standard-cell
 power at 20.98 mW against the goal of 21.4 mW. The list of open items
-(tb/pending) holds one row, release 1.2's port buffers below, and none of
-release 1.1's.
+(tb/pending) is empty.
 
-Release 1.2 is open. Its patches, its ECO stages and its sign-off
-configuration (signoff/gyongyos_ibc_eco.toml) are in place, and the ECO
-record run met every target of release 1.1 with the project's margins, but
-sign-off failed `frozen`, a goal and `electrical` there (see above). The fixes
-are committed and unproven: the patch now reads buffered inputs behind their
-buffers, and the exceptions name the 8 resized cells that moved. Still to be
-done, in this order: `make eco` from the patch stage on, `make
-eco-frozen-except` and `make eco-views` for the rebuilt layout, the ECO
-configuration with `--record`, and one `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout in an empty build folder (release 1.1's flow, about
-3.5 hours, and the ECO, about 2 hours).
+Release 1.2 is open only for its release run. Its patches, ECO stages and
+sign-off configuration (signoff/gyongyos_ibc_eco.toml) are in place, and the
+record run "release 1.2 ECO record 2" met every target of release 1.1 with
+the project's margins and ended in SIGNOFF PASS in the ECO configuration
+with `--record`. Still to be done: one `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout in an empty build folder, which rebuilds release 1.1
+(about 3.5 hours), applies the ECO (about 1.5 hours) and runs both
+configurations. Until that run passes, release 1.1 stays the signed-off
+release.
 
 The release commits of 1.0 and the notes behind the weak points are in
 [History of release 1.0](runs/history.rst); the power recovery and its
@@ -116,7 +115,8 @@ release run are in record "Power recovery"; release 1.2 is in record
 - The make rule that runs release 1.1's ECO rounds again after DRT-1231 (flow/backend.mk) runs them again after any failure, since `grep | cut` returns `cut`'s status. The rule is release 1.1's and stays as it is; the patch round's own rule stops unless the router named a pin.
 - The port registers of `clk` lie within 42.5 ps of the mean at SS against 47.1 ps (release 1.0: 17.6 ps). The new gates put 601 registers behind a gate, and the earliest port register is in the register copy.
 - The downsizing runs on the global route's parasitics, ahead of detailed routing, not on the routed database; it left 200 nets over the slew limit for the ECO rounds, which needed two rounds to reach +21.2 ps of setup at SS.
-- The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took.
+- The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took. In release 1.2's first record run the second round stopped once on it, at a new register's scan input; in its second record run neither round did.
+- CI (`.ci/run`) took 20 minutes 43 seconds in a fresh clone at commit 20aaf78, once the ECO configuration's checks and the patched model's tests were added: 43 seconds over the requirements' aim of 20 minutes. The patched copy's model tests alone took 2 minutes 8 seconds.
 - DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on the layout of release 1.1 (the draw without a seed in runs "power recovery" and "release 1.1", and seeds 1 to 12), as fifteen did on release 1.0's. The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
