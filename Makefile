@@ -11,15 +11,30 @@ PYTEST = python3 -m pytest -q
 .PHONY: test ci signoff-fast model-test flow-ci early check-vt check-vt-bad xcheck xcheck-bad check-bitslice check-bitslice-bad power-sources-bad
 
 # CONTINUOUS INTEGRATION
+# The model tests of the release and of the patched copy build their own Verilator benches in
+# folders of their own, so they run in the background beside the sign-off checks and the flow
+# (CI_CHECKS). The patched copy is made first, and the background tests call pytest directly, so
+# that no two makes check the copy at once. ci fails when either side fails, and prints the
+# tests' log after the rest.
 test: ci
 
-ci: signoff-fast model-test flow-ci eco-ci
+CI_CHECKS = signoff-fast flow-ci eco-ci-checks
+MODEL_TESTS = $(PYTEST) tests/test_model.py tests/test_bench_log.py tests/test_reset_phase.py
+ci: eco-src
+	@mkdir -p build
+	@{ $(MODEL_TESTS) && $(ECO_MODEL_TESTS); } > build/ci_model_tests.log 2>&1 & tests=$$!; \
+	$(MAKE) --no-print-directory $(CI_CHECKS); checks=$$?; \
+	wait $$tests; status=$$?; \
+	echo "ci: model tests of the release and of the patched copy (build/ci_model_tests.log):"; \
+	cat build/ci_model_tests.log; \
+	echo "ci: $(CI_CHECKS) exited $$checks, the model tests $$status"; \
+	test $$checks -eq 0 && test $$status -eq 0
 
 signoff-fast:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-fast
 
 model-test:
-	$(PYTEST) tests/test_model.py tests/test_bench_log.py tests/test_reset_phase.py
+	$(MODEL_TESTS)
 
 # The failing case of the reset phase check (tests/test_reset_phase.py): the axil_reset run of
 # the bench of release 1.0 (commit f12723f), whose sweep missed a cycle of the handshake round.

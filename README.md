@@ -135,7 +135,8 @@ release run are in record "Power recovery"; release 1.2 is in record
 - `make test`: the test command that CI runs (`.ci/run`): sign-off's lock,
   design, bench, coverage and mutant checks (and the ECO configuration's
   lock, design and bench checks with the patched model's tests), the model's tests, the
-  bench-log replay and the reset phase check, the flow through placement with the floorplan check and
+  bench-log replay and the reset phase check (the model tests of both copies run in the
+  background beside the rest, log in build/ci_model_tests.log), the flow through placement with the floorplan check and
   its failing case, the early sign-off run on the placed database, and the
   own checks that need no routed layout (Vt mix, four-state reset, scan,
   bit-slice slots, committed LEF and its routing from the notch, hand-off
@@ -151,7 +152,7 @@ release run are in record "Power recovery"; release 1.2 is in record
 - `make clock-report`: the insertion delay and skew of `clk` and `axil_clk` at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`). `make clock-report-bad` shows it failing on a missing SPEF and on a clock without registers.
 - `make signoff`: rebuilds to GDS and the views, runs the own checks on the final layout (Vt mix, four-state reset, bit-slice slots, scan shift, floorplan, feed points, view check) and then every sign-off check. `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars against that file in a separate run.
 - `make eco`: release 1.2 on top of release 1.1's final database: the patched copy of the RTL, bench, model and tests (`make eco-src`), the patched RTL's synthesis (`make eco-synth`), the cone and patch steps, the patch round and release 1.1's second round, then the final, GDS and hand-off stages in build/eco/. `make eco-signoff` adds the own checks on the ECO's layout and the ECO configuration's sign-off, which `make signoff` runs after release 1.1's. `make eco-views` copies the ECO's views into eco/views/, and `make eco-frozen-except` writes the configuration's [frozen] exceptions from the patch and the databases.
-- `make eco-ci`: the ECO configuration's lock, design and bench checks and the patched copy's model tests, part of `make test`.
+- `make eco-ci`: the ECO configuration's lock, design and bench checks (`make eco-ci-checks`) and the patched copy's model tests (`make eco-model-test`), both part of `make test`.
 - `make power-table`: standard-cell power by group, unit and register clock from a sign-off run's power report and activity (`POWER_RUN`); `make power-table-bad` shows it failing on a report cut short.
 - `make power-estimate`: standard-cell power of a placed database (`POWER_ODB`) at TT with the workload's activity, to judge a change before routing.
 - `make power-sources`: writes the sign-off configuration's feed points from the final layout's DEF.
