@@ -278,19 +278,33 @@ and the ports' hold at FF is +6.5 ps against +8.7 ps alone, at
 ``u_cfg_cdc/shadow[31]``'s scan input. On the first record run's views it
 had passed with +6.3 ps (runs/flat-top/release-1.2-eco-record.txt).
 
+Sign-off's ``drc`` check was also run with seeds 1 to 12 on the layout of
+run "release 1.2 ECO record 2", two draws at a time (each on 62 of the die's
+308 windows): 12 of 12 passed, with 39,369 to 43,022 markers a draw in the 16
+rules that stock blocks break too
+(runs/signoff/drc-seeds-1-12-release-1.2-eco.txt). How many distinct windows
+the thirteen draws reached was not counted.
+
+Repeatability
+-------------
+
+A release run rebuilds the ECO in an empty folder, so its layout must
+equal the record's for the committed exceptions to match. On the build of
+run "release 1.2 ECO record 2", the cone step and the patch script were run
+twice more into a scratch folder, each run with another ``PYTHONHASHSEED``
+(7,919 and 15,838 for the cone step, 104,729 and 209,458 for the patch):
+the patch list, the patched database, the cell and net lists, the scan
+chains and the patch report were byte for byte equal to the record's. The
+rounds were not run again; they run at 4 threads, as release 1.1's rounds,
+whose release run rebuilt its record layout.
+
 Not run or not checked
 ----------------------
 
-- The layout of the record run was built before the fix of the port
-  buffers, so the committed flow does not rebuild it: the next build makes a
-  different layout, whose exceptions ``make eco-frozen-except`` writes again.
-- The cone, patch and exception scripts had an unused import and variable and
-  their first-line docstrings removed after the run; the changes are
-  cosmetic.
 - The release run of release 1.2 from an empty build folder has not been
   made, so release 1.2 is not signed off and release 1.1 stays the
   signed-off release.
-- DRC ran on the default draw of windows only; no seeded draws were run on
-  this layout.
-- DRC, LVS and the rest ran on the record layout only, not on the layout
-  that the fixed patch will give.
+- The layout of the first record run was built before the fix of the port
+  buffers; the committed flow does not rebuild it.
+- DRC ran on samples of windows: the default draw in both record runs and
+  seeds 1 to 12 on the second; the full deck on the whole die was not run.

@@ -308,3 +308,13 @@ clocks and estimated wires.
      - 0 (router), DRC deck passed on the sampled windows
      - 8,471
      - Release 1.2: STAT_LOAD as an ECO
+   * - DRC draws 1 to 12, release 1.2 ECO record 2
+     - 6a51c36 (build of run "release 1.2 ECO record 2")
+     - sign-off's drc check of the ECO configuration with seeds 1 to 12: 12 of 12 passed
+     -
+     -
+     -
+     -
+     - 0 beyond the stock rules in each draw
+     -
+     - Release 1.2: STAT_LOAD as an ECO

@@ -76,7 +76,7 @@ same kind.
 | ECO on the frozen database | pins, pin order, outline, placement and clock tree kept, exceptions only for what the patch adds, removes or resizes; added cells at most 904, moved minus resized at most 0 (goals) | | | `frozen` 6 of 6; 630 added, 161 removed, 5 resized, 1 moved, 4,481 nets rerouted | met |
 | hand-off views | committed views equal the built ones | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 (eco/views/) | met |
 | Liberty views against the flat block | within 3 ps at every port (`make view-check`) | within 0.3 ps | within 0.4 ps at all 533 ports | within 0.3 ps | met |
-| DRC and LVS | no marker beyond a stock block's | passed, on samples | passed, on 13 draws of 62 of 308 windows | passed, on the draw without a seed | met, on samples |
+| DRC and LVS | no marker beyond a stock block's | passed, on samples | passed, on 13 draws of 62 of 308 windows | passed, on 13 draws of 62 of 308 windows | met, on samples |
 | sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed, with `--record` | met for 1.1; for 1.2 at `--record`, the release run not made |
 
 Four checks were not applicable in both release runs, for the reasons that
@@ -117,7 +117,7 @@ release run are in record "Power recovery"; release 1.2 is in record
 - The downsizing runs on the global route's parasitics, ahead of detailed routing, not on the routed database; it left 200 nets over the slew limit for the ECO rounds, which needed two rounds to reach +21.2 ps of setup at SS.
 - The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took. In release 1.2's first record run the second round stopped once on it, at a new register's scan input; in its second record run neither round did.
 - CI (`.ci/run`) took 20 minutes 43 seconds in a fresh clone at commit 20aaf78, once the ECO configuration's checks and the patched model's tests were added: 43 seconds over the requirements' aim of 20 minutes. The patched copy's model tests alone took 2 minutes 8 seconds.
-- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on the layout of release 1.1 (the draw without a seed in runs "power recovery" and "release 1.1", and seeds 1 to 12), as fifteen did on release 1.0's. The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
+- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on the layout of release 1.1 (the draw without a seed in runs "power recovery" and "release 1.1", and seeds 1 to 12), as fifteen did on release 1.0's and thirteen on release 1.2's record layout (run "release 1.2 ECO record 2", and seeds 1 to 12). The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
 - Equivalence and the RTL comparison run with `scan_en` at 0 only and do not compare `scan_out`.
