@@ -488,16 +488,19 @@ from random register contents as well.
      - ``rst_n``
      - ``axil_rst_n``
    * - reset alone
-     - ``core_reset``: five resets of 8 cycles between six sessions of
-       traffic, one of 120 cycles and 33 more for the sweep below, all
-       with ``axil_rst_n`` high
+     - ``core_reset``: five resets of 8 cycles and one of 1 cycle between
+       seven sessions of traffic, one of 120 cycles and 33 more for the
+       sweep below, all with ``axil_rst_n`` high
      - ``axil_reset``: a first reset of 8 cycles and 16 more of 8 or 12
        cycles, all with the core out of reset
    * - in mid-traffic
      - ``core_reset``: a reset at a random point, one while a result is
        offered and held, one in mid-CTU of the original stream (in scan
        mode), one in a cycle with a reconstructed row transfer, one after a
-       register change, all with random gaps and ``res_ready`` spells
+       register change, and one of a single cycle in mid-CTU after a block
+       has read (the running counts hold its reads, and ``STAT_LOAD`` must
+       read 0 in the 300 idle cycles that follow), all with random gaps
+       and ``res_ready`` spells
      - ``axil_reset``: a write or a read response left waiting at 10 of the
        16 resets (the write writes ``MODE``'s current value, so both
        outcomes read the same), and a CTU whose command is presented 2
@@ -505,7 +508,7 @@ from random register contents as well.
    * - access in the first cycle after the reset
      - ``core_reset`` and ``both_resets``: a command, a reconstructed row
        and the first beat of a CTU presented in the first cycle out of
-       reset, after the five resets between sessions and the last of the
+       reset, after the first five resets between sessions and the last of the
        sweep (``core_reset``) and after each of the 17 rounds
        (``both_resets``)
      - ``axil_reset``: a read of ``STAT_LOAD`` in the first ``axil_clk``
@@ -518,13 +521,14 @@ from random register contents as well.
        ``both_resets``: a read of ``STAT_LOAD`` and a write of ``MODE`` in
        that cycle (the write writes the default, so the CTU that follows
        takes the defaults from either copy); ``core_reset``: a read of
-       ``STAT_LOAD`` in the first ``axil_clk`` cycle after each of its 40
+       ``STAT_LOAD`` in the first ``axil_clk`` cycle after each of its 41
        core resets, against the figures of the 48 cycles before the reset.
        All three channels must be ready in that cycle, and the bench fails
        if the access is placed in any other cycle. Release 1.1's bench read
        ``WIN_SIZE`` or ``MODE`` in that cycle instead.
    * - minimum length alone
-     - ``core_reset``: every reset but the long one is 8 cycles
+     - ``core_reset``: one reset of 1 cycle (the port low across one
+       ``clk`` edge), and every other one but the long one 8 cycles
      - ``axil_reset``: the first reset and the 8 even-numbered rounds are
        8 cycles
    * - minimum length together
@@ -577,8 +581,8 @@ longer than release 1.1's by the ``STAT_LOAD`` reads:
      - positions hit
    * - ``core_reset``
      - ``rst_n``
-     - 40
-     - 16 ``clk`` cycles (610; 17 of 15, 6 of 17)
+     - 41
+     - 16 ``clk`` cycles (723; 17 of 15, 7 of 17)
      - 1 to 16, each 1 to 4 times
    * - ``axil_reset``
      - ``axil_rst_n``

@@ -1,5 +1,5 @@
 diff --git a/tb/gyongyos_ibc_tb.sv b/tb/gyongyos_ibc_tb.sv
-index ce14ebe..6fb269e 100644
+index ce14ebe..88dd1ff 100644
 --- a/tb/gyongyos_ibc_tb.sv
 +++ b/tb/gyongyos_ibc_tb.sv
 @@ -8,6 +8,13 @@ package gyongyos_ibc_tb_pkg;
@@ -736,13 +736,48 @@ index ce14ebe..6fb269e 100644
      start_garbage(1'b0);
      cmd_gap = 20;
      org_gap = 20;
-@@ -2304,7 +2794,14 @@ module gyongyos_ibc_tb;
+@@ -2264,7 +2754,7 @@ module gyongyos_ibc_tb;
+     tag = 1;
+     cx = 1;
+     run = 0;
+-    for (int round = 0; round < 6; round++) begin
++    for (int round = 0; round < 7; round++) begin
+       if (round == 4) begin
+         r = window_regs(-24, -8, 24, 8);
+         r.mode = 32'h1;
+@@ -2272,7 +2762,11 @@ module gyongyos_ibc_tb;
+       end
+ 
+       // session traffic, its first access placed right after the previous reset
+-      if (round == 0) begin
++      // After the one-cycle reset of round 5, the core stays idle for 300 cycles, so that
++      // STAT_LOAD's reads see the cleared figures before any CTU start could replace them.
++      if (round == 0 || round == 6) begin
++        if (round == 6)
++          tick(300);
+         push_ctu(cx, 0);
+         push_cmd(block_cmd(tag, 0, 0, cx, 0));
+       end else
+@@ -2282,7 +2776,7 @@ module gyongyos_ibc_tb;
+       queue_blocks((tag + 1) & 3, cx + 1, 0, 0, 10);
+       tag = (tag + 2) & 3;
+       cx = cx + 2;
+-      if (round == 5)
++      if (round == 6)
+         break;
+ 
+       // reset trigger
+@@ -2304,11 +2798,26 @@ module gyongyos_ibc_tb;
              waited++;
            end
          end
 -        default: tick(rng_test.range(100, 2500));
 +        // mid-CTU, with the figures of the session's first CTU in STAT_LOAD
++        // (The scoreboard leaves a reset a few cycles after the port rises, and its state
++        // until then is the session's before the reset.)
 +        default: begin
++          while (!sb.running)
++            tick();
 +          while (!(sb.nnew >= 2 && sb.ctu_starts_pending() == 0 && sb.reading) && waited < 20000) begin
 +            tick();
 +            waited++;
@@ -751,8 +786,16 @@ index ce14ebe..6fb269e 100644
 +        end
        endcase
        require(waited < 20000, $sformatf("reset trigger of round %0d not reached", round));
++      // Round 5 holds the port low for one edge, so that the core is in reset for one cycle,
++      // in which STAT_LOAD must clear although the counts still hold the CTU's reads.
        if (round == 2)
-@@ -2324,6 +2821,7 @@ module gyongyos_ibc_tb;
+         scan_core_reset(8, run);
++      else if (round == 5)
++        core_reset(1, run);
+       else
+         core_reset(8, run);
+     end
+@@ -2324,6 +2833,7 @@ module gyongyos_ibc_tb;
          tick(40);
          axil_expect(8'h1c, blocks);
          axil_expect(8'h20, drops);
@@ -760,7 +803,7 @@ index ce14ebe..6fb269e 100644
        end
      join
      while (!sb.running)
-@@ -2374,8 +2872,10 @@ module gyongyos_ibc_tb;
+@@ -2374,8 +2884,10 @@ module gyongyos_ibc_tb;
      sb.add_free(0, cyc + 1);
      axil_reset(8, 1'b1, rise, arun);
      cfg_ok = rise + 56;
@@ -772,7 +815,7 @@ index ce14ebe..6fb269e 100644
    endtask
  
    function automatic regs_t nondefault(int i);
-@@ -2475,6 +2975,7 @@ module gyongyos_ibc_tb;
+@@ -2475,6 +2987,7 @@ module gyongyos_ibc_tb;
          axil_edge();
  
        // CTU B starts inside the reset and keeps the core's copy, searching A's cells on its left
@@ -780,7 +823,7 @@ index ce14ebe..6fb269e 100644
        if (i % 3 != 0)
          axil_leave_pending(i % 3 == 1);
        require(acyc < base + ROUND + i, $sformatf("round %0d: the access left pending overran its %0d axil cycles",
-@@ -2492,11 +2993,12 @@ module gyongyos_ibc_tb;
+@@ -2492,11 +3005,12 @@ module gyongyos_ibc_tb;
          end
        join
        require(sb.nstart > k && sb.start[k] < rise, "CTU B did not start inside the AXI4-Lite reset");
@@ -796,7 +839,7 @@ index ce14ebe..6fb269e 100644
        sb.regfile = fc;
        sb.add_free(rise, done + 50);
        sb.add_cfg(done + 50, fc);
-@@ -2505,8 +3007,11 @@ module gyongyos_ibc_tb;
+@@ -2505,8 +3019,11 @@ module gyongyos_ibc_tb;
        repeat (2) axil_edge();
        scan_mode = 1'b0;
  
@@ -809,7 +852,7 @@ index ce14ebe..6fb269e 100644
        set_config(REGS_DEFAULT);
        cfg_ok = cyc;
        base = arun;
-@@ -2558,6 +3063,8 @@ module gyongyos_ibc_tb;
+@@ -2558,6 +3075,8 @@ module gyongyos_ibc_tb;
        if (i % 5 == 4)
          check_status();
        require(acyc < base + ROUND + i, $sformatf("round %0d overran its %0d axil cycles", i, ROUND));
@@ -818,7 +861,7 @@ index ce14ebe..6fb269e 100644
        while (acyc < base + ROUND + i)
          axil_edge();
  
-@@ -2573,9 +3080,12 @@ module gyongyos_ibc_tb;
+@@ -2573,9 +3092,12 @@ module gyongyos_ibc_tb;
          end
          begin
            axil_reset(8, 1'b0, rise, arun);
@@ -834,7 +877,7 @@ index ce14ebe..6fb269e 100644
            axil_expect(8'h04, 32'h0000_0003);
          end
        join
-@@ -2812,12 +3322,16 @@ module gyongyos_ibc_tb;
+@@ -2812,12 +3334,16 @@ module gyongyos_ibc_tb;
  
    task automatic register_rules();
      int done;
@@ -853,7 +896,7 @@ index ce14ebe..6fb269e 100644
      axil_write(8'hc4, 32'hffff_ffff, 4'hf, 2'b10, done);
      for (int i = 0; i < 6; i++)
        axil_expect(reg_addr(i), regs_field(REGS_DEFAULT, i));
-@@ -2859,6 +3373,7 @@ module gyongyos_ibc_tb;
+@@ -2859,6 +3385,7 @@ module gyongyos_ibc_tb;
      sb.regfile = REGS_DEFAULT;
      sb.add_cfg(done + 50, REGS_DEFAULT);
      wait_cycle(done + 50);
@@ -861,7 +904,7 @@ index ce14ebe..6fb269e 100644
    endtask
  
    // One CTU, started by its first block and followed by its left CTU as late rows, then the other
-@@ -2974,6 +3489,7 @@ module gyongyos_ibc_tb;
+@@ -2974,6 +3501,7 @@ module gyongyos_ibc_tb;
      push_cmd(block_cmd(tag, 3, 3, 11, 1));
      push_cmd(block_cmd(tag, 4, 4, 11, 1));
      wait_results(k + 3);
@@ -869,7 +912,7 @@ index ce14ebe..6fb269e 100644
      finish_test();
    endtask
  
-@@ -3014,6 +3530,7 @@ module gyongyos_ibc_tb;
+@@ -3014,6 +3542,7 @@ module gyongyos_ibc_tb;
      bit zorder;
      watchdog_cycles = 250000;
      start_run();
@@ -877,7 +920,7 @@ index ce14ebe..6fb269e 100644
      cmd_gap = rng_test.range(0, 40);
      org_gap = rng_test.range(0, 40);
      rec_gap = rng_test.range(0, 40);
-@@ -3069,10 +3586,111 @@ module gyongyos_ibc_tb;
+@@ -3069,10 +3598,111 @@ module gyongyos_ibc_tb;
        while (cmd_q.size() > 16)
          tick();
      end
@@ -989,7 +1032,7 @@ index ce14ebe..6fb269e 100644
    // MAIN
    initial begin
      int value;
-@@ -3088,7 +3706,11 @@ module gyongyos_ibc_tb;
+@@ -3088,7 +3718,11 @@ module gyongyos_ibc_tb;
      rng_ready = new(64'(seed) * 64'd1000003 + 64'd3);
      rng_recon = new(64'(seed) * 64'd1000003 + 64'd4);
      rng_axil = new(64'(seed) * 64'd1000003 + 64'd5);

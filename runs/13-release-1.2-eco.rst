@@ -41,6 +41,28 @@ entry whose window crosses the picture's bottom edge with ``ctu_y[1]`` set.
 A first version put these cases in a run of their own, and sign-off's
 ``design`` check refused a thirteenth run (at most 12).
 
+After run "release 1.2 ECO record 2", the ``core_reset`` run gained a
+seventh session of traffic: the sixth reset between sessions, in mid-CTU,
+holds ``rst_n`` low across one ``clk`` edge, so that the core is in reset for one cycle while the running
+counts still hold the CTU's reads, and the core then idles for 300 cycles.
+A mutant of ``ibc_load_count`` that drops the figures' clear in reset had
+passed every run, since a reset of two cycles or more loads the cleared
+counts into the figures in its second cycle; with the new session, a
+Verilator build of the patched bench failed ``core_reset`` on that mutant
+(a fixed read returned busy 222, held 15, against 0) and passed on the RTL.
+The round's trigger now also waits until the scoreboard has left the
+previous reset, which it does a few cycles after the port rises (without
+that wait the one-cycle reset fell before the session's traffic had
+started, and the mutant passed). The layout does not change with the
+bench. Run "release 1.2 ECO record 3" (``make eco-signoff
+SIGNOFF_FLAGS=--record`` on the build of run "release 1.2 ECO record 2",
+where no flow stage ran again) passed the own checks, the reset phase check
+(``core_reset`` now 41 resets, every position 1 to 16 hit) and the ECO
+configuration: SIGNOFF PASS, 30 passed, with ``mutants`` 30 of 30 and 20 of
+20, line coverage 539 of 539 and branches 147 of 148, and the 18 recorded
+figures equal to the second run's
+(runs/signoff/release-1.2-eco-record-3.txt).
+
 ``eco/model.patch`` gives the reference model both figures and a check of
 the bench's ``EV c LOAD v`` lines (a fixed read must return the model's
 figures and must not fall within 48 cycles of a change or a reset), with

@@ -318,3 +318,13 @@ clocks and estimated wires.
      - 0 beyond the stock rules in each draw
      -
      - Release 1.2: STAT_LOAD as an ECO
+   * - release 1.2 ECO record 3
+     - the commit that adds this row, after 0411e5d (layout of run "release 1.2 ECO record 2")
+     - the patched bench with a one-cycle core reset in ``core_reset``; own checks and the ECO configuration with --record, no flow stage run again: SIGNOFF PASS, 30 passed, figures unchanged
+     - +20.2
+     - 0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0 beyond the stock rules
+     - 8,471
+     - Release 1.2: STAT_LOAD as an ECO

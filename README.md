@@ -44,7 +44,11 @@ copied), `make eco-frozen-except` and `make eco-views`, then the ECO's own
 checks and its sign-off configuration with `--record`, which ended in SIGNOFF
 PASS, 30 passed (runs/signoff/release-1.2-eco-record-2.txt). The exceptions,
 views and open items that it needs are those of the commit that landed the
-record. The first record run, "release 1.2 ECO record" (commit a5fe97e),
+record. After a bench case was added to the patched bench (a core reset of
+one cycle in mid-CTU), run "release 1.2 ECO record 3" ran the own checks and
+the ECO configuration with `--record` again on the same layout: SIGNOFF
+PASS, 30 passed, with every recorded figure unchanged
+(runs/signoff/release-1.2-eco-record-3.txt). The first record run, "release 1.2 ECO record" (commit a5fe97e),
 failed `frozen`, a goal and `electrical` port buffers; the second rebuilt
 the layout with the fixes of both causes.
 
@@ -110,13 +114,13 @@ release run are in record "Power recovery"; release 1.2 is in record
 ## Weak points
 
 - The mutant check of run "release 1.1" passed 29 of 30 and 20 of 20; the survivor (bit 15 of the command queue's entry 1, `ctu_y[1]`, stuck at 0) needs a command through that entry whose search window crosses the picture's bottom in a CTU row with that bit set. Release 1.1's bench stays as it is; release 1.2's patched bench has that case in its `edges` run, and the ECO configuration's mutant check caught 30 of 30 (the same mutant among them, caught by `edges`) and 20 of 20.
-- In release 1.2's bench, a mutant that drops the clear of the load figures in a core reset is not caught: the counts are cleared in the first cycle of a reset and taken into the figures while the gate is open, so the figures read 0 after any reset of two cycles or more either way. Only two core resets of the bench clear figures that are not 0, both in `core_reset`.
+- A mutant of release 1.2's RTL that drops the clear of the load figures in a core reset passed the bench until the `core_reset` run gained a reset of one cycle in mid-CTU: the counts are cleared in the first cycle of a reset and taken into the figures while the gate is open, so after any reset of two cycles or more the figures read 0 either way. With the one-cycle reset, followed by 300 idle cycles, the run failed on that mutant (`STAT_LOAD` read busy 222, held 15 against 0) and passed on the RTL, in a Verilator build of the patched bench outside sign-off. Three core resets of the bench now clear figures that are not 0, all in `core_reset`, and the one-cycle reset is the only one that tells the mutant apart.
 - The ECO's cone step picks the changed registers by random simulation (2,048 patterns) of the two synthesized netlists; sign-off's `equiv` proves the final netlist against the patched one. The patch builds its own copy of the core reset's scan bypass (four gates from `scan_mode`) rather than reading the start's reset net, and its worst path before the second round ran from `scan_mode` into the load counts.
 - The make rule that runs release 1.1's ECO rounds again after DRT-1231 (flow/backend.mk) runs them again after any failure, since `grep | cut` returns `cut`'s status. The rule is release 1.1's and stays as it is; the patch round's own rule stops unless the router named a pin.
 - The port registers of `clk` lie within 42.5 ps of the mean at SS against 47.1 ps (release 1.0: 17.6 ps). The new gates put 601 registers behind a gate, and the earliest port register is in the register copy.
 - The downsizing runs on the global route's parasitics, ahead of detailed routing, not on the routed database; it left 200 nets over the slew limit for the ECO rounds, which needed two rounds to reach +21.2 ps of setup at SS.
 - The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took. In release 1.2's first record run the second round stopped once on it, at a new register's scan input; in its second record run neither round did.
-- CI (`.ci/run`) took 20 minutes 43 seconds in a fresh clone at commit 20aaf78, once the ECO configuration's checks and the patched model's tests were added: 43 seconds over the requirements' aim of 20 minutes. The patched copy's model tests alone took 2 minutes 8 seconds.
+- CI (`.ci/run`) took 20 minutes 43 seconds in a fresh clone at commit 20aaf78, once the ECO configuration's checks and the patched model's tests were added, over the requirements' aim of 20 minutes. With the model tests of both copies in the background it took 18 minutes 16 seconds in a fresh clone with an empty HOME at commit 8938629 on this machine; CI's own machine may be slower.
 - DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on the layout of release 1.1 (the draw without a seed in runs "power recovery" and "release 1.1", and seeds 1 to 12), as fifteen did on release 1.0's and thirteen on release 1.2's record layout (run "release 1.2 ECO record 2", and seeds 1 to 12). The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
