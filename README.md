@@ -43,13 +43,12 @@ flow on release 1.1's final database (the build folder of run "release 1.1",
 copied), `make eco-frozen-except` and `make eco-views`, then the ECO's own
 checks and its sign-off configuration with `--record`, which ended in SIGNOFF
 PASS, 30 passed (runs/signoff/release-1.2-eco-record-2.txt). The exceptions,
-views and open items that it needs are those of the commit that landed the
-record. After a bench case was added to the patched bench (a core reset of
-one cycle in mid-CTU), run "release 1.2 ECO record 3" ran the own checks and
+views and open items that it needs landed in commit 43dea6d. After a bench case was added to the patched bench (a core reset of
+one cycle in mid-CTU), run "release 1.2 ECO record 3" (commit 4b83172) ran the own checks and
 the ECO configuration with `--record` again on the same layout: SIGNOFF
 PASS, 30 passed, with every recorded figure unchanged
-(runs/signoff/release-1.2-eco-record-3.txt). The first record run, "release 1.2 ECO record" (commit a5fe97e),
-failed `frozen`, a goal and `electrical` port buffers; the second rebuilt
+(runs/signoff/release-1.2-eco-record-3.txt). The first record run,
+"release 1.2 ECO record" (commit a5fe97e), failed `frozen`, a goal and `electrical` port buffers; the second rebuilt
 the layout with the fixes of both causes.
 
 Release 1.0 is commit da0d4ad and stays buildable at its commit. Its figures
@@ -100,10 +99,12 @@ Release 1.2 is open only for its release run. Its patches, ECO stages and
 sign-off configuration (signoff/gyongyos_ibc_eco.toml) are in place, and the
 record run "release 1.2 ECO record 2" met every target of release 1.1 with
 the project's margins and ended in SIGNOFF PASS in the ECO configuration
-with `--record`. Still to be done: one `make signoff SIGNOFF_FLAGS=--release`
+with `--record`, as did run "release 1.2 ECO record 3" on the same layout
+with the bench's added one-cycle reset. Still to be done: one `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout in an empty build folder, which rebuilds release 1.1
-(about 3.5 hours), applies the ECO (about 1.5 hours) and runs both
-configurations. Until that run passes, release 1.1 stays the signed-off
+(about 3.5 hours with its sign-off), applies the ECO (about 1.5 hours) and
+runs the ECO's own checks and configuration (about 20 minutes): about 5.5
+hours in all. Until that run passes, release 1.1 stays the signed-off
 release.
 
 The release commits of 1.0 and the notes behind the weak points are in
@@ -120,7 +121,7 @@ release run are in record "Power recovery"; release 1.2 is in record
 - The port registers of `clk` lie within 42.5 ps of the mean at SS against 47.1 ps (release 1.0: 17.6 ps). The new gates put 601 registers behind a gate, and the earliest port register is in the register copy.
 - The downsizing runs on the global route's parasitics, ahead of detailed routing, not on the routed database; it left 200 nets over the slew limit for the ECO rounds, which needed two rounds to reach +21.2 ps of setup at SS.
 - The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took. In release 1.2's first record run the second round stopped once on it, at a new register's scan input; in its second record run neither round did.
-- CI (`.ci/run`) took 20 minutes 43 seconds in a fresh clone at commit 20aaf78, once the ECO configuration's checks and the patched model's tests were added, over the requirements' aim of 20 minutes. With the model tests of both copies in the background it took 18 minutes 16 seconds in a fresh clone with an empty HOME at commit 8938629 on this machine; CI's own machine may be slower.
+- CI (`.ci/run`) took 20 minutes 43 seconds in a fresh clone at commit 20aaf78, once the ECO configuration's checks and the patched model's tests were added, over the requirements' aim of 20 minutes. With the model tests of both copies in the background it took 18 minutes 16 seconds in a fresh clone with an empty HOME at commit 8938629, and 14 minutes 18 seconds at commit 4b83172, on this machine; CI's own machine may be slower.
 - DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on the layout of release 1.1 (the draw without a seed in runs "power recovery" and "release 1.1", and seeds 1 to 12), as fifteen did on release 1.0's and thirteen on release 1.2's record layout (run "release 1.2 ECO record 2", and seeds 1 to 12). The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
