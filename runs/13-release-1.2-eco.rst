@@ -113,6 +113,44 @@ failed three sign-off checks, whose causes were fixed in the flow; the
 second, run "release 1.2 ECO record 2", rebuilt the ECO with the fixes and
 passed.
 
+Run "release 1.2"
+-----------------
+
+The release run: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of commit 4f8b364 in an empty build folder, at a fixed thread count,
+2026-12-26 19:13 to 2026-12-27 00:38 UTC (runs/signoff/release-1.2.txt).
+It rebuilt release 1.1 to GDS and its views, ran release 1.1's own checks
+and sign-off configuration, then ``make eco-signoff``: the patched copy,
+its synthesis, the cone and patch steps, both ECO rounds, the final, GDS
+and hand-off stages, the ECO's own checks and the ECO configuration.
+
+- Release 1.1's configuration passed every check that it ran, but gave
+  ``lock`` as not applicable ("nothing was compared"): the clone's folder
+  had no original of the locked limits beside it. SIGNOFF PASS, 29 passed.
+  With the original in place, the same sign-off command was run again in
+  the same build folder, on the same layout and views, while make went on
+  with the ECO's stages (22:35 to 22:47 UTC): SIGNOFF PASS, 30 passed, ``lock`` 3 of 3, with the same
+  figures as run "release 1.1" (setup +21.2 ps, hold +7.5 ps, 68.962 mW).
+- The ECO configuration: SIGNOFF PASS, 31 passed, with antenna, levels and
+  faults not applicable (``record`` applies with ``--release`` and passed
+  20 of 20 against runs/signoff.csv). ``lock`` passed 2 of 2, ``frozen``
+  6 of 6 (162 placement and 140 clock-tree exceptions) and ``goals`` 7 of 7.
+  Its figures equal record run "release 1.2 ECO record 2"'s: setup
+  +20.2 ps at SS, hold +8.6 ps at FF, 69.053 mW, cell area 8,471.2 um2,
+  wire 424,900 um, moved minus resized -4.
+- Release 1.1's layout equals that of run "release 1.1": the GDS record by
+  record apart from the date stamps, the SPEF apart from its date, and the
+  synthesized and final netlists and the hand-off LEF, Liberty models and
+  SDC byte for byte; the committed views/ equal the rebuilt ones.
+- The ECO's layout equals that of record run "release 1.2 ECO record 2":
+  the GDS record by record apart from the date stamps, the SPEF apart from
+  its date and the final netlist byte for byte; the patched synthesis
+  differs only in the source paths of its attributes (the record's build
+  folder was reached through a link). The committed eco/views/ equal the
+  rebuilt ones byte for byte.
+- Release 1.1's two rounds and the ECO's patch round and second round
+  each routed in their first attempt (no DRT-1231).
+
 Run "release 1.2 ECO record 2"
 ------------------------------
 
@@ -317,15 +355,16 @@ twice more into a scratch folder, each run with another ``PYTHONHASHSEED``
 (7,919 and 15,838 for the cone step, 104,729 and 209,458 for the patch):
 the patch list, the patched database, the cell and net lists, the scan
 chains and the patch report were byte for byte equal to the record's. The
-rounds were not run again; they run at 4 threads, as release 1.1's rounds,
-whose release run rebuilt its record layout.
+rounds run at 4 threads; the release run "release 1.2" ran all steps again
+from an empty folder and rebuilt the record's layout (see run "release 1.2").
 
 Not run or not checked
 ----------------------
 
-- The release run of release 1.2 from an empty build folder has not been
-  made, so release 1.2 is not signed off and release 1.1 stays the
-  signed-off release.
+- In the release run, ``make signoff``'s own sign-off step of release 1.1
+  did not compare the lock (no original beside the clone); the lock of
+  release 1.1's configuration was compared by the second sign-off command in
+  the same build folder, not by a second ``make signoff``.
 - The layout of the first record run was built before the fix of the port
   buffers; the committed flow does not rebuild it.
 - DRC ran on samples of windows: the default draw in both record runs and

@@ -328,3 +328,13 @@ clocks and estimated wires.
      - 0 beyond the stock rules
      - 8,471
      - Release 1.2: STAT_LOAD as an ECO
+   * - release 1.2
+     - 4f8b364 (clean clone, empty build folder)
+     - make signoff --release: release 1.1 rebuilt (equal to run "release 1.1") and its configuration SIGNOFF PASS (29 passed, lock not applicable; 30 passed with lock when run again); ECO rebuilt (equal to record 2) and its configuration SIGNOFF PASS, 31 passed
+     - +20.2
+     - 0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0 beyond the stock rules
+     - 8,471
+     - Release 1.2: STAT_LOAD as an ECO

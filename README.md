@@ -8,54 +8,54 @@ adjacent offsets each cycle, and returns the best vector and cost of the 8x8
 block, both 8x4 and both 4x8 halves. It is one flat ASAP7 block with eight
 256x64 SRAM macros, built for 1.0625 GHz at the slow corner.
 
-![routed layout](runs/images/power-recovery.png)
+![routed layout](runs/images/release-1.2-eco-record-2.png)
 
-Routed layout of release 1.1 (run "release 1.1", the same picture as run
-"power recovery"), cells only, with the power straps and signal wires hidden
-(release 1.0's is runs/images/final.png, and that of release 1.2's record run
-"release 1.2 ECO record 2" is runs/images/release-1.2-eco-record-2.png). The
+Routed layout of release 1.2 (record run "release 1.2 ECO record 2", whose
+GDS the release run "release 1.2" rebuilt equal apart from date stamps),
+cells only, with the power straps and signal wires hidden (release 1.1's is
+runs/images/power-recovery.png and release 1.0's runs/images/final.png). The
 reconstruction banks run along the north edge and the original banks along the south edge, with the four lanes
 in bit-slice columns between them and the cost block in the east leg under
 the notch.
 
 ## Targets and results
 
-Release 1.1 is commit 2442909, the signed-off release. It recovers standard-cell
-power from release 1.0 at the same clock, outline, pins and function (record
-"Power recovery"). Its figures are from run "release 1.1": one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 2442909 in an
-empty build folder, which ended in SIGNOFF PASS (30 passed) with the
-record's figures within 2% of runs/signoff.csv
-(runs/signoff/release-1.1.txt). It rebuilt the layout of the record run
-"power recovery", which wrote runs/signoff.csv and was built across two build
-folders: the GDS records are equal apart from their date stamps, the final
-SPEF differs only in its date, the views equal the committed ones byte for
-byte, and every item of the two sign-off reports is equal apart from run
-times, paths and the record check.
+Release 1.2 is commit 4f8b364, the signed-off release. It adds the
+read-only register `STAT_LOAD` (the search load of the last complete CTU) as
+an ECO on release 1.1's routed database, with release 1.1's RTL, bench and
+flow scripts left as they are (record "Release 1.2: STAT_LOAD as an ECO").
+Its figures are from run "release 1.2": one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 4f8b364 in
+an empty build folder, which rebuilt release 1.1, applied the ECO and ran the
+own checks and the sign-off configuration of each
+(runs/signoff/release-1.2.txt). The ECO configuration ended in SIGNOFF PASS,
+31 passed (its `record` check applies to a release run). Release 1.1's configuration passed every check it ran, but read
+`lock` as not applicable, since the checkout's folder had no original of the
+locked limits beside it (29 passed); its sign-off command was run again in
+the same build folder with the original in place and ended in SIGNOFF PASS,
+30 passed, `lock` 3 of 3. The run rebuilt release 1.1's layout, netlists
+and views equal to those of run "release 1.1" (GDS apart from date stamps,
+SPEF apart from its date), and the ECO's layout equal to that of record run
+"release 1.2 ECO record 2" (GDS apart from date stamps, SPEF apart from its
+date, final netlist byte for byte, patched synthesis apart from its source
+paths), so the figures equal that record's (runs/signoff.csv). Each ECO
+round routed in its first attempt. The record runs before it ("release 1.2
+ECO record", which failed `frozen`, a goal and `electrical` port buffers,
+and "release 1.2 ECO record 2" and "record 3", which passed) are in the
+record.
 
-Release 1.2 adds the read-only register `STAT_LOAD` (the search load of the
-last complete CTU) as an ECO on release 1.1's routed database, with release
-1.1's RTL, bench and flow scripts left as they are (record "Release 1.2:
-STAT_LOAD as an ECO"). It is not signed off yet: its release run from a clean
-checkout in an empty build folder has not been made. Its figures below are
-from record run "release 1.2 ECO record 2": `make eco` with commit 6a51c36's
-flow on release 1.1's final database (the build folder of run "release 1.1",
-copied), `make eco-frozen-except` and `make eco-views`, then the ECO's own
-checks and its sign-off configuration with `--record`, which ended in SIGNOFF
-PASS, 30 passed (runs/signoff/release-1.2-eco-record-2.txt). The exceptions,
-views and open items that it needs landed in commit 43dea6d. After a bench case was added to the patched bench (a core reset of
-one cycle in mid-CTU), run "release 1.2 ECO record 3" (commit 4b83172) ran the own checks and
-the ECO configuration with `--record` again on the same layout: SIGNOFF
-PASS, 30 passed, with every recorded figure unchanged
-(runs/signoff/release-1.2-eco-record-3.txt). The first record run,
-"release 1.2 ECO record" (commit a5fe97e), failed `frozen`, a goal and `electrical` port buffers; the second rebuilt
-the layout with the fixes of both causes.
+Release 1.1 is commit 2442909, the start of release 1.2, and stays buildable
+at its commit; release 1.2's make rebuilds it before the ECO. It recovers
+standard-cell power from release 1.0 at the same clock, outline, pins and
+function (record "Power recovery"). Its figures are from run "release 1.1",
+a release run of the same kind, which ended in SIGNOFF PASS (30 passed)
+(runs/signoff/release-1.1.txt).
 
 Release 1.0 is commit da0d4ad and stays buildable at its commit. Its figures
 are from run "release 1.0 with the reset phase check", a release run of the
 same kind.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 (ECO record 2) | state |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | state |
 |---|---|---|---|---|---|
 | standard-cell power, TT, sustained workload | goal at most 21.4 mW (`power_mw` at most 69.4) | 23.39 mW (71.39) | 20.98 mW (68.96) | 21.08 mW (69.05) | goal met |
 | core clock, setup at SS 0.63 V 100 C | 941 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +51.2 ps (`func`), +113.9 ps (`shift`) | +21.2 ps (`func`), +57.8 ps (`shift`) | +20.2 ps (`func`), +50.7 ps (`shift`) | met |
@@ -80,37 +80,34 @@ same kind.
 | hand-off views | committed views equal the built ones | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 (eco/views/) | met |
 | Liberty views against the flat block | within 3 ps at every port (`make view-check`) | within 0.3 ps | within 0.4 ps at all 533 ports | within 0.3 ps | met |
 | DRC and LVS | no marker beyond a stock block's | passed, on samples | passed, on 13 draws of 62 of 308 windows | passed, on 13 draws of 62 of 308 windows | met, on samples |
-| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed, with `--record` | met for 1.1; for 1.2 at `--record`, the release run not made |
+| sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS: 31 passed in the ECO configuration, 30 in release 1.1's | met |
 
-Four checks were not applicable in both release runs, for the reasons that
-the command printed: frozen, antenna (the kit has no antenna rules), levels
-and faults. The locked cell count of 100,000 is a ceiling that the size check
+Four checks were not applicable in the release runs of release 1.0 and 1.1
+and in release 1.1's configuration in run "release 1.2", for the reasons
+that the command printed: frozen, antenna (the kit has no antenna rules),
+levels and faults. In the ECO configuration, antenna, levels and faults were
+not applicable, and `frozen` passed. The locked cell count of 100,000 is a ceiling that the size check
 reads at 1.5 times, while the block is designed to the requirements' estimate
 of about 50,000 cells.
 
 ## State
 
-Release 1.1 (commit 2442909) is signed off with SIGNOFF PASS from an empty
-build folder, and every target of release 1.0 is still met, with standard-cell
-power at 20.98 mW against the goal of 21.4 mW. The list of open items
-(tb/pending) is empty.
+Release 1.2 (commit 4f8b364) is signed off: run "release 1.2" from an empty
+build folder ended in SIGNOFF PASS in both sign-off configurations, release
+1.1's (signoff/gyongyos_ibc.toml, with its sign-off command run a second
+time for the lock) and the ECO's (signoff/gyongyos_ibc_eco.toml), with
+`frozen` passing 6 of 6 on release 1.1's final database. Every target of
+release 1.1 is still met with the project's margins, and standard-cell power
+is 21.08 mW against the goal of 21.4 mW. The list of open items (tb/pending)
+is empty.
 
-Release 1.2 is open only for its release run. Its patches, ECO stages and
-sign-off configuration (signoff/gyongyos_ibc_eco.toml) are in place, and the
-record run "release 1.2 ECO record 2" met every target of release 1.1 with
-the project's margins and ended in SIGNOFF PASS in the ECO configuration
-with `--record`, as did run "release 1.2 ECO record 3" on the same layout
-with the bench's added one-cycle reset. Still to be done: one `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout in an empty build folder, which rebuilds release 1.1
-(about 3.5 hours with its sign-off), applies the ECO (about 1.5 hours) and
-runs the ECO's own checks and configuration (about 20 minutes): about 5.5
-hours in all. Until that run passes, release 1.1 stays the signed-off
-release.
+Release 1.1 (commit 2442909) stays signed off at its own commit as the start
+of release 1.2.
 
 The release commits of 1.0 and the notes behind the weak points are in
 [History of release 1.0](runs/history.rst); the power recovery and its
-release run are in record "Power recovery"; release 1.2 is in record
-"Release 1.2: STAT_LOAD as an ECO".
+release run are in record "Power recovery"; release 1.2, its record runs and
+its release run are in record "Release 1.2: STAT_LOAD as an ECO".
 
 ## Weak points
 
@@ -120,9 +117,9 @@ release run are in record "Power recovery"; release 1.2 is in record
 - The make rule that runs release 1.1's ECO rounds again after DRT-1231 (flow/backend.mk) runs them again after any failure, since `grep | cut` returns `cut`'s status. The rule is release 1.1's and stays as it is; the patch round's own rule stops unless the router named a pin.
 - The port registers of `clk` lie within 42.5 ps of the mean at SS against 47.1 ps (release 1.0: 17.6 ps). The new gates put 601 registers behind a gate, and the earliest port register is in the register copy.
 - The downsizing runs on the global route's parasitics, ahead of detailed routing, not on the routed database; it left 200 nets over the slew limit for the ECO rounds, which needed two rounds to reach +21.2 ps of setup at SS.
-- The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took. In release 1.2's first record run the second round stopped once on it, at a new register's scan input; in its second record run neither round did.
+- The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took. In release 1.2's first record run the second round stopped once on it, at a new register's scan input; in its second record run and in run "release 1.2" no round did (release 1.1's two rounds and the ECO's two, each routed in its first attempt).
 - CI (`.ci/run`) took 20 minutes 43 seconds in a fresh clone at commit 20aaf78, once the ECO configuration's checks and the patched model's tests were added, over the requirements' aim of 20 minutes. With the model tests of both copies in the background it took 18 minutes 16 seconds in a fresh clone with an empty HOME at commit 8938629, and 14 minutes 18 seconds at commit 4b83172, on this machine; CI's own machine may be slower.
-- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on the layout of release 1.1 (the draw without a seed in runs "power recovery" and "release 1.1", and seeds 1 to 12), as fifteen did on release 1.0's and thirteen on release 1.2's record layout (run "release 1.2 ECO record 2", and seeds 1 to 12). The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
+- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on the layout of release 1.1 (the draw without a seed in runs "power recovery", "release 1.1" and "release 1.2", and seeds 1 to 12), as fifteen did on release 1.0's and thirteen on release 1.2's layout (the draw without a seed in runs "release 1.2 ECO record 2" and "release 1.2", and seeds 1 to 12 on the record's layout, which the release run rebuilt). The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
 - Equivalence and the RTL comparison run with `scan_en` at 0 only and do not compare `scan_out`.
