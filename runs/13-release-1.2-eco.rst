@@ -118,7 +118,7 @@ Run "release 1.2"
 
 The release run: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 clone of commit 4f8b364 in an empty build folder, at a fixed thread count,
-2026-12-26 19:13 to 2026-12-27 00:38 UTC (runs/signoff/release-1.2.txt).
+2026-12-26 19:11 to 2026-12-27 00:34 UTC, 5 hours 23 minutes (runs/signoff/release-1.2.txt).
 It rebuilt release 1.1 to GDS and its views, ran release 1.1's own checks
 and sign-off configuration, then ``make eco-signoff``: the patched copy,
 its synthesis, the cone and patch steps, both ECO rounds, the final, GDS
