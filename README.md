@@ -118,7 +118,7 @@ its release run are in record "Release 1.2: STAT_LOAD as an ECO".
 - The port registers of `clk` lie within 42.5 ps of the mean at SS against 47.1 ps (release 1.0: 17.6 ps). The new gates put 601 registers behind a gate, and the earliest port register is in the register copy.
 - The downsizing runs on the global route's parasitics, ahead of detailed routing, not on the routed database; it left 200 nets over the slew limit for the ECO rounds, which needed two rounds to reach +21.2 ps of setup at SS.
 - The ECO round can stop with DRT-1231 when the router loses the access point of an untouched scan pin in a late pass, for a cause in the router that is not fixed. The round now finds the pins it must reroute from the router's own message instead of a hand-kept list, and the record of each release run says how many attempts its round took. In release 1.2's first record run the second round stopped once on it, at a new register's scan input; in its second record run and in run "release 1.2" no round did (release 1.1's two rounds and the ECO's two, each routed in its first attempt).
-- CI (`.ci/run`) took 20 minutes 43 seconds in a fresh clone at commit 20aaf78, once the ECO configuration's checks and the patched model's tests were added, over the requirements' aim of 20 minutes. With the model tests of both copies in the background it took 18 minutes 16 seconds in a fresh clone with an empty HOME at commit 8938629, and 14 minutes 18 seconds at commit 4b83172, on this machine; CI's own machine may be slower.
+- CI (`.ci/run`) took 20 minutes 43 seconds in a fresh clone at commit 20aaf78, once the ECO configuration's checks and the patched model's tests were added, over the requirements' aim of 20 minutes. With the model tests of both copies in the background it took 18 minutes 16 seconds in a fresh clone with an empty HOME at commit 8938629, 14 minutes 18 seconds at commit 4b83172 and 18 minutes 51 seconds at commit 63a0ce2 (which changed only records and the README; the cause of the spread was not looked into), on this machine; CI's own machine may be slower.
 - DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on the layout of release 1.1 (the draw without a seed in runs "power recovery", "release 1.1" and "release 1.2", and seeds 1 to 12), as fifteen did on release 1.0's and thirteen on release 1.2's layout (the draw without a seed in runs "release 1.2 ECO record 2" and "release 1.2", and seeds 1 to 12 on the record's layout, which the release run rebuilt). The number of distinct windows reached was not counted, and the full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
