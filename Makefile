@@ -2,30 +2,27 @@ PROJECT_ROOT := $(abspath .)
 SHELL := /bin/bash
 include flow/flow.mk
 include flow/scan.mk
-include flow/eco/eco.mk
 
-SIGNOFF = signoff run signoff/gyongyos_ibc.toml
+SIGNOFF = signoff run signoff/gyongyos_ibc_1200.toml
 SIGNOFF_CORES ?= 4
 PYTEST = python3 -m pytest -q
 
 .PHONY: test ci signoff-fast model-test flow-ci early check-vt check-vt-bad xcheck xcheck-bad check-bitslice check-bitslice-bad power-sources-bad
 
 # CONTINUOUS INTEGRATION
-# The model tests of the release and of the patched copy build their own Verilator benches in
-# folders of their own, so they run in the background beside the sign-off checks and the flow
-# (CI_CHECKS). The patched copy is made first, and the background tests call pytest directly, so
-# that no two makes check the copy at once. ci fails when either side fails, and prints the
-# tests' log after the rest.
+# The model tests build their own Verilator benches in folders of their own, so they run in the
+# background beside the sign-off checks and the flow (CI_CHECKS). ci fails when either side
+# fails, and prints the tests' log after the rest.
 test: ci
 
-CI_CHECKS = signoff-fast flow-ci eco-ci-checks
+CI_CHECKS = signoff-fast flow-ci
 MODEL_TESTS = $(PYTEST) tests/test_model.py tests/test_bench_log.py tests/test_reset_phase.py
-ci: eco-src
+ci:
 	@mkdir -p build
-	@{ $(MODEL_TESTS) && $(ECO_MODEL_TESTS); } > build/ci_model_tests.log 2>&1 & tests=$$!; \
+	@$(MODEL_TESTS) > build/ci_model_tests.log 2>&1 & tests=$$!; \
 	$(MAKE) --no-print-directory $(CI_CHECKS); checks=$$?; \
 	wait $$tests; status=$$?; \
-	echo "ci: model tests of the release and of the patched copy (build/ci_model_tests.log):"; \
+	echo "ci: model tests (build/ci_model_tests.log):"; \
 	cat build/ci_model_tests.log; \
 	echo "ci: $(CI_CHECKS) exited $$checks, the model tests $$status"; \
 	test $$checks -eq 0 && test $$status -eq 0
@@ -57,7 +54,8 @@ reset-phase-gap-case:
 	  '# refuse it.'; \
 	  grep -E '^(PHASE|ROUND|BENCH)' $(RESET_PHASE_OLD)/axil_reset.log; } > tests/cases/reset_phase_gap.log
 
-flow-ci: place power-table-bad check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad lef-pins-bad lef-notch-blocked-bad check-views-lef notch-access notch-access-bad check-sdc-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad
+flow-ci: place power-table-bad check-floorplan check-floorplan-bad check-scan check-scan-bad check-bitslice check-bitslice-bad lef-notch-bad lef-pins-bad lef-notch-blocked-bad check-views-lef notch-access notch-access-bad check-sdc-bad power-sources-bad early check-vt check-vt-bad xcheck xcheck-bad \
+  check-lef-pins check-lef-pins-bad whatif-bad
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
@@ -92,8 +90,7 @@ check-bitslice-bad: $(FLOW_DIR)/3_place.odb tests/cases/bitslice_moved.tcl
 
 # SIGN-OFF
 # Rebuilds the flow to GDS and the hand-off views, runs the project's own checks on the final
-# layout, then the sign-off command with every check, for release 1.1 and then for the ECO of
-# release 1.2 (flow/eco/eco.mk).
+# layout, then the sign-off command with every check.
 .PHONY: signoff own-checks
 own-checks: $(FLOW_DIR)/6_final.odb handoff
 	python3 scripts/check_vt.py $(FLOW_DIR)/6_final.v
@@ -102,14 +99,13 @@ own-checks: $(FLOW_DIR)/6_final.odb handoff
 	python3 scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
 	  --out $(FLOW_DIR)/shift_final
 	$(MAKE) --no-print-directory check-floorplan
-	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def --check signoff/gyongyos_ibc.toml
+	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def --check signoff/gyongyos_ibc_1200.toml
 	$(MAKE) --no-print-directory view-check VIEW_LIBS=$(HANDOFF_DIR)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: gds handoff own-checks
-	$(SIGNOFF) -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/gyongyos_ibc
-	$(MAKE) --no-print-directory eco-signoff
+	$(SIGNOFF) -D flow=$(FLOW_DIR) -D handoff=$(HANDOFF_DIR) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/gyongyos_ibc_1200
 
 # The notch script must refuse an abstract without a notch obstruction.
 lef-notch-bad:
@@ -166,7 +162,7 @@ check-sdc-bad:
 # (make power-sources writes them); the case has one point 0.1 um off its strap's end.
 .PHONY: power-sources power-sources-bad
 power-sources: $(FLOW_DIR)/6_final.def
-	python3 scripts/power_sources.py $< --write signoff/gyongyos_ibc.toml
+	python3 scripts/power_sources.py $< --write signoff/gyongyos_ibc_1200.toml
 
 power-sources-bad:
 	! python3 scripts/power_sources.py tests/cases/power_sources/straps.def \
@@ -281,3 +277,77 @@ clock-report-bad:
 	  $(CLOCK_RUN) > $(CLOCK_DIR)/bad_registers.log 2>&1; then echo "clock report passed a clock without registers"; exit 1; fi
 	grep 'CLOCK FAIL: clock clk reaches no register clock pin' $(CLOCK_DIR)/bad_registers.log
 	@echo "clock report rejected both bad inputs as expected"
+
+# WHAT-IF TIMING
+# Every endpoint under a slack bound on a routed database (WHATIF_FLOW, by default the flow's),
+# for setup at SS and hold at FF and SS in both modes, one corner and mode a session
+# (scripts/whatif_paths.tcl), grouped by unit and path class with their count, worst slack and
+# logic depth (scripts/whatif_table.py). WHATIF_SPEF_SS and _FF can name sign-off's extracted
+# parasitics of that database. A placed database (WHATIF_ODB) is timed with WHATIF_SPEF_SS=placement.
+# The failing case is a table asked of a path list cut short.
+.PHONY: whatif whatif-bad
+WHATIF_FLOW ?= $(FLOW_DIR)
+WHATIF_SPEF_SS ?= $(WHATIF_FLOW)/6_final.spef
+WHATIF_SPEF_FF ?= $(WHATIF_SPEF_SS)
+WHATIF_OUT ?= build/whatif
+WHATIF_SETUP_BOUND = 10
+WHATIF_HOLD_BOUND = 6
+WHATIF_ODB ?= $(WHATIF_FLOW)/6_final.odb
+WHATIF_RUN = env SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
+  FAST_LIB_FILES="$(call flow_orfs_value,FAST_LIB_FILES)" WHATIF_ODB=$(WHATIF_ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
+  openroad -exit -no_init -no_splash -threads 2 scripts/whatif_paths.tcl
+whatif:
+	@mkdir -p $(WHATIF_OUT)
+	for item in func:ss:setup:$(WHATIF_SETUP_BOUND) shift:ss:setup:$(WHATIF_SETUP_BOUND) \
+	  func:ff:hold:$(WHATIF_HOLD_BOUND) shift:ff:hold:$(WHATIF_HOLD_BOUND) \
+	  func:ss:hold:$(WHATIF_HOLD_BOUND) shift:ss:hold:$(WHATIF_HOLD_BOUND); do \
+	  IFS=: read mode corner check bound <<< "$$item"; \
+	  spef=$(WHATIF_SPEF_SS); test $$corner = ff && spef=$(WHATIF_SPEF_FF); \
+	  env WHATIF_SPEF=$$spef WHATIF_SDC=constraints/$$mode.sdc WHATIF_CORNER=$$corner WHATIF_CHECK=$$check \
+	    WHATIF_SLACK=$$bound WHATIF_OUT=$(WHATIF_OUT)/$$mode-$$corner-$$check.tsv \
+	    $(WHATIF_RUN) > $(WHATIF_OUT)/$$mode-$$corner-$$check.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "whatif:\|WHATIF FAIL" $(WHATIF_OUT)/*.log; test $$status -eq 0
+	python3 scripts/whatif_table.py $(WHATIF_OUT) --out $(WHATIF_OUT)/table.txt
+
+# RELEASE 1.2 PINS
+# The next speed grade keeps the pins, pin order and outline of release 1.2's abstract, listed in
+# LEF_PINS_CASE. A new hand-off is checked with LEF_PINS_LEF=$(HANDOFF_DIR)/gyongyos_ibc.lef.
+.PHONY: check-lef-pins check-lef-pins-bad lef-pins-case
+LEF_PINS_CASE = tests/cases/lef_pins_release_1.2.txt
+LEF_PINS_LEF ?= views/gyongyos_ibc.lef
+LEF_PINS_RELEASE = 4f8b364:eco/views/gyongyos_ibc.lef
+LEF_PINS_MOVED = build/tests/lef_pins_moved.lef
+
+check-lef-pins:
+	python3 scripts/lef_pins.py --check $(LEF_PINS_CASE) $(LEF_PINS_LEF)
+
+# The failing case is the committed abstract with res_valid one M4 track (0.048 um) higher and
+# placed before res_ready. Each sed step is checked, since sed exits 0 when no line matches.
+check-lef-pins-bad:
+	@mkdir -p build/tests
+	sed '/^  PIN res_valid$$/,/^  END res_valid$$/s/RECT  215.976 81.168 216.216 81.192 ;/RECT  215.976 81.216 216.216 81.24 ;/' \
+	  views/gyongyos_ibc.lef > $(LEF_PINS_MOVED).shifted
+	@if cmp -s views/gyongyos_ibc.lef $(LEF_PINS_MOVED).shifted; then \
+	  echo "check-lef-pins-bad: res_valid's rectangle was not found, nothing moved"; exit 1; fi
+	sed -e '/^  PIN res_ready$$/,/^  END res_ready$$/{H;d}' -e '/^  END res_valid$$/{G;s/\n\n/\n/}' \
+	  $(LEF_PINS_MOVED).shifted > $(LEF_PINS_MOVED)
+	@if cmp -s $(LEF_PINS_MOVED).shifted $(LEF_PINS_MOVED); then \
+	  echo "check-lef-pins-bad: res_ready and res_valid were not found, nothing swapped"; exit 1; fi
+	@out=$$(python3 scripts/lef_pins.py --check $(LEF_PINS_CASE) $(LEF_PINS_MOVED)); status=$$?; echo "$$out"; \
+	  test $$status -eq 1 \
+	  && grep -qx "lef_pins: pin res_valid: port 1 M4 RECT 215.976 81.168 216.216 81.192 became port 1 M4 RECT 215.976 81.216 216.216 81.24" <<< "$$out" \
+	  && grep -q "lef_pins: pin order: res_valid is pin 536 of the abstract and pin 537 of the case" <<< "$$out" \
+	  && grep -q "lef_pins: pin order: res_ready is pin 537 of the abstract and pin 536 of the case" <<< "$$out" \
+	  && grep -q "lef_pins: FAIL, 3 differences" <<< "$$out"
+
+lef-pins-case:
+	@mkdir -p build/tests
+	git show $(LEF_PINS_RELEASE) > build/tests/lef_pins_release_1.2.lef
+	python3 scripts/lef_pins.py --write $(LEF_PINS_CASE) build/tests/lef_pins_release_1.2.lef \
+	  --source "release 1.2's abstract, eco/views/gyongyos_ibc.lef at commit 4f8b364, since copied to views/gyongyos_ibc.lef"
+
+# The failing case holds two of the three endpoints that its log counts.
+whatif-bad:
+	@out=$$(python3 scripts/whatif_table.py tests/cases/whatif_short --out build/whatif_bad.txt); status=$$?; \
+	  echo "$$out"; test $$status -eq 1 && grep -q "func-ss-setup.tsv holds 2 endpoints, its log counts 3" <<< "$$out"

@@ -20,14 +20,15 @@
     "rtl/ibc_cost.sv",
     "rtl/ibc_select.sv",
     "rtl/ibc_result.sv",
+    "rtl/ibc_load_count.sv",
     "rtl/gyongyos_ibc.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "axil_clk",

@@ -1,9 +1,12 @@
 # MODE
 # The signed-off modes set these and then source this file. Alone, it is what the flow times:
 # the functional clocks, with scan_en and scan_mode left free.
-if {![info exists ::clk_period]} { set ::clk_period 941 }
+if {![info exists ::clk_period]} { set ::clk_period 833 }
 if {![info exists ::axil_clk_period]} { set ::axil_clk_period 1883 }
 if {![info exists ::scan_held]} { set ::scan_held 0 }
+# Bound of the crossings, the resets and the test controls: one functional core period, which
+# shift mode keeps while its clocks run slow.
+if {![info exists ::core_bound]} { set ::core_bound $::clk_period }
 
 proc interface_ports {pattern direction {except {}}} {
   set found {}
@@ -87,9 +90,10 @@ set_output_delay {*}$axil_clock -min 0 [get_ports {scan_out[7]}]
 
 # CLOCK CROSSINGS
 # Every crossing between clk and axil_clk goes through a synchronizer, so its data path is
-# bounded to one core period without clock latency.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks axil_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks axil_clk] -to [get_clocks clk] ;# synchronized, as above
+# bounded to one core period without clock latency: the synchronizer's first stage then settles
+# within the cycle of the faster clock that samples it.
+set_max_delay $::core_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks axil_clk]
+set_max_delay $::core_bound -ignore_clock_latency -from [get_clocks axil_clk] -to [get_clocks clk] ;# synchronized, as above
 # A synchronized crossing has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
 set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks clk] ;# synchronized, as above
@@ -99,7 +103,7 @@ set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$axil_clock 0 [get_ports axil_rst_n]
 # Both resets are asserted asynchronously and released through synchronizers, so only their
 # delay to the registers is bounded, to one core period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+set_max_delay $::core_bound -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 # An asynchronous reset has no hold check.
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 # The resets reach outputs only through the scan_mode bypass of their synchronizers, where they are static.
@@ -113,7 +117,7 @@ set_input_delay {*}$axil_clock 0 -add_delay $test_controls
 if {!$::scan_held} {
   # Signed-off modes hold scan_en and scan_mode by case analysis. Left free here, so that hold
   # repair sees the shift paths, their delay is bounded to one core period.
-  set_max_delay 941 -ignore_clock_latency -from $test_controls
+  set_max_delay $::core_bound -ignore_clock_latency -from $test_controls
   # Static test controls have no hold check.
   set_false_path -hold -from $test_controls
   # Outputs see a test control only while the tester strobes them slowly, never at speed.

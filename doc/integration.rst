@@ -42,13 +42,11 @@ Views
 The ASAP7 platform of the flow has one set of extraction rules, so a single
 SPEF, ``gyongyos_ibc.spef``, serves both the SS and the FF corner.
 
-Release 1.2 is built as an ECO on release 1.1's layout. ``make eco`` writes
-its views into ``build/eco/handoff/`` in the same form, and the abstract and
-the Liberty models are committed under ``eco/views/`` (release 1.1's stay in
-``views/``). Its pins, pin order, outline and port budgets are release
-1.1's. The abstract's obstructions follow the wires that the ECO routed
-again, and the timing models differ most in the AXI4-Lite read data, whose
-decode the ECO rebuilt.
+The views in ``views/`` are release 1.2's until the 1.2 GHz grade has its own
+layout. Release 1.2 was built as an ECO on release 1.1's layout, with the
+pins, pin order, outline and port budgets of release 1.1, and the 1.2 GHz
+grade keeps the same pins, pin order and outline (``make check-lef-pins``
+compares a hand-off abstract with release 1.2's).
 
 Each Liberty model is written by its own OpenROAD process with one corner's
 libraries loaded (``make handoff``; logs ``7_handoff_ss.log`` and

@@ -92,7 +92,8 @@ $(FLOW_DIR)/5_3_fill.spef: $(FLOW_DIR)/parasitics.inputs
 
 eco: $(FLOW_DIR)/6_2_eco.odb
 # A round that stops with DRT-1231 is run again with the pins that the router named, twice at
-# most. The report gives the attempt that routed.
+# most; a round that stops for any other cause stops the build. The report gives the attempt
+# that routed.
 define eco_round
 	rm -f $(FLOW_DIR)/$(1)_pins.txt $(FLOW_LOGS)/$(1)_attempt*.log
 	@mkdir -p $(FLOW_DIR)/reports
@@ -101,7 +102,8 @@ define eco_round
 	    echo "ECO round routed in attempt $$attempt of 3" > $(FLOW_DIR)/reports/$(1)_attempts.rpt; \
 	    cat $(FLOW_DIR)/$(1)_pins.txt >> $(FLOW_DIR)/reports/$(1)_attempts.rpt 2>/dev/null; exit 0; fi; \
 	  cp $(FLOW_LOGS)/$(1).log $(FLOW_LOGS)/$(1)_attempt$$attempt.log; \
-	  grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_LOGS)/$(1).log | cut -d' ' -f3 >> $(FLOW_DIR)/$(1)_pins.txt || exit 1; \
+	  grep -q 'DRT-1231' $(FLOW_LOGS)/$(1).log || exit 1; \
+	  grep -o 'DRT-1231\] Pin [^ ]*' $(FLOW_LOGS)/$(1).log | cut -d' ' -f3 >> $(FLOW_DIR)/$(1)_pins.txt; \
 	done; exit 1
 endef
 $(FLOW_DIR)/6_1_eco.odb: $(FLOW_DIR)/eco.inputs

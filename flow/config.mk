@@ -17,7 +17,7 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_HIER_SEPARATOR = /
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-export ABC_CLOCK_PERIOD_IN_PS = 941
+export ABC_CLOCK_PERIOD_IN_PS = 833
 # The stock FAx1 and HAxp5 adder map and the early ABC pass give slow arithmetic at this size.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

@@ -78,6 +78,8 @@ module gyongyos_ibc
   logic    shadow_valid;
   status_t status_axil;
   status_t status_core;
+  counts_t counts;
+  load_t   load;
 
   ibc_axil_regs #(
     .LANES(LANES)
@@ -339,6 +341,8 @@ module gyongyos_ibc
   logic                        cand_first;
   logic                        cand_last;
   logic                        res_pop;
+  logic                        ctu_start;
+  logic                        reading;
 
   ibc_seq #(
     .LANES(LANES)
@@ -350,6 +354,8 @@ module gyongyos_ibc
     .head      (head),
     .pop       (pop),
     .new_ctu   (new_ctu),
+    .ctu_start (ctu_start),
+    .active    (reading),
     .nb_ready  (nb_ready),
     .cur_load  (cur_load),
     .shadow    (shadow),
@@ -468,7 +474,20 @@ module gyongyos_ibc
     .res_pop    (res_pop),
     .row_dropped(row_dropped),
     .ctu_discard(ctu_discard),
-    .status     (status_core)
+    .status     (counts)
   );
+
+  // SEARCH LOAD
+  ibc_load_count u_load_count (
+    .clk      (clk),
+    .rst      (rst),
+    .scan_en  (scan_en),
+    .reading  (reading),
+    .rd_fire  (rd_fire),
+    .ctu_start(ctu_start),
+    .load     (load)
+  );
+
+  assign status_core = {load, counts};
 
 endmodule

@@ -45,11 +45,12 @@ module ibc_axil_regs
   localparam logic [5:0] ADDR_TILE_COL1 = 6'h06;
   localparam logic [5:0] ADDR_STAT_BLOCKS = 6'h07;
   localparam logic [5:0] ADDR_STAT_DROPS = 6'h08;
+  localparam logic [5:0] ADDR_STAT_LOAD = 6'h09;
 
-  localparam logic [31:0] ID_VALUE = {16'h1BC0, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h1BC0, 8'h02, 8'(LANES)};
 
   function automatic logic mapped(input logic [5:0] index);
-    mapped = index <= ADDR_STAT_DROPS;
+    mapped = index <= ADDR_STAT_LOAD;
   endfunction
 
   logic        aw_held;
@@ -74,6 +75,7 @@ module ibc_axil_regs
   logic [31:0] pic_size_word;
   logic [31:0] stat_blocks_word;
   logic [31:0] stat_drops_word;
+  logic [31:0] stat_load_word;
 
   assign mode_word = {30'd0, regs.left_en, regs.rate_en};
   assign win_pos_word = {16'd0, regs.win_y, regs.win_x};
@@ -81,6 +83,7 @@ module ibc_axil_regs
   assign pic_size_word = {3'd0, regs.pic_h, 3'd0, regs.pic_w};
   assign stat_blocks_word = {16'd0, status.blocks_done};
   assign stat_drops_word = {status.ctus_discarded, status.rows_dropped};
+  assign stat_load_word = {status.load.held, status.load.busy};
 
   // WRITE CHANNELS
   assign axil_awready = ~aw_held & ~axil_rst;
@@ -190,6 +193,7 @@ module ibc_axil_regs
       ADDR_TILE_COL1: read_word = regs.tile_col[63:32];
       ADDR_STAT_BLOCKS: read_word = stat_blocks_word;
       ADDR_STAT_DROPS: read_word = stat_drops_word;
+      ADDR_STAT_LOAD: read_word = stat_load_word;
       default: read_word = 32'd0;
     endcase
   end

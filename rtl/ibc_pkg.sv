@@ -46,6 +46,19 @@ package ibc_pkg;
     logic [15:0] ctus_discarded;
     logic [15:0] rows_dropped;
     logic [15:0] blocks_done;
+  } counts_t;
+
+  // SEARCH LOAD OF THE LAST COMPLETED CTU
+  typedef struct packed {
+    logic [15:0] held;       // cycles with the read held for a row write
+    logic [15:0] busy;       // cycles with a block's reads in progress
+  } load_t;
+
+  typedef struct packed {
+    load_t       load;
+    logic [15:0] ctus_discarded;
+    logic [15:0] rows_dropped;
+    logic [15:0] blocks_done;
   } status_t;
 
 endpackage

@@ -19,7 +19,7 @@ module ibc_result
   // status
   input  logic         row_dropped,
   input  logic         ctu_discard,
-  output status_t      status
+  output counts_t      status
 );
 
   logic         offer;          // head register holds a result

@@ -13,6 +13,8 @@ module ibc_seq
   input  cmd_t                   head,
   output logic                   pop,
   output logic                   new_ctu,       // the head starts a new CTU
+  output logic                   ctu_start,     // a new CTU's first block starts
+  output logic                   active,        // a block's reads are in progress
   input  logic                   nb_ready,      // the head's rows are in the next-block register
   output logic                   cur_load,      // lanes take the next-block register
 
@@ -58,7 +60,6 @@ module ibc_seq
   // START
   cfg_t ctu_cfg;
   cfg_t cfg;                 // copy for a block that starts now
-  logic active;              // a block has reads left
   logic [1:0] inflight;      // blocks started whose result has not left
   logic go;
   logic row_end;
@@ -75,6 +76,7 @@ module ibc_seq
   assign results_free = inflight < 2'd2 || res_pop;
   assign go = head_valid && nb_ready && (!active || block_end) && results_free;
   assign pop = go;
+  assign ctu_start = go && new_ctu;
 
   // A CTU that follows its left neighbour keeps the left bitmap.
   always_comb begin

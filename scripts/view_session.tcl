@@ -35,7 +35,7 @@ proc clock_of {name} {
 
 proc view_clocks {} {
   set_cmd_units -time ps -capacitance fF
-  create_clock -name clk -period 941 [get_ports clk]
+  create_clock -name clk -period 833 [get_ports clk]
   create_clock -name axil_clk -period 1883 [get_ports axil_clk]
   set_propagated_clock [all_clocks]
   set_case_analysis 0 [get_ports scan_en]

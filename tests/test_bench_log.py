@@ -10,13 +10,15 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build" / "model_check"
+CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
 from ibc_model import replay_file  # noqa: E402
 
 LANES = int(os.environ.get("IBC_LANES", "4"))
 RUNS = [["+test=workload", "+log=1"], ["+test=r1", "+log=1"], ["+test=tags", "+log=1"],
-        ["+test=core_reset", "+log=1"], ["+test=random", "+seed=3", "+log=1"]]
+        ["+test=core_reset", "+log=1"], ["+test=random", "+seed=3", "+log=1"],
+        ["+test=edges", "+log=1"], ["+test=both_resets", "+log=1"]]
 
 
 def bench_top():
@@ -80,5 +82,14 @@ def test_bench_log_replays(run):
                                   stderr=subprocess.STDOUT, timeout=1800, cwd=BUILD)
     assert finished.returncode == 0, (
         f"bench run {' '.join(arguments)} exited with {finished.returncode}, see {log}")
-    passed, message, _ = replay_file(log, LANES)
+    passed, message, result = replay_file(log, LANES)
     assert passed, f"{' '.join(arguments)}: {message} (log {log})"
+    if "+test=workload" in arguments:
+        assert result.loads, f"{' '.join(arguments)}: the log holds no LOAD line (log {log})"
+
+
+def test_changed_load_value_refused():
+    passed, message, _ = replay_file(CASES / "load_changed.log", 4)
+    assert not passed
+    assert message.startswith("MODEL FAIL STAT_LOAD read in cycle 2614 "), message
+    assert "returned busy 738 held 1 (000102e2), expected busy 737 held 1" in message, message

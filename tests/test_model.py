@@ -11,10 +11,11 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
-from ibc_model import (COST_MAX, DEFAULT_REGISTERS, Command, Config, Core, Partition,  # noqa: E402
-                       RowAddress, candidate_rule, compare, cost, decode_result,
-                       encode_result, exp_golomb_length, make_command, make_config,
-                       original_intake, parse_log, rate, replay, replay_file, search_block)
+from ibc_model import (COST_MAX, DEFAULT_REGISTERS, LOAD_SETTLE, Block, Command, Config,  # noqa: E402
+                       Core, LogError, Partition, RowAddress, candidate_rule, compare, cost,
+                       decode_result, encode_result, exp_golomb_length, load_figures,
+                       make_command, make_config, needed_banks, original_intake, parse_log,
+                       rate, replay, replay_file, search_block)
 from ibc_model import validity  # noqa: E402
 
 FULL = (1 << 64) - 1
@@ -573,7 +574,7 @@ def test_cli_pass_and_mismatch(tmp_path, lanes):
     good.write_text("\n".join(["# bench banner", *log]) + "\n")
     run = run_cli(good, lanes)
     assert run.returncode == 0, run.stdout + run.stderr
-    assert run.stdout.strip().splitlines()[-1] == "MODEL PASS blocks=16"
+    assert run.stdout.strip().splitlines()[-1] == "MODEL PASS blocks=16 loads=0"
 
     # one cost bit of partition 2 of the fourth result
     results = [i for i, text in enumerate(log) if " RES " in text]
@@ -603,7 +604,7 @@ def test_core_reset_drops_blocks_in_flight(tmp_path):
     path.write_text("\n".join(log) + "\n")
     passed, message, result = replay_file(path, 4)
     assert passed, message
-    assert message == "MODEL PASS blocks=6"
+    assert message == "MODEL PASS blocks=6 loads=0"
     assert [b.status for b in result.blocks if b.segment == 0] == ["done", "done", "dropped"]
 
 
@@ -648,3 +649,252 @@ def test_ctu_start_takes_the_last_cfg_up_to_its_cycle():
     assert block.start == start
     assert block.config.win_w == 8
     assert len(block.first_reads) == 2
+
+
+# STAT_LOAD FIGURES
+
+SMALL_WINDOW = make_config(win_x=-20, win_y=-16, win_w=8, win_h=1, rate_en=0)   # 2 groups of 8 reads
+LARGEST_WINDOW = make_config(win_x=-128, win_y=-64, win_w=128, win_h=64, rate_en=0)
+
+
+def load_traffic(ctus, origin=20, first_x=0):
+    """Originals and commands of CTUs given as (tag, blocks), all sent ahead of the search."""
+    timed = []
+    count = 0
+    for m, (tag, blocks) in enumerate(ctus):
+        timed += org_lines(ctu_pixels(10 + m), origin + 256 * m)
+        for k in range(blocks):
+            bx, by = Z_ORDER[k]
+            command = make_command(tag=tag, bx=bx, by=by, ctu_x=first_x + m)
+            timed.append((origin + 10 + count, f"CMD {command.encode():016x}"))
+            count += 1
+    return timed
+
+
+def figures(outcome):
+    return [(start.segment, start.ctu, start.busy, start.held) for start in outcome.starts]
+
+
+def with_loads(log, reads):
+    """The log with a LOAD line for each (cycle, value)."""
+    timed = [(int(text.split()[1]), 0, text) for text in log[:-1]]
+    timed += [(cycle, 1, f"EV {cycle} LOAD {value:08x}") for cycle, value in reads]
+    timed.sort(key=lambda item: item[:2])
+    return [text for _, _, text in timed] + [log[-1]]
+
+
+def test_load_one_block_ctus():
+    log, outcome = add_results(build_log(load_traffic([(0, 1), (1, 1), (2, 1)]), 3000, SMALL_WINDOW), 4)
+    blocks = outcome.blocks
+    assert (blocks[0].start, blocks[0].end, blocks[0].reads) == (286, 301, 16)
+    assert figures(outcome) == [(0, 0, 0, 0), (0, 1, 16, 0), (0, 2, 16, 0)]
+
+    # the wait for CTU 1's original between E_0 and S_1 is not busy
+    _, second, third = outcome.starts
+    assert second.cycle == 542 and second.cycle > blocks[0].end + 1
+    trace = outcome.load
+    assert trace.value(second.cycle - 1) == 0
+    assert trace.value(second.cycle) == 16
+    assert trace.value(third.cycle) == 16
+    assert trace.value(2999) == 16
+
+
+def test_load_held_cycles():
+    timed = load_traffic([(0, 1), (1, 1)])
+    command = make_command(tag=0, bx=0, by=0, ctu_x=0)
+    banks = [needed_banks(command, SMALL_WINDOW, 4, group) for group in range(2)]
+    # five stale rows hold the first five cycles from S = 286, one more holds group 1's first read
+    for cycle in range(284, 289):
+        timed.append(rec_line(cycle, min(banks[0]), 0, 2))
+    timed.append(rec_line(297, min(banks[1]), 0, 2))
+    log, outcome = add_results(build_log(timed, 3000, SMALL_WINDOW), 4)
+    block = outcome.blocks[0]
+    assert block.first_reads == [291, 300]
+    assert (block.start, block.end) == (286, 307)
+    assert figures(outcome)[1] == (0, 1, 22, 6)
+    assert outcome.load.value(3000) == 6 << 16 | 22
+
+
+def test_load_figures_stop_at_0xffff():
+    def block(busy, held):
+        return Block(0, 0, None, 0, True, 0, start=1000, end=1000 + busy - 1, reads=busy - held)
+
+    assert load_figures([block(0xFFFF, 0)]) == (0xFFFF, 0)
+    assert load_figures([block(0x8000, 0x10), block(0x7FFF, 0x20)]) == (0xFFFF, 0x30)
+    assert load_figures([block(0x8000, 0), block(0x8000, 0)]) == (0xFFFF, 0)
+    assert load_figures([block(0xFFFE, 0xFFFD)]) == (0xFFFE, 0xFFFD)
+    assert load_figures([block(0x10000, 0xFFFF), block(5, 1)]) == (0xFFFF, 0xFFFF)
+
+
+def test_load_busy_saturates_at_largest_window():
+    log, outcome = add_results(build_log(load_traffic([(0, 29), (1, 1)]), 80000, LARGEST_WINDOW), 4)
+    blocks = outcome.blocks
+    assert all(b.status == "done" for b in blocks)
+    assert blocks[0].reads == 2272
+    assert sum(b.busy_cycles for b in blocks[:29]) == 29 * 2272
+    assert figures(outcome) == [(0, 0, 0, 0), (0, 1, 0xFFFF, 0)]
+    assert outcome.load.value(79999) == 0x0000FFFF
+
+
+def test_load_held_saturates_with_rows_on_every_cycle():
+    timed = load_traffic([(0, 1), (1, 1)])
+    bank = min(needed_banks(make_command(tag=0), SMALL_WINDOW, 4, 0))
+    # 70,000 stale rows in a row hold the first read of block 0 in every cycle
+    rows = 70000
+    timed += [rec_line(284 + n, bank, n % 64, 2) for n in range(rows)]
+    log, outcome = add_results(build_log(timed, 80000, SMALL_WINDOW), 4)
+    block = outcome.blocks[0]
+    assert (block.busy_cycles, block.held_cycles) == (rows + 16, rows)
+    assert figures(outcome)[1] == (0, 1, 0xFFFF, 0xFFFF)
+    assert outcome.load.value(79999) == 0xFFFFFFFF
+
+
+def test_load_ctu_start_right_after_last_read():
+    # originals arrive long before the reads end, so each CTU starts at S = E + 1
+    log, outcome = add_results(build_log(load_traffic([(0, 20), (1, 21), (2, 1)]), 5000, SMALL_WINDOW), 4)
+    blocks = outcome.blocks
+    starts = outcome.starts
+    assert starts[1].cycle == blocks[19].end + 1
+    assert starts[2].cycle == blocks[40].end + 1
+    assert figures(outcome) == [(0, 0, 0, 0), (0, 1, 320, 0), (0, 2, 336, 0)]
+
+    # cycle E of the last block counts with the CTU that ends
+    trace = outcome.load
+    assert trace.value(starts[2].cycle - 1) == 320
+    assert trace.value(starts[2].cycle) == 336
+
+
+def test_load_tag_jump():
+    # tag 0 to 2 jumps, 2 to 3 follows, and both take the figures
+    log, outcome = add_results(build_log(load_traffic([(0, 1), (2, 2), (3, 1)]), 3000, SMALL_WINDOW), 4)
+    assert [b.new_ctu for b in outcome.blocks] == [True, True, False, True]
+    assert figures(outcome) == [(0, 0, 0, 0), (0, 1, 16, 0), (0, 2, 32, 0)]
+
+
+def reset_case(reset=565, run=575):
+    """CTU 1 is cut by a core reset during its second block, then three CTUs follow."""
+    before = load_traffic([(0, 1), (1, 3)])
+    after = load_traffic([(2, 1), (3, 1), (0, 1)], origin=run + 20, first_x=2)
+    lines = ["EV 1 CORE_RESET", "EV 12 CORE_RUN", cfg_line(13, SMALL_WINDOW)]
+    lines += [f"EV {c} {t}" for c, t in sorted(before, key=lambda item: item[0])]
+    lines += [f"EV {reset} CORE_RESET", f"EV {run} CORE_RUN"]
+    lines += [f"EV {c} {t}" for c, t in sorted(after, key=lambda item: item[0])]
+    lines.append("EV 4000 END")
+    return add_results(lines, 4)
+
+
+def test_load_core_reset_in_mid_ctu():
+    log, outcome = reset_case()
+    cut = [b for b in outcome.blocks if b.segment == 0 and b.ctu == 1]
+    assert [b.start for b in cut] == [542, 558, None]
+    assert cut[1].end is None
+    assert figures(outcome) == [(0, 0, 0, 0), (0, 1, 16, 0),
+                                (1, 0, 0, 0), (1, 1, 16, 0), (1, 2, 16, 0)]
+    trace = outcome.load
+    assert trace.value(564) == 16
+    assert trace.value(565) == 0
+    assert trace.last_change(600) == 575
+
+
+def test_load_first_ctu_after_reset():
+    log, outcome = reset_case()
+    first, second = [s for s in outcome.starts if s.segment == 1][:2]
+    trace = outcome.load
+    # nothing of the cut CTU shows, up to and including the first start
+    assert trace.value(first.cycle) == 0
+    assert trace.value(second.cycle - 1) == 0
+    assert trace.value(second.cycle) == 16
+
+    good = with_loads(log, [(first.cycle + 60, 0), (second.cycle + 48, 16)])
+    assert compare(replay(parse_log(good), 4)) is None
+    cut = with_loads(log, [(first.cycle + 60, 32)])
+    problem = compare(replay(parse_log(cut), 4))
+    assert "expected busy 0 held 0" in problem
+    assert "no complete CTU since the last core reset" in problem
+
+
+# STAT_LOAD READS IN THE LOG
+
+def test_load_line_fields():
+    lines = ["EV 1 CORE_RESET", "EV 5 LOAD 0003002a", "EV 12 CORE_RUN", "EV 40 END"]
+    events = parse_log(lines)
+    assert (events[1].kind, events[1].values) == ("LOAD", (0x0003002A,))
+    assert replay(events, 4).loads[0].value == 0x0003002A
+    with pytest.raises(LogError, match="bad fields for LOAD"):
+        parse_log(["EV 1 CORE_RESET", "EV 5 LOAD 3002a", "EV 40 END"])
+    with pytest.raises(LogError, match="bad fields for LOAD"):
+        parse_log(["EV 1 CORE_RESET", "EV 5 LOAD", "EV 40 END"])
+
+
+def one_block_log():
+    return add_results(build_log(load_traffic([(0, 1), (1, 1), (2, 1)]), 3000, SMALL_WINDOW), 4)
+
+
+def test_load_read_checked_against_the_model():
+    log, outcome = one_block_log()
+    start = outcome.starts[1].cycle
+    good = with_loads(log, [(200, 0), (start + LOAD_SETTLE, 16), (2990, 16)])
+    result = replay(parse_log(good), 4)
+    assert compare(result) is None
+    assert len(result.loads) == 3
+
+    changed = with_loads(log, [(start + LOAD_SETTLE, 17)])
+    problem = compare(replay(parse_log(changed), 4))
+    assert problem.startswith(f"STAT_LOAD read in cycle {start + LOAD_SETTLE}")
+    assert "returned busy 17 held 0 (00000011), expected busy 16 held 0 (00000010)" in problem
+    assert f"figures of CTU 0 of segment 0, taken in cycle {start}" in problem
+
+    held = with_loads(log, [(start + LOAD_SETTLE, 1 << 16 | 16)])
+    assert "returned busy 16 held 1" in compare(replay(parse_log(held), 4))
+
+
+def test_load_read_must_be_fixed():
+    log, outcome = one_block_log()
+    start = outcome.starts[1].cycle
+    for cycle, value in [(start + LOAD_SETTLE - 1, 16), (start + LOAD_SETTLE - 1, 0), (start, 16)]:
+        problem = compare(replay(parse_log(with_loads(log, [(cycle, value)])), 4))
+        assert problem is not None and "is not fixed" in problem, (cycle, value)
+        assert f"in cycle {start}, less than 48 cycles before" in problem
+
+    # reset spans count as changes up to the first cycle out of reset
+    for cycle in (5, 12, 12 + LOAD_SETTLE - 1):
+        problem = compare(replay(parse_log(with_loads(log, [(cycle, 0)])), 4))
+        assert problem is not None and "is not fixed" in problem, cycle
+    assert compare(replay(parse_log(with_loads(log, [(12 + LOAD_SETTLE, 0)])), 4)) is None
+
+
+def test_load_read_after_core_reset_not_fixed():
+    log, outcome = reset_case()
+    for cycle in (565, 570, 575 + LOAD_SETTLE - 1):
+        problem = compare(replay(parse_log(with_loads(log, [(cycle, 0)])), 4))
+        assert problem is not None and "is not fixed" in problem, cycle
+    assert compare(replay(parse_log(with_loads(log, [(575 + LOAD_SETTLE, 0)])), 4)) is None
+
+
+def test_load_read_before_the_first_reset_fails():
+    log, _ = one_block_log()
+    early = ["EV 0 LOAD 00000000"] + log
+    problem = compare(replay(parse_log(early), 4))
+    assert "comes before the first core reset of the log" in problem
+    no_reset = [text for text in with_loads(log, [(200, 0)]) if "CORE_" not in text]
+    problem = compare(replay(parse_log(no_reset), 4))
+    assert "comes before the first core reset of the log" in problem
+
+
+def test_cli_load_lines(tmp_path):
+    log, outcome = one_block_log()
+    start = outcome.starts[2].cycle
+    path = tmp_path / "load.log"
+    path.write_text("\n".join(with_loads(log, [(start + 100, 16)])) + "\n")
+    env = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
+    run = subprocess.run([sys.executable, "-m", "ibc_model", "replay", str(path), "--lanes", "4",
+                          "--schedule"], capture_output=True, text=True, env=env, timeout=120)
+    assert run.returncode == 0, run.stdout + run.stderr
+    lines = run.stdout.strip().splitlines()
+    assert lines[-1] == "MODEL PASS blocks=3 loads=1"
+    assert f"CTU 2 of segment 0 starts in cycle {start}: STAT_LOAD busy 16 held 0 (00000010)" in lines
+
+    path.write_text("\n".join(with_loads(log, [(start + 100, 15)])) + "\n")
+    run = run_cli(path, 4)
+    assert run.returncode != 0
+    assert run.stdout.startswith("MODEL FAIL STAT_LOAD read in cycle")

@@ -22,7 +22,7 @@ ROOT = Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build" / "reset_phase"
 PROBE = ROOT / "tests" / "probes" / "reset_phase_probe.sv"
 GAP_CASE = ROOT / "tests" / "cases" / "reset_phase_gap.log"
-PERIOD_NS = "0.941"
+PERIOD_NS = "0.833"
 
 # Each reset run and the domains whose resets it sweeps over the handshake.
 RUNS = {"core_reset": ["core"], "axil_reset": ["axil"], "both_resets": ["core", "axil"]}

@@ -8,7 +8,8 @@ from .cost import COST_MAX, cost, costs, exp_golomb_length, exp_golomb_lengths, 
 from .fields import (DEFAULT_CONFIG, DEFAULT_REGISTERS, PARTITION_NAMES, Command, Config,
                      Partition, RowAddress, decode_result, encode_result, make_command,
                      make_config, signed)
-from .replay import (Block, Core, LogError, Replay, compare, original_intake, parse_log,
+from .replay import (LOAD_MAX, LOAD_SETTLE, Block, Core, CtuStart, LoadTrace, LogError, Replay,
+                     compare, load_figures, load_problem, load_word, original_intake, parse_log,
                      read_schedule, replay, replay_file)
 from .search import (BlockResult, group_column, group_count, needed_banks, reads_per_group,
                      reference_row, search_block)

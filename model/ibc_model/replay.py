@@ -1,4 +1,5 @@
 import re
+from bisect import bisect_right
 from collections import deque
 from dataclasses import dataclass, field as dataclass_field
 
@@ -32,6 +33,7 @@ _HEX = {
     "ORG": (32, 1),
     "REC": (3, 16),
     "RES": (40,),
+    "LOAD": (8,),
 }
 _EVENT = re.compile(r"EV (\d+) ([A-Z_]+)((?: [0-9a-f]+)*)$")
 
@@ -85,16 +87,26 @@ class Segment:
     results: list = dataclass_field(default_factory=list)
 
 
+@dataclass
+class LoadRead:
+    cycle: int
+    value: int
+    line: int
+
+
 def split_segments(events):
     segments = [Segment(0, 0)]
     rows = []
     configs = []
+    loads = []
+    reset_spans = []
     in_reset = False
     for event in events:
         segment = segments[-1]
         if event.kind == "CORE_RESET":
             if in_reset:
                 continue
+            reset_spans.append([event.cycle, None])
             if segment.commands or segment.beats or segment.results:
                 segment.end = event.cycle
                 segment.ended_by_reset = True
@@ -106,12 +118,18 @@ def split_segments(events):
         elif event.kind == "CORE_RUN":
             if not in_reset and (segment.commands or segment.beats or segment.results):
                 raise LogError(f"line {event.line}: CORE_RUN without CORE_RESET")
+            if in_reset:
+                reset_spans[-1][1] = event.cycle
             in_reset = False
             segment.start = event.cycle
         elif event.kind == "END":
             segment.end = event.cycle
+            if in_reset:
+                reset_spans[-1][1] = event.cycle
         elif event.kind == "CFG":
             configs.append((event.cycle, Config.from_registers(*event.values)))
+        elif event.kind == "LOAD":
+            loads.append(LoadRead(event.cycle, event.values[0], event.line))
         elif in_reset:
             raise LogError(f"line {event.line}: {event.kind} transfer while the core is in reset")
         elif event.kind == "CMD":
@@ -124,7 +142,7 @@ def split_segments(events):
             rows.append((event.cycle, RowAddress.decode(event.values[0]), event.values[1]))
         elif event.kind == "RES":
             segment.results.append((event.cycle, event.values[0]))
-    return segments, rows, configs
+    return segments, rows, configs, loads, [tuple(span) for span in reset_spans]
 
 
 # ORIGINAL INTAKE
@@ -256,6 +274,7 @@ class Block:
     start: int = None
     end: int = None
     first_reads: list = None
+    reads: int = None
     config: Config = None
     expected: int = None
     partitions: tuple = None
@@ -273,6 +292,14 @@ class Block:
         if self.end is not None:
             text += f" E {self.end}"
         return text + ")"
+
+    @property
+    def busy_cycles(self):
+        return self.end - self.start + 1
+
+    @property
+    def held_cycles(self):
+        return self.busy_cycles - self.reads
 
 
 def config_at(configs, cycle):
@@ -300,6 +327,94 @@ def read_schedule(start, groups, reads, banks, hold_banks, limit):
     return cycles
 
 
+# SEARCH LOAD
+
+LOAD_MAX = 0xFFFF
+LOAD_SETTLE = 48
+
+
+def load_figures(blocks):
+    """(busy, held) of one CTU's blocks, each stopping at 0xFFFF."""
+    busy = sum(block.busy_cycles for block in blocks)
+    held = sum(block.held_cycles for block in blocks)
+    return min(busy, LOAD_MAX), min(held, LOAD_MAX)
+
+
+def load_word(busy, held):
+    return held << 16 | busy
+
+
+@dataclass
+class CtuStart:
+    segment: int
+    ctu: int          # the CTU that starts
+    cycle: int        # S of its first block
+    busy: int         # figures taken, those of CTU ctu - 1
+    held: int
+
+    @property
+    def value(self):
+        return load_word(self.busy, self.held)
+
+
+def ctu_starts(blocks):
+    by_ctu = {}
+    for block in blocks:
+        by_ctu.setdefault((block.segment, block.ctu), []).append(block)
+    starts = []
+    for block in blocks:
+        if not block.new_ctu or block.start is None:
+            continue
+        # A block is placed only when every block ahead of it has finished its reads.
+        previous = by_ctu.get((block.segment, block.ctu - 1))
+        busy, held = load_figures(previous) if previous else (0, 0)
+        starts.append(CtuStart(block.segment, block.ctu, block.start, busy, held))
+    return starts
+
+
+class LoadTrace:
+    """The core's STAT_LOAD value, set in cycle S of each CTU start and cleared by a core reset."""
+
+    def __init__(self, starts, reset_spans):
+        self.first = reset_spans[0][0] if reset_spans else None
+        self.steps = []
+        self.reset_spans = reset_spans
+        events = [(first, 0, None) for first, _ in reset_spans]
+        events += [(start.cycle, 1, start) for start in starts]
+        for cycle, _, start in sorted(events, key=lambda item: item[:2]):
+            self.steps.append((cycle, 0 if start is None else start.value, start))
+        self.cycles = [cycle for cycle, _, _ in self.steps]
+
+    def _step(self, cycle):
+        index = bisect_right(self.cycles, cycle) - 1
+        return self.steps[index] if index >= 0 else (None, 0, None)
+
+    def value(self, cycle):
+        return self._step(cycle)[1]
+
+    def source(self, cycle):
+        """The CTU start whose figures the core holds in that cycle, or None."""
+        return self._step(cycle)[2]
+
+    def last_change(self, cycle):
+        """Latest cycle up to this one in which the value changed or a reset was active."""
+        latest = None
+        index = bisect_right(self.cycles, cycle) - 1
+        while index >= 0:
+            before = self.steps[index - 1][1] if index >= 1 else 0
+            if self.steps[index][1] != before:
+                latest = self.steps[index][0]
+                break
+            index -= 1
+        # Every cycle of a core reset up to the first one out of it counts as a change, because
+        # the status registers are frozen in reset and take the cleared figures only afterwards.
+        for first, last in self.reset_spans:
+            if first <= cycle:
+                reset_end = cycle if last is None else min(last, cycle)
+                latest = reset_end if latest is None else max(latest, reset_end)
+        return latest
+
+
 @dataclass
 class Replay:
     lanes: int
@@ -307,6 +422,9 @@ class Replay:
     segments: list
     core: Core
     discarded: int
+    starts: list = dataclass_field(default_factory=list)
+    load: LoadTrace = None
+    loads: list = dataclass_field(default_factory=list)
 
 
 def replay(events, lanes, assume_results=False):
@@ -318,7 +436,7 @@ def replay(events, lanes, assume_results=False):
     """
     if not 4 <= lanes <= 6:
         raise ValueError("LANES must be 4 to 6")
-    segments, rows, configs = split_segments(events)
+    segments, rows, configs, loads, reset_spans = split_segments(events)
     hold_banks = {cycle: address.wcol % 4 for cycle, address, _ in rows}
     core = Core(rows)
     blocks = []
@@ -383,6 +501,7 @@ def replay(events, lanes, assume_results=False):
                 block.note = "the run segment ends during the reads"
                 continue
             block.first_reads = [group_cycles[0] for group_cycles in cycles]
+            block.reads = groups * reads
             block.end = cycles[-1][-1]
 
             # SEARCH
@@ -405,13 +524,16 @@ def replay(events, lanes, assume_results=False):
             delivered = sum(1 for cycle in result_cycles if cycle < segment.end)
             for block in previous[delivered:]:
                 block.status = "dropped"
-    return Replay(lanes, blocks, segments, core, discarded)
+
+    starts = ctu_starts(blocks)
+    return Replay(lanes, blocks, segments, core, discarded, starts,
+                  LoadTrace(starts, reset_spans), loads)
 
 
 # COMPARISON
 
 def compare(result):
-    """First problem found in block order, or None when every block matches."""
+    """First problem found in block order, then in STAT_LOAD reads, or None."""
     for segment in result.segments:
         count = sum(1 for b in result.blocks if b.segment == segment.index)
         if len(segment.results) > count:
@@ -438,6 +560,34 @@ def compare(result):
                             f"expected {block.partitions[index]}, seen {seen[index]} "
                             f"(result in cycle {block.seen_cycle})")
             return f"{block.describe()}: result word {block.seen:040x} differs from {block.expected:040x}"
+    return load_problem(result)
+
+
+def describe_load(value):
+    return f"busy {value & LOAD_MAX} held {value >> 16} ({value:08x})"
+
+
+def load_problem(result):
+    """First STAT_LOAD read that the model refuses, or None."""
+    trace = result.load
+    for read in result.loads:
+        where = f"STAT_LOAD read in cycle {read.cycle} (line {read.line})"
+        if trace.first is None or read.cycle < trace.first:
+            return f"{where} comes before the first core reset of the log, so the model has no state for it"
+        changed = trace.last_change(read.cycle)
+        if changed > read.cycle - LOAD_SETTLE:
+            return (f"{where} is not fixed: the value changed or the core was in reset in cycle "
+                    f"{changed}, less than {LOAD_SETTLE} cycles before")
+        expected = trace.value(read.cycle)
+        if read.value != expected:
+            start = trace.source(read.cycle)
+            if start is None or start.ctu == 0:
+                origin = "no complete CTU since the last core reset"
+            else:
+                origin = (f"figures of CTU {start.ctu - 1} of segment {start.segment}, "
+                          f"taken in cycle {start.cycle}")
+            return (f"{where} returned {describe_load(read.value)}, expected "
+                    f"{describe_load(expected)} ({origin})")
     return None
 
 
@@ -459,4 +609,4 @@ def replay_file(path, lanes):
     count = checked_blocks(result)
     if count == 0:
         return False, "MODEL FAIL no result to compare in the log", result
-    return True, f"MODEL PASS blocks={count}", result
+    return True, f"MODEL PASS blocks={count} loads={len(result.loads)}", result

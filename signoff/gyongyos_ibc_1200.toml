@@ -1,4 +1,4 @@
-include = "signoff/gyongyos_ibc.limits.toml"
+include = "signoff/gyongyos_ibc_1200.limits.toml"
 design = "design.json"
 patience = 4
 
@@ -67,11 +67,14 @@ figure = "bench_rec_visible_cycles"
 max = 5
 
 # POWER
-# Release 1.1 takes at least 2.0 mW (8.5%) off release 1.0's standard cells, whose 23.39 mW came
-# with 47.99 mW of SRAM power (Liberty plus the stated 3 mW a macro) to 71.39 mW.
+# Standard-cell power at TT with the sustained workload's activity: release 1.2's 21.08 mW at
+# 1.0625 GHz (69.05 mW in all less 47.98 mW of SRAM power, run "release 1.2") scaled to 1.2 GHz
+# is 23.81 mW, and 5% more for the registers of the added pipeline stages gives 25.0 mW. The
+# SRAM power (the macros' Liberty power plus the stated figure a macro) is left out of the goal.
 [[goal]]
-figure = "power_mw"
-max = 69.4
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.0
 
 # PORT BUDGETS
 # The ready outputs and res_ready are left open by the requirements; the interface
@@ -97,12 +100,12 @@ modes = ["func"]
 input_ns = [0.0, 0.470]
 
 # The chains' ends also exist in function mode, where the tester's budget is a fifth of the
-# chain's clock period.
+# chain's clock period (166.6 ps in the SDC at 833 ps).
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.188]
-output_ns = [0.0, 0.188]
+input_ns = [0.0, 0.166]
+output_ns = [0.0, 0.166]
 
 # Scan shift runs at 10 ns and keeps the functional port delays, which bound the shift
 # budgets from below.
