@@ -338,3 +338,13 @@ clocks and estimated wires.
      - 0 beyond the stock rules
      - 8,471
      - Release 1.2: STAT_LOAD as an ECO
+   * - release 1.2 at 833 ps
+     - ce2807d (release 1.2's final database of run "release 1.2")
+     - timing only, grade configuration and what-if table
+     - -87.8
+     - -65,510 (1,683 endpoints under 0)
+     - +8.6 (FF, sign-off)
+     - 0
+     - not run
+     - 8,471
+     - Speed grade 1200

@@ -1,0 +1,189 @@
+Speed grade 1200
+================
+
+The 1.2 GHz grade is release 1.2 at 833 ps instead of 941 ps at SS 0.63 V
+100 C, for the same slot: the same function, register map, port cycle
+behaviour, pins, pin order and outline. The port budgets stay the
+requirements' figures in picoseconds, so every data port keeps 363 to 503 ps
+inside the block. The bench is release 1.2's, and it accepts a result from 8
+to 19 cycles after the block's last reference read, where release 1.2 offers
+it at 8. Its configuration is ``signoff/gyongyos_ibc_1200.toml``.
+
+Sources
+-------
+
+Commit ce2807d folds release 1.2 into the sources. The ECO's patches are
+applied to ``rtl/``, ``tb/``, ``model/`` and ``tests/``, the design file lists
+``ibc_load_count``, and the ECO's stages, configuration and ``eco/`` leave
+main. Release 1.2 stays buildable at commit 4f8b364. The grade's
+configuration passed ``lock``, ``design``, ``bench`` (16 of 16, 24,175
+cycles a CTU), ``coverage`` and ``mutants`` on the folded sources.
+
+Two of the project's own bounds are shares of the period and move with it.
+The ``scan_*`` budget in ``func`` is a fifth of the period (166.6 ps in the
+SDC, 0.166 ns in the configuration). ``flow.sdc`` bounds the clock crossings,
+the resets and the test controls to one core period, now 833 ps, and the
+``shift`` mode keeps that bound while its clocks run at 10 ns.
+
+Release 1.2 at 833 ps
+---------------------
+
+Run "release 1.2 at 833 ps" timed the final routed database of run "release
+1.2" (its ECO flow folder) under the grade's configuration and SDC, with the
+flow's extracted SPEF, at commit ce2807d::
+
+    signoff run signoff/gyongyos_ibc_1200.toml --only timing -D flow=REL12/build/eco/flow ...
+    make whatif WHATIF_FLOW=REL12/build/eco/flow
+
+Sign-off's timing group read it as follows (excerpt)::
+
+    fail setup/func/SS: -0.087778 ns (at least 0), u_seq/group_lambda[2]$_DFF_P_/QN to
+         u_seq/tag2_rate[9]$_DFF_P_/D; 1683 of 17319 endpoints miss, by 65.51 ns in all
+    fail output_setup/func/SS: -0.056594 ns (at least 0), u_core_reset/u_sync/q$_DFF_P_/QN
+         to cmd_ready; 3 of 211 endpoints miss, by 0.08831 ns in all
+    fail setup/shift/SS: -0.057272 ns (at least 0), rst_n to u_cmd/head_q[26]$_DFFE_PP_/D;
+         159 of 17315 endpoints miss, by 5.03 ns in all
+    pass hold/func/FF: 0.008647 ns (at least 0)
+    fail port_skew/func/SS/clk: 0.043085 ns (at most 0.04165); 2 of 668 port registers over
+
+Hold does not depend on the period and stays at +8.6 ps at FF. The port
+registers of ``clk`` lie within 43.1 ps of the mean, over 5% of the new
+period (41.6 ps).
+
+The table groups every endpoint under the project's margins (+10 ps of setup
+at SS, +6 ps of hold) by the unit of its endpoint and the class of its worst
+path (runs/whatif/release-1.2-at-833.txt). Depth counts the cells between
+the launching register or port and the endpoint, buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - path class
+     - endpoints
+     - worst (ps)
+     - depth, median
+     - depth, largest
+   * - u_seq
+     - control (rate multiply, read decision, block constants)
+     - 101
+     - -87.8
+     - 13
+     - 17
+   * - u_cost
+     - cost
+     - 120
+     - -86.3
+     - 14
+     - 16
+   * - u_select
+     - min-trees and running best
+     - 123
+     - -85.8
+     - 12
+     - 17
+   * - lanes
+     - reference-row fan-out
+     - 794
+     - -85.4
+     - 14
+     - 17
+   * - u_ref_align
+     - SRAM read, bank mux and aligner
+     - 189
+     - -83.1
+     - 11
+     - 13
+   * - u_bitmap
+     - clock-gate enables
+     - 1
+     - -80.6
+     - 10
+     - 10
+   * - lanes
+     - SAD adder trees
+     - 74
+     - -77.3
+     - 14
+     - 16
+   * - u_result
+     - ports
+     - 4
+     - -73.6
+     - 5
+     - 5
+   * - u_result
+     - min-trees and running best
+     - 235
+     - -69.6
+     - 14
+     - 18
+   * - u_cmd
+     - ports
+     - 64
+     - -65.9
+     - 9
+     - 11
+   * - outputs
+     - ports
+     - 4
+     - -56.6
+     - 6
+     - 7
+   * - u_org_in
+     - ports
+     - 14
+     - -53.5
+     - 3
+     - 9
+   * - u_cmd
+     - control
+     - 1
+     - -50.4
+     - 15
+     - 15
+   * - u_bitmap
+     - control (reconstructed row address into the bitmaps)
+     - 128
+     - -43.7
+     - 12
+     - 12
+   * - u_select
+     - clock-gate enables
+     - 1
+     - -42.3
+     - 14
+     - 14
+   * - u_result
+     - control
+     - 4
+     - -41.6
+     - 16
+     - 16
+   * - u_seq
+     - clock-gate enables
+     - 1
+     - -38.6
+     - 8
+     - 8
+   * - u_cmd
+     - clock-gate enables
+     - 1
+     - -19.9
+     - 12
+     - 12
+
+In ``func`` 1,859 endpoints lie under +10 ps and every class misses by 20 to
+90 ps. In ``shift`` 202 endpoints lie under +10 ps (worst -56.8 ps), all of
+them from ``rst_n`` through the scan-mode reset bypass into the registers of
+u_cmd, u_load_count, u_bitmap, u_result, u_org_in, u_seq, u_rec_in, u_cfg_cdc
+and u_cur_load. No endpoint lies under +6 ps of hold in either mode, at SS or
+FF.
+
+The misses are spread evenly because release 1.1's power recovery downsized
+every path at global route until it had 35 ps left at 941 ps, so no path has
+more than about 20 ps to give at sign-off. Closing 833 ps by sizing alone
+would undo that recovery, while the power goal at 1.2 GHz (25.0 mW) is
+release 1.2's 21.08 mW scaled with the clock plus 5%. The work therefore
+starts in the RTL, with every class above, and takes 3 to 4 levels of logic
+(about 100 ps at SS) off each.
