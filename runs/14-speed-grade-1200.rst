@@ -187,3 +187,78 @@ would undo that recovery, while the power goal at 1.2 GHz (25.0 mW) is
 release 1.2's 21.08 mW scaled with the clock plus 5%. The work therefore
 starts in the RTL, with every class above, and takes 3 to 4 levels of logic
 (about 100 ps at SS) off each.
+
+Release 1.2's RTL through the flow at 833 ps
+--------------------------------------------
+
+Run "flow baseline at 833 ps" took the folded sources of commit ce2807d
+through synthesis, placement and the clock tree with the flow's settings of
+release 1.2 and the grade's SDC. The flow's repair after the tree closes
+almost every internal path on the placement's wire estimates, at 19.3% SLVT,
+and leaves the ports and the scan-mode reset::
+
+    4_cts.rpt:  cells 57888  8339.7 um2   utilization 57.23 %   SLVT 19.3 %
+                ss setup  WNS -71.5 ps (path delay), -38.2 ps (clk)   TNS -1992.6 ps
+                ss hold   +17.6 ps     ff hold +7.2 ps
+                clock clk ss  latency min 318.8 mean 357.0 max 410.2 ps
+                          port registers 667 within 53.2 ps
+                clock pin slew at the slow corner at most 98.6 ps (u_seq/cur_load)
+
+The what-if table of that database (placement parasitics, propagated clocks)
+has 44 endpoints under +10 ps in ``func``, all on port paths (``res_ready``
+into the result queue's clock gates -64.2 ps, ``org_*`` into u_org_in -62.9
+ps, ``cmd_*`` into u_cmd -29.1 ps), and 124 in ``shift`` (``rst_n`` through
+the reset bypass into u_cmd, -93.1 ps). The standard-cell power of the same
+database at TT with the workload's activity (``make power-estimate``) is
+22.95 mW (sequential 8.22, combinational 11.2, clock 3.53 mW), before
+routing and before the power recovery at global route.
+
+Three findings follow for the flow.
+
+- Hold repair after the tree inserted 2,925 buffers, and 2,627 of the pins
+  they drive are scan inputs. The chains were stitched by position alone,
+  so consecutive flops sat on different branches of the tree (different
+  clock gates) at almost every step.
+- The port registers spread 53.2 ps around the mean at SS against 41.6 ps.
+  The late ones are the 212 command queue entries, each behind its entry's
+  clock gate (up to +53 ps); the early ones are the result registers (-24 ps).
+- One ungated control flop (u_seq/cur_load) sees 98.6 ps of clock slew at SS
+  on the placement estimate.
+
+Scan chains by clock group
+--------------------------
+
+The stitch now orders each chain by clock group: flops that share a clock
+net follow each other as a serpentine of their own, and the groups follow
+each other as a serpentine over their centres. Each chain keeps its strip of
+flops and its ports. Run "grouped chains" repeated the flow baseline with
+only this change (the sources of ce2807d and the new stitch script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree
+     - flow baseline
+     - grouped chains
+   * - hold buffers inserted
+     - 2,925
+     - 788
+   * - cells
+     - 57,888
+     - 55,603
+   * - cell area (um2)
+     - 8,339.7
+     - 8,173.7
+   * - chain wire, seven clk chains and the AXI4-Lite chain (um, Manhattan estimate)
+     - 14,600
+     - 26,478
+   * - setup WNS at SS, clk (ps)
+     - -38.2
+     - -39.3
+   * - hold WNS at FF (ps)
+     - +7.2
+     - +6.2
+
+The chains cross between branches 6 to 24 times each instead of at almost
+every flop, and the chain wire grows by about 12 mm (3% of the block's
+routing).

@@ -99,6 +99,42 @@ proc scan_order {flops start finish} {
   list $best_order $best_length $best_columns
 }
 
+# Orders one chain by clock group, each group as a serpentine of its own. Flops that
+# share a clock net share a branch of the tree, so the chain crosses from one branch to another
+# only once a group, and every other shift path sees the small skew within a branch. Interleaved
+# by position alone, the chains crossed branches at almost every flop, and hold repair gave
+# 2,627 scan inputs a buffer on the first build at 833 ps. The groups follow each other as a
+# serpentine over their centres.
+proc scan_order_grouped {flops start finish} {
+  set groups [dict create]
+  foreach flop $flops { dict lappend groups [lindex $flop 2] $flop }
+  set centres {}
+  dict for {net members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1 1}]] / [llength $members]}]
+    lappend centres [list $net [list $x $y]]
+  }
+  set group_order [lindex [scan_order $centres $start $finish] 0]
+  set order {}
+  set length 0
+  set here $start
+  for {set index 0} {$index < [llength $group_order]} {incr index} {
+    set net [lindex $group_order $index 0]
+    set next [expr {$index + 1 < [llength $group_order] ? [lindex $group_order [expr {$index + 1}] 1] : $finish}]
+    lassign [scan_order [dict get $groups $net] $here $next] part part_length
+    lappend order {*}$part
+    set here [lindex $part end 1]
+  }
+  set here $start
+  foreach flop $order {
+    set there [lindex $flop 1]
+    incr length [expr {abs([lindex $there 0] - [lindex $here 0]) + abs([lindex $there 1] - [lindex $here 1])}]
+    set here $there
+  }
+  incr length [expr {abs([lindex $finish 0] - [lindex $here 0]) + abs([lindex $finish 1] - [lindex $here 1])}]
+  list $order $length [dict size $groups]
+}
+
 # Splits {pin x y} items at the median of their longer side until no group holds more than size.
 proc scan_clusters {items size} {
   if {[llength $items] <= $size} { return [list $items] }
@@ -162,8 +198,8 @@ proc scan_stitch_chains {} {
     }
     set root [dict get $roots [$clock_net getName]]
     switch -- $root {
-      clk { lappend core [list $inst [scan_center $inst]] }
-      axil_clk { lappend axil [list $inst [scan_center $inst]] }
+      clk { lappend core [list $inst [scan_center $inst] [$clock_net getName]] }
+      axil_clk { lappend axil [list $inst [scan_center $inst] [$clock_net getName]] }
       default { error "scan_stitch: the clock of $name comes from $root, not from clk or axil_clk" }
     }
   }
@@ -191,8 +227,8 @@ proc scan_stitch_chains {} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan_stitch: chain $chain has no scan ports" }
-    lassign [scan_order $flops [scan_port_center $block "scan_in\[$chain\]"] \
-      [scan_port_center $block "scan_out\[$chain\]"]] order length columns
+    lassign [scan_order_grouped $flops [scan_port_center $block "scan_in\[$chain\]"] \
+      [scan_port_center $block "scan_out\[$chain\]"]] order length groups
 
     set previous [$scan_in getNet]
     set position 0
@@ -247,8 +283,8 @@ proc scan_stitch_chains {} {
     }
     $input connect $previous
 
-    puts [format "scan_stitch: chain %d of %d flops in %d columns, %.0f um, first %s, last %s" \
-      $chain [llength $order] $columns [expr {double($length) / $dbu}] \
+    puts [format "scan_stitch: chain %d of %d flops in %d clock groups, %.0f um, first %s, last %s" \
+      $chain [llength $order] $groups [expr {double($length) / $dbu}] \
       [string map {\\ {}} [[lindex $order 0 0] getName]] [string map {\\ {}} [[lindex $order end 0] getName]]]
     incr chain
   }
