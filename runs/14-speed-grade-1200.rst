@@ -262,3 +262,25 @@ only this change (the sources of ce2807d and the new stitch script):
 The chains cross between branches 6 to 24 times each instead of at almost
 every flop, and the chain wire grows by about 12 mm (3% of the block's
 routing).
+
+Registers on the trunk
+----------------------
+
+The tree builder had hung three registers straight on trunk nets beside the
+leaf buffers that those nets drive, u_seq/cur_load among them, which read
+98.6 ps of clock slew at SS on the placement estimate. The tree stage now
+gives each group of such registers within 30 um a leaf buffer of its own,
+driven from the trunk. Run "trunk leaves" repeated the tree stage of run
+"grouped chains" on its placed database with this change, by hand and on 3
+threads where the flow uses 4::
+
+    trunk clknet_leaf_12_clk: 1 registers go to clktrunkleaf_0
+    trunk clknet_1_1__leaf_clk_regs: 1 registers go to clktrunkleaf_1
+    trunk clknet_1_0__leaf_clk_regs: 1 registers go to clktrunkleaf_2
+    clock pin slew at the slow corner at most 55.5 ps (g_lane[2].u_lane/row_sum[48]$_DFF_P_/CLK)
+
+The worst clock-pin slew at SS fell from 98.6 to 55.5 ps. Setup and the port
+skew stayed as they were (-70.8 ps, 53.4 ps). Hold repair inserted 1,261
+buffers in this run against 788 in run "grouped chains"; the thread count
+differs, and the cause was not looked into, so the count is judged again on
+the full build.

@@ -94,6 +94,44 @@ foreach inst [$block getInsts] {
 }
 puts "far sinks: $split_index split buffers"
 
+# SINKS ON THE TRUNK
+# The tree builder can hang a register straight on a trunk net beside the leaf buffers it drives.
+# Such a register sees the trunk's long wire (u_seq/cur_load read 98.6 ps of clock slew at SS on
+# the first build at 833 ps) and arrives a leaf buffer's delay ahead of its neighbours. Each
+# group of them within split_reach gets a leaf buffer of its own, driven from the trunk.
+set trunk_index 0
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $tree_buffers} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set sinks [leaf_sinks $net]
+  set masters [lmap s $sinks {[[[lindex $s 0] getInst] getMaster] getName}]
+  if {![llength [lsearch -all -inline -glob $masters BUF*]]} continue
+  set registers [lmap s $sinks {
+    set name [[[[lindex $s 0] getInst] getMaster] getName]
+    expr {[regexp {^(BUF|INV|ICG)} $name] ? [continue] : $s}
+  }]
+  while {[llength $registers]} {
+    lassign [lindex $registers 0] - gx gy
+    set group [lmap s $registers {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] <= $split_reach ? $s : [continue]}}]
+    set registers [lmap s $registers {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] > $split_reach ? $s : [continue]}}]
+    set cx [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / [llength $group]}]
+    set leaf [odb::dbInst_create $block $leaf_master clktrunkleaf_$trunk_index]
+    set leaf_net [odb::dbNet_create $block clktrunkleafnet_$trunk_index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach s $group { set iterm [lindex $s 0]; $iterm disconnect; $iterm connect $leaf_net }
+    $leaf setLocation [expr {$cx - [$leaf_master getWidth] / 2}] [expr {$cy - [$leaf_master getHeight] / 2}]
+    $leaf setPlacementStatus PLACED
+    puts [format "trunk %s: %d registers go to %s" [$net getName] [llength $group] [$leaf getName]]
+    incr trunk_index
+  }
+}
+puts "sinks on the trunk: $trunk_index leaf buffers"
+
 # LEAF BUFFERS
 # Legalization can leave a leaf buffer far from its registers (one sat 50 um off, in a macro
 # channel, and gave 86 ps of clock slew at the typical corner). Such buffers go back to the
