@@ -283,7 +283,8 @@ clock-report-bad:
 # for setup at SS and hold at FF and SS in both modes, one corner and mode a session
 # (scripts/whatif_paths.tcl), grouped by unit and path class with their count, worst slack and
 # logic depth (scripts/whatif_table.py). WHATIF_SPEF_SS and _FF can name sign-off's extracted
-# parasitics of that database. A placed database (WHATIF_ODB) is timed with WHATIF_SPEF_SS=placement.
+# parasitics of that database. A placed database (WHATIF_ODB) is timed with WHATIF_SPEF_SS=placement,
+# and with WHATIF_TREE=1 once it has its clock tree.
 # The failing case is a table asked of a path list cut short.
 .PHONY: whatif whatif-bad
 WHATIF_FLOW ?= $(FLOW_DIR)
@@ -293,7 +294,8 @@ WHATIF_OUT ?= build/whatif
 WHATIF_SETUP_BOUND = 10
 WHATIF_HOLD_BOUND = 6
 WHATIF_ODB ?= $(WHATIF_FLOW)/6_final.odb
-WHATIF_RUN = env SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
+WHATIF_TREE ?= 0
+WHATIF_RUN = env WHATIF_TREE=$(WHATIF_TREE) SLOW_LIB_FILES="$(call flow_orfs_value,SLOW_LIB_FILES)" \
   FAST_LIB_FILES="$(call flow_orfs_value,FAST_LIB_FILES)" WHATIF_ODB=$(WHATIF_ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
   openroad -exit -no_init -no_splash -threads 2 scripts/whatif_paths.tcl
 whatif:

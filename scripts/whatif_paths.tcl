@@ -3,7 +3,8 @@
 # Inputs in the environment: WHATIF_ODB, WHATIF_SPEF, WHATIF_SDC (a mode's SDC), WHATIF_CORNER
 # (ss or ff), WHATIF_CHECK (setup or hold), WHATIF_SLACK (the bound, ps), WHATIF_OUT (TSV).
 # WHATIF_SPEF=placement times an unrouted database with the platform's wire estimates
-# (PLATFORM_DIR), to judge a change at placement.
+# (PLATFORM_DIR), to judge a change at placement, with ideal clocks unless WHATIF_TREE=1 says
+# that the database has its clock tree.
 proc fail {text} {
   puts "WHATIF FAIL: $text"
   exit 1
@@ -35,8 +36,10 @@ define_corners $::env(WHATIF_CORNER)
 foreach lib $libs { read_liberty -corner $::env(WHATIF_CORNER) $lib }
 read_db $::env(WHATIF_ODB)
 if {$estimate} {
+  set ::clock_tree_built [expr {[info exists ::env(WHATIF_TREE)] && $::env(WHATIF_TREE)}]
   read_sdc $::env(WHATIF_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$::clock_tree_built} { set_wire_rc -clock -layer M5 }
   estimate_parasitics -placement
 } else {
   read_spef $::env(WHATIF_SPEF)

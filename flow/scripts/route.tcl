@@ -5,10 +5,12 @@ source [file join [file dirname [info script]] report.tcl]
 set reports $flow_dir/reports
 set step $::env(ROUTE_STEP)
 
-proc route_incremental {} {
-  global_route -start_incremental
+# After a repair the whole design is routed again. The incremental route stopped with GRT-0116
+# after one slew buffer on the first build at 833 ps, where a full route with its congestion
+# iterations takes ten seconds.
+proc route_again {} {
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::reports/5_1_grt_congestion_incremental.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $::reports/5_1_grt_congestion_again.rpt
 }
 
 if {$step eq "global"} {
@@ -29,7 +31,7 @@ if {$step eq "global"} {
   # REPAIR
   # As after the tree, slew is repaired to 10% under the Liberty limit.
   repair_design -slew_margin 10
-  route_incremental
+  route_again
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 
@@ -45,7 +47,7 @@ if {$step eq "global"} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose
   set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
-  route_incremental
+  route_again
   check_placement -verbose
   estimate_parasitics -global_routing
   report_stage 5_1_grt
