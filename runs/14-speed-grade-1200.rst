@@ -284,3 +284,24 @@ skew stayed as they were (-70.8 ps, 53.4 ps). Hold repair inserted 1,261
 buffers in this run against 788 in run "grouped chains"; the thread count
 differs, and the cause was not looked into, so the count is judged again on
 the full build.
+
+The flow baseline at global route
+---------------------------------
+
+Run "grouped chains" went on to global route (commit 5b56b57's route script
+on the sources of ce2807d). The first incremental route after the slew
+repair stopped with GRT-0116, and the stage now routes the whole design
+again after each repair. With repair at 15 ps of margin and the power
+recovery at 35 ps, the global route's estimate leaves::
+
+    5_1_grt.rpt:  cells 55664  8181.8 um2   SLVT 20.2 %
+                  ss setup  WNS -100.2 ps (path delay), -73.2 ps (clk)   TNS -4183.0 ps
+                  ff hold   +2.1 ps
+                  clock clk ss  latency mean 373.2 ps  port registers 669 within 54.9 ps
+                  power recovery: 1,608 cells resized; hold repair: 31 buffers
+
+The standard-cell power of that database at TT is 22.91 mW (sequential 8.29,
+combinational 11.1, clock 3.52 mW) on the placement's wire estimate. Release
+1.2's RTL therefore misses 833 ps by about 75 ps at global route even with
+the repair's upsizing and 20% SLVT, which confirms that the long paths must
+be cut in the RTL.
