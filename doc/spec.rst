@@ -211,8 +211,8 @@ F - 2 or later does not. A reference read in cycle c returns the memory as
 written by the rows accepted in cycle c - 3 or earlier.
 
 The block's result is offered on the result port (``res_valid``) in cycle
-E_k + 8 when the result queue holds no earlier result, and at the latest 19
-cycles after E_k under that condition. In every case results leave in command
+E_k + 11 when the result queue holds no earlier result, and at the latest 19
+cycles after E_k under that condition. Release 1.2 offers it in E_k + 8. In every case results leave in command
 order.
 
 Throughput
@@ -225,8 +225,11 @@ reconstructed rows can hold one read, so over many CTUs the worst case is
 rows and from dropped rows, which hold reads as well. The load of the next block (17 cycles) and the result queue are hidden
 behind the current block's reads when the commands and the originals are
 ahead of the search. That leaves 1,936 cycles a CTU of margin under the
-26,000 of the requirements. At 26,000 cycles a CTU and 1.0625 GHz an instance
-handles 40,865 CTUs a second, against 30,600 for 1080p60.
+26,000 of the requirements. At 26,000 cycles a CTU an instance handles
+40,865 CTUs a second at 1.0625 GHz and 46,154 at 1.2 GHz, against 30,600 for
+1080p60. The bench's figure runs to the last result of the measured CTUs, so
+it grows by one cycle a CTU when the result latency grows from 8 to 11
+cycles (24,175 to 24,176), with the same reads.
 
 Search load
 ~~~~~~~~~~~
@@ -545,20 +548,32 @@ ahead, which also drives the lane and tag clock gates a cycle later.
        of the row above and passes the result down one row
    * - A10
      - c+4
-     - sums of the quadrant pairs with the lambda term; validity from the
-       tag pipeline
+     - quadrant pair sums without the rate term, and the 8x8 sum with the
+       rate term compressed to a sum and a carry word; rate and validity
+       from the tag pipeline
    * - A11
      - c+5
-     - partition costs, 0xFFFF for an invalid candidate
+     - rate term added to the pair sums, the 8x8 sum resolved, all ones for
+       an invalid candidate
    * - A12
      - c+6
-     - min-tree across lanes, per partition
+     - partition costs with the invalid flag on top (0xFFFF for an invalid
+       candidate), no logic, across the wire from the lane tails to the cost
+       block
    * - A13
      - c+7
-     - running best per partition; the block's last candidate pushes the
-       updated best into the result queue
-   * - port
+     - lower cost of each lane pair, per partition
+   * - A14
      - c+8
+     - min-tree across the pair winners, per partition
+   * - A15
+     - c+9
+     - running best per partition
+   * - A16
+     - c+10
+     - the block's last candidate pushes the best into the result queue
+   * - port
+     - c+11
      - ``res_valid`` (queue empty before)
 
 A candidate's SAD builds up over eight array steps: row r of a lane serves
@@ -570,12 +585,14 @@ difference, the row's adder tree and the partial-sum add do not fit one
 period at SS. The row
 sums advance in the cycle after the reference registers take a new row, the
 partial sums and the tag pipeline follow one cycle later, and all of them hold
-otherwise. Stages A10 to A13 move on their own valid bits and never stall. A
+otherwise. Stages A10 to A16 move on their own valid bits and never stall. A
 held read therefore holds only the read, and a finished block drains whatever
-the command queue or the reconstruction port does. The result leaves 8 cycles
-after the last read, against the limit of 19. Eleven cycles are left for
-stages that timing closure may add; a stage added ahead of A10 costs nothing
-in throughput.
+the command queue or the reconstruction port does. The result leaves 11 cycles
+after the last read, against the limit of 19, and eight cycles are left for
+stages that timing closure may add. The 1.2 GHz grade split release 1.2's
+stages A10 to A13 into seven, each with one two-input add, one compare or one
+long wire. A tie in the min-tree still goes to the lower lane: the odd lane of
+a pair wins only with a lower cost, and the lower pair wins a tie.
 
 Each lane holds its own copy of the current block (64 pixels) and a reference
 register of 8 pixels (lane l takes physical columns ``p + l`` to
@@ -598,10 +615,15 @@ Registers that hold their value through a feedback path are gated too, each
 group by a gate that is open exactly in the cycles in which the group may
 change:
 
-- each of the four command queue entries, on a push into that entry;
+- each of the four command queue entries, while the queue has room and its
+  write pointer is on the entry (the entry under the pointer is free, so it
+  may take the port's data without a push);
 - the command queue head, on a pop or while the queue is empty;
-- each CTU slot's reconstruction bitmap, in reset, on a clear of the slot or
-  on a set in the slot;
+- each CTU slot's reconstruction bitmap, in reset, on a clear due at a CTU
+  start or on a set due in the slot;
+- each of the two result queue entries, on a push into that entry, and the
+  four copies of the result queue's read pointer, in reset or while a result
+  is offered;
 - each of the five partitions' running best, on a valid min-tree row that is
   the block's first row or has a cost below the partition's best;
 - the three status counts, in reset or on a result leaving, a row dropped or
@@ -613,11 +635,21 @@ change:
 In every other cycle the register's next value equals its value, so the
 cycle behaviour is that of the ungated RTL.
 
+In the 1.2 GHz grade each port input reaches its first register through at
+most one cell. Where a register's next value needs the port and a term from
+state, that cell is instantiated in the RTL (an AO21, AOI21, AO31, AND2 or
+NAND3 of the kit, with behavioural models for the project's simulations), so
+that synthesis cannot fold the port into a deeper cone. The ready outputs are
+their registers gated by a reset-release term, an instantiated AO22 of the
+reset synchronizer, because the bench expects a ready to fall in the cycle in
+which the reset is asserted.
+
 The design has full scan with the ASAP7 scan flop (SDFHx*, output QN only, so
 chains invert). There are eight chains: chains 0 to 6 in the ``clk`` domain
 and chain 7 in the ``axil_clk`` domain, so no chain needs a lockup latch.
 Flops are swapped for scan flops by an odb script after the floorplan and
-stitched by location after global placement. No chain ends on a
+stitched after global placement, by clock group and then by location, so
+that consecutive flops of a chain share a branch of the clock tree. No chain ends on a
 synchronizer's first stage. The registers that release 1.2 adds join the
 chains beside them, the ``clk`` ones one chain of 0 to 6 and the status
 registers of ``axil_clk`` chain 7. In the sign-off modes, ``shift`` runs both clocks
@@ -705,6 +737,14 @@ in under 1% of the cycles, and took 0.70 mW in sign-off's power report.
 They gained the clock gates listed under "Clock gating and scan" (review
 finding P1). The cycle behaviour is unchanged, and the outline is still that
 of the freeze.
+
+The 1.2 GHz grade changes the RTL for timing at 833 ps, with the outline,
+pins and port cycle behaviour of release 1.2 (record "Speed grade 1200").
+The port units register their inputs at the pin inside the cycles that the
+schedule leaves (a command is first used two cycles after its acceptance),
+the sequencer decides each read from registered terms, the rate product is
+spread over the tag pipeline, and the stages behind the lanes grow from four
+to seven, which moves the result from E_k + 8 to E_k + 11.
 
 Release 1.2 adds ``STAT_LOAD`` (see "Search load"), which the encoder's
 firmware asked for to size each instance's window. It adds two load counts

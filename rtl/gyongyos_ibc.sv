@@ -56,20 +56,24 @@ module gyongyos_ibc
 
   // RESETS
   logic rst;
+  logic run;
   logic axil_rst;
+  logic axil_run;
 
   ibc_reset_sync u_core_reset (
     .clk        (clk),
     .rst_n_async(rst_n),
     .scan_mode  (scan_mode),
-    .rst        (rst)
+    .rst        (rst),
+    .run        (run)
   );
 
   ibc_reset_sync u_axil_reset (
     .clk        (axil_clk),
     .rst_n_async(axil_rst_n),
     .scan_mode  (scan_mode),
-    .rst        (axil_rst)
+    .rst        (axil_rst),
+    .run        (axil_run)
   );
 
   // REGISTERS AND CONFIGURATION COPY
@@ -86,6 +90,7 @@ module gyongyos_ibc
   ) u_axil_regs (
     .axil_clk    (axil_clk),
     .axil_rst    (axil_rst),
+    .axil_run    (axil_run),
     .axil_awaddr (axil_awaddr),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),
@@ -139,6 +144,7 @@ module gyongyos_ibc
   ibc_org_in u_org_in (
     .clk        (clk),
     .rst        (rst),
+    .run        (run),
     .scan_en    (scan_en),
     .org_tdata  (org_tdata),
     .org_tvalid (org_tvalid),
@@ -207,16 +213,19 @@ module gyongyos_ibc
   logic [3:0][7:0]  rec_bank_addr;
   logic [3:0][63:0] rec_wdata;
   logic [3:0][63:0] rec_rdata;
+  logic             set_due;
   logic             set_valid;
   logic             set_slot;
   logic [5:0]       set_cell;
   logic             row_dropped;
+  logic             clear_due;
   logic [1:0]       clear;
   logic [1:0][63:0] bitmap;
 
   ibc_rec_in u_rec_in (
     .clk        (clk),
     .rst        (rst),
+    .run        (run),
     .rec_data   (rec_data),
     .rec_addr   (rec_addr),
     .rec_valid  (rec_valid),
@@ -231,6 +240,7 @@ module gyongyos_ibc
     .bank_we    (rec_we),
     .bank_addr  (rec_bank_addr),
     .bank_wdata (rec_wdata),
+    .set_due    (set_due),
     .set_valid  (set_valid),
     .set_slot   (set_slot),
     .set_cell   (set_cell),
@@ -277,9 +287,11 @@ module gyongyos_ibc
     .clk      (clk),
     .rst      (rst),
     .scan_en  (scan_en),
+    .set_due  (set_due),
     .set_valid(set_valid),
     .set_slot (set_slot),
     .set_cell (set_cell),
+    .clear_due(clear_due),
     .clear    (clear),
     .bitmap   (bitmap)
   );
@@ -295,6 +307,7 @@ module gyongyos_ibc
   ibc_cmd u_cmd (
     .clk         (clk),
     .rst         (rst),
+    .run         (run),
     .scan_en     (scan_en),
     .shadow_valid(shadow_valid),
     .cmd_data    (cmd_data),
@@ -382,6 +395,9 @@ module gyongyos_ibc
     .res_pop   (res_pop)
   );
 
+  // Only a head that starts a new CTU can clear a bitmap, so this forecasts every clear.
+  assign clear_due = head_valid && new_ctu;
+
   // SAD ARRAY
   logic [LANES-1:0][63:0]       ref_rows;
   logic [LANES-1:0][3:0][11:0]  quad;
@@ -422,7 +438,7 @@ module gyongyos_ibc
   logic                        cost_first;
   logic                        cost_last;
   logic                        best_done;
-  logic [4:0][31:0]            best_next;
+  logic [4:0][31:0]            best;
 
   ibc_cost #(
     .LANES(LANES)
@@ -459,15 +475,16 @@ module gyongyos_ibc
     .cost_first(cost_first),
     .cost_last (cost_last),
     .best_done (best_done),
-    .best_next (best_next)
+    .best      (best)
   );
 
   ibc_result u_result (
     .clk        (clk),
     .rst        (rst),
+    .run        (run),
     .scan_en    (scan_en),
     .best_done  (best_done),
-    .best       (best_next),
+    .best       (best),
     .res_data   (res_data),
     .res_valid  (res_valid),
     .res_ready  (res_ready),

@@ -6,6 +6,7 @@ module ibc_axil_regs
 ) (
   input  logic        axil_clk,
   input  logic        axil_rst,
+  input  logic        axil_run,       // out of reset, for the handshakes
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  axil_awaddr,    // bits 1:0 ignored
   /* verilator lint_on UNUSEDSIGNAL */
@@ -86,12 +87,12 @@ module ibc_axil_regs
   assign stat_load_word = {status.load.held, status.load.busy};
 
   // WRITE CHANNELS
-  assign axil_awready = ~aw_held & ~axil_rst;
-  assign axil_wready = ~w_held & ~axil_rst;
+  assign axil_awready = ~aw_held & axil_run;
+  assign axil_wready = ~w_held & axil_run;
   assign aw_take = axil_awvalid & axil_awready;
   assign w_take = axil_wvalid & axil_wready;
   assign write_go = aw_held & w_held & ~b_pending;
-  assign axil_bvalid = b_pending & ~axil_rst;
+  assign axil_bvalid = b_pending & axil_run;
 
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
@@ -178,8 +179,8 @@ module ibc_axil_regs
   // READ CHANNEL
   logic [31:0] read_word;
 
-  assign axil_arready = ~r_pending & ~axil_rst;
-  assign axil_rvalid = r_pending & ~axil_rst;
+  assign axil_arready = ~r_pending & axil_run;
+  assign axil_rvalid = r_pending & axil_run;
   assign ar_take = axil_arvalid & axil_arready;
 
   always_comb begin

@@ -4,6 +4,7 @@ module ibc_cmd
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        run,            // out of reset
   input  logic        scan_en,
   input  logic        shadow_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -21,42 +22,81 @@ module ibc_cmd
   logic [3:0][FIELD_BITS-1:0] entry;
   logic [1:0]                 write_ptr;
   logic [1:0]                 read_ptr;
-  logic [2:0]                 count;
-  logic [2:0]                 count_next;
+  logic [3:0]                 fill;           // entries in use, bit n set for more than n
   logic                       ready;
   logic                       push;
+  logic [3:0]                 fill_kept;      // fill after this cycle's pop, without a push
+  logic [3:0]                 fill_pushed;    // the same with a push
+  logic [3:0]                 fill_hold;
+  logic [3:0]                 fill_grow;
+  logic [3:0]                 fill_next;
+  logic                       ready_block;    // a push in this cycle fills the queue
+  logic                       ready_stop;     // without a push the queue has no room
+  logic                       ready_next;
   logic [FIELD_BITS-1:0]      head_q;
-  logic [FIELD_BITS-1:0]      head_after_pop;
-  logic [FIELD_BITS-1:0]      head_kept;
+  logic                       head_from_port;
   logic [1:0]                 second_ptr;
 
-  assign cmd_ready = ready & ~rst;
-  assign push = cmd_valid & cmd_ready;
-  assign count_next = count + {2'd0, push} - {2'd0, pop};
+  // PORT
+  // Both outcomes of a push are formed ahead from registers and the pop, and cmd_valid only
+  // chooses between them. A push can only add to the fill and take away room.
+  assign cmd_ready = ready & run;
+  assign push = cmd_valid & ready;
+
+  assign fill_kept = pop ? {1'b0, fill[3:1]} : fill;
+  assign fill_pushed = pop ? fill : {fill[2:0], 1'b1};
+  assign head_valid = fill[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= 2'd0;
       read_ptr <= 2'd0;
-      count <= 3'd0;
-      ready <= 1'b0;
     end else begin
-      write_ptr <= write_ptr + {1'b0, push};
-      read_ptr <= read_ptr + {1'b0, pop};
-      count <= count_next;
-      ready <= shadow_valid & ~count_next[2];
+      write_ptr <= push ? write_ptr + 2'd1 : write_ptr;
+      read_ptr <= read_ptr + 2'(pop);
     end
   end
 
+  // PORT CELLS
+  // Synthesis sees no input delays and would bury cmd_valid under the logic that it shares
+  // with the pop, so the fill and the ready have their last gate instantiated: cmd_valid
+  // passes one cell, and every other term, the reset included, is formed ahead.
+  assign fill_hold = {4{~rst}} & fill_kept;
+  assign fill_grow = {4{~rst & ready}} & fill_pushed;
+  assign ready_block = ready & fill_pushed[3];
+  assign ready_stop = rst | ~shadow_valid | fill_kept[3];
+
+  for (genvar i = 0; i < 4; i++) begin : g_fill
+    AO21x1_ASAP7_75t_R u_fill (
+      .A1(cmd_valid),
+      .A2(fill_grow[i]),
+      .B (fill_hold[i]),
+      .Y (fill_next[i])
+    );
+  end
+
+  AOI21x1_ASAP7_75t_R u_ready (
+    .A1(cmd_valid),
+    .A2(ready_block),
+    .B (ready_stop),
+    .Y (ready_next)
+  );
+
+  always_ff @(posedge clk) begin
+    fill <= fill_next;
+    ready <= ready_next;
+  end
+
   // ENTRIES
-  // Each entry holds its command until its slot is written again, so each has a clock gate
-  // of its own, open only on a push into that slot (power, record "Power recovery").
+  // The entry under the write pointer is free whenever the queue has room, so it takes the
+  // port's data in every such cycle, and its gate needs no cmd_valid, which arrives too late for
+  // a gate enable. Only a push moves the pointer past it.
   logic [3:0] entry_clk;
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     ibc_clock_gate u_entry_gate (
       .clk    (clk),
-      .en     (push && write_ptr == 2'(e)),
+      .en     (ready && write_ptr == 2'(e)),
       .test_en(scan_en),
       .gclk   (entry_clk[e])
     );
@@ -67,31 +107,26 @@ module ibc_cmd
   end
 
   // HEAD REGISTER
-  // The head is a register of its own, so that the block start sees no queue mux. Both
-  // possible next heads are formed ahead of the pop, which only selects between them.
+  // The head is a register of its own, so that the block start sees no queue mux. With one
+  // command or none the next head can only come from the port, otherwise it is the second entry.
+  // Neither choice depends on the push or the pop, which only open the gate.
   assign second_ptr = read_ptr + 2'd1;
-  assign head_after_pop = push && write_ptr == second_ptr ? cmd_data[FIELD_BITS-1:0] : entry[second_ptr];
-  assign head_kept = count == 3'd0 ? cmd_data[FIELD_BITS-1:0] : head_q;
+  assign head_from_port = !fill[1];
 
   // The head changes only on a pop or while the queue is empty; its gate is open then alone.
   logic head_clk;
 
   ibc_clock_gate u_head_gate (
     .clk    (clk),
-    .en     (pop || count == 3'd0),
+    .en     (pop || !fill[0]),
     .test_en(scan_en),
     .gclk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (pop) begin
-      head_q <= head_after_pop;
-    end else begin
-      head_q <= head_kept;
-    end
+    head_q <= head_from_port ? cmd_data[FIELD_BITS-1:0] : entry[second_ptr];
   end
 
-  assign head_valid = count != 3'd0;
   assign head = cmd_t'({11'd0, head_q});
 
 endmodule

@@ -2,6 +2,7 @@
 module ibc_rec_in (
   input  logic             clk,
   input  logic             rst,
+  input  logic             run,          // out of reset
   input  logic [63:0]      rec_data,
   input  logic [10:0]      rec_addr,
   input  logic             rec_valid,
@@ -16,10 +17,11 @@ module ibc_rec_in (
   output logic [3:0]       bank_we,
   output logic [3:0][7:0]  bank_addr,
   output logic [3:0][63:0] bank_wdata,
+  output logic             set_due,      // a row that may set a bitmap cell is in R2
   output logic             set_valid,
   output logic             set_slot,
   output logic [5:0]       set_cell,
-  output logic             row_dropped
+  output logic             row_dropped   // a row was dropped in the previous cycle
 );
 
   logic        r1_valid;
@@ -35,14 +37,14 @@ module ibc_rec_in (
   logic [7:0]  write_addr;
   logic        kept;
 
-  assign rec_ready = ~rst;
+  assign rec_ready = run;
 
   // R1
   always_ff @(posedge clk) begin
     if (rst) begin
       r1_valid <= 1'b0;
     end else begin
-      r1_valid <= rec_valid & rec_ready;
+      r1_valid <= rec_valid;
     end
   end
 
@@ -88,9 +90,20 @@ module ibc_rec_in (
   end
 
   // BITMAP SET
-  assign set_valid = r2_valid & kept & (r2_row[2:0] == 3'd7);
+  // set_due comes from registers alone, for the bitmap's clock gates; set_valid adds the tags.
+  assign set_due = r2_valid & (r2_row[2:0] == 3'd7);
+  assign set_valid = set_due & kept;
   assign set_slot = r2_tag[0];
   assign set_cell = {r2_row[5:3], r2_wcol};
-  assign row_dropped = r2_valid & ~kept;
+
+  // DROP COUNT
+  // Registered so that the tag compare stays off the status gate and counters.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_dropped <= 1'b0;
+    end else begin
+      row_dropped <= r2_valid & ~kept;
+    end
+  end
 
 endmodule
