@@ -305,3 +305,116 @@ combinational 11.1, clock 3.52 mW) on the placement's wire estimate. Release
 1.2's RTL therefore misses 833 ps by about 75 ps at global route even with
 the repair's upsizing and 20% SLVT, which confirms that the long paths must
 be cut in the RTL.
+
+RTL changes
+-----------
+
+Commit ea70b21 changes three groups of units, each judged at placement
+against the placement of release 1.2's RTL at 833 ps (ideal clocks, the
+placement's wire estimates, slack in ps, logic depth in cells). The same RTL
+placed twice moved single classes by up to 50 ps, so depth is the steadier
+figure.
+
+Ports and control. Every port input now reaches its first register through
+at most one cell, inside the cycles that the schedule leaves: the command
+queue writes the entry under its write pointer from the pin whenever the
+queue has room, and the head takes the port when the queue holds one command
+or none, so a command is still in the head two cycles after its acceptance
+(L_k = A_k + 2). The original intake registers the port every cycle and runs
+its beat count and buffers a cycle behind, with the SRAM write still in the
+cycle after acceptance. The result queue has two entries with write and read
+pointers, so ``res_ready`` reaches no clock gate. The reconstruction
+bitmaps take their set and clear through the data input. Where a next value
+needs the port and a term from state, the cell is instantiated (AO21, AOI21,
+AO31, AND2, NAND3), so that synthesis keeps the port one cell deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2's RTL
+     - commit ea70b21's port units
+   * - ``cmd_valid`` into u_cmd
+     - -99.6, 7 cells
+     - +150, 1 cell
+   * - ``org_tvalid``, ``org_tlast`` into u_org_in
+     - -63.7, 6 to 8 cells
+     - +130, 1 cell
+   * - ``res_ready`` into u_result
+     - clock-gate enables, 4 to 5 cells
+     - flop inputs only, 2 to 3 cells, +120
+   * - reconstructed row address into the bitmaps
+     - 14 to 15 cells
+     - 10 to 11 cells
+   * - ``shift`` endpoints under +150 ps (scan-mode reset)
+     - 53
+     - 0
+   * - ``cmd_ready``, ``org_tready``, ``res_valid``, ``rec_ready``
+     - -13.8, -0.5, +5.4, +16.2
+     - -83.2, -61.3, -38.1, -1.1
+
+The ready outputs got worse. The bench expects a ready to fall in the cycle in
+which ``rst_n`` is asserted in scan mode, so each ready is its register gated
+by a reset-release term, now an instantiated AO22 of the reset synchronizer.
+The synchronizer sits near the middle of the die and the readies leave on
+the west and east edges, so the path is wire: across five placements
+``cmd_ready`` read from +4 to -83 ps with the same logic. This is left to the
+flow's repair and to the placement of the synchronizer.
+
+Sequencer. ``row_end`` and ``group_end`` are registers, and for each way the
+column can move (block start, next group, same group) the free bank, the
+hold and the bank addresses are formed a cycle ahead, so ``go`` and the
+group end only pick one. The head's tag compare, the slots to clear and the
+row and bank terms of the head are registered while the next block's rows
+load, and the block constants are formed in cycle S and S + 1. The rate
+product is spread over the tag pipeline (lambda times the low two bits, then
+the third bit and the shift, then the top two bits as a select, since the
+length is at most 19). The u_seq endpoints under +150 ps at placement fell
+from 98 to 5, the worst from +77.0 to +75.1 ps (``col_u`` into ``rd_en``,
+wire to the flops beside the banks), and the largest depth from 19 to 14
+cells.
+
+Two changes to the array were tried and dropped: a second copy of the
+reference row for lane rows 4 to 7 (256 flops) gained about 10 ps on the
+row step and lost 40 ps on the SRAM path, and four copies of the aligner's
+selects gave no gain beyond the run-to-run spread. The aligner (A1) and the
+two lane steps (A2 and A3) are release 1.2's.
+
+Stages behind the lanes. Release 1.2's A10 to A13 became A10 to A16, each
+stage with one two-input add, one compare or one long wire (specification,
+"Pipeline"). Compares are split at the byte, since synthesis maps a 16-bit
+``<`` as one carry chain. Results leave at E_k + 11 instead of E_k + 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (placement slack, depth)
+     - release 1.2's RTL
+     - commit ea70b21
+   * - lanes into the pair sums
+     - +122.0, 17
+     - +192.5, 15 (A10)
+   * - rate into the pair sums
+     - +127.3, 17
+     - +225.1, 14 (A11)
+   * - pair and bottom into the costs
+     - +97.8, 17
+     - none under +450
+   * - costs into the min-tree
+     - +98.8, 16
+     - +147.7, 14 (A13), +203.7, 16 (A14)
+   * - running best into the result queue
+     - +93.2, 18
+     - none under +450
+
+Synthesis maps for delay relative to the design's worst path: the flow's
+speed script has no place for a delay target, so ``ABC_CLOCK_PERIOD_IN_PS``
+does not reach the mapper, and a unit mapped alone at 833 and at 550 ps gave
+the same netlist. A depth cut in one unit therefore shows fully only once the
+other long paths are cut too.
+
+The change adds 660 flops (8,342 to about 9,000 in synthesis): 552 in the
+stages behind the lanes, 98 in the sequencer and 10 in the port units, and
+8 clock gates. The bench passes 16 of 16 with 24,176 cycles a CTU (24,175 at
+release 1.2: the figure runs to the last result, so it grows with the
+latency, with the same reads), result latency 11, rows visible in 3 cycles.

@@ -44,9 +44,9 @@ The 1.2 GHz grade's targets, with release 1.2's figures from run "release
 | utilization at start | 53% within one point | 52.23% | | | open |
 | bit-slice registers at their slots | every one | 5,314 of 5,314 | | | open |
 | scan | every chain shifts | 8 chains | | | open |
-| throughput | at most 26,000 cycles per CTU | 24,175 | | 24,175 (RTL) | met in RTL |
-| result latency after the last reference read | 8 to 19 cycles | 8 | | 8 (RTL) | met in RTL |
-| reconstructed row visible to the search | within 5 cycles | 3 | | 3 (RTL) | met in RTL |
+| throughput | at most 26,000 cycles per CTU | 24,175 | | 24,176 (RTL, commit ea70b21) | met in RTL |
+| result latency after the last reference read | 8 to 19 cycles | 8 | | 11 (RTL, commit ea70b21) | met in RTL |
+| reconstructed row visible to the search | within 5 cycles | 3 | | 3 (RTL, commit ea70b21) | met in RTL |
 | hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ | | | open |
 | CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s | | | open |
 | sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz | | | open |
@@ -81,6 +81,7 @@ points are in runs/ ([History](runs/history.rst) and the records).
 - The reset phase check measures the RTL runs only and does not sort the resets by the phase of the two clocks.
 - The completed Liberty views need a top that reads the `_min` models with `-min` and applies 5% OCV.
 - One set of RC rules serves the slow and the fast corner, so one SPEF is shipped.
+- The reset phase check (tests/test_reset_phase.py) fails at 833 ps in all three reset runs and is listed as an expected failure: the handshake round is 18 `clk` cycles and the locked bench's reset sweeps, placed for 941 ps, leave positions unhit (core_reset 12; both_resets 4, 5, 12, 14 and 18 of the core round; axil_reset 5 of the axil round). At 941 ps the same RTL hits every required position.
 - The what-if table times release 1.2's layout with the flow's extracted SPEF, which equals sign-off's in size and was not compared line by line.
 
 ## Commands
