@@ -67,7 +67,7 @@
       "+test=both_resets",
       "+test=tags",
       "+test=edges",
-      "+test=random +seed=1",
+      "+test=random +seed=4",
       "+test=random +seed=2 +axil_phase_ns=0.7"
     ]
   },

@@ -6,7 +6,11 @@ Each finding below was worked as a concrete case, and the plan was fixed. A
 second review of the plan added S1 to S3, the timing of the routed block
 added I1, a review of the clock gates added for power added P1 to P3, and a
 review of release 1.2's search load register (``STAT_LOAD``), which read the
-requirements, the plan and the changed specification only, added L1 to L12. The table keeps the failing case,
+requirements, the plan and the changed specification only, added L1 to L12.
+The plan's section on the 1.2 GHz grade came with G1 to G4, and a review of
+that grade's RTL change, which read the requirements, the plan, the changed
+specification and the RTL and compared the change with release 1.2 in a
+private differential simulation, added H1 to H7. The table keeps the failing case,
 its severity, the fix, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -288,3 +292,93 @@ Bench runs are named by their ``+test`` plusarg.
      - editorial
      - 15 to 17 cycles in both documents.
      - reading
+   * - G1
+     - The port budgets were scaled with the period (originals 0.417 ns and
+       so on). A neighbour keeps the requirements' delays at 1.2 GHz, so a
+       port path closed with +10 ps would miss by 27 to 38 ps in the chip.
+     - serious
+     - The grade's locked budgets are the requirements' figures in
+       picoseconds, and every data port is registered at the pin, which
+       leaves 363 to 503 ps inside.
+     - sign-off's port budgets in ``func`` at SS and FF, ``make flat-top`` at
+       833 ps
+   * - G2
+     - Budgets written as shares of the period (50%, 40%, 35%, 45%) did not
+       give the scaled figures, so an SDC written from the rule would fall
+       below the limit on three ports.
+     - minor
+     - Gone with G1.
+     - sign-off's ``sdc`` check
+   * - G3
+     - The work order allowed 56% utilization at start, against the
+       requirements' 53% and the floorplan check's one point.
+     - serious
+     - Utilization at start stays at 53% within one point, counted on the
+       synthesized netlist.
+     - the floorplan check in CI (53.60% for commit ea70b21)
+   * - G4
+     - The plan left 13 cycles for added stages, but release 1.2 offers
+       results 8 cycles after the last read, so 11 are left.
+     - minor
+     - Corrected in the plan; the grade uses 3 of them.
+     - the bench's 19-cycle check, ``bench_result_latency_max`` goal
+   * - H1
+     - With the result at E_k + 11, the start rule's term R_{k-2} + 2
+       decides the start of blocks of 9 to 11 reads. A 4 by 3 window starts
+       blocks 297, 309, 319 where release 1.2 started them 297, 307, 317, and
+       ``cmd_ready`` is 0 in cycle 308 where release 1.2 had 1.
+     - minor
+     - The rule is the specification's and stays. "Throughput" states the
+       effect; windows of 12 reads or more are unchanged.
+     - the bench takes R from the port and accepts it; the review's
+       differential simulation measured it (4 by 3: 7% fewer blocks)
+   * - H2
+     - A dropped row is now counted in t+3 and a discarded CTU a cycle later
+       than in release 1.2, so a ``STAT_DROPS`` read can return N-1 where
+       release 1.2 returned N.
+     - note
+     - Within the interface's 48-cycle settling rule; "CTU slots and
+       reconstructed rows" gives the cycle.
+     - the bench reads the counts once settled; the differential simulation
+       found every count equal to release 1.2's a cycle earlier
+   * - H3
+     - The specification claimed one cell from every port input to its
+       first register, and the interface that every ready is one flop gated
+       by the reset. ``res_ready`` and ``cmd_valid`` take two or three
+       cells, ``org_tready`` is two flops ANDed, ``rec_ready`` the reset
+       term alone.
+     - minor
+     - Both documents describe the RTL as built.
+     - reading; sign-off's port budgets
+   * - H4
+     - A mutant that takes the block limits at a group's second read
+       instead of its third, so that the first group is judged on the
+       previous block's limits, passed all twelve bench runs of the design
+       file.
+     - serious
+     - The bench is locked and the design check allows twelve runs, so the
+       design file runs ``random`` with seed 4, whose blocks change their
+       limits, in place of seed 1. The mutant fails seed 4 and passes seed 1.
+     - ``random`` seed 4
+   * - H5
+     - The reference model placed a missing result at E + 8 when it
+       schedules a log without results.
+     - note
+     - The model's result latency is 11.
+     - the model's tests
+   * - H6
+     - ``random`` with seed 290 fails with a block that reads reference
+       memory that was never written, on release 1.2's RTL as on the
+       grade's.
+     - note
+     - A stimulus fault of the locked bench, not of the RTL. Not in the
+       design file's runs.
+     - none; listed
+   * - H7
+     - The 656 added flops and gates that open on forecasts (both bitmap
+       slots while a new CTU's head waits, a free command entry while the
+       queue has room, the read-pointer copies while a result is offered)
+       have no power figure yet.
+     - note
+     - Judged by the power goal of the grade's configuration.
+     - ``make power-estimate`` at each stage, sign-off's ``goals``

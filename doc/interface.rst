@@ -187,7 +187,9 @@ The delays count from the mean clock arrival at the block's registers.
    * - ``res_ready``
      - 470 ps input delay
    * - ``org_tready``, ``rec_ready``, ``cmd_ready``
-     - 420 ps output delay; each is a flop gated by the domain's reset
+     - 420 ps output delay; each is its ready register (two ANDed for
+       ``org_tready``) gated by the core's reset-release term, and
+       ``rec_ready`` is that term alone
    * - ``axil_*``
      - 940 ps input and output delay on ``axil_clk``
 

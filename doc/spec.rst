@@ -231,6 +231,15 @@ ahead of the search. That leaves 1,936 cycles a CTU of margin under the
 it grows by one cycle a CTU when the result latency grows from 8 to 11
 cycles (24,175 to 24,176), with the same reads.
 
+The result queue is hidden only while a block has more reads than the result
+latency and the start rule need. With the result at E_k + 11, the term
+R_{k-2} + 2 of the start rule decides the start of blocks of 9 to 11 reads
+(one column group and a window 2 to 4 rows high), where release 1.2's
+loader term decided it. A 4 by 3 window then starts blocks 12 cycles apart
+in place of 10, 7% fewer blocks in the same time, and ``cmd_ready`` falls in
+cycles in which release 1.2 kept it high. The rule itself is unchanged, and
+windows of 12 reads or more, the default among them, are not affected.
+
 Search load
 ~~~~~~~~~~~
 
@@ -331,7 +340,8 @@ first command is accepted.
 **Rows.** A row accepted in cycle t is classified in cycle t+2, with the tags
 of that cycle: a row of the current tag goes to the current slot, one of the
 left tag to the left slot, and any other row (including every row before the
-first CTU start after a core reset) is dropped and counted in ``STAT_DROPS``.
+first CTU start after a core reset) is dropped and counted in ``STAT_DROPS``
+in cycle t+3 (t+2 in release 1.2).
 A row that is kept is written to the reconstruction bank in cycle t+2. If its
 row number is 7 modulo 8, it also sets the bit of its cell (row / 8, wcol) in
 its slot, visible from cycle t+3. A clear in cycle t+3 takes precedence over
@@ -635,11 +645,14 @@ change:
 In every other cycle the register's next value equals its value, so the
 cycle behaviour is that of the ungated RTL.
 
-In the 1.2 GHz grade each port input reaches its first register through at
-most one cell. Where a register's next value needs the port and a term from
-state, that cell is instantiated in the RTL (an AO21, AOI21, AO31, AND2 or
+In the 1.2 GHz grade the control inputs of the command queue and the
+original intake reach their fill, ready, full and write-enable registers
+through one cell, instantiated in the RTL (an AO21, AOI21, AO31, AND2 or
 NAND3 of the kit, with behavioural models for the project's simulations), so
-that synthesis cannot fold the port into a deeper cone. The ready outputs are
+that synthesis cannot fold the port into a deeper cone. The data inputs go
+straight to registers. ``res_ready`` reaches only flops, through two or
+three cells (the offer, the queue's valid and the read-pointer copies), and
+``cmd_valid`` reaches the write pointer through three. The ready outputs are
 their registers gated by a reset-release term, an instantiated AO22 of the
 reset synchronizer, because the bench expects a ready to fall in the cycle in
 which the reset is asserted.

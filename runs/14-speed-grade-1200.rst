@@ -413,8 +413,38 @@ does not reach the mapper, and a unit mapped alone at 833 and at 550 ps gave
 the same netlist. A depth cut in one unit therefore shows fully only once the
 other long paths are cut too.
 
-The change adds 660 flops (8,342 to about 9,000 in synthesis): 552 in the
-stages behind the lanes, 98 in the sequencer and 10 in the port units, and
-8 clock gates. The bench passes 16 of 16 with 24,176 cycles a CTU (24,175 at
+The change adds 656 flops (8,342 to 8,998 in synthesis) and 10 clock gates
+(55 to 65): about 550 in the stages behind the lanes, 98 in the sequencer and
+10 in the port units. The bench passes 16 of 16 with 24,176 cycles a CTU (24,175 at
 release 1.2: the figure runs to the last result, so it grows with the
 latency, with the same reads), result latency 11, rows visible in 3 cycles.
+
+Review of the change
+--------------------
+
+A review read the requirements, the plan, the changed specification and the
+RTL of commit ea70b21, and drove release 1.2's RTL and the grade's with the
+same port traffic in a differential simulation outside the project (768 runs
+of 100,000 to 150,000 cycles, windows from 1 by 1 to 128 by 64, random and
+toggling ``res_ready``, forced cost ties, about 46,000 core resets, scan
+mode), comparing every port, the read schedule, the bitmaps, the counts and
+every result word each cycle. It found no functional fault. Its findings H1
+to H7 are in the design review with the test or run that covers each: the
+start rule limits blocks of 9 to 11 reads once the result comes at E + 11
+(H1), the drop count moves a cycle later (H2), two documents overstated the
+port structure (H3), the model assumed E + 8 (H5), and a mutant that takes
+the block limits a read early passed all twelve bench runs (H4). The design
+file now runs ``random`` with seed 4 in place of seed 1, which that mutant
+fails; ``lock``, ``design``, ``bench`` (16 of 16), ``coverage`` and ``mutants``
+pass with it.
+
+Slots for the new stages
+------------------------
+
+The bit-slice table gives the registers of A10 and A11 slots in each lane's
+tail and those of A12 to A16 slots in the cost block under the notch
+(gyongyos-ibc bit-slice placement). The tail grows from half a lane row to
+1.25 rows, so the lane rows shrink from 18 or 19 site rows to 17 or 18 in
+lanes 0 to 2. A placement of commit ea70b21 with the new table put 5,829 of
+5,829 slice registers at their slots, and the moved-register case still
+fails the check.

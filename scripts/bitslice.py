@@ -207,7 +207,7 @@ def collect(names, lane_count):
         numbers = [int(value) for value in match.groups()]
         lane = numbers[0] if len(numbers) > 1 else None
         try:
-            slot = group.decode(lane, numbers[-1])
+            slot = group.decode(lane, numbers[-1] if numbers else 0)
         except (IndexError, ValueError) as error:
             fail(f"register {name} of group {group.name} has no slot: {error}")
         if isinstance(slot, spec.Slot):

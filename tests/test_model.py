@@ -490,7 +490,7 @@ def test_schedule_terms():
     assert blocks[0].end == start + 1 + 368 - 1
     assert blocks[1].start == blocks[0].end + 1
     assert blocks[2].load == blocks[1].start + 1
-    assert all(b.seen_cycle == b.end + 8 for b in blocks)
+    assert all(b.seen_cycle == b.end + 11 for b in blocks)
     assert compare(replay(parse_log(log), 4)) is None
 
 

@@ -17,7 +17,7 @@ NORTH_MACROS = re.compile(r"u_rec_bank\d/u_ram")
 ROW_FILL = 0.6
 REF_ROWS = 4            # site rows of the reference register in each strip
 REF_AFTER = 3           # the reference rows follow lane row 3, at the middle of the eight
-TAIL_SHARE = 0.5        # height of the cost tail against one lane row
+TAIL_SHARE = 1.25       # height of the cost tail against one lane row
 LEG_ROW_SHARE = 0.5     # share of the cost block rows that carry registers
 MAX_NUDGE = 4.0         # um a slot may slide along its row around a tap or a neighbour
 # With lanes under the notch as well, the strips are wider and the lane logic less dense, but
@@ -29,13 +29,18 @@ LANES_UNDER_NOTCH = True
 # side, and a track spreads its columns evenly over its share of the region's width.
 LANE_ROWS = 8
 LANE_LEVELS = ("cur", "sum", "carry", "partial", "pipe")
-TAIL_LEVELS = ("pair_half", "pair_top", "pair_bottom", "bottom")
-LEG_LEVELS = ("cost", "min_cost", "min_lane", "best_cost", "best_vector")
+TAIL_LEVELS = ("side", "top", "bottom", "whole_sum", "whole_carry", "rate",
+               "pair_half", "pair_top", "pair_bottom", "whole")
+LEG_LEVELS = ("cost", "pick_cost", "pick_lane", "min_cost", "min_lane",
+              "best_cost", "best_vector", "done")
 
 PIXEL_BITS = 8
 ROW_PIXELS = 8
 ROW_BITS = PIXEL_BITS * ROW_PIXELS
 SUM_WEIGHTS = 12        # partial sums are at most 12 bits, and row sums use the same grid
+HALF_BITS = 13
+WHOLE_BITS = 15
+RATE_BITS = 10
 PAIR_BITS = 14
 PARTITIONS = 5
 COST_BITS = 16
@@ -93,38 +98,74 @@ def carried(half, row=None):
 
 
 # COST TAIL
-# The pair sums of a lane sit at the south end of its strip, under the quadrant sums they add.
+# The cost stages of a lane sit at the south end of its strip, under the quadrant sums they
+# add. The half sums and the carry-save 8x8 sum (A10) lie above the pair sums and the resolved
+# 8x8 sum (A11). The sums of a side lie on the half that holds its two quadrants, and the 8x8
+# sum takes the columns of a partition cost.
+def tail_slot(lane, level, span, count, column):
+    return lane_slot(lane, LANE_ROWS, level, span, count, column)
+
+
+def half_sum(level, half=None):
+    def decode(lane, index):
+        lane, bit = divmod(index, HALF_BITS)
+        return tail_slot(lane, level, WHOLE if half is None else HALVES[half], PAIR_BITS, bit)
+    return decode
+
+
+def whole_sum(level):
+    def decode(lane, index):
+        lane, bit = divmod(index, WHOLE_BITS)
+        return tail_slot(lane, level, WHOLE, COST_BITS, bit)
+    return decode
+
+
+def rate(lane, index):
+    lane, bit = divmod(index, RATE_BITS)
+    return tail_slot(lane, "rate", WHOLE, PAIR_BITS, bit)
+
+
+def half_valid(lane, index):
+    return tail_slot(index, "bottom", WHOLE, PAIR_BITS, PAIR_BITS - 1)
+
+
 def pair_sum(lane, index):
     lane, rest = divmod(index, (PARTITIONS - 1) * PAIR_BITS)
     partition, bit = divmod(rest, PAIR_BITS)
     partition += 1
     if partition in (3, 4):
-        return lane_slot(lane, LANE_ROWS, "pair_half", HALVES[partition - 3], PAIR_BITS, bit)
-    return lane_slot(lane, LANE_ROWS, "pair_top" if partition == 1 else "pair_bottom", WHOLE, PAIR_BITS, bit)
+        return tail_slot(lane, "pair_half", HALVES[partition - 3], PAIR_BITS, bit)
+    return tail_slot(lane, "pair_top" if partition == 1 else "pair_bottom", WHOLE, PAIR_BITS, bit)
 
 
-def bottom_sum(lane, index):
-    lane, bit = divmod(index, PAIR_BITS - 1)
-    return lane_slot(lane, LANE_ROWS, "bottom", WHOLE, PAIR_BITS, bit)
-
-
+# The valid bit takes the column of the cost bit that it becomes.
 def pair_valid(lane, index):
-    return lane_slot(index, LANE_ROWS, "bottom", WHOLE, PAIR_BITS, PAIR_BITS - 1)
+    return tail_slot(index, "whole", WHOLE, COST_BITS, COST_BITS - 1)
 
 
 # COST BLOCK
-# Columns are partition and bit, so the min-tree compares every lane's cost of one partition
-# bit on a single column, and the running best lies under it.
+# Columns are partition and bit, so that the pair compares, the min-tree and the running best
+# see the costs of one partition bit on a single column.
 LEG_COLUMNS = PARTITIONS * COST_BITS
 
 
-def leg_slot(level, column, rank=0):
-    return Slot(("leg",), 0, (level, rank), WHOLE, LEG_COLUMNS, column)
+def leg_slot(level, column, rank=0, count=LEG_COLUMNS):
+    return Slot(("leg",), 0, (level, rank), WHOLE, count, column)
 
 
 def partition_cost(lane, index):
     lane, rest = divmod(index, LEG_COLUMNS)
     return leg_slot("cost", rest, lane)
+
+
+def pick_cost(lane, index):
+    pair, rest = divmod(index, LEG_COLUMNS)
+    return leg_slot("pick_cost", rest, pair)
+
+
+def pick_lane(lane, index):
+    pair, partition = divmod(index, PARTITIONS)
+    return leg_slot("pick_lane", partition * COST_BITS + pair)
 
 
 def min_cost(lane, index):
@@ -143,6 +184,11 @@ def running_best(lane, index):
     return leg_slot("best_vector", partition * COST_BITS + bit)
 
 
+# A level of one column takes a single register row, with the flop in the middle of the block.
+def best_done(lane, index):
+    return leg_slot("done", 0, count=1)
+
+
 # REFERENCE ROW
 # Each lane has its own copy of the eight pixels that it reads (lane l takes pixels l to l + 7
 # of the aligned read), so register index 64 l + 8 q + b is read by lane l alone, on the column
@@ -158,10 +204,11 @@ def reference(lane_count):
 
 
 # GROUPS
-# A group is reported under its name, and several patterns may share one. Patterns are matched against the flat instance name without escapes and without the flop
-# suffix that synthesis appends ($_DFF_P_ and the like). A pattern's lane group, if any, is
-# the first number, and the flop index is the last. A group without a lane number gets None
-# and takes the lane from the index.
+# A group is reported under its name, and several patterns may share one. Patterns are matched
+# against the flat instance name without escapes and without the flop suffix that synthesis
+# appends ($_DFF_P_ and the like). A pattern's lane group, if any, is the first number, and the
+# flop index is the last. A group without a lane number gets None and takes the lane from the
+# index, and a single flop without a number decodes as index 0.
 Group = namedtuple("Group", "name pattern decode")
 LANE = r"g_lane\[(\d+)\]\.u_lane/"
 
@@ -183,13 +230,24 @@ def groups(lane_count):
         table.append(("quadrant sums", LANE + rf"sad_{quadrant}\[(\d+)\]", decode))
     table += [
         ("reference row", r"u_ref_align/ref_rows\[(\d+)\]", reference(lane_count)),
+        ("half sums", r"u_cost/top\[(\d+)\]", half_sum("top")),
+        ("half sums", r"u_cost/bottom\[(\d+)\]", half_sum("bottom")),
+        ("half sums", r"u_cost/left\[(\d+)\]", half_sum("side", 0)),
+        ("half sums", r"u_cost/right\[(\d+)\]", half_sum("side", 1)),
+        ("whole carry-save", r"u_cost/whole_sum\[(\d+)\]", whole_sum("whole_sum")),
+        ("whole carry-save", r"u_cost/whole_carry\[(\d+)\]", whole_sum("whole_carry")),
+        ("half rate", r"u_cost/half_rate\[(\d+)\]", rate),
+        ("half valid", r"u_cost/half_ok\[(\d+)\]", half_valid),
         ("pair sums", r"u_cost/pair\[(\d+)\]", pair_sum),
-        ("bottom sums", r"u_cost/bottom\[(\d+)\]", bottom_sum),
+        ("whole sums", r"u_cost/whole\[(\d+)\]", whole_sum("whole")),
         ("pair valid", r"u_cost/pair_ok\[(\d+)\]", pair_valid),
         ("partition costs", r"u_cost/cost\[(\d+)\]", partition_cost),
+        ("lane pair costs", r"u_select/pick_cost\[(\d+)\]", pick_cost),
+        ("lane pair picks", r"u_select/pick_lane\[(\d+)\]", pick_lane),
         ("min-tree costs", r"u_select/min_cost\[(\d+)\]", min_cost),
         ("min-tree lanes", r"u_select/min_lane\[(\d+)\]", min_lane),
         ("running best", r"u_select/best\[(\d+)\]", running_best),
+        ("best done", r"u_select/best_done", best_done),
     ]
     return [Group(name, re.compile(pattern), decode) for name, pattern, decode in table]
 

@@ -427,12 +427,17 @@ class Replay:
     loads: list = dataclass_field(default_factory=list)
 
 
+# Cycles from a block's last reference read to its result's offer with the queue ahead empty:
+# 11 in the 1.2 GHz grade, 8 in release 1.2.
+RESULT_LATENCY = 11
+
+
 def replay(events, lanes, assume_results=False):
     """Schedule and search every block of a parsed log.
 
     With assume_results, a block without a RES event is taken to transfer its
-    result at max(E + 8, previous result + 1), so a log written without results
-    can be scheduled.
+    result at max(E + RESULT_LATENCY, previous result + 1), so a log written
+    without results can be scheduled.
     """
     if not 4 <= lanes <= 6:
         raise ValueError("LANES must be 4 to 6")
@@ -513,7 +518,7 @@ def replay(events, lanes, assume_results=False):
             block.partitions = result.partitions
             block.status = "done"
             if assume_results and len(result_cycles) == k:
-                earliest = block.end + 8
+                earliest = block.end + RESULT_LATENCY
                 result_cycles.append(max(earliest, result_cycles[-1] + 1) if result_cycles else earliest)
                 block.seen_cycle = result_cycles[-1]
 
