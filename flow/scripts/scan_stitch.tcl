@@ -105,7 +105,7 @@ proc scan_order {flops start finish} {
 # by position alone, the chains crossed branches at almost every flop, and hold repair gave
 # 2,627 scan inputs a buffer on the first build at 833 ps. The groups follow each other as a
 # serpentine over their centres.
-proc scan_order_grouped {flops start finish} {
+proc scan_order_grouped {flops start finish root} {
   set groups [dict create]
   foreach flop $flops { dict lappend groups [lindex $flop 2] $flop }
   set centres {}
@@ -132,7 +132,29 @@ proc scan_order_grouped {flops start finish} {
     set here $there
   }
   incr length [expr {abs([lindex $finish 0] - [lindex $here 0]) + abs([lindex $finish 1] - [lindex $here 1])}]
-  list $order $length [dict size $groups]
+  list [scan_root_ends $order $start $finish $root] $length [dict size $groups]
+}
+
+# A chain's first and last flops are port registers, held near the mean clock arrival. The
+# ungated flops nearest the two ports move to the chain's ends, since a gated group at an end
+# put its register up to 42 ps after the mean on the first grouped build.
+proc scan_root_ends {order start finish root} {
+  foreach end {first last} port [list $start $finish] {
+    set best -1
+    set best_reach 0
+    # The last end skips the flop that the first end took, as both ports lie side by side.
+    for {set index [expr {$end eq "first" ? 0 : 1}]} {$index < [llength $order]} {incr index} {
+      set flop [lindex $order $index]
+      if {[lindex $flop 2] ne $root} continue
+      set reach [expr {abs([lindex $flop 1 0] - [lindex $port 0]) + abs([lindex $flop 1 1] - [lindex $port 1])}]
+      if {$best < 0 || $reach < $best_reach} { set best $index; set best_reach $reach }
+    }
+    if {$best < 0} continue
+    set flop [lindex $order $best]
+    set order [lreplace $order $best $best]
+    set order [expr {$end eq "first" ? [linsert $order 0 $flop] : [linsert $order end $flop]}]
+  }
+  return $order
 }
 
 # Splits {pin x y} items at the median of their longer side until no group holds more than size.
@@ -227,8 +249,9 @@ proc scan_stitch_chains {} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan_stitch: chain $chain has no scan ports" }
+    set root_net [[[$block findBTerm [expr {$chain == $core_chains ? "axil_clk" : "clk"}]] getNet] getName]
     lassign [scan_order_grouped $flops [scan_port_center $block "scan_in\[$chain\]"] \
-      [scan_port_center $block "scan_out\[$chain\]"]] order length groups
+      [scan_port_center $block "scan_out\[$chain\]"] $root_net] order length groups
 
     set previous [$scan_in getNet]
     set position 0
