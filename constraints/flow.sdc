@@ -99,8 +99,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks axil_clk]
 set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks clk] ;# synchronized, as above
 
 # RESETS
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$axil_clock 0 [get_ports axil_rst_n]
+# The resets and the test controls are bounded as path delay from the pin, so their input delay
+# is taken at the clock's source. The bound ignores the capturing register's clock latency, and
+# an input delay at the mean arrival counted the launching clock's 410 ps of latency at SS as
+# data delay, which left the reset and scan enable trees 423 ps of the 833 ps.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
 # Both resets are asserted asynchronously and released through synchronizers, so only their
 # delay to the registers is bounded, to one core period.
 set_max_delay $::core_bound -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
@@ -112,8 +116,8 @@ set_false_path -from [get_ports {rst_n axil_rst_n}] -to [all_outputs]
 # TEST CONTROLS
 # scan_en and scan_mode reach registers and clock gates of both domains.
 set test_controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_clock 0 $test_controls
-set_input_delay {*}$axil_clock 0 -add_delay $test_controls
+set_input_delay -clock clk 0 $test_controls
+set_input_delay -clock axil_clk 0 -add_delay $test_controls
 if {!$::scan_held} {
   # Signed-off modes hold scan_en and scan_mode by case analysis. Left free here, so that hold
   # repair sees the shift paths, their delay is bounded to one core period.
