@@ -448,3 +448,45 @@ tail and those of A12 to A16 slots in the cost block under the notch
 lanes 0 to 2. A placement of commit ea70b21 with the new table put 5,829 of
 5,829 slice registers at their slots, and the moved-register case still
 fails the check.
+
+First build of the 833 ps RTL
+-----------------------------
+
+Run "rtl 1" took commit ea70b21 (the RTL of the change, the old slot table,
+chains by clock group) through the clock tree::
+
+    4_cts.rpt:  cells 57771  8560.4 um2   utilization 58.13 %   SLVT 15.2 %
+                ss setup  WNS +11.7 ps (path delay), +24.6 ps (clk)   TNS 0
+                ss hold +21.6 ps   ff hold +7.2 ps
+                clock clk ss  latency mean 382.6 ps  port registers 816 within 41.8 ps
+                clock pin slew at the slow corner at most 55.5 ps
+                hold repair: 1,136 buffers
+    check_floorplan: utilization 53.60% at the start, 56.94% placed
+
+Against the flow baseline at the same stage, ``clk`` went from -38.2 to
++24.6 ps with less SLVT (15.2% against 19.3%) and 220 um2 more cell area for
+the 656 new flops. The standard-cell power of that database at TT is 24.41
+mW (sequential 9.10, combinational 11.3, clock 4.01 mW) against 22.95 mW for
+the baseline, before the power recovery at global route.
+
+Two port registers lay outside 41.6 ps: the first flops of chains 2 and 3,
+which the grouped stitch had taken from gated groups (``u_seq/blk_dyp[9]``
++41.8 ps, ``u_result/status[18]`` +39.5 ps). The stitch now puts the ungated
+flops nearest the scan ports at both ends of every chain (commit 88a3ac9).
+
+At global route the setup repair stalled. After 1,190 passes it still held
+1,180 endpoints under its margin, every one a scan enable pin of a flop or
+clock gate, with the worst at +5.0 ps against the 15 ps margin::
+
+    1190* |  1 | 273 | 25 | 12 | 2 | +0.1% | 4.957 | -13643.6 | 0.0 | 1180 | u_seq/u_tag2_gate/u_icg/SE
+
+The cause is in the flow's SDC. The test controls and the resets carry a
+bound of one core period that ignores the capturing register's clock latency,
+but their input delay was set at the mean clock arrival, so the launch
+counted 410 ps of clock latency as data delay (``input external delay
+409.9``), and the scan enable tree had 423 ps of the 833 for the port, four
+buffer levels and the clock gate's 85 ps of setup. The same construct gave
+release 1.2's ``shift`` misses from ``rst_n`` at 833 ps. The resets and the
+test controls now take their input delay at the clock's source (commit
+e0ff9df), so the bound is 833 ps of path delay from the pin, as its reason
+says. Run "rtl 1" was stopped at global route.
