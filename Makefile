@@ -10,22 +10,24 @@ PYTEST = python3 -m pytest -q
 .PHONY: test ci signoff-fast model-test flow-ci early check-vt check-vt-bad xcheck xcheck-bad check-bitslice check-bitslice-bad power-sources-bad
 
 # CONTINUOUS INTEGRATION
-# The model tests build their own Verilator benches in folders of their own, so they run in the
-# background beside the sign-off checks and the flow (CI_CHECKS). ci fails when either side
-# fails, and prints the tests' log after the rest.
+# The model tests and the sign-off checks of the RTL build their benches in folders of their
+# own, so both run in the background beside the flow. ci fails when any of the three fails, and
+# prints the logs of the two after the flow's.
 test: ci
 
-CI_CHECKS = signoff-fast flow-ci
 MODEL_TESTS = $(PYTEST) tests/test_model.py tests/test_bench_log.py tests/test_reset_phase.py
 ci:
 	@mkdir -p build
 	@$(MODEL_TESTS) > build/ci_model_tests.log 2>&1 & tests=$$!; \
-	$(MAKE) --no-print-directory $(CI_CHECKS); checks=$$?; \
-	wait $$tests; status=$$?; \
+	$(MAKE) --no-print-directory signoff-fast > build/ci_signoff_fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory flow-ci; flow=$$?; \
+	wait $$fast; checks=$$?; wait $$tests; status=$$?; \
+	echo "ci: sign-off checks of the RTL (build/ci_signoff_fast.log):"; \
+	cat build/ci_signoff_fast.log; \
 	echo "ci: model tests (build/ci_model_tests.log):"; \
 	cat build/ci_model_tests.log; \
-	echo "ci: $(CI_CHECKS) exited $$checks, the model tests $$status"; \
-	test $$checks -eq 0 && test $$status -eq 0
+	echo "ci: flow-ci exited $$flow, signoff-fast $$checks, the model tests $$status"; \
+	test $$flow -eq 0 && test $$checks -eq 0 && test $$status -eq 0
 
 signoff-fast:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-fast
