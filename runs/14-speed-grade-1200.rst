@@ -490,3 +490,29 @@ release 1.2's ``shift`` misses from ``rst_n`` at 833 ps. The resets and the
 test controls now take their input delay at the clock's source (commit
 e0ff9df), so the bound is 833 ps of path delay from the pin, as its reason
 says. Run "rtl 1" was stopped at global route.
+
+Run "rtl 3"
+-----------
+
+Run "rtl 3" built commit e0ff9df (the RTL of ea70b21, the slot table of the
+new stages, chains by clock group with ungated ends, leaf buffers for trunk
+sinks, the SDC's bound from the pin) from the synthesis of run "rtl 1"::
+
+    4_cts.rpt:  cells 57703  8546.7 um2   utilization 58.07 %   SLVT 14.9 %
+                ss setup  WNS +7.5 ps (clk, res_ready into u_result/tail_valid)   TNS 0
+                ss hold +14.5 ps
+                clock clk ss  latency mean 366.1 ps  port registers 816 within 37.8 ps
+                clock pin slew at the slow corner at most 55.1 ps
+                hold repair: 564 buffers
+    bitslice: 5829 of 5829 at their slots
+    check_scan: PASS, 8 chains complete
+
+The scan enable's bound no longer limits the tree stage (its worst path,
+``scan_mode`` into a clock gate, has +125.9 ps). The worst ``clk`` paths are
+the port inputs of the result queue. Chain 0 has a single ungated flop,
+which starts it, so it still ends on a command queue entry; the port
+registers lie within 37.8 ps of the mean all the same.
+
+At global route the setup repair left 27 endpoints under its 15 ps margin
+with the worst at +5.9 ps (``u_ref_align/ref_rows[248]``), and the power
+recovery started from +20.3 ps.

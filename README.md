@@ -25,42 +25,59 @@ columns between them and the cost block in the east leg under the notch.
 ## Targets and results
 
 The 1.2 GHz grade's targets, with release 1.2's figures from run "release
-1.2" and release 1.2's routed layout timed at 833 ps (run "release 1.2 at
-833 ps", record "Speed grade 1200"). Release 1.3 has no layout yet.
+1.2", release 1.2's routed layout timed at 833 ps (run "release 1.2 at
+833 ps", record "Speed grade 1200") and release 1.3's build so far (run
+"rtl 3", commit e0ff9df, on the clock tree's placement estimate unless
+noted).
 
 | target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | release 1.3 | state |
 |---|---|---|---|---|---|
-| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | | open |
+| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | +7.5 ps after the tree (flow's repair margin 15 ps) | open |
 | setup at SS, `shift` | crossings, resets and test controls bounded to 833 ps | +50.7 ps (941 ps bound) | -57.3 ps, 159 endpoints under 0 | | open |
 | port outputs at SS | 420 ps budgets | met | -56.6 ps (`cmd_ready`) | | open |
-| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | | open |
-| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | | open |
-| clock-pin slew | the SDC's limit at every tree pin | 42.5 ps at TT | | | open |
-| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW | | | open |
-| SLVT share | at most 35% of cells | 13.51% | | | open |
+| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +14.5 ps at SS, 564 hold buffers after the tree | open |
+| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 37.8 ps | open |
+| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT | | 55.1 ps at SS | open |
+| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW | | 24.41 mW after the tree of run "rtl 1", before recovery | open |
+| SLVT share | at most 35% of cells | 13.51% | | 14.9% | open |
 | static IR drop | 3% per rail | 1.66% VDD, 1.51% VSS | | | open |
 | signal routing | M1 to M7, no overflow, no DRC marker | met | | | open |
-| outline, pins, pin order | release 1.2's (`make check-lef-pins`) | release 1.2's | | | open |
-| utilization at start | 53% within one point | 52.23% | | | open |
-| bit-slice registers at their slots | every one | 5,314 of 5,314 | | | open |
+| outline, pins, pin order | release 1.2's (`make check-lef-pins`) | release 1.2's | | same floorplan script and pin placement; no hand-off LEF yet | open |
+| utilization at start | 53% within one point | 52.23% | | 53.60% | met |
+| bit-slice registers at their slots | every one | 5,314 of 5,314 | | 5,829 of 5,829 at placement (the A10 to A16 registers among them) | open |
 | scan | every chain shifts | 8 chains | | | open |
 | throughput | at most 26,000 cycles per CTU | 24,175 | | 24,176 (RTL, commit ea70b21) | met in RTL |
 | result latency after the last reference read | 8 to 19 cycles | 8 | | 11 (RTL, commit ea70b21) | met in RTL |
 | reconstructed row visible to the search | within 5 cycles | 3 | | 3 (RTL, commit ea70b21) | met in RTL |
 | hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ | | | open |
-| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s | | | open |
+| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s | | 20 min 12 s at 88a3ac9 | open |
 | sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz | | | open |
 
 ## State
 
-Release 1.2 is signed off at 1.0625 GHz. On the main branch, its RTL, bench,
-model and tests are the sources (the ECO's patches are folded in), and the
-grade's configuration passes `lock`, `design`, `bench` (16 of 16), `coverage`
-and `mutants` on them. Timed at 833 ps, release 1.2's routed layout misses
-setup on 1,859 endpoints under the +10 ps margin in `func`, nearly all 60 to
-90 ps short, because its power recovery had downsized every path to meet 941
-ps. The grouped table is in record "Speed grade 1200". Nothing of release 1.3
-is built yet, and its open items are the one row `*` of tb/pending.
+Release 1.2 is signed off at 1.0625 GHz. Release 1.3 is not signed off and
+has no routed layout yet. On the main branch:
+
+- The sources are release 1.2's with the ECO folded in, and the RTL is
+  changed for 833 ps (record "Speed grade 1200", "RTL changes"): the port
+  units register their inputs at the pin within the schedule's cycles, the
+  sequencer decides each read from registered terms, and the stages behind
+  the lanes grow from four to seven, so results leave 11 cycles after the
+  last read. A review of the change (design review H1 to H7) found no
+  functional fault. The grade's configuration passes `lock`, `design`,
+  `bench` (16 of 16), `coverage` and `mutants`.
+- The flow builds the RTL at 833 ps to the clock tree with setup met on the
+  placement's estimate (run "rtl 3" of commit e0ff9df: `clk` +7.5 ps, port
+  registers within 37.8 ps, clock-pin slew 55.1 ps at SS, 564 hold buffers,
+  14.9% SLVT, utilization 53.60% at the start). Its global route, routing,
+  ECO rounds and sign-off are open.
+- Standard-cell power is the main risk: 24.41 mW at TT on the first build's
+  tree (run "rtl 1"), before the power recovery at global route, against the
+  goal of 25.0 mW.
+- CI passed in 20 minutes 12 seconds in a fresh clone with an empty HOME at
+  commit 88a3ac9, over the 20 minutes; the RTL's sign-off checks now run in
+  the background beside the flow.
+- The open items of release 1.3 are the one row `*` of tb/pending.
 
 ## Release 1.2
 
