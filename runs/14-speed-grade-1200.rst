@@ -516,3 +516,27 @@ registers lie within 37.8 ps of the mean all the same.
 At global route the setup repair left 27 endpoints under its 15 ps margin
 with the worst at +5.9 ps (``u_ref_align/ref_rows[248]``), and the power
 recovery started from +20.3 ps.
+
+Its global route, with the repair at 15 ps of margin, the power recovery at
+35 ps (12,026 cells resized, ended after 500 tries without slack) and hold
+repair (4 buffers), reads on the global route's estimate::
+
+    5_1_grt.rpt:  cells 57711  8515.0 um2   SLVT 14.3 %
+                  ss setup  WNS +1.1 ps (path delay), +5.1 ps (clk)   TNS 0
+                  ff hold   +12.1 ps
+                  clock clk ss  latency mean 387.8 ps  port registers 816 within 31.5 ps
+                  clock pin slew at the slow corner at most 60.5 ps
+                  overflow 0 on every layer, 532,258 um
+
+The worst paths are the flow's own bound on ``scan_mode`` and ``scan_en``
+into clock gates (+1.1 to +5.7 ps), which sign-off does not time since its
+modes hold both by case analysis; the worst ``clk`` path has +5.1 ps. With no
+overflow and timing nearly met, the database went on to detailed routing.
+
+The standard-cell power of that database at TT with the workload's activity
+is 23.99 mW (sequential 8.83, combinational 11.3, clock 3.86 mW) on the
+placement's wire estimate, against the goal of 25.0 mW. On release 1.2's
+RTL the same estimate read 22.91 mW at global route, where sign-off read
+21.08 mW on release 1.2's routed layout at 1.0625 GHz, 23.8 mW scaled to
+1.2 GHz, so routing may add about 4%, which would bring the grade to the
+goal itself. The power is the figure to watch on the routed database.

@@ -348,3 +348,43 @@ clocks and estimated wires.
      - not run
      - 8,471
      - Speed grade 1200
+   * - flow baseline at 833 ps
+     - ce2807d
+     - clock tree
+     - -38.2 (clk), -71.5 (path delay)
+     - -1,992.6
+     - +7.2 (FF)
+     - not routed
+     - not run
+     - 8,339.7
+     - Speed grade 1200
+   * - grouped chains
+     - ce2807d with the grouped stitch, 5b56b57's route script
+     - global route
+     - -73.2 (clk), -100.2 (path delay)
+     - -4,183.0
+     - +2.1 (FF)
+     - 0
+     - not run
+     - 8,181.8
+     - Speed grade 1200
+   * - rtl 1
+     - ea70b21
+     - clock tree; global route stopped in repair
+     - +24.6 (clk), +11.7 (path delay)
+     - 0
+     - +7.2 (FF)
+     - not reached
+     - not run
+     - 8,560.4
+     - Speed grade 1200
+   * - rtl 3
+     - e0ff9df
+     - global route
+     - +5.1 (clk), +1.1 (path delay)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - not run
+     - 8,515.0
+     - Speed grade 1200

@@ -27,21 +27,20 @@ columns between them and the cost block in the east leg under the notch.
 The 1.2 GHz grade's targets, with release 1.2's figures from run "release
 1.2", release 1.2's routed layout timed at 833 ps (run "release 1.2 at
 833 ps", record "Speed grade 1200") and release 1.3's build so far (run
-"rtl 3", commit e0ff9df, on the clock tree's placement estimate unless
-noted).
+"rtl 3", commit e0ff9df, on the global route's estimate unless noted).
 
 | target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | release 1.3 | state |
 |---|---|---|---|---|---|
-| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | +7.5 ps after the tree (flow's repair margin 15 ps) | open |
+| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | +5.1 ps at global route (flow's repair margin 15 ps) | open |
 | setup at SS, `shift` | crossings, resets and test controls bounded to 833 ps | +50.7 ps (941 ps bound) | -57.3 ps, 159 endpoints under 0 | | open |
 | port outputs at SS | 420 ps budgets | met | -56.6 ps (`cmd_ready`) | | open |
-| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +14.5 ps at SS, 564 hold buffers after the tree | open |
-| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 37.8 ps | open |
-| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT | | 55.1 ps at SS | open |
-| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW | | 24.41 mW after the tree of run "rtl 1", before recovery | open |
-| SLVT share | at most 35% of cells | 13.51% | | 14.9% | open |
+| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +12.1 ps at global route, 568 hold buffers | open |
+| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 31.5 ps at global route | open |
+| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT | | 60.5 ps at SS at global route | open |
+| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW | | 23.99 mW at global route, placement wire estimate | open |
+| SLVT share | at most 35% of cells | 13.51% | | 14.3% at global route | open |
 | static IR drop | 3% per rail | 1.66% VDD, 1.51% VSS | | | open |
-| signal routing | M1 to M7, no overflow, no DRC marker | met | | | open |
+| signal routing | M1 to M7, no overflow, no DRC marker | met | | no overflow at global route | open |
 | outline, pins, pin order | release 1.2's (`make check-lef-pins`) | release 1.2's | | same floorplan script and pin placement; no hand-off LEF yet | open |
 | utilization at start | 53% within one point | 52.23% | | 53.60% | met |
 | bit-slice registers at their slots | every one | 5,314 of 5,314 | | 5,829 of 5,829 at placement (the A10 to A16 registers among them) | open |
@@ -50,7 +49,7 @@ noted).
 | result latency after the last reference read | 8 to 19 cycles | 8 | | 11 (RTL, commit ea70b21) | met in RTL |
 | reconstructed row visible to the search | within 5 cycles | 3 | | 3 (RTL, commit ea70b21) | met in RTL |
 | hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ | | | open |
-| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s | | 20 min 12 s at 88a3ac9 | open |
+| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s | | 16 min 11 s at 38acba5 | met |
 | sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz | | | open |
 
 ## State
@@ -66,17 +65,18 @@ has no routed layout yet. On the main branch:
   last read. A review of the change (design review H1 to H7) found no
   functional fault. The grade's configuration passes `lock`, `design`,
   `bench` (16 of 16), `coverage` and `mutants`.
-- The flow builds the RTL at 833 ps to the clock tree with setup met on the
-  placement's estimate (run "rtl 3" of commit e0ff9df: `clk` +7.5 ps, port
-  registers within 37.8 ps, clock-pin slew 55.1 ps at SS, 564 hold buffers,
-  14.9% SLVT, utilization 53.60% at the start). Its global route, routing,
-  ECO rounds and sign-off are open.
-- Standard-cell power is the main risk: 24.41 mW at TT on the first build's
-  tree (run "rtl 1"), before the power recovery at global route, against the
-  goal of 25.0 mW.
-- CI passed in 20 minutes 12 seconds in a fresh clone with an empty HOME at
-  commit 88a3ac9, over the 20 minutes; the RTL's sign-off checks now run in
-  the background beside the flow.
+- The flow builds the RTL at 833 ps to global route with setup met on the
+  global route's estimate and no overflow (run "rtl 3" of commit e0ff9df:
+  `clk` +5.1 ps with the repair's 15 ps margin, hold +12.1 ps at FF, port
+  registers within 31.5 ps, clock-pin slew 60.5 ps at SS, 568 hold buffers,
+  14.3% SLVT, utilization 53.60% at the start). Detailed routing, the ECO
+  rounds, the hand-off views and sign-off are open.
+- Standard-cell power is the main risk: 23.99 mW at TT on run "rtl 3"'s
+  global route with the placement's wire estimate, against the goal of
+  25.0 mW; routing added about 4% to release 1.2's estimate.
+- CI passed in 16 minutes 11 seconds in a fresh clone with an empty HOME at
+  commit 38acba5 (20 minutes 12 seconds at 88a3ac9, with the RTL's sign-off
+  checks in series).
 - The open items of release 1.3 are the one row `*` of tb/pending.
 
 ## Release 1.2
