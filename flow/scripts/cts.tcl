@@ -57,6 +57,33 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 proc reach {x0 y0 x1 y1} { expr {(abs($x0 - $x1) + abs($y0 - $y1)) / double($::dbu)} }
+
+# Splits {pin x y} sinks into groups within split_reach of each group's first sink.
+proc reach_groups {sinks} {
+  set groups {}
+  while {[llength $sinks]} {
+    lassign [lindex $sinks 0] - gx gy
+    lappend groups [lmap s $sinks {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] <= $::split_reach ? $s : [continue]}}]
+    set sinks [lmap s $sinks {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] > $::split_reach ? $s : [continue]}}]
+  }
+  return $groups
+}
+
+# A buffer of the master at the centre of a group of sinks, driven by the net, with a clock net
+# of its own that takes the group. Returns the buffer and the centre.
+proc group_buffer {master name net group} {
+  set cx [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / [llength $group]}]
+  set buffer [odb::dbInst_create $::block $master $name]
+  set buffer_net [odb::dbNet_create $::block ${name}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach s $group { set iterm [lindex $s 0]; $iterm disconnect; $iterm connect $buffer_net }
+  $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  list $buffer $cx $cy
+}
 # A split buffer drives a long wire, so it is a tree buffer.
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
 foreach inst [$block getInsts] {
@@ -73,20 +100,8 @@ foreach inst [$block getInsts] {
   # delayed every register behind it. On the clean rebuild one put 45 ps more insertion on the
   # reference row's gate, whose registers launch the block's worst paths.
   set far [lmap s $far {expr {[string match ICG* [[[[lindex $s 0] getInst] getMaster] getName]] ? [continue] : $s}}]
-  while {[llength $far]} {
-    lassign [lindex $far 0] - gx gy
-    set group [lmap s $far {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] <= $split_reach ? $s : [continue]}}]
-    set far [lmap s $far {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] > $split_reach ? $s : [continue]}}]
-    set cx [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / [llength $group]}]
-    set split [odb::dbInst_create $block $buffer_master clksplit_$split_index]
-    set split_net [odb::dbNet_create $block clksplitnet_$split_index]
-    $split_net setSigType CLOCK
-    [$split findITerm A] connect [[$inst findITerm A] getNet]
-    [$split findITerm Y] connect $split_net
-    foreach s $group { set iterm [lindex $s 0]; $iterm disconnect; $iterm connect $split_net }
-    $split setLocation [expr {$cx - [$buffer_master getWidth] / 2}] [expr {$cy - [$buffer_master getHeight] / 2}]
-    $split setPlacementStatus PLACED
+  foreach group [reach_groups $far] {
+    lassign [group_buffer $buffer_master clksplit_$split_index [[$inst findITerm A] getNet] $group] split cx cy
     puts [format "leaf %s: %d sinks %.1f um from the median of %d go to %s" [$net getName] \
       [llength $group] [reach $cx $cy $mx $my] [llength $sinks] [$split getName]]
     incr split_index
@@ -112,20 +127,8 @@ foreach inst [$block getInsts] {
     set name [[[[lindex $s 0] getInst] getMaster] getName]
     expr {[regexp {^(BUF|INV|ICG)} $name] ? [continue] : $s}
   }]
-  while {[llength $registers]} {
-    lassign [lindex $registers 0] - gx gy
-    set group [lmap s $registers {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] <= $split_reach ? $s : [continue]}}]
-    set registers [lmap s $registers {expr {[reach [lindex $s 1] [lindex $s 2] $gx $gy] > $split_reach ? $s : [continue]}}]
-    set cx [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / [llength $group]}]
-    set leaf [odb::dbInst_create $block $leaf_master clktrunkleaf_$trunk_index]
-    set leaf_net [odb::dbNet_create $block clktrunkleafnet_$trunk_index]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $net
-    [$leaf findITerm Y] connect $leaf_net
-    foreach s $group { set iterm [lindex $s 0]; $iterm disconnect; $iterm connect $leaf_net }
-    $leaf setLocation [expr {$cx - [$leaf_master getWidth] / 2}] [expr {$cy - [$leaf_master getHeight] / 2}]
-    $leaf setPlacementStatus PLACED
+  foreach group [reach_groups $registers] {
+    set leaf [lindex [group_buffer $leaf_master clktrunkleaf_$trunk_index $net $group] 0]
     puts [format "trunk %s: %d registers go to %s" [$net getName] [llength $group] [$leaf getName]]
     incr trunk_index
   }

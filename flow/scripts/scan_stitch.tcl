@@ -68,6 +68,18 @@ proc scan_clock_port {net} {
   return "a loop at [$net getName]"
 }
 
+# Manhattan length of a chain with its port wires.
+proc scan_length {order start finish} {
+  set length 0
+  set here $start
+  foreach flop $order {
+    set there [lindex $flop 1]
+    incr length [expr {abs([lindex $there 0] - [lindex $here 0]) + abs([lindex $there 1] - [lindex $here 1])}]
+    set here $there
+  }
+  incr length [expr {abs([lindex $finish 0] - [lindex $here 0]) + abs([lindex $finish 1] - [lindex $here 1])}]
+}
+
 # Orders one chain as a serpentine over columns of equal count, and picks the column count that
 # gives the shortest chain with its port wires.
 proc scan_order {flops start finish} {
@@ -82,14 +94,7 @@ proc scan_order {flops start finish} {
       set part [lsort -integer -index {1 1} [lrange $by_x $first $last]]
       lappend order {*}[expr {$column % 2 ? [lreverse $part] : $part}]
     }
-    set length 0
-    set here $start
-    foreach flop $order {
-      set there [lindex $flop 1]
-      incr length [expr {abs([lindex $there 0] - [lindex $here 0]) + abs([lindex $there 1] - [lindex $here 1])}]
-      set here $there
-    }
-    incr length [expr {abs([lindex $finish 0] - [lindex $here 0]) + abs([lindex $finish 1] - [lindex $here 1])}]
+    set length [scan_length $order $start $finish]
     if {$best_length < 0 || $length < $best_length} {
       set best_length $length
       set best_order $order
@@ -116,23 +121,16 @@ proc scan_order_grouped {flops start finish root} {
   }
   set group_order [lindex [scan_order $centres $start $finish] 0]
   set order {}
-  set length 0
   set here $start
   for {set index 0} {$index < [llength $group_order]} {incr index} {
     set net [lindex $group_order $index 0]
     set next [expr {$index + 1 < [llength $group_order] ? [lindex $group_order [expr {$index + 1}] 1] : $finish}]
-    lassign [scan_order [dict get $groups $net] $here $next] part part_length
+    set part [lindex [scan_order [dict get $groups $net] $here $next] 0]
     lappend order {*}$part
     set here [lindex $part end 1]
   }
-  set here $start
-  foreach flop $order {
-    set there [lindex $flop 1]
-    incr length [expr {abs([lindex $there 0] - [lindex $here 0]) + abs([lindex $there 1] - [lindex $here 1])}]
-    set here $there
-  }
-  incr length [expr {abs([lindex $finish 0] - [lindex $here 0]) + abs([lindex $finish 1] - [lindex $here 1])}]
-  list [scan_root_ends $order $start $finish $root] $length [dict size $groups]
+  set order [scan_root_ends $order $start $finish $root]
+  list $order [scan_length $order $start $finish] [dict size $groups]
 }
 
 # A chain's first and last flops are port registers, held near the mean clock arrival. The
