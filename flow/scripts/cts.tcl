@@ -71,11 +71,11 @@ proc reach_groups {sinks} {
 
 # A buffer of the master at the centre of a group of sinks, driven by the net, with a clock net
 # of its own that takes the group. Returns the buffer and the centre.
-proc group_buffer {master name net group} {
+proc group_buffer {master name net_name net group} {
   set cx [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
   set cy [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / [llength $group]}]
   set buffer [odb::dbInst_create $::block $master $name]
-  set buffer_net [odb::dbNet_create $::block ${name}_net]
+  set buffer_net [odb::dbNet_create $::block $net_name]
   $buffer_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
@@ -101,7 +101,8 @@ foreach inst [$block getInsts] {
   # reference row's gate, whose registers launch the block's worst paths.
   set far [lmap s $far {expr {[string match ICG* [[[[lindex $s 0] getInst] getMaster] getName]] ? [continue] : $s}}]
   foreach group [reach_groups $far] {
-    lassign [group_buffer $buffer_master clksplit_$split_index [[$inst findITerm A] getNet] $group] split cx cy
+    lassign [group_buffer $buffer_master clksplit_$split_index clksplitnet_$split_index \
+      [[$inst findITerm A] getNet] $group] split cx cy
     puts [format "leaf %s: %d sinks %.1f um from the median of %d go to %s" [$net getName] \
       [llength $group] [reach $cx $cy $mx $my] [llength $sinks] [$split getName]]
     incr split_index
@@ -128,7 +129,8 @@ foreach inst [$block getInsts] {
     expr {[regexp {^(BUF|INV|ICG)} $name] ? [continue] : $s}
   }]
   foreach group [reach_groups $registers] {
-    set leaf [lindex [group_buffer $leaf_master clktrunkleaf_$trunk_index $net $group] 0]
+    set leaf [lindex [group_buffer $leaf_master clktrunkleaf_$trunk_index clktrunkleafnet_$trunk_index \
+      $net $group] 0]
     puts [format "trunk %s: %d registers go to %s" [$net getName] [llength $group] [$leaf getName]]
     incr trunk_index
   }
