@@ -8,11 +8,20 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 # Lead of the SRAM clocks over their launch flops at the fast corner, in ps.
 export MACRO_CLOCK_LEAD = 45
-# Setup margin of the stages' repair: on the clean rebuild, extracted setup at SS read 19 ps
-# below the global route's (+5.1 against -14.0 ps), and the project keeps 10 ps after routing.
+# Margins and Vt, set for the 1.2 GHz grade (record "Speed grade 1200"). The flow offers the
+# repair LVT, RVT and SLVT. Power, not the SLVT limit of 35% of cells, is what binds: the goal is
+# 25.0 mW and run "rtl 3" read 25.13 mW on its routed layout with 14.3% SLVT. So the repair takes
+# SLVT only for paths under its margin, the recovery at global route gives back what the margin
+# allows, and the Vt recovery after routing turns the rest to RVT where the paths keep their margin.
+#
+# Setup margin of the tree's and the global route's repair, in ps. In run "rtl 3" the worst clk
+# path read +5.1 ps on the global route's estimate and +5.1 ps extracted after detailed routing,
+# and the repair stopped short of 15 ps on 27 endpoints, which the ECO rounds then lift.
 export SETUP_MARGIN = 15
 export HOLD_MARGIN = 10
-# Setup slack that the power recovery at global route leaves on every path, in ps.
+# Setup slack that the power recovery at global route leaves on every path, in ps. In run "rtl 3"
+# it resized 12,026 cells, and the setup repair after it still met +5.1 ps: a smaller margin
+# leaves the ECO rounds more paths to repair on the routed layout, where each costs a route.
 export RECOVER_MARGIN = 35
 # Margins of the ECO round on the routed database, in ps. The project keeps at least 6 ps of
 # hold at FF, since flat timing at the SoC top reads hold inside the block a few ps worse.
@@ -22,14 +31,19 @@ export ECO_HOLD_MARGIN = 8
 # extracted, so it repairs setup to the project's 10 ps at SS with room for sign-off's timing,
 # which read the release 1.0 layout 5 ps under the flow's.
 ECO2_SETUP_MARGIN = 20
+# Setup slack at SS that the Vt recovery after the second round leaves on every path through a
+# cell that it turns from SLVT to RVT, in ps: the second round's own margin. Clock cells keep
+# LVT: on run "rtl 3"'s layout the tree in RVT took setup to -32.6 ps, the port registers to
+# 55.1 ps of skew and the clock-pin slew to 69.9 ps at SS, for 0.22 mW.
+VT_SETUP_MARGIN = $(ECO2_SETUP_MARGIN)
 
 # ROUTING
 # Reserve per layer at global route, M2 to M7.
 export ROUTE_LAYER_ADJUSTMENTS = 0.45 0.30 0.20 0.20 0.15 0.15
 export ROUTE_THREADS = 8
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-# The routed database that becomes 6_final: 5_3_fill, or the last ECO round's.
-FINAL_SOURCE ?= 6_2_eco
+# The routed database that becomes 6_final: 5_3_fill, the last ECO round's, or the Vt recovery's.
+FINAL_SOURCE ?= 6_3_vt
 
 HANDOFF_DIR ?= build/handoff
 # First line of the abstract and the timing models. It names no folder, so that a build in
@@ -55,6 +69,9 @@ $(eval $(call flow_stamp,eco,$(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/5_3_fill.spef 
 $(eval $(call flow_stamp,eco-parasitics,$(FLOW_DIR)/6_1_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,eco2,$(FLOW_DIR)/6_1_eco.odb $(FLOW_DIR)/6_1_eco.spef $(FLOW_COMMON) \
   $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO2_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
+$(eval $(call flow_stamp,eco2-parasitics,$(FLOW_DIR)/6_2_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
+$(eval $(call flow_stamp,vt,$(FLOW_DIR)/6_2_eco.odb $(FLOW_DIR)/6_2_eco.spef $(FLOW_COMMON) \
+  $(FLOW_SCRIPTS)/vt_recover.tcl $(FLOW_SCRIPTS)/report.tcl,$(VT_SETUP_MARGIN)))
 $(eval $(call flow_stamp,final,$(FLOW_DIR)/$(FINAL_SOURCE).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl \
   $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/image.tcl,$(FINAL_SOURCE)))
 $(eval $(call flow_stamp,gds,$(FLOW_DIR)/6_final.def flow/config.mk))
@@ -64,7 +81,7 @@ $(eval $(call flow_stamp,handoff,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spe
   constraints/flow.sdc constraints/func.sdc constraints/shift.sdc,$(HANDOFF_ORIGIN)))
 
 # STAGES
-.PHONY: cts grt route final parasitics eco gds handoff
+.PHONY: cts grt route final parasitics eco vt gds handoff
 
 cts: $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.inputs
@@ -116,6 +133,19 @@ $(FLOW_DIR)/6_1_eco.spef: $(FLOW_DIR)/eco-parasitics.inputs
 	env EXTRACT_ODB=6_1_eco $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_1_extract.log $(FLOW_SCRIPTS)/extract.tcl
 $(FLOW_DIR)/6_2_eco.odb: $(FLOW_DIR)/eco2.inputs
 	$(call eco_round,6_2_eco,6_1_eco,$(ECO2_SETUP_MARGIN))
+
+# VT RECOVERY
+# On run "rtl 3"'s routed database, standard-cell power at TT read 25.13 mW against the goal of
+# 25.0 mW. Its SLVT data cells as RVT twins would take 0.65 mW off (internal power and leakage);
+# tried on that database before the ECO rounds, the stage turned 3,506 of its 8,111 SLVT data
+# cells to RVT at 20 ps and took 0.3 mW off the estimate, with setup at +5.1 ps as before. The
+# twins have the same outline and pins, so the stage changes no wire.
+vt: $(FLOW_DIR)/6_3_vt.odb
+$(FLOW_DIR)/6_2_eco.spef: $(FLOW_DIR)/eco2-parasitics.inputs
+	env EXTRACT_ODB=6_2_eco $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_2_extract.log $(FLOW_SCRIPTS)/extract.tcl
+$(FLOW_DIR)/6_3_vt.odb: $(FLOW_DIR)/vt.inputs
+	env VT_SOURCE=6_2_eco VT_ROUND=6_3_vt VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) $(FLOW_OPENROAD) \
+	  -log $(FLOW_LOGS)/6_3_vt.log $(FLOW_SCRIPTS)/vt_recover.tcl
 
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.inputs

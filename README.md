@@ -118,7 +118,7 @@ points are in runs/ ([History](runs/history.rst) and the records).
   release 1.2's and its routing from the notch, hand-off SDC, feed points,
   what-if table), each with its failing case.
 - `make synth`, `make floorplan`, `make pdn`, `make place`, `make place-report`: the flow stages, each redone when its inputs' content changes.
-- `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`: the back end, to the routed GDS and the picture (6_final.png).
+- `make cts`, `make grt`, `make route`, `make eco`, `make vt` (SLVT data cells to RVT where setup keeps its margin), `make final`, `make gds`: the back end, to the routed GDS and the picture (6_final.png).
 - `make handoff`: the hand-off views in build/handoff/ from the final database (GDS, LEF open at the notch, SS and FF Liberty with their `_min` models, netlist, one SPEF, and the `func` and `shift` SDC checked self-contained).
 - `make lef-pins-bad`, `make lef-notch-blocked-bad`, `make check-sdc-bad`: the hand-off checks failing on bad inputs. `make check-views-lef` checks the committed LEF.
 - `make notch-access`: routes the 77 `rec_*` pins of the committed LEF from ports across the notch. `make notch-access-bad` shows it failing with the notch obstructed.
