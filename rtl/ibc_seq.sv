@@ -189,7 +189,7 @@ module ibc_seq
 
   // BLOCK COMMAND
   logic                blk_slot;
-  logic signed [9:0]   blk_row_base;   // 8 by - 7
+  logic [9:3]          blk_row_base;   // 8 by - 7 above its low bits, which are always 3'b001
   logic [7:0]          blk_pred_x;
   logic signed [9:0]   blk_pred_y7;    // pred_y + 7
   logic signed [9:0]   blk_pred_y7_neg;  // -(pred_y + 7)
@@ -210,7 +210,7 @@ module ibc_seq
 
   always_ff @(posedge block_clk) begin
     blk_slot <= head.tag[0];
-    blk_row_base <= 10'({head.by, 3'd0}) - 10'sd7;
+    blk_row_base <= 7'(head.by) - 7'd1;
     blk_pred_x <= head.pred_x;
     blk_pred_y7 <= extend(head.pred_y) + 10'sd7;
     blk_pred_y7_neg <= -10'sd7 - extend(head.pred_y);
@@ -239,7 +239,7 @@ module ibc_seq
   logic signed [9:0]   base_dyp;
   logic signed [9:0]   base_ndyp;
 
-  assign base_row_v = blk_row_base + extend(ctu_cfg.win_y);
+  assign base_row_v = {blk_row_base, 3'b001} + extend(ctu_cfg.win_y);
   assign base_dy = ctu_cfg.win_y - 8'd7;
   assign base_dyp = extend(ctu_cfg.win_y) + blk_pred_y7_neg;
   assign base_ndyp = blk_pred_y7 - extend(ctu_cfg.win_y);
