@@ -540,3 +540,176 @@ RTL the same estimate read 22.91 mW at global route, where sign-off read
 21.08 mW on release 1.2's routed layout at 1.0625 GHz, 23.8 mW scaled to
 1.2 GHz, so routing may add about 4%, which would bring the grade to the
 goal itself. The power is the figure to watch on the routed database.
+
+Run "rtl 3" routed
+------------------
+
+Detailed routing of run "rtl 3"'s global route took 54 minutes on eight
+threads (peak 24 GB) and ended with no violation (16,233 after the first
+pass, 1,812 after the second). Extracted, the routed layout read::
+
+    6_1_eco_before.rpt:  cells 57711  8515.0 um2   SLVT 14.3 %
+                         ss setup  WNS +5.1 ps (clk)   +35.3 ps (path delay)
+                         ss hold +39.2 ps   ff hold +10.2 ps
+                         clock clk ss  port registers 816 within 35.2 ps
+                         clock pin slew at the slow corner at most 57.3 ps
+
+The worst ``clk`` path read +5.1 ps both on the global route's estimate and
+extracted, so at this period the estimate held. Sign-off's power check on
+that database, before any ECO, read 25.13 mW of standard-cell power at TT
+(sequential 8.61, combinational 11.45, clock 5.07 mW) against the goal of
+25.0 mW. The clock rose from 3.86 mW on the placement's estimate to 5.07 mW
+once routed, which is where the estimate of run "rtl 3" at global route fell
+short.
+
+Power by cell on that database (sign-off's instance report): the 8,993 scan
+flops take 8.61 mW, the tree's BUFx12, BUFx4 and BUFx6f 4.95 mW, and the
+5,579 XNOR2x2 and 4,127 MAJx2 of the SAD trees 3.83 mW. Three ways to lower
+it without a new tree or a new route were timed on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change on the routed database
+     - standard-cell power (estimate)
+     - timing
+     - taken
+   * - none
+     - 25.28 mW
+     - clk +5.1 ps
+     -
+   * - every SLVT data cell to RVT (8,265 cells)
+     - -0.65 mW
+     - not timed
+     - no, an upper bound
+   * - every LVT cell to RVT (3,152, the tree's buffers among them)
+     - -0.24 mW
+     - the tree in RVT alone: clk -32.6 ps, port registers within 55.1 ps, clock-pin slew 69.9 ps
+     - no
+   * - SLVT data cells to RVT where every path through them keeps 20 ps (3,506 cells)
+     - -0.31 mW
+     - clk +5.1 ps, no new slew violation
+     - yes, as the flow's stage ``vt`` (commit 324255f)
+
+The estimate here is scripts/power_estimate.tcl with sign-off's activity and
+the flow's SPEF. It read 0.15 mW above sign-off's own figure on the same
+database.
+
+ECO rounds and the Vt recovery
+------------------------------
+
+The first ECO round (margins 5 ps setup, 8 ps hold) repaired 188 slew
+violations with 262 buffers and 110 resized cells and found no setup or
+hold endpoint under its margins; its routing of 5,593 nets took about 40
+minutes and ended with no violation. The second round started from the
+extracted first one at +4.7 ps and repaired the ten endpoints under 20 ps
+with eight resized cells, and two hold endpoints with two buffers; it routed
+700 nets clean. Extracted, it read +13.6 ps at SS (the estimate of the round
+had +20.6 ps; the worst path is ``res_ready`` into ``u_result/tail_valid``
+through two hold buffers), hold +8.7 ps at FF, port registers within 37.2
+ps. The Vt recovery then turned 3,564 of 8,200 SLVT data cells to RVT at 20
+ps, with setup at +13.6 ps as before and no pin over its slew limit, and
+SLVT fell from 14.4% to 8.3% of the cells.
+
+Hold buffers: the repair reported 564 insertions in the tree stage, 4 at
+global route, none in the first ECO round and 2 in the second. The final
+netlist holds 1,092 cells named ``hold`` (1,085 HB2xp67 and 7 BUFx2; the
+tree stage's database already 1,086, so the message counts fewer cells than
+it inserts, and the earlier counts in this record are the message's). By
+the power table's count, cells named ``hold`` or of an HB master, release
+1.1 had 3,410. The
+cause of the fall is the stitch by clock group with ungated chain ends:
+shift paths stay inside a branch of the tree, where the launch and capture
+clocks share their buffers.
+
+Record run of the grade
+-----------------------
+
+The record run is the layout above, built to the final database, the GDS
+and the hand-off views by the flow of commit 324255f, with the own checks
+and every sign-off check (``make signoff SIGNOFF_FLAGS=--record``). Its tree
+stage, run again at commit 773fae5 (the split and trunk-leaf nets under run
+"rtl 3"'s names), wrote a database byte for byte equal to run "rtl 3"'s, so
+run "rtl 3"'s global and detailed route stand for it. Sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - record run
+   * - setup at SS, ``func``
+     - at least +10 ps
+     - +10.4 ps (``rec_ready`` from the core reset synchronizer, an output
+       budget); +20.0 ps between registers
+   * - hold at FF, both modes
+     - at least +6 ps
+     - +6.2 ps (``scan_in[5]`` into ``u_select/best_done``)
+   * - port-register skew at SS, ``clk``
+     - at most 41.6 ps
+     - 37.2 ps
+   * - clock-pin slew at TT
+     - at most 60 ps
+     - 40.1 ps
+   * - standard-cell power at TT
+     - at most 25.0 mW
+     - 24.84 mW (sequential 8.61, combinational 11.16, clock 5.07 mW)
+   * - SLVT
+     - at most 35% of cells
+     - 8.27%
+   * - static IR drop
+     - 3% per rail
+     - 1.88% VDD, 1.70% VSS
+   * - routing and DRC
+     - M1 to M7, no overflow, no marker
+     - 0 router violations, 0 opens, 0 shorts, 0 deck violations
+   * - throughput, latency, rows visible
+     - 26,000, 8 to 19, 5
+     - 24,176, 11, 3 cycles
+   * - utilization at start
+     - 53% within one point
+     - 53.60%
+   * - cells, cell area
+     -
+     - 57,995 placed, 8,546 um2, 1,092 hold cells
+
+The own checks passed on the final layout: Vt mix (8.27% SLVT), four-state
+reset, bit-slice slots (every slice register at its slot), scan shift (8
+chains), floorplan, feed points, and the view check at 533 ports. ``make
+check-lef-pins`` passed on the hand-off LEF (558 pins, pin order and
+outline as release 1.2's), and ``make flat-top`` passed at 833 ps: hold at
+FF read +1.8 ps at ``u_result/offer`` from ``res_ready`` in each of the four
+instances under the modelled chip tree, 6.9 ps under the block alone, and
+every other figure equalled the block's (runs/flat-top/speed-grade-1200-record.txt).
+
+The record run does not pass sign-off: ``rtl`` fails, and every other check
+passes (runs/signoff/speed-grade-1200-record.txt). The first sign-off run
+failed two checks. ``rebuilt`` compared the committed views, still release
+1.2's, with the new ones; ``make views`` copied the new ones. ``rtl`` found
+20 registers whose next state differed from the RTL (``u_seq.blk_row_v``
+and ``u_seq.row_v``), all fed by ``u_seq.blk_row_base[0]``, which had no
+partner in the netlist: bit 0 of 8 by - 7 is always 1, so synthesis ties
+the register off, and the comparison starts it free. Listed under
+``[[retimed]]`` for the second run, the register was refused: the check's
+random runs start no block, so nothing behind it moved ("nothing behind
+[[retimed]] changed in the random cycles"). The entry is not kept.
+
+The cause is in the RTL, which held three bits that never change. Commit
+d97d723 keeps only bits 9 to 3 of ``blk_row_base`` (by - 1) and joins the
+constant 001 in the sum that reads it. The function is the same, and lock,
+design, bench, coverage and mutants pass on it, but synthesis of the
+changed RTL gave a different netlist (about 1,700 fewer wires), so the grade
+is built again from synthesis, and that build's record run comes before
+the release run. The figures in runs/signoff.csv under
+``gyongyos_ibc_1200`` are this record run's, written by its second sign-off
+run; the committed views are its too.
+
+Against release 1.2 (run "release 1.2", 941 ps): setup margin +10.4
+against +20.2 ps, hold +6.2 against +8.6 ps, port skew 37.2 against 43.1
+ps, standard-cell power 24.84 against 21.08 mW (23.81 mW scaled to the
+clock), SLVT 8.27% against 13.51%, cell area 8,546 against 8,471 um2.
+
+The rebuild of commit d97d723, its record run and the release run
+(``--release`` from a clean clone in an empty build folder) are still to be
+run; the grade is not signed off until the release run ends in SIGNOFF
+PASS.

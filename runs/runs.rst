@@ -388,3 +388,13 @@ clocks and estimated wires.
      - not run
      - 8,515.0
      - Speed grade 1200
+   * - speed grade 1200 record
+     - run "rtl 3"'s routed layout, flow of 324255f
+     - sign-off (record): SIGNOFF FAIL on rtl, 28 checks passed
+     - +10.4 (output), +20.0 (clk, between registers)
+     - 0
+     - +6.2 (FF, sign-off)
+     - 0
+     - 0
+     - 8,546.1
+     - Speed grade 1200

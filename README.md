@@ -12,50 +12,58 @@ Two speed grades share the function, register map, port cycle behaviour,
 pins and outline. Release 1.2 (commit 4f8b364) is the 1.0625 GHz grade and
 the signed-off release. The main branch builds the 1.2 GHz grade (833 ps at
 SS 0.63 V 100 C), which is to become release 1.3; its configuration is
-signoff/gyongyos_ibc_1200.toml.
+signoff/gyongyos_ibc_1200.toml. Its record run meets every target but
+fails one sign-off check, the RTL comparison, on a register of the RTL that
+never changes; the RTL is fixed and the grade is to be built again, then
+recorded and released.
 
-![routed layout](runs/images/release-1.2-eco-record-2.png)
+![routed layout](runs/images/speed-grade-1200-record.png)
 
-Routed layout of release 1.2 (record run "release 1.2 ECO record 2", whose
-GDS the release run "release 1.2" rebuilt equal apart from date stamps),
-cells only. The reconstruction banks run along the north edge and the
-original banks along the south edge, with the four lanes in bit-slice
-columns between them and the cost block in the east leg under the notch.
+Routed layout of the 1.2 GHz grade (record run "speed grade 1200 record",
+record "Speed grade 1200"), cells only. The reconstruction banks run along
+the north edge and the original banks along the south edge, with the four
+lanes in bit-slice columns between them and the cost block in the east leg
+under the notch.
 
 ## Targets and results
 
 The 1.2 GHz grade's targets, with release 1.2's figures from run "release
 1.2", release 1.2's routed layout timed at 833 ps (run "release 1.2 at
-833 ps", record "Speed grade 1200") and release 1.3's build so far (run
-"rtl 3", commit e0ff9df, on the global route's estimate unless noted).
+833 ps", record "Speed grade 1200") and the grade's record run ("speed
+grade 1200 record": the flow of commit 324255f on the sources of commit
+773fae5; figures from sign-off unless noted). "Met in the record run" is
+not signed off: only the release run's SIGNOFF PASS is, and the rebuild
+after the RTL fix of commit d97d723 will move these figures.
 
-| target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | release 1.3 | state |
+| target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | 1.2 GHz grade, record run | state |
 |---|---|---|---|---|---|
-| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | +5.1 ps at global route (flow's repair margin 15 ps) | open |
-| setup at SS, `shift` | crossings, resets and test controls bounded to 833 ps | +50.7 ps (941 ps bound) | -57.3 ps, 159 endpoints under 0 | | open |
-| port outputs at SS | 420 ps budgets | met | -56.6 ps (`cmd_ready`) | | open |
-| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +12.1 ps at global route, 568 hold buffers | open |
-| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 31.5 ps at global route | open |
-| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT | | 60.5 ps at SS at global route | open |
-| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW | | 23.99 mW at global route, placement wire estimate | open |
-| SLVT share | at most 35% of cells | 13.51% | | 14.3% at global route | open |
-| static IR drop | 3% per rail | 1.66% VDD, 1.51% VSS | | | open |
-| signal routing | M1 to M7, no overflow, no DRC marker | met | | no overflow at global route | open |
-| outline, pins, pin order | release 1.2's (`make check-lef-pins`) | release 1.2's | | same floorplan script and pin placement; no hand-off LEF yet | open |
+| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | +10.4 ps (`rec_ready` output budget), +20.0 ps between registers | met in the record run |
+| setup at SS, `shift` | crossings, resets and test controls bounded to 833 ps | +50.7 ps (941 ps bound) | -57.3 ps, 159 endpoints under 0 | +173.7 ps | met in the record run |
+| port outputs at SS | 420 ps budgets | met | -56.6 ps (`cmd_ready`) | met, worst +10.4 ps (`rec_ready`) | met in the record run |
+| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +6.2 ps (`scan_in[5]`) | met in the record run |
+| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 37.2 ps | met in the record run |
+| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT | | 40.1 ps at TT | met in the record run |
+| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW | | 24.84 mW | met in the record run |
+| SLVT share | at most 35% of cells | 13.51% | | 8.27% | met in the record run |
+| static IR drop | 3% per rail | 1.66% VDD, 1.51% VSS | | 1.88% VDD, 1.70% VSS | met in the record run |
+| signal routing | M1 to M7, no overflow, no DRC marker | met | | no overflow, 0 router and deck violations | met in the record run |
+| outline, pins, pin order | release 1.2's (`make check-lef-pins`) | release 1.2's | | equal (558 pins, views/gyongyos_ibc.lef) | met |
 | utilization at start | 53% within one point | 52.23% | | 53.60% | met |
-| bit-slice registers at their slots | every one | 5,314 of 5,314 | | 5,829 of 5,829 at placement (the A10 to A16 registers among them) | open |
-| scan | every chain shifts | 8 chains | | | open |
-| throughput | at most 26,000 cycles per CTU | 24,175 | | 24,176 (RTL, commit ea70b21) | met in RTL |
-| result latency after the last reference read | 8 to 19 cycles | 8 | | 11 (RTL, commit ea70b21) | met in RTL |
-| reconstructed row visible to the search | within 5 cycles | 3 | | 3 (RTL, commit ea70b21) | met in RTL |
-| hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ | | | open |
-| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s | | 16 min 11 s at 38acba5 | met |
-| sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz | | | open |
+| bit-slice registers at their slots | every one | 5,314 of 5,314 | | every one, the A10 to A16 registers among them (5,829 at placement) | met in the record run |
+| scan | every chain shifts | 8 chains | | 8 chains | met in the record run |
+| throughput | at most 26,000 cycles per CTU | 24,175 | | 24,176 | met |
+| result latency after the last reference read | 8 to 19 cycles | 8 | | 11 | met |
+| reconstructed row visible to the search | within 5 cycles | 3 | | 3 | met |
+| hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ | | rebuilt in views/, view check and flat top pass | met in the record run |
+| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s | | 15 min 35 s at 3aaa94a | met |
+| sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz | | record run: SIGNOFF FAIL, 28 checks passed, `rtl` failed (a constant register of the RTL, fixed at d97d723) | open: rebuild, record and release run |
 
 ## State
 
-Release 1.2 is signed off at 1.0625 GHz. Release 1.3 is not signed off and
-has no routed layout yet. On the main branch:
+Release 1.2 is signed off at 1.0625 GHz. The 1.2 GHz grade has a record run
+that meets every target; it is not signed off until a release run from a
+clean clone in an empty build folder ends in SIGNOFF PASS. On the main
+branch:
 
 - The sources are release 1.2's with the ECO folded in, and the RTL is
   changed for 833 ps (record "Speed grade 1200", "RTL changes"): the port
@@ -63,21 +71,26 @@ has no routed layout yet. On the main branch:
   sequencer decides each read from registered terms, and the stages behind
   the lanes grow from four to seven, so results leave 11 cycles after the
   last read. A review of the change (design review H1 to H7) found no
-  functional fault. The grade's configuration passes `lock`, `design`,
-  `bench` (16 of 16), `coverage` and `mutants`.
-- The flow builds the RTL at 833 ps to global route with setup met on the
-  global route's estimate and no overflow (run "rtl 3" of commit e0ff9df:
-  `clk` +5.1 ps with the repair's 15 ps margin, hold +12.1 ps at FF, port
-  registers within 31.5 ps, clock-pin slew 60.5 ps at SS, 568 hold buffers,
-  14.3% SLVT, utilization 53.60% at the start). Detailed routing, the ECO
-  rounds, the hand-off views and sign-off are open.
-- Standard-cell power is the main risk: 23.99 mW at TT on run "rtl 3"'s
-  global route with the placement's wire estimate, against the goal of
-  25.0 mW; routing added about 4% to release 1.2's estimate.
-- CI passed in 16 minutes 11 seconds in a fresh clone with an empty HOME at
-  commit 38acba5 (20 minutes 12 seconds at 88a3ac9, with the RTL's sign-off
-  checks in series).
-- The open items of release 1.3 are the one row `*` of tb/pending.
+  functional fault.
+- The record run (record "Speed grade 1200", "Record run of the grade";
+  runs/signoff/speed-grade-1200-record.txt) met every target, with setup
+  +10.4 ps at SS, hold +6.2 ps at FF, port skew 37.2 ps, 24.84 mW of
+  standard-cell power and 8.27% SLVT, and ended in SIGNOFF FAIL: 28 checks
+  passed, and `rtl` found no partner in the netlist for bit 0 of
+  `u_seq.blk_row_base`, which is always 1 and which synthesis tied off.
+  Its figures are in runs/signoff.csv under `gyongyos_ibc_1200`, and views/
+  holds its hand-off views.
+- Commit d97d723 keeps only the bits of that register that change. Lock,
+  design, bench, coverage and mutants pass on it; its synthesis gives a
+  different netlist, so the grade is built again from synthesis.
+- The flow gained a Vt recovery after the ECO rounds (`make vt`), which
+  turned 3,564 SLVT data cells to RVT on the routed layout where setup kept
+  20 ps, and brought the power under its goal.
+- CI passed in 15 minutes 35 seconds in a fresh clone with an empty HOME
+  at commit 3aaa94a.
+- Open: the rebuild of commit d97d723, its record run and the release
+  run of release 1.3. The open items of the grade are the one row `*` of
+  tb/pending.
 
 ## Release 1.2
 
@@ -89,7 +102,7 @@ points are in runs/ ([History](runs/history.rst) and the records).
 
 ## Weak points
 
-- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on release 1.2's layout. The full deck on the whole die was not run.
+- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on release 1.2's layout. On the grade's record run one draw (the default seed) ran. The full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
 - Equivalence and the RTL comparison run with `scan_en` at 0 only and do not compare `scan_out`.
@@ -103,7 +116,11 @@ points are in runs/ ([History](runs/history.rst) and the records).
 - `random` with seed 290 fails the locked bench with a block that reads reference memory never written, on release 1.2's RTL as on the grade's (design review H6); it is not among the design file's runs.
 - The port units instantiate kit cells (AO21, AOI21, AO22, AO31, AND2, NAND3) so that each port stays one cell from its register; the project's simulations use behavioural models of them written here (tests/models/).
 - The flow's synthesis script gives ABC no delay target, so a unit maps for delay against the design's worst path, not against 833 ps.
-- Scan chain 0 has one ungated flop, so it ends on a command queue entry behind its clock gate; the port registers still lie within 31.5 ps at global route.
+- Scan chain 0 has one ungated flop, so it ends on a command queue entry behind its clock gate; the port registers still lie within 37.2 ps at sign-off.
+- The grade's margins are thin: setup +10.4 ps against the project's +10 (the `rec_ready` output, from the core reset synchronizer), hold +6.2 ps at FF against +6 (`scan_in[5]`), standard-cell power 24.84 mW against the goal of 25.0. The flow's own extracted timing read setup 3.2 ps and hold 2.5 ps better than sign-off's.
+- `make flat-top` reads hold at FF +1.8 ps at `u_result/offer` from `res_ready` in each of the four instances under the modelled chip tree, 6.9 ps under the block alone. It passes, but a top with more clock skew at that port would need hold margin of its own.
+- The committed layout figures and views/ come from the record run, whose RTL still held bits 2 to 0 of `u_seq.blk_row_base`, which never change. The rebuild of the fixed RTL is a new netlist, and its margins (above) are thin enough that it may need work of its own.
+- The Vt recovery (`make vt`) judges setup at SS with the flow's SDC and checks slew; hold only gains from slower cells and is not rechecked in the stage, but it is in the final report and in sign-off.
 - The what-if table times release 1.2's layout with the flow's extracted SPEF, which equals sign-off's in size and was not compared line by line.
 
 ## Commands
