@@ -1,14 +1,8 @@
-set clock_tree_built 1
-source [file join [file dirname [info script]] load.tcl]
-set report_procs_only 1
-source [file join [file dirname [info script]] report.tcl]
-set reports $flow_dir/reports
-set_thread_count 4
+source [file join [file dirname [info script]] routed.tcl]
 set source $::env(ECO_SOURCE)
 set round $::env(ECO_ROUND)
-load_stage $source.odb
+load_routed $source
 set block [ord::get_db_block]
-foreach corner $flow_corners { read_spef -corner $corner $flow_dir/$source.spef }
 report_stage ${round}_before
 
 # CELLS BEFORE THE ROUND

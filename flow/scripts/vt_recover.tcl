@@ -1,20 +1,14 @@
 # Vt recovery on the routed database: SLVT cells of the data paths become their RVT twins where
 # setup at SS keeps the margin. A twin has the same outline and pins, so no wire changes and the
 # extracted parasitics stay valid. Clock-tree cells, clock gates and registers keep their flavour.
-set clock_tree_built 1
-source [file join [file dirname [info script]] load.tcl]
-set report_procs_only 1
-source [file join [file dirname [info script]] report.tcl]
-set reports $flow_dir/reports
-set_thread_count 4
+source [file join [file dirname [info script]] routed.tcl]
 set source $::env(VT_SOURCE)
 set round $::env(VT_ROUND)
 set margin $::env(VT_SETUP_MARGIN)
 set batch_size 500
-load_stage $source.odb
+load_routed $source
 set block [ord::get_db_block]
 set db [ord::get_db]
-foreach corner $flow_corners { read_spef -corner $corner $flow_dir/$source.spef }
 report_stage ${round}_before
 
 # Worst setup slack at SS over the cell's signal pins, in ps.
