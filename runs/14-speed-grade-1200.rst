@@ -563,8 +563,8 @@ once routed, which is where the estimate of run "rtl 3" at global route fell
 short.
 
 Power by cell on that database (sign-off's instance report): the 8,993 scan
-flops take 8.61 mW, the tree's BUFx12, BUFx4 and BUFx6f 4.95 mW, and the
-5,579 XNOR2x2 and 4,127 MAJx2 of the SAD trees 3.83 mW. Three ways to lower
+flops take 8.61 mW, the BUFx12, BUFx4 and BUFx6f (857 of their 906 on the
+tree) 4.95 mW, and the 5,579 XNOR2x2 and 4,127 MAJx2 of the adders 3.83 mW. Three ways to lower
 it without a new tree or a new route were timed on the routed database:
 
 .. list-table::
