@@ -24,18 +24,22 @@ export HOLD_MARGIN = 10
 # leaves the ECO rounds more paths to repair on the routed layout, where each costs a route.
 export RECOVER_MARGIN = 35
 # Margins of the ECO round on the routed database, in ps. The project keeps at least 6 ps of
-# hold at FF, since flat timing at the SoC top reads hold inside the block a few ps worse.
+# hold at FF, since flat timing at the SoC top reads hold inside the block a few ps worse. In
+# the grade's record run the flow read +8.7 ps of hold at FF and sign-off +6.2 ps (scan_in[5]),
+# so the rounds repair hold to 10 ps.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 8
-# The second round starts from extracted wires, and its own estimates held within 0.1 ps once
-# extracted, so it repairs setup to the project's 10 ps at SS with room for sign-off's timing,
-# which read the release 1.0 layout 5 ps under the flow's.
-ECO2_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 10
+# The second round starts from extracted wires. In the grade's record run it repaired setup to
+# 20 ps on its own estimate, the rerouted nets read +13.6 ps once extracted (res_ready into
+# u_result/tail_valid), and sign-off read +10.4 ps (rec_ready): 25 ps keeps the project's 10 ps
+# at SS with room for both steps.
+ECO2_SETUP_MARGIN = 25
 # Setup slack at SS that the Vt recovery after the second round leaves on every path through a
-# cell that it turns from SLVT to RVT, in ps: the second round's own margin. Clock cells keep
-# LVT: on run "rtl 3"'s layout the tree in RVT took setup to -32.6 ps, the port registers to
-# 55.1 ps of skew and the clock-pin slew to 69.9 ps at SS, for 0.22 mW.
-VT_SETUP_MARGIN = $(ECO2_SETUP_MARGIN)
+# cell that it turns from SLVT to RVT, in ps. It changes no wire, so the flow's extracted slack
+# holds; in the record run sign-off read 3.2 ps under it. Clock cells keep LVT: on run
+# "rtl 3"'s layout the tree in RVT took setup to -32.6 ps, the port registers to 55.1 ps of
+# skew and the clock-pin slew to 69.9 ps at SS, for 0.22 mW.
+VT_SETUP_MARGIN = 20
 
 # ROUTING
 # Reserve per layer at global route, M2 to M7.
