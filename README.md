@@ -88,6 +88,9 @@ branch:
   20 ps, and brought the power under its goal.
 - CI passed in 15 minutes 35 seconds in a fresh clone with an empty HOME
   at commit 3aaa94a.
+- For the rebuild, the ECO rounds repair hold to 10 ps and the second
+  round setup to 25 ps, from the gaps between the flow's and sign-off's
+  figures in the record run (commit ae60b77).
 - Open: the rebuild of commit d97d723, its record run and the release
   run of release 1.3. The open items of the grade are the one row `*` of
   tb/pending.
