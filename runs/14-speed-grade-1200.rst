@@ -713,3 +713,35 @@ The rebuild of commit d97d723, its record run and the release run
 (``--release`` from a clean clone in an empty build folder) are still to be
 run; the grade is not signed off until the release run ends in SIGNOFF
 PASS.
+
+Rebuild of the fixed RTL
+------------------------
+
+The build of commit d97d723 (the RTL fix; the stages to global route are
+unchanged up to commit 165b92a) started from an empty folder. Its synthesis
+differs from run "rtl 1"'s beyond the changed register: 53,539 cells against
+55,262 in the synthesis statistics. The tree stage read::
+
+    4_cts.rpt:  cells 56107  8377.9 um2   utilization 57.39 %   SLVT 20.6 %
+                ss setup  WNS +33.2 ps   TNS 0
+                ss hold +20.1 ps   ff hold +7.7 ps
+                clock clk ss  latency mean 378.4 ps  port registers 815 within 48.5 ps
+                clock pin slew at the slow corner at most 55.2 ps
+                hold repair: 524 insertions reported
+
+The port registers lay within 48.5 ps of the mean at the tree, over the
+41.6 ps limit (``u_result/res_pop`` and ``u_seq/accum`` late). At global
+route, before its repair, they lay within 39.7 ps,
+setup read -4.1 ps and hold at FF -12.9 ps::
+
+    5_1_grt_before_repair.rpt:  ss setup -4.1 ps (TNS -7.7)   ff hold -12.9 ps (TNS -352.0)
+                                clock clk ss  port registers 815 within 39.7 ps
+                                clock pin slew at the slow corner at most 61.3 ps
+
+The repair at global route then met its 15 ps margin everywhere: the worst
+setup endpoint read +16.6 ps (``g_lane[3].u_lane/row_sum[29]``) after three
+cells were moved to a faster Vt, where run "rtl 3" had stopped at +5.1 ps.
+The power recovery was still running when this record was written, and the
+run was stopped before the stage ended, so its database was not written.
+The next build starts from the tree stage's database if the build folder is
+kept, else from the start.

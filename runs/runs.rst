@@ -398,3 +398,13 @@ clocks and estimated wires.
      - 0
      - 8,546.1
      - Speed grade 1200
+   * - rebuild of the fixed RTL
+     - d97d723
+     - global route, stopped in the power recovery
+     - +33.2 (clk, tree); +16.6 after the repair at global route
+     - 0
+     - +7.7 (FF, tree)
+     - not reached
+     - not run
+     - 8,377.9 (tree)
+     - Speed grade 1200
