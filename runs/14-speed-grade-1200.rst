@@ -720,7 +720,8 @@ Rebuild of the fixed RTL
 The build of commit d97d723 (the RTL fix; the stages to global route are
 unchanged up to commit 165b92a) started from an empty folder. Its synthesis
 differs from run "rtl 1"'s beyond the changed register: 53,539 cells against
-55,262 in the synthesis statistics. The tree stage read::
+55,262 in the synthesis statistics; utilization at the start is 52.86%, and
+every slice register is at its slot on the placement. The tree stage read::
 
     4_cts.rpt:  cells 56107  8377.9 um2   utilization 57.39 %   SLVT 20.6 %
                 ss setup  WNS +33.2 ps   TNS 0
