@@ -742,7 +742,17 @@ setup read -4.1 ps and hold at FF -12.9 ps::
 The repair at global route then met its 15 ps margin everywhere: the worst
 setup endpoint read +16.6 ps (``g_lane[3].u_lane/row_sum[29]``) after three
 cells were moved to a faster Vt, where run "rtl 3" had stopped at +5.1 ps.
-The power recovery was still running when this record was written, and the
-run was stopped before the stage ended, so its database was not written.
-The next build starts from the tree stage's database if the build folder is
-kept, else from the start.
+The power recovery then resized 12,632 cells and ended after 500 tries
+without slack, and the stage read, on the global route's estimate::
+
+    5_1_grt.rpt:  cells 56183  8353.3 um2   SLVT 19.1 %
+                  ss setup  WNS +2.1 ps (clk), +3.7 ps (path delay)   TNS 0
+                  ss hold +23.6 ps   ff hold +8.9 ps
+                  clock clk ss  latency mean 400.0 ps  port registers 815 within 38.6 ps
+                  clock pin slew at the slow corner at most 61.4 ps
+                  overflow 0 on every layer
+
+As in run "rtl 3" (+20.3 to +5.1 ps), the recovery took about 15 ps off the
+worst path although it keeps 35 ps on the paths it resizes; the cause was not
+looked into. Detailed routing and the later stages of this build are still
+to be run.

@@ -400,11 +400,11 @@ clocks and estimated wires.
      - Speed grade 1200
    * - rebuild of the fixed RTL
      - d97d723
-     - global route, stopped in the power recovery
-     - +33.2 (clk, tree); +16.6 after the repair at global route
+     - global route
+     - +2.1 (clk), +3.7 (path delay)
      - 0
-     - +7.7 (FF, tree)
-     - not reached
+     - +8.9 (FF)
+     - 0
      - not run
-     - 8,377.9 (tree)
+     - 8,353.3
      - Speed grade 1200

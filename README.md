@@ -91,13 +91,12 @@ branch:
 - For the rebuild, the ECO rounds repair hold to 10 ps and the second
   round setup to 25 ps, from the gaps between the flow's and sign-off's
   figures in the record run (commit ae60b77).
-- The rebuild of commit d97d723 reached global route: setup +33.2 ps at
-  the tree and +16.6 ps after the repair at global route, port registers
-  within 48.5 ps at the tree and 39.7 ps at global route before its repair
-  (record "Speed grade 1200", "Rebuild of the fixed RTL"). It was stopped
-  in the power recovery.
-- Open: the rebuild of commit d97d723 from global route on, its record run
-  and the release run of release 1.3. The open items of the grade are the one row `*` of
+- The rebuild of commit d97d723 reached global route (record "Speed grade
+  1200", "Rebuild of the fixed RTL"): setup +2.1 ps on `clk` on the global
+  route's estimate after the repair (+16.6 ps) and the power recovery, hold
+  +8.9 ps at FF, no overflow, port registers within 38.6 ps, 19.1% SLVT.
+- Open: the rebuild of commit d97d723 from detailed routing on, its record
+  run and the release run of release 1.3. The open items of the grade are the one row `*` of
   tb/pending.
 
 ## Release 1.2
