@@ -96,8 +96,8 @@ branch:
   route's estimate after the repair (+16.6 ps) and the power recovery, hold
   +8.9 ps at FF, no overflow, port registers within 38.6 ps, 19.1% SLVT.
 - Open: the rebuild of commit d97d723 from detailed routing on, its record
-  run and the release run of release 1.3. The open items of the grade are the one row `*` of
-  tb/pending.
+  run and the release run of release 1.3. The open items of the grade are
+  the one row `*` of tb/pending.
 
 ## Release 1.2
 
