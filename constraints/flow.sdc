@@ -105,10 +105,12 @@ set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks clk] ;# synchro
 # data delay, which left the reset and scan enable trees 423 ps of the 833 ps.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
-# Both resets are asserted asynchronously and released through synchronizers, so only their
-# delay to the registers is bounded, to one core period.
+# Each reset pin reaches only the first stage of its domain's two-flop synchronizer, which samples
+# it asynchronously to its clock, and the registers clear synchronously from the synchronizer.
+# With scan_mode at 1 the pin drives the registers' reset through the synchronizer's bypass and is
+# held static. Only the delay from the pin is bounded, to one core period.
 set_max_delay $::core_bound -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
-# An asynchronous reset has no hold check.
+# A pin sampled asynchronously has no hold check.
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 # The resets reach outputs only through the scan_mode bypass of their synchronizers, where they are static.
 set_false_path -from [get_ports {rst_n axil_rst_n}] -to [all_outputs]

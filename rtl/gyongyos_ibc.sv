@@ -215,6 +215,8 @@ module gyongyos_ibc
   logic [3:0][63:0] rec_rdata;
   logic             set_due;
   logic             set_valid;
+  logic             top_due;
+  logic             top_valid;
   logic             set_slot;
   logic [5:0]       set_cell;
   logic             row_dropped;
@@ -242,6 +244,8 @@ module gyongyos_ibc
     .bank_wdata (rec_wdata),
     .set_due    (set_due),
     .set_valid  (set_valid),
+    .top_due    (top_due),
+    .top_valid  (top_valid),
     .set_slot   (set_slot),
     .set_cell   (set_cell),
     .row_dropped(row_dropped)
@@ -289,6 +293,8 @@ module gyongyos_ibc
     .scan_en  (scan_en),
     .set_due  (set_due),
     .set_valid(set_valid),
+    .top_due  (top_due),
+    .top_valid(top_valid),
     .set_slot (set_slot),
     .set_cell (set_cell),
     .clear_due(clear_due),

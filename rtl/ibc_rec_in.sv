@@ -19,6 +19,8 @@ module ibc_rec_in (
   output logic [3:0][63:0] bank_wdata,
   output logic             set_due,      // a row that may set a bitmap cell is in R2
   output logic             set_valid,
+  output logic             top_due,      // a row 0 of a cell is in R2
+  output logic             top_valid,
   output logic             set_slot,
   output logic [5:0]       set_cell,
   output logic             row_dropped   // a row was dropped in the previous cycle
@@ -93,6 +95,8 @@ module ibc_rec_in (
   // set_due comes from registers alone, for the bitmap's clock gates; set_valid adds the tags.
   assign set_due = r2_valid & (r2_row[2:0] == 3'd7);
   assign set_valid = set_due & kept;
+  assign top_due = r2_valid & (r2_row[2:0] == 3'd0);
+  assign top_valid = top_due & kept;
   assign set_slot = r2_tag[0];
   assign set_cell = {r2_row[5:3], r2_wcol};
 

@@ -76,6 +76,9 @@ module ibc_seq
   cfg_t ctu_cfg;
   logic head_clk;
   logic new_ctu_q;
+  logic [5:0] blk_ctu_x;
+  logic [5:0] blk_ctu_y;
+  logic left_follows;
   logic [1:0] clear_slots;
   logic [1:0] clear_slots_q;
   logic [1:0] inflight;      // blocks started whose result has not left
@@ -88,7 +91,8 @@ module ibc_seq
   logic block_clk;
   logic ctu_clk;
 
-  assign new_ctu = !ctu_valid || head.tag != cur_tag;
+  // blk_ctu_x and blk_ctu_y hold the current CTU's position, since every block of a CTU has it.
+  assign new_ctu = !ctu_valid || head.tag != cur_tag || head.ctu_x != blk_ctu_x || head.ctu_y != blk_ctu_y;
   assign block_end = rd_fire && row_end && group_end;
   assign results_free = inflight < 2'd2 || res_pop;
   assign go = head_valid && nb_ready && (!active || block_end) && results_free;
@@ -96,7 +100,9 @@ module ibc_seq
   assign ctu_start = go && new_ctu_q;
 
   // A CTU that follows its left neighbour keeps the left bitmap.
-  assign clear_slots = ctu_valid && head.tag == cur_tag + 2'd1 ? 2'b01 << head.tag[0] : 2'b11;
+  assign left_follows = ctu_valid && head.tag == cur_tag + 2'd1 && head.ctu_x == blk_ctu_x + 6'd1
+                        && head.ctu_y == blk_ctu_y;
+  assign clear_slots = left_follows ? 2'b01 << head.tag[0] : 2'b11;
   assign clear = {2{go && new_ctu_q}} & clear_slots_q;
 
   // The lanes copy the next block in cycle S + 1 even when the first read is
@@ -195,8 +201,6 @@ module ibc_seq
   logic signed [9:0]   blk_pred_y7_neg;  // -(pred_y + 7)
   logic [7:0]          blk_lambda;
   logic signed [9:0]   blk_wf_max;
-  logic [5:0]          blk_ctu_x;
-  logic [5:0]          blk_ctu_y;
   logic                blk_new_slice;
   logic [5:0]          blk_row_addr;
   logic [6:0]          blk_row_before_last;

@@ -231,7 +231,10 @@ package gyongyos_ibc_tb_pkg;
     // tags and bitmaps
     bit ctu_valid;
     int cur_tag;
+    int cur_cx;
+    int cur_cy;
     logic [63:0] bitmap [2];
+    logic [63:0] top_kept [2];
     int  set_by [2][64];
     bit  set_pending;
     int  set_slot;
@@ -296,6 +299,7 @@ package gyongyos_ibc_tb_pkg;
     // scenario counts
     int cnt_holds;
     int cnt_set_cancelled;
+    int cnt_set_refused;
     int cnt_left_rows;
     int cnt_stale_rows;
     int cnt_tag_jumps;
@@ -342,6 +346,7 @@ package gyongyos_ibc_tb_pkg;
         end
       cnt_holds = 0;
       cnt_set_cancelled = 0;
+      cnt_set_refused = 0;
       cnt_left_rows = 0;
       cnt_stale_rows = 0;
       cnt_tag_jumps = 0;
@@ -407,6 +412,8 @@ package gyongyos_ibc_tb_pkg;
       cur_tag = 0;
       bitmap[0] = '0;
       bitmap[1] = '0;
+      top_kept[0] = '0;
+      top_kept[1] = '0;
       set_pending = 0;
       reading = 0;
       blocks_done = 0;
@@ -726,20 +733,26 @@ package gyongyos_ibc_tb_pkg;
         load_change(c, 32'd0, LOAD_FIRST);
       load_busy = 0;
       load_held = 0;
-      keep_left = ctu_valid && cur_tag == ((tag + 3) & 3);
+      keep_left = ctu_valid && cur_tag == ((tag + 3) & 3) && int'(cmd[k][13:8]) == ((cur_cx + 1) & 63)
+                  && int'(cmd[k][19:14]) == cur_cy;
       if (ctu_valid && !keep_left)
         cnt_tag_jumps++;
       if (keep_left) begin
         if (set_now && set_now_slot == (tag & 1))
           cnt_set_cancelled++;
         bitmap[tag & 1] = '0;
+        top_kept[tag & 1] = '0;
       end else begin
         if (set_now)
           cnt_set_cancelled++;
         bitmap[0] = '0;
         bitmap[1] = '0;
+        top_kept[0] = '0;
+        top_kept[1] = '0;
       end
       cur_tag = tag;
+      cur_cx = int'(cmd[k][13:8]);
+      cur_cy = int'(cmd[k][19:14]);
       ctu_valid = 1;
       cur_regs = config_at(c);
       ctu_start_cycles.push_back(c);
@@ -963,7 +976,11 @@ package gyongyos_ibc_tb_pkg;
           refmem[row][slot * 64 + wcol * 8 + i] = row_data[s][8 * i +: 8];
           written[row][slot * 64 + wcol * 8 + i] = 1;
         end
-        if ((row & 7) == 7) begin
+        if ((row & 7) == 0)
+          top_kept[slot][(row >> 3) * 8 + wcol] = 1'b1;
+        if ((row & 7) == 7 && !top_kept[slot][(row >> 3) * 8 + wcol])
+          cnt_set_refused++;
+        if ((row & 7) == 7 && top_kept[slot][(row >> 3) * 8 + wcol]) begin
           set_pending = 1;
           set_slot = slot;
           set_cell = (row >> 3) * 8 + wcol;
@@ -990,7 +1007,7 @@ package gyongyos_ibc_tb_pkg;
       start[k] = -1;
       last_read[k] = -1;
       res_cycle[k] = -1;
-      new_ctu[k] = k == 0 || data[1:0] != cmd[k - 1][1:0];
+      new_ctu[k] = k == 0 || data[1:0] != cmd[k - 1][1:0] || data[19:8] != cmd[k - 1][19:8];
       ctu_of[k] = new_ctu[k] ? nnew : ctu_of[k - 1];
       if (new_ctu[k])
         nnew++;

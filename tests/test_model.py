@@ -311,11 +311,12 @@ def row(cycle, wcol, row_number, tag, data=0):
 
 
 def test_ctu_start_keeps_left_slot_on_a_step():
-    rows = [row(110, 0, 7, 0), row(111, 1, 7, 3), row(120, 2, 7, 2)]
+    rows = [row(105, 0, 0, 0), row(106, 1, 0, 3), row(110, 0, 7, 0), row(111, 1, 7, 3),
+            row(120, 2, 7, 2)]
     core = Core(rows)
-    core.add_ctu_start(100, 0)
-    core.add_ctu_start(200, 1)
-    core.add_ctu_start(300, 3)
+    core.add_ctu_start(100, 0, (1, 0))
+    core.add_ctu_start(200, 1, (2, 0))
+    core.add_ctu_start(300, 3, (3, 0))
     assert core.bitmaps_at(199) == (1 << 0, 1 << 1)
     assert core.rows_dropped == 1                 # tag 2 is neither 0 nor 3
     assert core.bitmaps_at(200) == (1 << 0, 0)    # tag 0 becomes the left CTU
@@ -324,23 +325,25 @@ def test_ctu_start_keeps_left_slot_on_a_step():
 
 def test_ctu_start_clear_over_set():
     start = 200
-    rows = [row(start - 3, 0, 7, 0), row(start - 4, 1, 7, 3), row(start - 5, 2, 7, 3),
+    rows = [row(110, 0, 0, 0), row(111, 1, 0, 3), row(112, 2, 0, 3), row(113, 3, 0, 1),
+            row(start - 3, 0, 7, 0), row(start - 4, 1, 7, 3), row(start - 5, 2, 7, 3),
             row(start - 2, 3, 7, 1), row(start - 1, 4, 7, 3)]
     rows.sort(key=lambda item: item[0])
     core = Core(rows)
-    core.add_ctu_start(100, 0)
-    core.add_ctu_start(start, 1)
+    core.add_ctu_start(100, 0, (1, 0))
+    core.add_ctu_start(start, 1, (2, 0))
     assert core.bitmaps_at(start - 1) == (0, (1 << 1) | (1 << 2))
     # the set from the row at S - 3 lands in slot 0, which is kept; slot 1 is cleared
     assert core.bitmaps_at(start) == (1 << 0, 0)
-    # the row at S - 2 is classified with the new tags, the one at S - 1 is stale by then
-    assert core.bitmaps_at(start + 2) == (1 << 0, 1 << 3)
-    assert core.rows_dropped == 1
+    # the row at S - 2 is classified with the new tags and kept, but its cell's row 0 came
+    # before the start and was dropped, so the cell stays unset; the row at S - 1 is stale
+    assert core.bitmaps_at(start + 2) == (1 << 0, 0)
+    assert core.rows_dropped == 2
 
 
 def test_row_counts_from_three_cycles_after_acceptance():
-    core = Core([row(150, 5, 15, 0)])
-    core.add_ctu_start(100, 0)
+    core = Core([row(140, 5, 8, 0), row(150, 5, 15, 0)])
+    core.add_ctu_start(100, 0, (1, 0))
     assert core.bitmaps_at(151) == (0, 0)
     assert core.bitmaps_at(152) == (0, 0)
     assert core.bitmaps_at(153) == (1 << 13, 0)
@@ -350,7 +353,7 @@ def test_stale_row_dropped():
     data = int.from_bytes(bytes(range(1, 9)), "little")
     core = Core([row(90, 0, 0, 0, data), row(150, 1, 3, 2, data), row(151, 2, 3, 3, data),
                  row(152, 3, 3, 0, data)])
-    core.add_ctu_start(100, 0)
+    core.add_ctu_start(100, 0, (1, 0))
     assert list(core.reference(200, 0, 0, 8)) == [0] * 8           # before the first CTU start
     assert list(core.reference(200, 3, 8, 8)) == [0] * 8           # tag 2 is stale
     assert list(core.reference(200, 3, 64 + 16, 8)) == list(range(1, 9))   # tag 3 is the left CTU
@@ -361,7 +364,7 @@ def test_stale_row_dropped():
 def test_reference_sees_rows_from_three_cycles_before():
     data = int.from_bytes(bytes([9] * 8), "little")
     core = Core([row(150, 2, 4, 0, data)])
-    core.add_ctu_start(100, 0)
+    core.add_ctu_start(100, 0, (1, 0))
     assert list(core.reference(152, 4, 16, 8)) == [0] * 8
     assert list(core.reference(153, 4, 16, 8)) == [9] * 8
 

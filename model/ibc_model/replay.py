@@ -199,14 +199,16 @@ class Core:
         self.controls = deque()
         self.memory = np.zeros((64, 128), dtype=np.uint8)
         self.bitmaps = [0, 0]
+        self.tops = [0, 0]
         self.ctu_valid = False
         self.tag = 0
+        self.position = None
         self.last_reset = None
         self.rows_dropped = 0
         self.rows_lost = 0
 
-    def add_ctu_start(self, cycle, tag):
-        self.controls.append((cycle, "start", tag))
+    def add_ctu_start(self, cycle, tag, position):
+        self.controls.append((cycle, "start", (tag, position)))
 
     def add_reset(self, cycle):
         self.controls.append((cycle, "reset", None))
@@ -224,17 +226,23 @@ class Core:
             else:
                 return
 
-    def _control(self, cycle, kind, tag):
+    def _control(self, cycle, kind, start):
         if kind == "reset":
             self.ctu_valid = False
             self.bitmaps = [0, 0]
+            self.tops = [0, 0]
             self.last_reset = cycle
             return
-        if self.ctu_valid and self.tag == (tag - 1) % 4:
+        tag, position = start
+        left = ((position[0] - 1) % 64, position[1])
+        if self.ctu_valid and self.tag == (tag - 1) % 4 and self.position == left:
             self.bitmaps[tag & 1] = 0
+            self.tops[tag & 1] = 0
         else:
             self.bitmaps = [0, 0]
+            self.tops = [0, 0]
         self.tag = tag
+        self.position = position
         self.ctu_valid = True
 
     def _row(self, accepted, address, data):
@@ -248,8 +256,11 @@ class Core:
         slot = address.tag & 1
         start = 64 * slot + 8 * address.wcol
         self.memory[address.row, start:start + 8] = np.frombuffer(data.to_bytes(8, "little"), dtype=np.uint8)
-        if address.row % 8 == 7:
-            self.bitmaps[slot] |= 1 << (8 * (address.row // 8) + address.wcol)
+        cell = 1 << (8 * (address.row // 8) + address.wcol)
+        if address.row % 8 == 0:
+            self.tops[slot] |= cell
+        if address.row % 8 == 7 and self.tops[slot] & cell:
+            self.bitmaps[slot] |= cell
 
     def reference(self, cycle, row, column, count):
         self.advance(cycle, 0)
@@ -432,6 +443,11 @@ class Replay:
 RESULT_LATENCY = 11
 
 
+def same_ctu(command, previous):
+    """A block continues the CTU of the block before it when tag and position are equal."""
+    return (command.tag, command.ctu_x, command.ctu_y) == (previous.tag, previous.ctu_x, previous.ctu_y)
+
+
 def replay(events, lanes, assume_results=False):
     """Schedule and search every block of a parsed log.
 
@@ -458,7 +474,7 @@ def replay(events, lanes, assume_results=False):
         ctu_config = None
         for k, (accepted, word) in enumerate(segment.commands):
             command = Command.decode(word)
-            new_ctu = k == 0 or command.tag != previous[-1].command.tag
+            new_ctu = k == 0 or not same_ctu(command, previous[-1].command)
             ctu += new_ctu
             block = Block(segment.index, k, command, accepted, new_ctu, ctu)
             blocks.append(block)
@@ -493,7 +509,7 @@ def replay(events, lanes, assume_results=False):
                 continue
             block.start = start
             if new_ctu:
-                core.add_ctu_start(start, command.tag)
+                core.add_ctu_start(start, command.tag, (command.ctu_x, command.ctu_y))
                 ctu_config = config_at(configs, start)
             block.config = ctu_config
 
