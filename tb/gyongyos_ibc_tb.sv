@@ -1893,7 +1893,7 @@ module gyongyos_ibc_tb;
     if (!load_gate)
       return 0;
     next = cmd_q[0].data;
-    if (sb.nblk > 0 && next[1:0] == sb.cmd[sb.nblk - 1][1:0])
+    if (sb.nblk > 0 && next[1:0] == sb.cmd[sb.nblk - 1][1:0] && next[19:8] == sb.cmd[sb.nblk - 1][19:8])
       return 0;
     return sb.ctu_starts_pending() || sb.load_check_pending();
   endfunction
@@ -3135,7 +3135,7 @@ module gyongyos_ibc_tb;
     int a0;
     int s;
     logic [159:0] value;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 160000;
     start_run();
     auto_recon = 1'b1;
 
@@ -3195,7 +3195,139 @@ module gyongyos_ibc_tb;
     require(sb.cnt_tag_jumps >= 1, "no jump in the tags");
     require(sb.cnt_left_rows >= 32, $sformatf("only %0d rows of a left CTU", sb.cnt_left_rows));
     require(sb.cnt_stale_rows >= 40, $sformatf("only %0d stale rows", sb.cnt_stale_rows));
+    tag_cases();
     finish_test();
+  endtask
+
+  // TAG REPEATS AND CELLS WITH DROPPED ROWS
+  // Flat pixels make each cost a count of the rows that came from another CTU.
+  localparam logic [159:0] ALL_INVALID = {5{32'hffff_0000}};
+
+  function automatic logic [159:0] left8_word(int c8, int c_top, int c_bottom, int c_left, int c_right);
+    return {16'(c_right), 16'h00f8, 16'(c_left), 16'h00f8, 16'(c_bottom), 16'h00f8, 16'(c_top), 16'h00f8,
+            16'(c8), 16'h00f8};
+  endfunction
+
+  task automatic push_flat_ctu(int value);
+    for (int n = 0; n < 256; n++)
+      push_beat({16{8'(value)}}, n == 255, n == 0);
+  endtask
+
+  task automatic push_flat_row(int tag, int wcol, int row, int value, int at = 0, bit exact = 0);
+    push_row(tag, wcol, row, {8{8'(value)}}, at, exact);
+  endtask
+
+  task automatic push_flat_cmd(int tag, int bx, int by, int cx);
+    push_cmd(make_cmd(tag, bx, by, cx, 1, 0, 0, 0, 127, 1'b0));
+  endtask
+
+  // One block of a new CTU at ctu_x cx with flat originals, waited to its result
+  task automatic flat_block(int tag, int bx, int by, int cx, int value, output int k);
+    k = sb.nblk + cmd_q.size();
+    push_flat_ctu(value);
+    push_flat_cmd(tag, bx, by, cx);
+    wait_results(k + 1);
+  endtask
+
+  task automatic expect_result(int k, logic [159:0] value, string what);
+    require(sb.expected[k] == value, $sformatf("%s: block %0d expected %h, scoreboard holds %h", what, k, value,
+                                                sb.expected[k]));
+  endtask
+
+  task automatic tag_cases();
+    int run;
+    int k;
+    int a0;
+    int s;
+    int t;
+    regs_t r;
+    auto_recon = 1'b0;
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    r = REGS_DEFAULT;
+    r.mode = 32'h2;
+    r.win_pos = 32'h00f8;
+    r.win_size = 32'h0;
+    set_config(r);
+
+    $display("NOTE tag case from cycle %0d", cyc);
+    // A tag that repeats after three skipped CTUs starts a new CTU, whose cell is unwritten
+    flat_block(0, 5, 5, 1, 0, k);
+    for (int row = 0; row < 8; row++)
+      push_flat_row(0, 0, row, 50);
+    tick(20);
+    flat_block(0, 1, 0, 5, 200, k);
+    expect_result(k, ALL_INVALID, "CTU 4 after CTU 0 with the same tag");
+    flat_block(1, 5, 5, 6, 100, k);
+    for (int row = 0; row < 8; row++)
+      push_flat_row(1, 0, row, 100);
+    tick(20);
+    k = sb.nblk + cmd_q.size();
+    push_flat_cmd(1, 1, 0, 6);
+    wait_results(k + 1);
+    expect_result(k, left8_word(0, 0, 0, 0, 0), "CTU 5 searches its own originals");
+
+    $display("NOTE tag case from cycle %0d", cyc);
+    // Rows 0 to 4 of a cell are classified before its CTU starts, rows 5 to 7 after
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    flat_block(1, 5, 5, 1, 0, k);
+    flat_block(2, 5, 5, 1, 0, k);
+    for (int row = 0; row < 8; row++)
+      push_flat_row(2, 0, row, 30);
+    tick(20);
+    flat_block(3, 5, 5, 1, 0, k);
+    push_flat_ctu(90);
+    while (sb.nwhole < 4)
+      tick();
+    wait_idle();
+    k = sb.nblk;
+    a0 = cyc + 40;
+    s = a0 + 11;
+    for (int row = 0; row < 8; row++)
+      push_flat_row(0, 0, row, 90, s - 7 + row, 1'b1);
+    push_cmd(make_cmd(0, 5, 5, 1, 1, 0, 0, 0, 127, 1'b0), a0, 1'b1);
+    wait_started(k);
+    require(sb.start[k] == s, $sformatf("CTU with tag 0 started in cycle %0d, planned %0d", sb.start[k], s));
+    wait_results(k + 1);
+    tick(20);
+    push_flat_cmd(0, 1, 0, 1);
+    wait_results(k + 2);
+    expect_result(k + 1, ALL_INVALID, "cell whose rows 0 to 4 were dropped before the CTU start");
+
+    $display("NOTE tag case from cycle %0d", cyc);
+    // A core reset while a cell comes in: its row 3 falls before the next CTU start
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    flat_block(0, 5, 5, 1, 0, k);
+    flat_block(1, 5, 5, 1, 0, k);
+    for (int row = 0; row < 8; row++)
+      push_flat_row(1, 7, row, 40);
+    tick(20);
+    flat_block(2, 5, 5, 1, 0, k);
+    flat_block(3, 5, 5, 1, 0, k);
+    t = cyc + 10;
+    for (int row = 0; row < 3; row++)
+      push_flat_row(3, 7, row, 90, t + 150 * row, 1'b1);
+    wait_cycle(t + 300 + 5);
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    push_flat_row(3, 7, 3, 90, run + 100, 1'b1);
+    for (int row = 4; row < 8; row++)
+      push_flat_row(3, 7, row, 90, run + 400 + 150 * (row - 4), 1'b1);
+    k = sb.nblk + cmd_q.size();
+    push_flat_ctu(90);
+    push_flat_cmd(0, 5, 5, 1);
+    wait_started(k);
+    require(sb.start[k] > run + 102 && sb.start[k] < run + 400,
+            $sformatf("CTU after the reset started in cycle %0d, planned between cycles %0d and %0d", sb.start[k],
+                      run + 103, run + 399));
+    wait_cycle(run + 850 + 10);
+    wait_results(k + 1);
+    push_flat_cmd(0, 0, 0, 1);
+    wait_results(k + 2);
+    expect_result(k + 1, ALL_INVALID, "left cell whose row 3 was dropped after a core reset");
+    require(sb.cnt_set_refused >= 2, $sformatf("only %0d cell sets refused", sb.cnt_set_refused));
   endtask
 
   // TEST: EDGES AND REGISTER RULES

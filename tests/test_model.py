@@ -15,7 +15,7 @@ from ibc_model import (COST_MAX, DEFAULT_REGISTERS, LOAD_SETTLE, Block, Command,
                        Core, LogError, Partition, RowAddress, candidate_rule, compare, cost,
                        decode_result, encode_result, exp_golomb_length, load_figures,
                        make_command, make_config, needed_banks, original_intake, parse_log,
-                       rate, replay, replay_file, search_block)
+                       rate, replay, replay_file, same_ctu, search_block)
 from ibc_model import validity  # noqa: E402
 
 FULL = (1 << 64) - 1
@@ -339,6 +339,50 @@ def test_ctu_start_clear_over_set():
     # before the start and was dropped, so the cell stays unset; the row at S - 1 is stale
     assert core.bitmaps_at(start + 2) == (1 << 0, 0)
     assert core.rows_dropped == 2
+
+
+def test_cell_with_dropped_first_rows_stays_unset():
+    # rows 0 to 4 come before the CTU with tag 0 starts and are dropped, rows 5 to 7 are kept
+    rows = [row(93 + r, 0, r, 0) for r in range(8)]
+    core = Core(rows)
+    core.add_ctu_start(100, 0, (1, 1))
+    assert core.bitmaps_at(120) == (0, 0)
+    assert core.rows_dropped == 5
+
+
+def test_core_reset_clears_row_marks():
+    rows = [row(110, 7, 0, 3), row(111, 7, 1, 3), row(300, 7, 3, 3)] + [row(400 + r, 7, 4 + r, 3)
+                                                                        for r in range(4)]
+    core = Core(rows)
+    core.add_ctu_start(100, 3, (1, 1))
+    core.add_reset(200)
+    core.add_ctu_start(350, 0, (1, 1))
+    assert core.bitmaps_at(450) == (0, 0)
+    assert core.rows_dropped == 1
+
+
+def test_left_slot_kept_only_for_the_left_neighbour():
+    rows = [row(110, 2, 0, 0), row(111, 2, 7, 0)]
+    for position, kept in (((2, 1), True), ((3, 1), False), ((2, 2), False)):
+        core = Core(rows)
+        core.add_ctu_start(100, 0, (1, 1))
+        core.add_ctu_start(200, 1, position)
+        assert core.bitmaps_at(199) == (1 << 2, 0)
+        assert core.bitmaps_at(201) == ((1 << 2) if kept else 0, 0), position
+
+
+def test_repeated_tag_at_another_position_is_a_new_ctu():
+    first = make_command(tag=0, bx=5, by=5, ctu_x=1, ctu_y=1)
+    assert same_ctu(make_command(tag=0, bx=1, by=0, ctu_x=1, ctu_y=1), first)
+    assert not same_ctu(make_command(tag=0, bx=1, by=0, ctu_x=5, ctu_y=1), first)
+    assert not same_ctu(make_command(tag=0, bx=1, by=0, ctu_x=1, ctu_y=2), first)
+    assert not same_ctu(make_command(tag=1, bx=1, by=0, ctu_x=1, ctu_y=1), first)
+    rows = [row(110, 0, 0, 0), row(111, 0, 7, 0)]
+    core = Core(rows)
+    core.add_ctu_start(100, 0, (1, 1))
+    core.add_ctu_start(200, 0, (5, 1))
+    assert core.bitmaps_at(199) == (1, 0)
+    assert core.bitmaps_at(201) == (0, 0)
 
 
 def test_row_counts_from_three_cycles_after_acceptance():

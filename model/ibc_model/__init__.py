@@ -10,7 +10,7 @@ from .fields import (DEFAULT_CONFIG, DEFAULT_REGISTERS, PARTITION_NAMES, Command
                      make_config, signed)
 from .replay import (LOAD_MAX, LOAD_SETTLE, Block, Core, CtuStart, LoadTrace, LogError, Replay,
                      compare, load_figures, load_problem, load_word, original_intake, parse_log,
-                     read_schedule, replay, replay_file)
+                     read_schedule, replay, replay_file, same_ctu)
 from .search import (BlockResult, group_column, group_count, needed_banks, reads_per_group,
                      reference_row, search_block)
 from .validity import RULE_NAMES, candidate_rule, candidate_valid, touched_cells
