@@ -10,7 +10,9 @@ requirements, the plan and the changed specification only, added L1 to L12.
 The plan's section on the 1.2 GHz grade came with G1 to G4, and a review of
 that grade's RTL change, which read the requirements, the plan, the changed
 specification and the RTL and compared the change with release 1.2 in a
-private differential simulation, added H1 to H7. The table keeps the failing case,
+private differential simulation, added H1 to H7. T1 and T2 are faults on
+input that the interface allows, each shown by a case that failed on the RTL
+before its fix. The table keeps the failing case,
 its severity, the fix, and the test or run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -259,8 +261,9 @@ Bench runs are named by their ``+test`` plusarg.
      - A tag that repeats (a jump by four) starts no CTU, so two CTUs'
        figures are taken together.
      - editorial
-     - Stated under "Search load".
-     - the model's unit tests
+     - Replaced by T1: a CTU with the same tag at another position starts a
+       CTU of its own, and its figures are taken apart.
+     - ``tags``, the model's unit tests
    * - L8
      - The reset runs did not read ``STAT_LOAD``, and no run had a one-block
        CTU, two starts within a round or saturation.
@@ -382,3 +385,25 @@ Bench runs are named by their ``+test`` plusarg.
      - note
      - Judged by the power goal of the grade's configuration.
      - ``make power-estimate`` at each stage, sign-off's ``goals``
+   * - T1
+     - A tag that repeats after three skipped CTUs (a jump by four) was taken
+       as the same CTU, since a new CTU was recognized by a change of tag
+       alone. The second CTU's block searched the first CTU's originals over
+       the first CTU's cells, and every later CTU was paired with the
+       originals of the CTU before it until a core reset.
+     - serious
+     - A block starts a new CTU when its tag or its CTU position differs
+       from the block before it. The left slot is kept only when the new
+       CTU's tag follows and it is the current CTU's right neighbour, and
+       every other start clears both slots.
+     - ``tags`` (CTU 0, then CTU 4 with the same tag, then CTU 5)
+   * - T2
+     - A cell was set by its kept row 7 even when its first rows had been
+       dropped, because they came before their CTU started or before the
+       first CTU start after a core reset. The search then read another
+       CTU's rows in that cell as reconstructed.
+     - serious
+     - A kept row 0 marks its cell in the slot, the mark is cleared with the
+       slot's bitmap, and a row 7 sets only a marked cell.
+     - ``tags`` (rows 0 to 4 dropped before the start; a core reset after
+       row 2 with row 3 dropped), the model's unit tests

@@ -42,8 +42,8 @@ Views
 The ASAP7 platform of the flow has one set of extraction rules, so a single
 SPEF, ``gyongyos_ibc.spef``, serves both the SS and the FF corner.
 
-The views in ``views/`` are release 1.2's until the 1.2 GHz grade has its own
-layout. Release 1.2 was built as an ECO on release 1.1's layout, with the
+The views in ``views/`` are the 1.2 GHz grade's, from the record run that the
+README names, and the first line of each names its source. Release 1.2 was built as an ECO on release 1.1's layout, with the
 pins, pin order, outline and port budgets of release 1.1, and the 1.2 GHz
 grade keeps the same pins, pin order and outline (``make check-lef-pins``
 compares a hand-off abstract with release 1.2's).
@@ -160,7 +160,7 @@ recovery" lie at the same places, since the floorplan stage is unchanged:
      - ``clk``, ``rst_n``
      - west, M4
      - 2
-     - ``rst_n``: at most 941 ps to the registers, no clock budget
+     - ``rst_n``: at most 833 ps to the registers, no clock budget
    * - reconstructed rows
      - ``rec_addr``, ``rec_data[23:0]``
      - notch, west inner edge, M4
@@ -186,7 +186,8 @@ recovery" lie at the same places, since the floorplan stage is unchanged:
      - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - south, M5
      - 18
-     - 188 ps in ``func``, and 330 ps input and 420 ps output delay in
+     - a fifth of the clock's period as input and output delay: 166.6 ps in
+       ``func`` (376.6 ps for chain 7 on ``axil_clk``), 2,000 ps in
        ``shift`` (10 ns)
 
 Signals use M1 to M7 inside the block, and M8 (horizontal) and M9
@@ -236,7 +237,7 @@ unit share M9 over the notch is the chip's to plan.
 Clocks
 ------
 
-``clk`` (941 ps) and ``axil_clk`` (1,883 ps) are asynchronous, and each has
+``clk`` (833 ps) and ``axil_clk`` (1,883 ps) are asynchronous, and each has
 one tree inside the block. The SRAM clock pins hang on the register tree.
 The port budgets count from the mean arrival at the block's registers, so
 the chip's tree must be balanced to the block's insertion delay, not to its
@@ -368,8 +369,9 @@ a transfer meanwhile.
      - 8 ``clk`` cycles
      - empties the core (queued commands, originals, results in flight are
        lost) and keeps the register file. The core takes a fresh register
-       copy, and ``cmd_ready`` rises within 40 ``clk`` cycles unless the
-       AXI4-Lite domain is in reset
+       copy, and ``cmd_ready`` rises within 40 ``clk`` cycles, or within 40
+       ``clk`` cycles of the AXI4-Lite domain leaving reset, if that is
+       later
    * - ``axil_rst_n``
      - 8 ``axil_clk`` cycles
      - returns the registers to their defaults and leaves the core on its
@@ -472,7 +474,7 @@ Power
 -----
 
 Sign-off computes the power at TT in mode ``func`` from the activity of the
-sustained workload (``+test=workload``, 89,945 ns at 941 ps) in a
+sustained workload (``+test=workload``, 89,945 ns at release 1.2's 941 ps) in a
 simulation without cell delays, so glitch power is left out. Each SRAM
 counts with its Liberty power (typical view, about 3.0 mW at the workload's
 activity) plus the 3 mW stated for it in the sign-off limits, which is added

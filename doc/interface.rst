@@ -23,12 +23,13 @@ on the rising edge of ``clk``, ``axil_clk`` ports on the rising edge of
      - in
      - 1
      -
-     - core clock, 941 ps
+     - core clock, 833 ps (941 ps in release 1.2)
    * - ``rst_n``
      - in
      - 1
      - asynchronous
-     - core reset, active low
+     - core reset, active low, at least 8 ``clk`` cycles (a shorter pulse is
+       not allowed)
    * - ``org_tdata``
      - in
      - 128
@@ -108,7 +109,7 @@ on the rising edge of ``clk``, ``axil_clk`` ports on the rising edge of
      - in
      - 1
      - asynchronous
-     - AXI4-Lite reset, active low
+     - AXI4-Lite reset, active low, at least 8 ``axil_clk`` cycles
    * - ``axil_awaddr``, ``axil_awvalid``, ``axil_awready``
      - in, in, out
      - 8, 1, 1
@@ -237,6 +238,9 @@ Search command
      -
      - ignored
 
+A command starts a new CTU when its tag or its CTU position (``ctu_x``,
+``ctu_y``) differs from the command before it.
+
 Reconstructed row address
 -------------------------
 
@@ -256,7 +260,11 @@ Reconstructed row address
      - ``tag``
      - CTU tag
 
-The rows of a cell must come top to bottom, and each cell once a CTU.
+The rows of a cell must come top to bottom, and each cell once a CTU, and a
+row of CTU n must be accepted while one of CTU n-2 to n+3, by sequence
+number, is current. A cell counts as reconstructed only when all its rows
+were kept, so a cell whose first rows come before their CTU starts is not
+searched in that CTU.
 
 Result
 ------
@@ -285,8 +293,9 @@ Original stream
 
 A CTU is 256 beats in raster order, four beats a row, with ``org_tlast`` on
 the 256th. ``org_tdata`` is not read on a beat of a discarded CTU.
-``org_tready`` can fall after any beat and stays low while both buffers hold
-a whole CTU whose blocks are not all loaded.
+Out of reset, ``org_tready`` is low exactly while the buffer to be written
+next holds a whole CTU, and is high again from cycle L_k of the load that
+releases it.
 
 Registers
 ---------
@@ -356,7 +365,11 @@ Registers are 32 bits wide at byte addresses, ``axil_awaddr[1:0]`` and
        row (both stop at 0xFFFF)
      - 0
 
-A register written mid-CTU takes effect at the next CTU start. The status
+A register written mid-CTU takes effect at the next CTU start. The core's
+counts move in the cycle after their event: a result transferred in cycle R
+is counted in cycle R + 1, a row accepted in cycle t and dropped in cycle
+t+3, and a discarded CTU in cycle t+2, t being the cycle of the beat that
+decides it (a short CTU's ``org_tlast``, a long CTU's 256th beat). The status
 registers lag the core by up to 48 ``clk`` cycles, as given below.
 
 ``STAT_LOAD`` gives the search load of the last complete CTU, as the
@@ -428,8 +441,9 @@ Where requests meet
      - dropped and counted
    * - a register write and a CTU start
      - the CTU uses the new value when the write's response completed 48
-       ``clk`` cycles or more before the start; closer to the start the
-       order is free
+       ``clk`` cycles or more before the start; closer to the start, or
+       after it when the write was performed before the start, the order is
+       free
    * - a register read and a write to the same register
      - a read accepted at the edge that performs the write returns the old
        value
@@ -529,8 +543,8 @@ from random register contents as well.
        if the access is placed in any other cycle. Release 1.1's bench read
        ``WIN_SIZE`` or ``MODE`` in that cycle instead.
    * - minimum length alone
-     - ``core_reset``: one reset of 1 cycle (the port low across one
-       ``clk`` edge), and every other one but the long one 8 cycles
+     - ``core_reset``: every reset but the long one and one of 1 cycle (the
+       port low across one ``clk`` edge, below the minimum) is 8 cycles
      - ``axil_reset``: the first reset and the 8 even-numbered rounds are
        8 cycles
    * - minimum length together

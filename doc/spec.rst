@@ -6,8 +6,9 @@ For every 8x8 luma block of the current 64x64 CTU it tries integer block
 vectors over the left CTU and the reconstructed part of the current CTU, and
 returns the best vector and cost for the 8x8 block, its two 8x4 halves and its
 two 4x8 halves. It is hardened as one flat ASAP7 block with eight
-``fakeram_256x64`` macros, closing at 1.0625 GHz at SS. The encoder carries
-four instances, one per encode pipe.
+``fakeram_256x64`` macros, closing at 1.2 GHz (833 ps) at SS. Release 1.2 is
+the 1.0625 GHz grade of the same part. The encoder carries four instances, one
+per encode pipe.
 
 This document is the block's specification. The ports, fields and registers
 are tabulated in the gyongyos-ibc interface document. The reference model
@@ -159,14 +160,17 @@ block of the earlier CTU is left to load.
 Commands and CTUs
 -----------------
 
-Commands are accepted into a four-entry queue. ``cmd_ready`` is high when the
-queue has room, the core is out of reset and the core holds a valid register
-copy (see the configuration copy below). Block *k* is the block of the *k*-th
+Commands are accepted into a four-entry queue. A command keeps its entry
+until its block starts, so a full queue takes a command again in cycle S_k.
+``cmd_ready`` is high when the queue has room, the core is out of reset and
+the core holds a valid register copy (see the configuration copy below). Block *k* is the block of the *k*-th
 command accepted since the last core reset (k = 0, 1, ...). A_k is its
 acceptance cycle.
 
-Block *k* **starts a new CTU** if k = 0 or its tag differs from block k-1's.
-The *j*-th block that starts a new CTU (j = 0, 1, ...) takes whole CTU *j* of
+Block *k* **starts a new CTU** if k = 0, or if its tag or its CTU position
+(``ctu_x``, ``ctu_y``) differs from block k-1's. Two CTUs in a row with the
+same tag and the same position would be taken as one, so the encoder must not
+send them. The *j*-th block that starts a new CTU (j = 0, 1, ...) takes whole CTU *j* of
 the original stream. Every other block searches the originals of the block
 before it.
 
@@ -211,9 +215,10 @@ F - 2 or later does not. A reference read in cycle c returns the memory as
 written by the rows accepted in cycle c - 3 or earlier.
 
 The block's result is offered on the result port (``res_valid``) in cycle
-E_k + 11 when the result queue holds no earlier result, and at the latest 19
-cycles after E_k under that condition. Release 1.2 offers it in E_k + 8. In every case results leave in command
-order.
+E_k + 11, or in the cycle after the earlier result's transfer, if that is
+later. With no earlier result queued, the requirements allow at most 19 cycles
+after E_k, and release 1.2 offers it in E_k + 8. In every case results leave
+in command order.
 
 Throughput
 ~~~~~~~~~~
@@ -261,9 +266,8 @@ Each figure stops at 0xFFFF. The largest window (128 by 64) takes 2,272
 reads a block and 145,408 a CTU with four lanes, so busy saturates there.
 
 A CTU's figures are taken in cycle S of the next CTU's first block, whether
-its tag follows or jumps, and are kept until the CTU start after that. A
-command with the current tag continues the current CTU, so two CTUs in a row
-with the same tag (a jump by four) give their figures together. A CTU
+or not that CTU follows its left neighbour, and are kept until the CTU start
+after that. A CTU
 start in the cycle after the previous block's last read (S = E_{k-1} + 1)
 leaves cycle E_{k-1} with the CTU that ends. A CTU is complete only once the
 next one starts, so the last CTU of a stream has its figures taken at the
@@ -326,9 +330,10 @@ CTU's sequence number modulo 4.
 
 **CTU start.** When a block that starts a new CTU with tag *n* starts (cycle
 S_k), the core's current tag becomes *n* and its left tag ``n - 1`` (modulo
-4). If a CTU was current and its tag was ``n - 1``, the left slot keeps its
+4). If a CTU was current, its tag was ``n - 1`` and it is the new CTU's left
+neighbour (``ctu_x`` one less, the same ``ctu_y``), the left slot keeps its
 bitmap and only slot ``n mod 2`` is cleared. Otherwise (the first CTU after a
-core reset, or a jump in the tags) both bitmaps are cleared. The clearing and
+core reset, a jump in the tags or in the position) both bitmaps are cleared. The clearing and
 the new tags hold for every rule of cycle S_k and later. This is also the
 cycle in which the CTU takes its register copy.
 
@@ -340,15 +345,19 @@ first command is accepted.
 **Rows.** A row accepted in cycle t is classified in cycle t+2, with the tags
 of that cycle: a row of the current tag goes to the current slot, one of the
 left tag to the left slot, and any other row (including every row before the
-first CTU start after a core reset) is dropped and counted in ``STAT_DROPS``
-in cycle t+3 (t+2 in release 1.2).
+first CTU start after a core reset) is dropped and counted in ``STAT_DROPS``.
 A row that is kept is written to the reconstruction bank in cycle t+2. If its
-row number is 7 modulo 8, it also sets the bit of its cell (row / 8, wcol) in
-its slot, visible from cycle t+3. A clear in cycle t+3 takes precedence over
-that set. The reconstruction unit writes a cell's rows top to bottom, so the
-set follows the cell's other seven rows, and each cell is written once a CTU.
-The data of a cell that was set at a group's first read therefore cannot
-change under the group.
+row number is 7 modulo 8 and the cell's row 0 was kept in the same slot since
+the slot's last clear, it also sets the bit of its cell (row / 8, wcol) in its
+slot, visible from cycle t+3. A clear in cycle t+3 takes precedence over that
+set and over the mark of a row 0. Rows come top to bottom, each cell once a
+CTU, within the window that the interface gives, and a slot is cleared
+whenever its tag stops being kept. A set therefore follows the cell's other
+seven rows, all kept since the clear. A cell whose first rows were dropped
+(they came before their CTU started, or before the first CTU start after a
+core reset) stays unset for that CTU, and every candidate on it is invalid.
+The data of a cell that was set at a group's first read cannot change under
+the group.
 
 A row accepted in cycle t counts for every group whose first read is in cycle
 t+3 or later, which meets the requirement that a row be readable within 5
@@ -432,10 +441,14 @@ synchronizer is bypassed so that the reset port controls the domain directly.
        half of the handshake, the status registers
      - the hold register, the core and its register copy
 
-Both lengths are several times what the synchronizers and the synchronous
-clear need (four cycles), and the AXI4-Lite length also keeps the hold
-register from being reloaded before the core has finished reading it (see
-below). While a domain is in reset, none of its ports accepts a transfer:
+The synchronizers and the synchronous clear need four cycles. A core reset
+must also outlast the AXI4-Lite side's capture of the status hold register,
+which comes up to three ``axil_clk`` edges after ``req`` rises (6.8 ``clk``
+cycles at 833 ps), because after a shorter core reset the core raises ``req``
+again and reloads the status hold register while that side may be taking it.
+Eight ``clk`` cycles cover it, and a shorter core reset is not allowed. The
+AXI4-Lite length keeps the hold register from being reloaded before the core
+has finished reading it (see below). While a domain is in reset, none of its ports accepts a transfer:
 ``org_tready``, ``rec_ready``, ``cmd_ready`` and ``res_valid`` are low in the
 core, and ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``
 and ``axil_rvalid`` in the AXI4-Lite domain. A transfer that completed
@@ -444,8 +457,9 @@ being offered is withdrawn, a command in the queue is dropped).
 
 ``org_tready`` and ``rec_ready`` are high in the first cycle after the core
 leaves reset (when the buffers are free). ``cmd_ready`` rises once the first
-register copy has arrived, within 40 ``clk`` cycles of leaving reset unless
-the AXI4-Lite domain is in reset.
+register copy has arrived, within 40 ``clk`` cycles of leaving reset, or
+within 40 ``clk`` cycles of the AXI4-Lite domain leaving reset, if that is
+later.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -465,8 +479,8 @@ handshake that the core starts:
 
 The hold register is loaded only at step 2 and is not cleared by either
 reset, so a shadow copy is always all old or all new. The handshake runs
-continuously: at the specified clock periods a round takes 15 to 17 ``clk``
-cycles (8 or 9 ``axil_clk`` cycles), as the bench's reset runs measure. Both ends reset to idle.
+continuously: at 833 ps a round takes 16 to 18 ``clk`` cycles (7 or 8
+``axil_clk`` cycles), as the bench's reset runs measure. Both ends reset to idle.
 After a core reset the core waits for ``ack`` to be low before step 1.
 
 Each CTU takes the newest complete shadow copy at its start (cycle S_k of its
@@ -474,8 +488,9 @@ first block) and uses it for all its blocks. A register write therefore takes
 effect at the next CTU start. The outcome is fixed for a write whose
 response (``axil_bvalid`` and ``axil_bready``) completes 48 ``clk`` cycles or
 more before the CTU start: that CTU uses the new value. For a write that
-completes later, up to the CTU start, the order is free: the CTU uses either
-the old or the new value. While the AXI4-Lite domain is in reset the
+completes later, up to the CTU start, or after it when the write was
+performed before the start, the order is free: the CTU uses either the old or
+the new value. While the AXI4-Lite domain is in reset the
 handshake waits, and the core keeps its copy. An AXI4-Lite reset alone
 returns the registers to their defaults and leaves the core on its current
 copy, and the first CTU start 48 ``clk`` cycles or more after that reset ends
@@ -489,7 +504,7 @@ is cleared by neither reset, as the configuration hold register. A round cut
 short by a core reset is therefore answered with the copy taken before the
 reset, and the status registers (the counts and the search load figures)
 never take a value that the core did not hold. They follow the core with a
-lag of at most 48 ``clk`` cycles (a round of 15 to 17 cycles, the
+lag of at most 48 ``clk`` cycles (a round of 16 to 18 cycles, the
 synchronizers and the capture), are frozen while the core is in reset, and
 after a core reset the first round carries the counts and figures as they
 stand then, restarted from zero. The outcome of a read is given in the

@@ -140,7 +140,7 @@ reason = "four-phase request and acknowledge of the register copy, each through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc/hold", "u_cfg_cdc/status_hold"]
-reason = "held data: the hold register is taken into the shadow on the synchronized acknowledge, the status hold register into the status registers on the synchronized request, and neither changes while its taker is enabled"
+reason = "held data: the hold register is taken into the shadow on the synchronized acknowledge, the status hold register into the status registers on the synchronized request, and neither changes while its taker is enabled, given resets of the minimum length (8 cycles of their clock) or longer"
 
 # STRUCTURE
 [[allow]]
