@@ -100,7 +100,7 @@ own-checks: $(FLOW_DIR)/6_final.odb handoff
 	$(MAKE) --no-print-directory check-bitslice BITSLICE_ODB=$(FLOW_DIR)/6_final.odb
 	python3 scripts/scan_shift.py --netlist $(FLOW_DIR)/6_final.v --chains $(FLOW_DIR)/scan_chains.txt \
 	  --out $(FLOW_DIR)/shift_final
-	$(MAKE) --no-print-directory check-floorplan
+	$(FLOW_CHECK) --odb $(FLOW_DIR)/6_final.odb
 	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def --check signoff/gyongyos_ibc_1200.toml
 	$(MAKE) --no-print-directory view-check VIEW_LIBS=$(HANDOFF_DIR)
 
@@ -202,7 +202,7 @@ flat-top-bad:
 # POWER_RUN can name another run's folder. The failing case is a power report cut short in its
 # last row; the script reads the report first, so the case needs no build.
 .PHONY: power-table power-table-bad
-POWER_RUN ?= build/signoff/gyongyos_ibc
+POWER_RUN ?= build/signoff/gyongyos_ibc_1200
 POWER_ARGS = --netlist $(FLOW_DIR)/6_final.v --activity $(POWER_RUN)/activity/activity.tcl
 power-table:
 	@mkdir -p build/power_table
