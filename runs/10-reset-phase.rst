@@ -179,3 +179,112 @@ Not done
   does not sort them by that phase, and no run sets it on purpose (the
   second random run starts ``axil_clk`` at 0.7 ns but applies no reset
   after its start).
+
+Reset sweeps at 833 ps
+----------------------
+
+At 833 ps the check failed in all three runs and was marked as an expected
+failure. The cause is the round itself. ``clk`` and ``axil_clk`` come back
+to the same phase every 119 ``axil_clk`` cycles (269 ``clk`` cycles), and
+within that pattern the AXI4-Lite round is 7 or 8 cycles and the core round
+16 or 18. The sweeps placed each reset at a distance from the previous
+release (600 and 800 ``axil_clk`` cycles and one more each round in
+``axil_reset`` and ``both_resets``) or from the rise of ``cmd_ready`` after
+it (``core_reset``). At 941 ps, where the phase moves by 1 ps a cycle, the
+rounds in between were all alike and the distance fixed the position. At
+833 ps they follow the phase at the release, so the positions scattered:
+the 16 rounds of ``axil_reset`` hit 1, 4, 8, 1, 7, 2, 2, 1, 3, 6, 6, 8, 2,
+1, 2, 3.
+
+The bench now sweeps in pairs. An anchor reset lets the handshake settle,
+and a swept reset of the minimum length starts 0 to three rounds' worth of
+cycles after the anchor's release. Every anchor starts in a cycle whose
+count is a multiple of the clocks' common period (in each domain's cycles,
+from ``+period_ns``), so every swept reset meets the same sequence of rounds
+and the positions step by one. A round is taken as 8 ``axil_clk`` cycles,
+19 ``clk`` cycles at 833 ps, and each run still fails if the round that it
+measures is longer than its sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - anchor
+     - swept reset
+     - pairs
+     - check after the sweep
+   * - ``core_reset``
+     - ``rst_n``, one round (19 cycles)
+     - ``rst_n``, 8 cycles, 0 to 56 ``clk`` cycles after
+     - 57, after the run's other resets
+     - the CTU on the kept copy, as before
+   * - ``axil_reset``
+     - ``axil_rst_n``, 8 cycles
+     - ``axil_rst_n``, 8 cycles, 0 to 23 ``axil_clk`` cycles after
+     - 24, before the 16 rounds
+     - ``STAT_LOAD`` 0 in the first cycle out, ``MODE`` at its default, CTU
+       A of round 0 on the defaults (a copy off the defaults before)
+   * - ``both_resets``
+     - both, 8 cycles each
+     - both, 8 cycles each, 0 to 23 ``axil_clk`` cycles after, the core
+       reset 0, 1 or 2 ``clk`` cycles later
+     - 72, before the 17 rounds
+     - ``STAT_LOAD`` 0 in the first cycle out, ``MODE`` at its default, a
+       CTU on the defaults (a copy off the defaults before)
+
+The rounds of ``axil_reset`` and ``both_resets`` and the rest of
+``core_reset`` are as before, with every check. In run "reset sweeps at
+833 ps" (the RTL of commit abf3913 with this bench), ``python -m pytest -q
+tests/test_reset_phase.py`` passed its 5 tests and printed::
+
+  core: 122 resets; clean rounds of 6 x 14, 7 x 15, 460 x 16, 12 x 17, 912 x 18 clk cycles; positions hit 1:30 2:6 3:4 4:4 5:4 6:4 7:4 8:5 9:4 10:36 11:3 12:3 13:3 14:3 15:4 16:3 17:1 18:1; every position 1 to 18 hit
+  axil: 65 resets; clean rounds of 2 x 6, 511 x 7, 1090 x 8 axil_clk cycles; positions hit 1:5 2:5 3:5 4:19 5:5 6:5 7:5 8:16; every position 1 to 8 hit
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - domain, round
+     - before: resets, positions missing
+     - after: resets, positions missing
+   * - ``core_reset``
+     - ``rst_n``, 18 ``clk`` cycles
+     - 41, position 12
+     - 122, none
+   * - ``axil_reset``
+     - ``axil_rst_n``, 8 ``axil_clk`` cycles
+     - 17, position 5
+     - 65, none
+   * - ``both_resets``
+     - ``rst_n``, 18 ``clk`` cycles
+     - 18, positions 4, 5, 12, 14 and 18
+     - 162, none
+   * - ``both_resets``
+     - ``axil_rst_n``, 8 ``axil_clk`` cycles
+     - 18, none
+     - 162, none
+
+``signoff run signoff/gyongyos_ibc_1200.toml -j 4 --only
+lock,design,bench,coverage,mutants`` passed all five checks in 5 min 19 s:
+bench 16 of 16, coverage 99.70% of lines (667 of 669) and 99.52% of
+branches (207 of 208), mutants 28 of 30 and 20 of 20 in control logic. The
+two survivors (``rtl/ibc_rec_in.sv:99``, ``u_bitmap.top_valid`` stuck at 1,
+and ``rtl/ibc_bitmap.sv:32``, ``u_bitmap.rst`` inverted in a slot clock
+gate's enable) survive the bench of commit abf3913 as well, in the same
+check on an export of that commit. The twelve runs of the design file took
+5.6 s together, with the monitor built in, against 5.3 s before. gatesim
+was not run.
+
+Notes:
+
+- The swept resets of a run all meet the clocks at the anchors' phase, and
+  ``core_reset`` hits positions 17 and 18 once each: the rounds after its
+  anchor are 16, 16 and 18 cycles long. Other phases come only from the
+  resets outside the sweeps.
+- At 941 and 900 ps (not required) the three runs passed and hit every
+  position of their rounds as well.
+- At 941 ps the one-cycle core reset of ``core_reset`` (round 5) left the
+  handshake with three transitions in flight: 519 AXI4-Lite rounds of 2 or
+  3 cycles and core rounds of 4 to 6, until the 120-cycle reset. The run
+  passed. The reset is shorter than the specified 8 cycles, and the runs at
+  833 ps showed no such round.

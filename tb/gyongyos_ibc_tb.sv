@@ -2383,6 +2383,54 @@ module gyongyos_ibc_tb;
             $sformatf("the reset sweep of %0d axil_clk cycles is shorter than a round of %0d", sweep_axil, round_axil));
   endtask
 
+  // RESET SWEEPS
+  // Each swept reset starts 0 to three rounds' worth of cycles after the release of an anchor
+  // reset, in which the handshake settles. Every anchor starts at the same phase of the two
+  // clocks, so that each swept reset meets the same sequence of rounds. The alignment is needed
+  // because the round's length follows that phase (16 or 18 clk cycles at 833 ps).
+  localparam int ROUND_AXIL = 8;   // longest handshake round, axil_clk cycles
+
+  function automatic int round_clk_cycles();
+    return int'($ceil(real'(ROUND_AXIL) * 1.883 / period_ns));
+  endfunction
+
+  function automatic int sweep_clk_cycles();
+    return 3 * round_clk_cycles();
+  endfunction
+
+  function automatic int clocks_gcd();
+    int a;
+    int b;
+    int rest;
+    a = clk_low_ps + clk_high_ps;
+    b = 1883;                      // axil_clk period, ps
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // clk and axil_clk are back at the same phase after this many cycles of each
+  function automatic int phase_period_clk();
+    return 1883 / clocks_gcd();
+  endfunction
+
+  function automatic int phase_period_axil();
+    return (clk_low_ps + clk_high_ps) / clocks_gcd();
+  endfunction
+
+  task automatic align_clk_phase();
+    while (cyc % phase_period_clk() != 0)
+      tick();
+  endtask
+
+  task automatic align_axil_phase();
+    while (acyc % phase_period_axil() != 0)
+      axil_edge();
+  endtask
+
   task automatic start_run();
     fork
       begin
@@ -2755,7 +2803,7 @@ module gyongyos_ibc_tb;
     regs_t r;
     logic [31:0] blocks;
     logic [31:0] drops;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 120000 + sweep_clk_cycles() * (phase_period_clk() + 100);
     core_first_reads = 1'b1;
     start_garbage(1'b0);
     cmd_gap = 20;
@@ -2857,15 +2905,13 @@ module gyongyos_ibc_tb;
       tick();
 
     // the sweep below must span a handshake round, measured here
-    measure_round(32, 0);
+    measure_round(sweep_clk_cycles(), 0);
 
-    // Each reset of the sweep falls one cycle later after the register copy that followed the
-    // previous one, so that 32 resets cover every cycle of a handshake round (16 or 17 cycles,
-    // as measured above).
-    core_reset(8, run);
-    for (int offset = 0; offset < 32; offset++) begin
-      while (!cmd_ready)
-        tick();
+    // Each anchor lasts a round, so that the AXI4-Lite half has dropped ack when the core leaves
+    // reset and the core starts a round in its first cycle out.
+    for (int offset = 0; offset < sweep_clk_cycles(); offset++) begin
+      align_clk_phase();
+      core_reset(round_clk_cycles(), run);
       tick(offset);
       core_reset(8, run);
     end
@@ -2977,10 +3023,27 @@ module gyongyos_ibc_tb;
     regs_t fc;
     localparam int ROUND = 600;
     localparam int PEND = 16;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 60000 + 3 * ROUND_AXIL * (phase_period_clk() + 100);
     start_axil_garbage(cfg_ok);
     // the sweep below must span a handshake round, measured here
-    measure_round(0, 16);
+    measure_round(0, 3 * ROUND_AXIL);
+
+    // The core holds req high through each anchor, so the hold register loads in the first cycle
+    // out of it. The core keeps a copy away from the defaults until the first copy after the
+    // sweep, and CTU A of round 0 must take the defaults.
+    set_config(nondefault(16));
+    load_reads_pause();
+    for (int offset = 0; offset < 3 * ROUND_AXIL; offset++) begin
+      align_axil_phase();
+      axil_reset(8, 1'b1, rise, arun);
+      repeat (offset) axil_edge();
+      axil_reset(8, 1'b1, rise, arun);
+    end
+    cfg_ok = rise + 56;
+    axil_first_read(arun);
+    axil_expect(8'h04, 32'h0000_0003);
+    load_reads_on = 1'b1;
+
     auto_recon = 1'b1;
     base = acyc;
     seq = 1;
@@ -2996,9 +3059,8 @@ module gyongyos_ibc_tb;
       push_ctu(seq + 1, 0);
       while (!(sb.nres > k && sb.nwhole >= 2 * i + 2 && sb.idle() && rec_q.size() == 0))
         tick();
-      // The reset port falls just after the edge that ends axil cycle base + ROUND + i + 1, so
-      // that each reset falls one cycle later than the last after its domain's release, whether
-      // or not an access is left pending.
+      // The reset port falls just after the edge that ends axil cycle base + ROUND + i + 1,
+      // whether or not an access is left pending.
       require(acyc < base + ROUND + i - PEND, $sformatf("round %0d overran its %0d axil cycles", i, ROUND));
       while (acyc < base + ROUND + i - PEND)
         axil_edge();
@@ -3057,6 +3119,17 @@ module gyongyos_ibc_tb;
       push_cell(tag, cx, cy, c, 0);
   endtask
 
+  task automatic reset_both(int delay, output int run, output int arun);
+    int rise;
+    fork
+      begin
+        repeat (delay) clk_edge();
+        core_reset(8, run);
+      end
+      axil_reset(8, 1'b0, rise, arun);
+    join
+  endtask
+
   task automatic test_both_resets();
     int base;
     int seq;
@@ -3066,18 +3139,42 @@ module gyongyos_ibc_tb;
     int k;
     int session;
     int done;
+    int delays;
     localparam int ROUND = 800;
-    watchdog_cycles = 80000;
+    delays = int'($ceil(1.883 / period_ns));
+    watchdog_cycles = 80000 + delays * 3 * ROUND_AXIL * (phase_period_clk() + 100);
     start_garbage(1'b1);
     // the sweep below must span a handshake round, measured here
-    measure_round(0, 16);
+    measure_round(0, 3 * ROUND_AXIL);
+
+    // Both resets of a pair start together, and the swept core reset comes delay clk cycles
+    // later, so that the swept pairs reach the core's round in each clk cycle of an axil_clk
+    // cycle. The core holds a copy away from the defaults before the sweep, and the CTU after
+    // it must take the defaults.
+    set_config(nondefault(17));
+    load_reads_pause();
+    for (int delay = 0; delay < delays; delay++)
+      for (int offset = 0; offset < 3 * ROUND_AXIL; offset++) begin
+        align_axil_phase();
+        reset_both(0, run, arun);
+        repeat (offset) axil_edge();
+        reset_both(delay, run, arun);
+      end
+    axil_first_read(arun);
+    load_reads_on = 1'b1;
+    while (!sb.running)
+      tick();
+    axil_expect(8'h04, 32'h0000_0003);
+    push_ctu(0, 0);
+    push_cmd(block_cmd(0, 0, 0, 0, 0));
+    wait_idle();
+
+    // Each round's resets fall one axil_clk cycle later than the last after the release, and
+    // from round 9 on the core reset starts one clk cycle after the AXI4-Lite reset.
     auto_recon = 1'b1;
     base = acyc;
     seq = 1;
     push_ctu(seq, 0);
-    // Each round's resets fall one axil_clk cycle, two clk cycles, later than the last after the
-    // release; from round 9 on the core reset starts one clk cycle after the AXI4-Lite reset, so
-    // that rounds 1 to 8 and 9 to 16 cover the core's round in odd and even cycles.
     for (int i = 0; i < 17; i++) begin
       // CTU X on its own copy, its top cells back before its second and third block
       set_config(nondefault(i));

@@ -124,16 +124,11 @@ def bench():
     return BUILD / "obj" / "bench"
 
 
-# At 833 ps the handshake round is 18 clk cycles and 7 or 8 axil_clk cycles, and the bench's
-# reset sweeps, placed for 941 ps, leave positions of it unhit in all three runs (core_reset 12,
-# both_resets 4, 5, 12, 14 and 18 of the core round, axil_reset 5 of the axil round). At 941 ps
-# the same RTL hits every required position. The bench is locked, so the misses stay listed here
-# and fail the build once a run covers its round.
-MISSES = "the locked bench's reset sweeps leave positions of the 833 ps handshake round unhit"
-
-
-@pytest.mark.parametrize("run", [pytest.param(run, marks=pytest.mark.xfail(strict=True, reason=MISSES))
-                                 for run in sorted(RUNS)])
+# At 833 ps the handshake round is 18 clk cycles and 8 axil_clk cycles (16 and 7 at some phases
+# of the two clocks). Every run hits every position of it: core_reset 1 to 18 of the core round,
+# axil_reset 1 to 8 of the AXI4-Lite round, both_resets 1 to 18 and 1 to 8 (run "reset sweeps at
+# 833 ps").
+@pytest.mark.parametrize("run", sorted(RUNS))
 def test_resets_cover_the_handshake_round(bench, run):
     log = BUILD / f"{run}.log"
     with open(log, "w") as handle:

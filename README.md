@@ -118,7 +118,8 @@ points are in runs/ ([History](runs/history.rst) and the records).
 - The reset phase check measures the RTL runs only and does not sort the resets by the phase of the two clocks.
 - The completed Liberty views need a top that reads the `_min` models with `-min` and applies 5% OCV.
 - One set of RC rules serves the slow and the fast corner, so one SPEF is shipped.
-- The reset phase check (tests/test_reset_phase.py) fails at 833 ps in all three reset runs and is listed as an expected failure: the handshake round is 18 `clk` cycles and the locked bench's reset sweeps, placed for 941 ps, leave positions unhit (core_reset 12; both_resets 4, 5, 12, 14 and 18 of the core round; axil_reset 5 of the axil round). At 941 ps the same RTL hits every required position.
+- The reset phase check (tests/test_reset_phase.py) passes at 833 ps (run "reset sweeps at 833 ps"): core_reset hits positions 1 to 18 of the 18-cycle core round, axil_reset 1 to 8 of the 8-cycle AXI4-Lite round, and both_resets 1 to 18 and 1 to 8. Each sweep places its resets after anchor resets that start at one phase of the two clocks, so the swept resets meet the clocks at that phase only, and core_reset hits positions 17 and 18 once each.
+- A core reset shorter than the specified 8 cycles can leave the handshake with three transitions in flight. At 941 ps the one-cycle reset of core_reset did so (519 AXI4-Lite rounds of 2 or 3 cycles, until the 120-cycle reset), and the run passed. The reset runs at 833 ps showed no such round.
 - With results at E + 11, the start rule's result term decides the start of blocks of 9 to 11 reads (one column group, a window 2 to 4 rows high): a 4 by 3 window starts 7% fewer blocks than release 1.2 and `cmd_ready` falls in cycles where release 1.2 kept it high (design review H1). The bench accepts it, and windows of 12 reads or more are unchanged.
 - `random` with seed 290 fails the locked bench with a block that reads reference memory never written, on release 1.2's RTL as on the grade's (design review H6); it is not among the design file's runs.
 - The port units instantiate kit cells (AO21, AOI21, AO22, AO31, AND2, NAND3) so that each port stays one cell from its register; the project's simulations use behavioural models of them written here (tests/models/).
