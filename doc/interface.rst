@@ -476,10 +476,8 @@ dropped and the drop count advances once a ``clk`` cycle, and reads
 ``STAT_DROPS`` back to back. The count reaches that register once a round, so
 the step between two successive values read is one round in ``clk`` cycles.
 The run fails if it sees fewer than eight rounds, a round under 8 ``clk``
-cycles, or a round longer than its sweep. At the specified periods the runs
-measured 15 to 17 ``clk`` cycles (8 or 9 ``axil_clk`` cycles) over 21 or 22
-rounds each. A copy of the bench with the sweeps set to 12 ``clk`` and 6
-``axil_clk`` cycles failed all three runs on that check.
+cycles, or a round longer than its sweep. At 833 ps the runs measure 16 to
+18 ``clk`` cycles (8 ``axil_clk`` cycles at most) over 19 or 20 rounds each.
 From release 1.2 the bench checks ``STAT_LOAD`` against its scoreboard in
 every run: each read whose outcome is fixed must return the figures exactly,
 every other read one of the values that the rule under "Registers" allows,
@@ -537,20 +535,23 @@ from random register contents as well.
        ``both_resets``: a read of ``STAT_LOAD`` and a write of ``MODE`` in
        that cycle (the write writes the default, so the CTU that follows
        takes the defaults from either copy); ``core_reset``: a read of
-       ``STAT_LOAD`` in the first ``axil_clk`` cycle after each of its 41
-       core resets, against the figures of the 48 cycles before the reset.
+       ``STAT_LOAD`` in the first ``axil_clk`` cycle after each of its core
+       resets (122 at 833 ps), against the figures of the 48 cycles before the reset.
        All three channels must be ready in that cycle, and the bench fails
        if the access is placed in any other cycle. Release 1.1's bench read
        ``WIN_SIZE`` or ``MODE`` in that cycle instead.
    * - minimum length alone
-     - ``core_reset``: every reset but the long one and one of 1 cycle (the
-       port low across one ``clk`` edge, below the minimum) is 8 cycles
-     - ``axil_reset``: the first reset and the 8 even-numbered rounds are
-       8 cycles
+     - ``core_reset``: the 57 swept resets and every other one but the
+       long one, the anchors (one round) and one of 1 cycle (the port low
+       across one ``clk`` edge, below the minimum) are 8 cycles
+     - ``axil_reset``: the 48 resets of the sweep's pairs, the first reset
+       and the 8 even-numbered rounds are 8 cycles
    * - minimum length together
-     - ``both_resets``: 17 rounds, each with both resets of 8 cycles
-       started together (from round 10 on the core reset one ``clk`` cycle
-       after the AXI4-Lite reset), then a CTU on the defaults
+     - ``both_resets``: the 144 resets of the sweep's pairs and 17 rounds,
+       each with both resets of 8 cycles started together (in the pairs
+       the swept core reset up to 2 ``clk`` cycles later, from round 10 on
+       the core reset one ``clk`` cycle later), with a CTU on the defaults
+       after the pairs and after the rounds
      - as for ``rst_n``
    * - from a random start state
      - ``core_reset``: 60 cycles of random core inputs, then a reset of 8
@@ -560,17 +561,18 @@ from random register contents as well.
        ``both_resets``: both domains on random inputs, then both resets of
        8 cycles together
    * - in each cycle of a transfer between the clocks
-     - ``core_reset``: 32 resets of 8 cycles, each one cycle later after
-       the first register copy that followed the previous reset (the rise
-       of ``cmd_ready``), against a handshake round measured at 15 to 17
-       ``clk`` cycles, then a CTU on the kept copy
-     - ``axil_reset``: the 16 resets fall one ``axil_clk`` cycle later in
-       each round after the end of the previous reset, the port falling in
-       that cycle whether or not an access is left waiting, against a round
-       measured at 8 or 9 ``axil_clk`` cycles; ``both_resets``: the same
-       sweep with both resets over 17 rounds, the core reset one ``clk``
-       cycle later from round 10 on, so that rounds 2 to 9 and 10 to 17
-       reach the core's round in its odd and its even cycles
+     - ``core_reset``: 57 pairs of an anchor reset of one round (19
+       cycles at 833 ps) and a swept reset of 8 cycles, 0 to 56 ``clk``
+       cycles after the anchor's release, then a CTU on the kept copy
+     - ``axil_reset``: 24 pairs of resets of 8 cycles, the swept one 0 to
+       23 ``axil_clk`` cycles after the anchor's release, then the 16
+       rounds, each reset one ``axil_clk`` cycle later than the last after
+       the previous release; ``both_resets``: 72 such pairs with both
+       resets, the swept core reset 0, 1 or 2 ``clk`` cycles after the
+       AXI4-Lite reset, then 17 rounds. Every anchor starts at the same
+       phase of the two clocks (a multiple of their common period of 269
+       ``clk`` and 119 ``axil_clk`` cycles at 833 ps), so that the swept
+       resets step through the round one cycle at a time
 
 Each reset run measures the round before its sweep and fails if the round
 is longer than the sweep, so the sweeps cover a round at the periods that
@@ -584,8 +586,7 @@ cycle that raises ``req`` (the core's round, ``clk`` cycles) or that loads
 the hold register (the AXI4-Lite round, ``axil_clk`` cycles). It fails
 unless every position from 1 to the round's length, the length that the
 run's rounds without a reset have most often, was hit by a reset of the
-swept domain. On release 1.2's bench (the patched copy), whose runs are
-longer than release 1.1's by the ``STAT_LOAD`` reads:
+swept domain. Run "reset sweeps at 833 ps" read:
 
 .. list-table::
    :header-rows: 1
@@ -597,41 +598,29 @@ longer than release 1.1's by the ``STAT_LOAD`` reads:
      - positions hit
    * - ``core_reset``
      - ``rst_n``
-     - 41
-     - 16 ``clk`` cycles (723; 17 of 15, 7 of 17)
-     - 1 to 16, each 1 to 4 times
+     - 122
+     - 18 ``clk`` cycles (912; 460 of 16, 25 of 14, 15 or 17)
+     - 1 to 18, 17 and 18 once each
    * - ``axil_reset``
      - ``axil_rst_n``
-     - 17
-     - 8 ``axil_clk`` cycles (1,266)
-     - 1 to 8, each 1 to 3 times
+     - 65
+     - 8 ``axil_clk`` cycles (1,090; 511 of 7, 2 of 6)
+     - 1 to 8, each 5 to 19 times
    * - ``both_resets``
      - ``rst_n``
-     - 18
-     - 16 ``clk`` cycles (1,810; 16 of 17)
-     - 1 to 16, each once or twice
+     - 162
+     - 18 ``clk`` cycles (1,858; 848 of 16)
+     - 1 to 18, each 2 to 45 times
    * - ``both_resets``
      - ``axil_rst_n``
-     - 18
-     - 8 ``axil_clk`` cycles (1,822)
-     - 1 to 8, each 2 or 3 times
+     - 162
+     - 8 ``axil_clk`` cycles (1,895; 885 of 7, 4 of 6)
+     - 1 to 8, each 9 to 50 times
 
-The counts include each run's reset from a random start. The 17th cycle of
-the occasional 17-cycle core round, which the drift between the two clocks
-brings, was hit by no reset, and the check does not require it. On the
-bench of release 1.0 the check failed twice: the ``axil_reset`` sweep had no
-reset in position 1, the cycle after the hold register's load: the sweep
-counted its distance before the access left waiting at 10 of its 16
-resets, so the positions did not step by one cycle from round to round;
-and the ``both_resets`` sweep reached the core's round only in its
-odd cycles (and position 14 from the random start), its resets falling on
-``axil_clk`` edges two ``clk`` cycles apart. The bench now places the
-``axil_reset`` port at its cycle after the waiting access, and delays the
-core reset of ``both_resets`` by one ``clk`` cycle from round 10 on. The
-failing case (``tests/cases/reset_phase_gap.log``, made by ``make
-reset-phase-gap-case`` from the release's bench) keeps that ``axil_reset``
-run. Before the first-cycle write was added, the check that now
-places the access found that the read after the reset in scan mode (round 7
-of ``axil_reset``) came one cycle after the first; it now comes in the first.
+The counts include each run's reset from a random start. The swept resets
+meet the two clocks at the anchors' phase only, and other phases come from
+the resets outside the sweeps. The check must refuse the failing case
+``tests/cases/reset_phase_gap.log`` (made by ``make reset-phase-gap-case``), an
+``axil_reset`` run whose resets missed position 1.
 The random runs (``random``) and the workload apply no reset after their
 start.
