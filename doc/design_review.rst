@@ -374,9 +374,10 @@ Bench runs are named by their ``+test`` plusarg.
        memory that was never written, on release 1.2's RTL as on the
        grade's.
      - note
-     - A stimulus fault of the locked bench, not of the RTL. Not in the
-       design file's runs.
-     - none; listed
+     - Seed 290, and seeds 1 to 60, pass on the RTL and bench with T1 and
+       T2 fixed. The failing run was not traced to tell which fix it
+       needed.
+     - ``random`` seed 290, run by hand; not in the design file's runs
    * - H7
      - The 656 added flops and gates that open on forecasts (both bitmap
        slots while a new CTU's head waits, a free command entry while the

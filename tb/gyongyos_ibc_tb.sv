@@ -3318,6 +3318,13 @@ module gyongyos_ibc_tb;
     push_cmd(make_cmd(tag, bx, by, cx, 1, 0, 0, 0, 127, 1'b0));
   endtask
 
+  // The eight rows of cell row 0 at word column wcol, taken before the next step
+  task automatic flat_cell(int tag, int wcol, int value);
+    for (int row = 0; row < 8; row++)
+      push_flat_row(tag, wcol, row, value);
+    tick(20);
+  endtask
+
   // One block of a new CTU at ctu_x cx with flat originals, waited to its result
   task automatic flat_block(int tag, int bx, int by, int cx, int value, output int k);
     k = sb.nblk + cmd_q.size();
@@ -3347,32 +3354,24 @@ module gyongyos_ibc_tb;
     r.win_size = 32'h0;
     set_config(r);
 
-    $display("NOTE tag case from cycle %0d", cyc);
     // A tag that repeats after three skipped CTUs starts a new CTU, whose cell is unwritten
     flat_block(0, 5, 5, 1, 0, k);
-    for (int row = 0; row < 8; row++)
-      push_flat_row(0, 0, row, 50);
-    tick(20);
+    flat_cell(0, 0, 50);
     flat_block(0, 1, 0, 5, 200, k);
     expect_result(k, ALL_INVALID, "CTU 4 after CTU 0 with the same tag");
     flat_block(1, 5, 5, 6, 100, k);
-    for (int row = 0; row < 8; row++)
-      push_flat_row(1, 0, row, 100);
-    tick(20);
+    flat_cell(1, 0, 100);
     k = sb.nblk + cmd_q.size();
     push_flat_cmd(1, 1, 0, 6);
     wait_results(k + 1);
     expect_result(k, left8_word(0, 0, 0, 0, 0), "CTU 5 searches its own originals");
 
-    $display("NOTE tag case from cycle %0d", cyc);
     // Rows 0 to 4 of a cell are classified before its CTU starts, rows 5 to 7 after
     core_reset(8, run);
     wait_cycle(run + 1);
     flat_block(1, 5, 5, 1, 0, k);
     flat_block(2, 5, 5, 1, 0, k);
-    for (int row = 0; row < 8; row++)
-      push_flat_row(2, 0, row, 30);
-    tick(20);
+    flat_cell(2, 0, 30);
     flat_block(3, 5, 5, 1, 0, k);
     push_flat_ctu(90);
     while (sb.nwhole < 4)
@@ -3392,15 +3391,12 @@ module gyongyos_ibc_tb;
     wait_results(k + 2);
     expect_result(k + 1, ALL_INVALID, "cell whose rows 0 to 4 were dropped before the CTU start");
 
-    $display("NOTE tag case from cycle %0d", cyc);
     // A core reset while a cell comes in: its row 3 falls before the next CTU start
     core_reset(8, run);
     wait_cycle(run + 1);
     flat_block(0, 5, 5, 1, 0, k);
     flat_block(1, 5, 5, 1, 0, k);
-    for (int row = 0; row < 8; row++)
-      push_flat_row(1, 7, row, 40);
-    tick(20);
+    flat_cell(1, 7, 40);
     flat_block(2, 5, 5, 1, 0, k);
     flat_block(3, 5, 5, 1, 0, k);
     t = cyc + 10;

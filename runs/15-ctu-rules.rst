@@ -1,0 +1,115 @@
+CTU starts and cells with dropped rows
+======================================
+
+Two faults gave wrong results on input that the interface allows. Both are
+fixed in the RTL of commit abf3913, the reference model and the bench's
+scoreboard follow, and the 1.2 GHz grade was laid out again from synthesis
+(run "ctu rules").
+
+A tag that repeats
+------------------
+
+``ibc_seq`` took a new CTU from a change of tag alone
+(``new_ctu = !ctu_valid || head.tag != cur_tag``). An encoder that skips three
+CTUs sends two CTUs in a row with the same tag, and the second one continued
+the first: the loader stayed on its buffer, the bitmaps were not cleared and
+the search load was merged. From then on every CTU was paired with the
+originals of the CTU before it until a core reset, and an encoder that waits
+for a CTU's originals to be taken before it sends the CTU's commands would
+deadlock.
+
+A block now starts a new CTU when its tag or its ``(ctu_x, ctu_y)`` differs
+from the block before it. ``blk_ctu_x`` and ``blk_ctu_y`` already held the
+current block's position, and every block of a CTU has the same one, so the
+compare needs no new register. The left slot keeps its bitmap only when the
+new CTU's tag follows and it is the right neighbour of the current CTU in the
+same CTU row; any other start clears both slots. Without that second part a
+jump by five would have kept the slot of CTU n-5 as the left CTU of CTU n.
+Two CTUs in a row with the same tag and the same position are still taken as
+one, and the specification now says that the encoder must not send them.
+
+A cell whose first rows were dropped
+------------------------------------
+
+``ibc_rec_in`` set a cell for its kept row 7 whether or not rows 0 to 6 had
+been kept (``set_valid = set_due & kept``). Rows of CTU n that come before CTU
+n starts, or before the first CTU start after a core reset, are dropped, so a
+cell could count as reconstructed while some of its rows still held another
+CTU's pixels.
+
+``ibc_bitmap`` now keeps a second bit per cell and slot, set by a kept row 0
+and cleared with the slot's bitmap (reset or clear, which wins over a set in
+the same cycle). A row 7 sets its cell only when that bit is set. Rows come
+top to bottom, and a slot is cleared whenever its tag stops being kept, so
+rows 1 to 6 were kept as well. The slot's clock gate opens on row 0 as it
+does on row 7.
+
+Cases
+-----
+
+The bench's ``tags`` run ends with the three cases, on flat pixels so that a
+cost counts the rows taken from another CTU (``MODE`` 0x2, one candidate at
+(-8, 0)). Each checks the scoreboard's expected word against the value given
+here as well. Each was run on the RTL before the fix, and the two row cases
+on the RTL with only the new-CTU rule in place (the third one alone, since a
+run stops at its first miss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected
+     - RTL of abf3913's parent
+     - new-CTU rule only
+     - abf3913
+   * - CTU 0, CTU 4 with the same tag (ctu_x 1, then 5), CTU 5
+     - CTU 4 every partition invalid, CTU 5 (-8,0) at cost 0
+     - fails: CTU 4's block is offered before its last read (it started
+       without its originals)
+     - passes
+     - passes
+   * - rows 0 to 4 of cell (0,0) dropped before the CTU start, 5 to 7 kept
+     - every partition invalid
+     - not reached
+     - fails: (-8,0) at 2400, 1920, 480, 1200, 1200
+     - passes
+   * - core reset after row 2 of a left cell, row 3 dropped, 4 to 7 kept
+     - every partition invalid
+     - not reached
+     - fails: (-8,0) at 400, 400, 0, 200, 200
+     - passes
+
+The costs on the RTL with the old bitmap are the ones that the faults
+predict: five rows of 30 under originals of 90, and one row of 40 under 90.
+The model's unit tests gained four cases (a cell with dropped first rows, a
+core reset between a cell's rows, the left slot kept only for the left
+neighbour, a repeated tag at another position); they were not run on the old
+model, whose interface for a CTU start changed with the fix.
+
+On abf3913 and the bench of commit d119a78, the twelve runs of the design
+file pass at 833 ps (24,176 cycles a CTU, as before), and so do ``random``
+seeds 1 to 60 and 290. Seed 290 had failed on release 1.2's RTL and the
+grade's with a block that read reference memory never written (design
+review H6). ``lock``, ``design``, ``bench``, ``coverage`` (99.70% of lines,
+99.52% of branches) and ``mutants`` (28 of 30, 20 of 20 in control logic)
+pass. The two survivors are in the new logic:
+
+- ``rtl/ibc_rec_in.sv:99``, ``top_valid`` stuck at 1: a dropped row 0 then
+  marks its cell too. Any CTU start that makes the row's tag kept clears
+  that slot, and the clear wins over a mark in the same cycle, so the mark
+  is gone before a kept row 7 can use it. No input tells the two apart, and
+  the mutant check did not prove it in its time.
+- ``rtl/ibc_bitmap.sv:32``, ``rst`` inverted in slot 0's clock gate enable:
+  slot 0 is then not cleared in reset and its gate opens in every cycle out
+  of reset. The first CTU start after a core reset clears both slots before
+  any group reads a bitmap, and rows before it are dropped, so no output
+  changes either.
+
+Neither can be caught by a test, and both are listed.
+
+Synthesis
+---------
+
+Synthesis of abf3913 gives 53,814 cells (53,539 for commit d97d723): the 128
+row-mark bits, their set and clear, and the position compares. Utilization
+at the start is 53.00%.
