@@ -113,3 +113,43 @@ Synthesis
 Synthesis of abf3913 gives 53,814 cells (53,539 for commit d97d723): the 128
 row-mark bits, their set and clear, and the position compares. Utilization
 at the start is 53.00%.
+
+Run "ctu rules"
+---------------
+
+The flow of commit abf3913 (the RTL fix; the flow's settings are those of
+commit ae60b77 and later) ran from an empty folder at 4 threads, detailed
+routing at 8. The tree stage read::
+
+    4_cts.rpt:  cells 56288  8423.9 um2   utilization 57.57 %   SLVT 18.0 %
+                ss setup  WNS +19.2 ps   TNS 0
+                ss hold +22.0 ps   ff hold +6.8 ps
+                clock clk ss  latency mean 360.2 ps  port registers 817 within 44.8 ps
+                hold repair: 340 insertions reported
+
+At global route, before its repair, setup read -10.3 ps and hold at FF
+-8.4 ps, with the port registers within 41.1 ps. The repair met its 15 ps
+margin (+16.2 ps after 13 cells resized, 11 of them to a faster Vt). The
+power recovery then resized 12,792 cells and ended after 500 tries without
+slack, at +7.5 ps on its own estimate (``u_ref_align/ref_rows[250]``). The
+hold repair added 15 buffers, and the second global route after it left::
+
+    5_1_grt.rpt:  cells 56338  8395.1 um2   SLVT 16.6 %
+                  ss setup  WNS -18.2 ps   TNS -30.3 ps
+                  ss hold +26.4 ps   ff hold +8.4 ps
+                  clock clk ss  latency mean 377.4 ps  port registers 817 within 40.8 ps
+                  clock pin slew at the slow corner at most 62.1 ps
+                  overflow 0 on every layer
+
+Two endpoints miss, both in the reference aligner and from the same
+register: ``u_ref_align/bank_select[0]`` to ``ref_rows[66]`` (-18.2 ps) and
+``ref_rows[10]`` (-12.1 ps). The path to ``ref_rows[66]`` has 66 ps of clock
+skew against it (launch at 420.6 ps, capture at 354.7 ps), an ``AO22x1`` and
+an ``AOI221x1`` at 183 and 182 ps of slew, both sized down by the recovery,
+and a ``BUFx2`` that drives 22.2 fF into the register. The worst slack fell
+in two steps after the repair: from +16.2 to +7.5 ps in the recovery, which
+keeps its 35 ps only on its own estimate, and to -18.2 ps once the hold
+buffers were placed and the design was routed globally again. The slack of
+these two endpoints before the second route was not reported. With no
+overflow and two endpoints that the ECO rounds' resizing reaches, detailed
+routing was started.

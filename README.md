@@ -12,10 +12,12 @@ Two speed grades share the function, register map, port cycle behaviour,
 pins and outline. Release 1.2 (commit 4f8b364) is the 1.0625 GHz grade and
 the signed-off release. The main branch builds the 1.2 GHz grade (833 ps at
 SS 0.63 V 100 C), which is to become release 1.3; its configuration is
-signoff/gyongyos_ibc_1200.toml. Its record run meets every target but
-fails one sign-off check, the RTL comparison, on a register of the RTL that
-never changes; the RTL is fixed and the grade is to be built again, then
-recorded and released.
+signoff/gyongyos_ibc_1200.toml. Main's RTL also fixes two faults that
+release 1.2 still has (record "CTU starts and cells with dropped rows"): a
+CTU tag that repeats after three skipped CTUs, and a cell whose first rows
+were dropped. The grade's last record run, on the RTL before both fixes,
+met every target but failed one sign-off check; the fixed RTL is being laid
+out again and is not signed off.
 
 ![routed layout](runs/images/speed-grade-1200-record.png)
 
@@ -32,8 +34,9 @@ The 1.2 GHz grade's targets, with release 1.2's figures from run "release
 833 ps", record "Speed grade 1200") and the grade's record run ("speed
 grade 1200 record": the flow of commit 324255f on the sources of commit
 773fae5; figures from sign-off unless noted). "Met in the record run" is
-not signed off: only the release run's SIGNOFF PASS is, and the rebuild
-after the RTL fix of commit d97d723 will move these figures.
+not signed off: only the release run's SIGNOFF PASS is. The record run's RTL
+predates commits d97d723 and abf3913, and the layout of the fixed RTL will
+move these figures.
 
 | target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | 1.2 GHz grade, record run | state |
 |---|---|---|---|---|---|
@@ -60,48 +63,50 @@ after the RTL fix of commit d97d723 will move these figures.
 
 ## State
 
-Release 1.2 is signed off at 1.0625 GHz. The 1.2 GHz grade has a record run
-that meets every target; it is not signed off until a release run from a
-clean clone in an empty build folder ends in SIGNOFF PASS. On the main
-branch:
+Release 1.2 is signed off at 1.0625 GHz. The 1.2 GHz grade is not signed
+off: only a release run from a clean clone in an empty build folder that
+ends in SIGNOFF PASS would be. On the main branch:
 
 - The sources are release 1.2's with the ECO folded in, and the RTL is
   changed for 833 ps (record "Speed grade 1200", "RTL changes"): the port
   units register their inputs at the pin within the schedule's cycles, the
   sequencer decides each read from registered terms, and the stages behind
   the lanes grow from four to seven, so results leave 11 cycles after the
-  last read. A review of the change (design review H1 to H7) found no
-  functional fault.
-- The record run (record "Speed grade 1200", "Record run of the grade";
-  runs/signoff/speed-grade-1200-record.txt) met every target, with setup
-  +10.4 ps at SS, hold +6.2 ps at FF, port skew 37.2 ps, 24.84 mW of
-  standard-cell power and 8.27% SLVT, and ended in SIGNOFF FAIL: 28 checks
-  passed, and `rtl` found no partner in the netlist for bit 0 of
-  `u_seq.blk_row_base`, which is always 1 and which synthesis tied off.
-  Its figures are in runs/signoff.csv under `gyongyos_ibc_1200`, and views/
-  holds its hand-off views.
-- Commit d97d723 keeps only the bits of that register that change. Lock,
-  design, bench, coverage and mutants pass on it; its synthesis gives a
-  different netlist, so the grade is built again from synthesis.
-- The flow gained a Vt recovery after the ECO rounds (`make vt`), which
-  turned 3,564 SLVT data cells to RVT on the routed layout where setup kept
-  20 ps, and brought the power under its goal.
-- CI passed in 15 minutes 35 seconds in a fresh clone with an empty HOME
-  at commit 3aaa94a.
-- For the rebuild, the ECO rounds repair hold to 10 ps and the second
-  round setup to 25 ps, from the gaps between the flow's and sign-off's
-  figures in the record run (commit ae60b77).
-- The rebuild of commit d97d723 reached global route (record "Speed grade
-  1200", "Rebuild of the fixed RTL"): setup +2.1 ps on `clk` on the global
-  route's estimate after the repair (+16.6 ps) and the power recovery, hold
-  +8.9 ps at FF, no overflow, port registers within 38.6 ps, 19.1% SLVT.
-- Open: the rebuild of commit d97d723 from detailed routing on, its record
-  run and the release run of release 1.3. The open items of the grade are
-  the one row `*` of tb/pending.
+  last read (design review H1 to H7).
+- Commit abf3913 fixes two faults (record "CTU starts and cells with dropped
+  rows", design review T1 and T2). A block starts a new CTU when its tag or
+  its CTU position changes, the left slot is kept only for the left
+  neighbour, and a row 7 sets its cell only when the cell's row 0 was kept
+  since the slot's last clear. The bench's `tags` run has a case for each
+  fault, each seen to fail on the RTL before its fix. Lock, design, bench
+  (16 of 16, 24,176 cycles a CTU), coverage (99.70% of lines, 99.52% of
+  branches) and mutants (28 of 30, 20 of 20 in control logic) pass at
+  commit 41c3fee, and so do the model's tests and the bench-log replay.
+- The reset sweeps are placed for the 833 ps handshake round, and the reset
+  phase check passes in all three reset runs (record "Reset phase", "Reset
+  sweeps at 833 ps").
+- The grade's last record run (record "Speed grade 1200", "Record run of the
+  grade"; runs/signoff/speed-grade-1200-record.txt) was on the RTL before
+  commit d97d723 and both fixes. It met every target, with setup +10.4 ps at
+  SS, hold +6.2 ps at FF, port skew 37.2 ps, 24.84 mW of standard-cell power
+  and 8.27% SLVT, and ended in SIGNOFF FAIL on `rtl` alone (a register bit
+  that never changes, removed by commit d97d723). Its figures are in
+  runs/signoff.csv under `gyongyos_ibc_1200`, its picture is above, and
+  views/ holds its hand-off views.
+- LAYOUT_STATE
+- CI passed in 896 seconds at commit 5de4c2c, the last landing; it has
+  not been run on the commits since.
+- Open: the layout of the fixed RTL to sign-off, its record run, and the
+  release run of release 1.3. The open items of the grade are the one row
+  `*` of tb/pending.
 
 ## Release 1.2
 
-Release 1.2 stays buildable at its commit: `git checkout 4f8b364`, then
+Release 1.2's RTL has both faults that main fixes: after a tag that repeats
+(a jump by four) it searches a CTU with the originals of the CTU before it,
+and it counts a cell as reconstructed when the cell's first rows were
+dropped before their CTU started or before the first CTU start after a core
+reset (design review T1 and T2). Release 1.2 stays buildable at its commit: `git checkout 4f8b364`, then
 `make signoff` (`SIGNOFF_FLAGS=--release` for a release run). It rebuilds
 release 1.1 and applies the ECO (record "Release 1.2: STAT_LOAD as an ECO").
 Its figures, the release runs of 1.0 and 1.1 and the notes behind their weak
@@ -128,7 +133,7 @@ points are in runs/ ([History](runs/history.rst) and the records).
 - Scan chain 0 has one ungated flop, so it ends on a command queue entry behind its clock gate; the port registers still lie within 37.2 ps at sign-off.
 - The grade's margins are thin: setup +10.4 ps against the project's +10 (the `rec_ready` output, from the core reset synchronizer), hold +6.2 ps at FF against +6 (`scan_in[5]`), standard-cell power 24.84 mW against the goal of 25.0. The flow's own extracted timing read setup 3.2 ps and hold 2.5 ps better than sign-off's.
 - `make flat-top` reads hold at FF +1.8 ps at `u_result/offer` from `res_ready` in each of the four instances under the modelled chip tree, 6.9 ps under the block alone. It passes, but a top with more clock skew at that port would need hold margin of its own.
-- The committed layout figures and views/ come from the record run, whose RTL still held bits 2 to 0 of `u_seq.blk_row_base`, which never change. The rebuild of the fixed RTL is a new netlist, and its margins (above) are thin enough that it may need work of its own.
+- The committed layout figures and views/ come from the record run, whose RTL predates the fixes of commits d97d723 and abf3913. The fixed RTL is a new netlist, and the record run's margins (above) are thin enough that its layout may need work of its own.
 - The Vt recovery (`make vt`) judges setup at SS with the flow's SDC and checks slew; hold only gains from slower cells and is not rechecked in the stage, but it is in the final report and in sign-off.
 - The what-if table times release 1.2's layout with the flow's extracted SPEF, which equals sign-off's in size and was not compared line by line.
 
