@@ -93,7 +93,11 @@ ends in SIGNOFF PASS would be. On the main branch:
   that never changes, removed by commit d97d723). Its figures are in
   runs/signoff.csv under `gyongyos_ibc_1200`, its picture is above, and
   views/ holds its hand-off views.
-- LAYOUT_STATE
+- The layout of commit abf3913 (run "ctu rules", record "CTU starts and
+  cells with dropped rows") reached global route: no overflow, port
+  registers within 40.8 ps, hold +8.4 ps at FF, and two reference-aligner
+  endpoints under 0 (-18.2 and -12.1 ps) that the ECO rounds are to repair.
+  Detailed routing is under way.
 - CI passed in 896 seconds at commit 5de4c2c, the last landing; it has
   not been run on the commits since.
 - Open: the layout of the fixed RTL to sign-off, its record run, and the
