@@ -153,3 +153,28 @@ buffers were placed and the design was routed globally again. The slack of
 these two endpoints before the second route was not reported. With no
 overflow and two endpoints that the ECO rounds' resizing reaches, detailed
 routing was started.
+
+Detailed routing took 2 h 1 min at 8 threads (run "rtl 3" took 54 minutes):
+15,713 violations after the first pass, 1,756 after the second, and none
+after the seventh. Extracted, the routed layout read::
+
+    6_1_eco_before.rpt:  ss setup  WNS -39.6 ps   TNS -278.8 ps
+                         ss hold +26.6 ps   ff hold +11.9 ps
+                         clock clk ss  latency mean 344.5 ps  port registers 817 within 43.5 ps
+                         clock pin slew at the slow corner at most 61.0 ps
+
+The worst endpoints are all in the reference aligner, now from
+``u_ref_align/bank_select[4]`` (``ref_rows[223]`` at -39.6 ps,
+``ref_rows[215]`` at -31.7 ps, ``ref_rows[255]`` at -25.0 ps). The port
+registers lie within 43.5 ps of the mean, over the 41.6 ps limit, where they
+had been within 40.8 ps on the global route's estimate. The ECO rounds
+repair slew, setup and hold on the data paths and leave the tree as it is.
+
+The port registers over the limit are a group of nine, all 42.5 to 43.5 ps
+after the mean of 344.5 ps at SS on the extracted layout: in ``u_org_in``
+(``ready_other``, ``buf_full[0]``, ``buf_full[1]``, ``taken``,
+``taken_last``), ``u_cur_load/rd_addr[0]``, ``u_result/res_pop`` and
+``u_cost`` (``half_valid``, ``pair_valid``). The earliest is
+``u_select/best[75]`` at 30.7 ps before the mean. Moving the late group
+about 2 ps earlier on the tree would bring the spread under 41.6 ps. This
+was read with a short script on 5_3_fill.odb and its SPEF, not a flow stage.

@@ -408,3 +408,13 @@ clocks and estimated wires.
      - not run
      - 8,353.3
      - Speed grade 1200
+   * - ctu rules
+     - abf3913
+     - detailed route; ECO round 1 under way at the session's end
+     - -39.6 (clk, extracted)
+     - -278.8
+     - +11.9 (FF)
+     - 0
+     - 0 (router)
+     - 8,395.1
+     - CTU starts and cells with dropped rows

@@ -94,10 +94,13 @@ ends in SIGNOFF PASS would be. On the main branch:
   runs/signoff.csv under `gyongyos_ibc_1200`, its picture is above, and
   views/ holds its hand-off views.
 - The layout of commit abf3913 (run "ctu rules", record "CTU starts and
-  cells with dropped rows") reached global route: no overflow, port
-  registers within 40.8 ps, hold +8.4 ps at FF, and two reference-aligner
-  endpoints under 0 (-18.2 and -12.1 ps) that the ECO rounds are to repair.
-  Detailed routing is under way.
+  cells with dropped rows") is routed with no router violation, and is not
+  closed. Extracted, setup reads -39.6 ps at SS (TNS -278.8 ps, all in the
+  reference aligner from `u_ref_align/bank_select`), hold +11.9 ps at FF,
+  and the port registers lie within 43.5 ps, over the 41.6 ps limit (nine
+  registers about 43 ps late). The first ECO round was rerouting when the
+  session ended; the ECO rounds, the Vt stage, the tree's port skew and the
+  record run are open.
 - CI passed in 896 seconds at commit 5de4c2c, the last landing; it has
   not been run on the commits since.
 - Open: the layout of the fixed RTL to sign-off, its record run, and the
