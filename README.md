@@ -81,7 +81,8 @@ ends in SIGNOFF PASS would be. On the main branch:
   fault, each seen to fail on the RTL before its fix. Lock, design, bench
   (16 of 16, 24,176 cycles a CTU), coverage (99.70% of lines, 99.52% of
   branches) and mutants (28 of 30, 20 of 20 in control logic) pass at
-  commit 41c3fee, and so do the model's tests and the bench-log replay.
+  commits 41c3fee and f5e6286, and so do the model's tests and the bench-log
+  replay.
 - The reset sweeps are placed for the 833 ps handshake round, and the reset
   phase check passes in all three reset runs (record "Reset phase", "Reset
   sweeps at 833 ps").
