@@ -178,3 +178,16 @@ after the mean of 344.5 ps at SS on the extracted layout: in ``u_org_in``
 ``u_select/best[75]`` at 30.7 ps before the mean. Moving the late group
 about 2 ps earlier on the tree would bring the spread under 41.6 ps. This
 was read with a short script on 5_3_fill.odb and its SPEF, not a flow stage.
+
+The first ECO round repaired 257 slew nets with 346 buffers and 141 resized
+cells, and met its 5 ps setup margin on its estimate (7 cells resized, the
+worst endpoint ``u_ref_align/ref_rows[250]`` at +5.0 ps). Its detailed
+route then took up most of the design again: 6,490 violations in its first
+pass and 8,736 at 30% of its second, when the session ended and stopped it.
+
+Not done on this layout: the rest of the ECO rounds, the Vt stage, the
+final database, the hand-off views, the own checks on the final layout and
+the record run. The aligner's select fan-out, the late group of port
+registers and the long routes are for the next run to take up, and the
+figures in the README's target table are still those of the record run on
+the older RTL.
