@@ -183,7 +183,7 @@ The first ECO round repaired 257 slew nets with 346 buffers and 141 resized
 cells, and met its 5 ps setup margin on its estimate (7 cells resized, the
 worst endpoint ``u_ref_align/ref_rows[250]`` at +5.0 ps). Its detailed
 route then took up most of the design again: 6,490 violations in its first
-pass and 8,736 at 30% of its second, when the session ended and stopped it.
+pass and 8,736 at 30% of its second, when the run was stopped.
 
 Not done on this layout: the rest of the ECO rounds, the Vt stage, the
 final database, the hand-off views, the own checks on the final layout and

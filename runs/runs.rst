@@ -410,7 +410,7 @@ clocks and estimated wires.
      - Speed grade 1200
    * - ctu rules
      - abf3913
-     - detailed route; ECO round 1 under way at the session's end
+     - detailed route; ECO round 1 stopped while rerouting
      - -39.6 (clk, extracted)
      - -278.8
      - +11.9 (FF)

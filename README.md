@@ -99,8 +99,8 @@ ends in SIGNOFF PASS would be. On the main branch:
   closed. Extracted, setup reads -39.6 ps at SS (TNS -278.8 ps, all in the
   reference aligner from `u_ref_align/bank_select`), hold +11.9 ps at FF,
   and the port registers lie within 43.5 ps, over the 41.6 ps limit (nine
-  registers about 43 ps late). The first ECO round was rerouting when the
-  session ended; the ECO rounds, the Vt stage, the tree's port skew and the
+  registers about 43 ps late). The first ECO round was stopped while it
+  rerouted. The ECO rounds, the Vt stage, the tree's port skew and the
   record run are open.
 - CI passed in 896 seconds at commit 5de4c2c, the last landing; it has
   not been run on the commits since.
