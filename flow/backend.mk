@@ -34,6 +34,10 @@ export ECO_HOLD_MARGIN = 10
 # u_result/tail_valid), and sign-off read +10.4 ps (rec_ready): 25 ps keeps the project's 10 ps
 # at SS with room for both steps.
 ECO2_SETUP_MARGIN = 25
+# Bound of the port registers' clock arrival around their clock's mean at SS, in ps, past which
+# a round gives the register's leaf buffer a Vt twin. Sign-off's limit is 41.6 ps (5% of the
+# period); run "ctu rules" read 43.5 ps extracted, where its global route had estimated 40.8.
+export ECO_PORT_SKEW = 38
 # Setup slack at SS that the Vt recovery after the second round leaves on every path through a
 # cell that it turns from SLVT to RVT, in ps. It changes no wire, so the flow's extracted slack
 # holds; in the record run sign-off read 3.2 ps under it. Clock cells keep LVT: on run
@@ -69,10 +73,10 @@ $(eval $(call flow_stamp,route,$(FLOW_DIR)/5_1_grt.odb $(FLOW_COMMON) $(FLOW_SCR
 $(eval $(call flow_stamp,fill,$(FLOW_DIR)/5_2_route.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl,$(FILL_CELLS)))
 $(eval $(call flow_stamp,parasitics,$(FLOW_DIR)/5_3_fill.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/5_3_fill.spef $(FLOW_COMMON) \
-  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
+  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_SKEW) $(FILL_CELLS)))
 $(eval $(call flow_stamp,eco-parasitics,$(FLOW_DIR)/6_1_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,eco2,$(FLOW_DIR)/6_1_eco.odb $(FLOW_DIR)/6_1_eco.spef $(FLOW_COMMON) \
-  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO2_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
+  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO2_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_SKEW) $(FILL_CELLS)))
 $(eval $(call flow_stamp,eco2-parasitics,$(FLOW_DIR)/6_2_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,vt,$(FLOW_DIR)/6_2_eco.odb $(FLOW_DIR)/6_2_eco.spef $(FLOW_COMMON) \
   $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/vt_recover.tcl $(FLOW_SCRIPTS)/report.tcl,$(VT_SETUP_MARGIN)))
