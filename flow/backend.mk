@@ -48,7 +48,9 @@ VT_SETUP_MARGIN = 20
 # ROUTING
 # Reserve per layer at global route, M2 to M7.
 export ROUTE_LAYER_ADJUSTMENTS = 0.45 0.30 0.20 0.20 0.15 0.15
-export ROUTE_THREADS = 8
+# Detailed routing, in the route stage and the ECO rounds, runs alone and takes 12 of the 15
+# cores; its result repeats at a fixed thread count, so the count is pinned here.
+export ROUTE_THREADS = 12
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 # The routed database that becomes 6_final: 5_3_fill, the last ECO round's, or the Vt recovery's.
 FINAL_SOURCE ?= 6_3_vt

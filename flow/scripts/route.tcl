@@ -48,6 +48,19 @@ if {$step eq "global"} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30 -verbose
   set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
   route_again
+
+  # LAST REPAIR
+  # The recovery downsizes and the hold buffers lengthen paths after the repair above. On run
+  # "ctu rules" they took the worst slack on the global route from +16.2 to -18.2 ps, and the
+  # first ECO round then repaired 257 slew nets with 346 buffers on the routed layout, whose
+  # rerouting took up most of the design again. So slew and setup are repaired once more on the
+  # final global route, where a change costs no detailed wires.
+  estimate_parasitics -global_routing
+  report_stage 5_1_grt_before_last_repair
+  repair_design -slew_margin 10
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+  route_again
   check_placement -verbose
   estimate_parasitics -global_routing
   report_stage 5_1_grt
