@@ -418,3 +418,13 @@ clocks and estimated wires.
      - 0 (router)
      - 8,395.1
      - CTU starts and cells with dropped rows
+   * - ctu rules 2
+     - 925b47e (sources of abf3913)
+     - sign-off (record, command run by hand): SIGNOFF PASS, 29 checks passed; own view check failed
+     - +13.0 (output), +20.0 (clk, between registers)
+     - 0
+     - +9.6 (FF, sign-off)
+     - 0
+     - 0
+     - 8,501.1
+     - CTU starts and cells with dropped rows

@@ -15,14 +15,15 @@ SS 0.63 V 100 C), which is to become release 1.3; its configuration is
 signoff/gyongyos_ibc_1200.toml. Main's RTL also fixes two faults that
 release 1.2 still has (record "CTU starts and cells with dropped rows"): a
 CTU tag that repeats after three skipped CTUs, and a cell whose first rows
-were dropped. The grade's last record run, on the RTL before both fixes,
-met every target but failed one sign-off check; the fixed RTL is being laid
-out again and is not signed off.
+were dropped. The layout of the fixed RTL (record run "ctu rules 2", commit
+925b47e) ended in SIGNOFF PASS at every target, but the project's own view
+check failed on it and no release run has been made, so the 1.2 GHz grade is
+not a release.
 
-![routed layout](runs/images/speed-grade-1200-record.png)
+![routed layout](runs/images/ctu-rules-2-record.png)
 
-Routed layout of the 1.2 GHz grade (record run "speed grade 1200 record",
-record "Speed grade 1200"), cells only. The reconstruction banks run along
+Routed layout of the 1.2 GHz grade (record run "ctu rules 2", record "CTU
+starts and cells with dropped rows"), cells only. The reconstruction banks run along
 the north edge and the original banks along the south edge, with the four
 lanes in bit-slice columns between them and the cost block in the east leg
 under the notch.
@@ -31,35 +32,34 @@ under the notch.
 
 The 1.2 GHz grade's targets, with release 1.2's figures from run "release
 1.2", release 1.2's routed layout timed at 833 ps (run "release 1.2 at
-833 ps", record "Speed grade 1200") and the grade's record run ("speed
-grade 1200 record": the flow of commit 324255f on the sources of commit
-773fae5; figures from sign-off unless noted). "Met in the record run" is
-not signed off: only the release run's SIGNOFF PASS is. The record run's RTL
-predates commits d97d723 and abf3913, and the layout of the fixed RTL will
-move these figures.
+833 ps", record "Speed grade 1200") and the grade's record run on the fixed
+RTL ("ctu rules 2": the flow of commit 925b47e on the sources of commit
+abf3913, record "CTU starts and cells with dropped rows"; figures from
+sign-off unless noted, runs/signoff/ctu-rules-2-record.txt). "Met in the
+record run" is not signed off: only the release run's SIGNOFF PASS is.
 
-| target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | 1.2 GHz grade, record run | state |
+| target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | 1.2 GHz grade, run "ctu rules 2" | state |
 |---|---|---|---|---|---|
-| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | +10.4 ps (`rec_ready` output budget), +20.0 ps between registers | met in the record run |
-| setup at SS, `shift` | crossings, resets and test controls bounded to 833 ps | +50.7 ps (941 ps bound) | -57.3 ps, 159 endpoints under 0 | +173.7 ps | met in the record run |
-| port outputs at SS | 420 ps budgets | met | -56.6 ps (`cmd_ready`) | met, worst +10.4 ps (`rec_ready`) | met in the record run |
-| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +6.2 ps (`scan_in[5]`) | met in the record run |
-| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 37.2 ps | met in the record run |
-| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT | | 40.1 ps at TT | met in the record run |
-| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW | | 24.84 mW | met in the record run |
-| SLVT share | at most 35% of cells | 13.51% | | 8.27% | met in the record run |
-| static IR drop | 3% per rail | 1.66% VDD, 1.51% VSS | | 1.88% VDD, 1.70% VSS | met in the record run |
-| signal routing | M1 to M7, no overflow, no DRC marker | met | | no overflow, 0 router and deck violations | met in the record run |
-| outline, pins, pin order | release 1.2's (`make check-lef-pins`) | release 1.2's | | equal (558 pins, views/gyongyos_ibc.lef) | met |
-| utilization at start | 53% within one point | 52.23% | | 53.60% | met |
-| bit-slice registers at their slots | every one | 5,314 of 5,314 | | every one, the A10 to A16 registers among them (5,829 at placement) | met in the record run |
-| scan | every chain shifts | 8 chains | | 8 chains | met in the record run |
-| throughput | at most 26,000 cycles per CTU | 24,175 | | 24,176 | met |
-| result latency after the last reference read | 8 to 19 cycles | 8 | | 11 | met |
-| reconstructed row visible to the search | within 5 cycles | 3 | | 3 | met |
-| hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ | | rebuilt in views/, view check and flat top pass | met in the record run |
-| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s | | 15 min 35 s at 3aaa94a | met |
-| sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz | | record run: SIGNOFF FAIL, 28 checks passed, `rtl` failed (a constant register of the RTL, fixed at d97d723) | open: rebuild, record and release run |
+| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | +13.0 ps (`res_data[112]` output budget), +20.0 ps between registers | met in the record run |
+| setup at SS, `shift` | crossings, resets and test controls bounded to 833 ps | +50.7 ps (941 ps bound) | -57.3 ps, 159 endpoints under 0 | +147.9 ps | met in the record run |
+| port outputs at SS | 420 ps budgets | met | -56.6 ps (`cmd_ready`) | met, worst +13.0 ps (`res_data[112]`) | met in the record run |
+| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +9.6 ps | met in the record run |
+| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 34.7 ps | met in the record run |
+| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT |  | 43.2 ps at TT | met in the record run |
+| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW |  | 24.72 mW | met in the record run |
+| SLVT share | at most 35% of cells | 13.51% |  | 10.14% | met in the record run |
+| static IR drop | 3% per rail | 1.66% VDD, 1.51% VSS |  | 1.88% VDD, 1.77% VSS | met in the record run |
+| signal routing | M1 to M7, no overflow, no DRC marker | met |  | no overflow, 0 router violations, deck passed on its default draw | met in the record run |
+| outline, pins, pin order | release 1.2's (`make check-lef-pins`) | release 1.2's |  | equal (558 pins, views/gyongyos_ibc.lef) | met |
+| utilization at start | 53% within one point | 52.23% |  | 53.00% | met |
+| bit-slice registers at their slots | every one | 5,314 of 5,314 |  | every one | met in the record run |
+| scan | every chain shifts | 8 chains |  | 8 chains | met in the record run |
+| throughput | at most 26,000 cycles per CTU | 24,175 |  | 24,176 | met |
+| result latency after the last reference read | 8 to 19 cycles | 8 |  | 11 | met |
+| reconstructed row visible to the search | within 5 cycles | 3 |  | 3 | met |
+| hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ |  | rebuilt in views/; flat top passes, the view check fails (`cmd_ready` hold at SS, -3.6 ps against 3.0) | open: view check |
+| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s |  | 14 min 48 s at d20adcd | met |
+| sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz |  | record run: SIGNOFF PASS, 29 checks passed (the command of `make signoff`, run by hand after the view check stopped make) | open: view check and release run |
 
 ## State
 
@@ -86,27 +86,28 @@ ends in SIGNOFF PASS would be. On the main branch:
 - The reset sweeps are placed for the 833 ps handshake round, and the reset
   phase check passes in all three reset runs (record "Reset phase", "Reset
   sweeps at 833 ps").
-- The grade's last record run (record "Speed grade 1200", "Record run of the
-  grade"; runs/signoff/speed-grade-1200-record.txt) was on the RTL before
-  commit d97d723 and both fixes. It met every target, with setup +10.4 ps at
-  SS, hold +6.2 ps at FF, port skew 37.2 ps, 24.84 mW of standard-cell power
-  and 8.27% SLVT, and ended in SIGNOFF FAIL on `rtl` alone (a register bit
-  that never changes, removed by commit d97d723). Its figures are in
-  runs/signoff.csv under `gyongyos_ibc_1200`, its picture is above, and
-  views/ holds its hand-off views.
-- The layout of commit abf3913 (run "ctu rules", record "CTU starts and
-  cells with dropped rows") is routed with no router violation, and is not
-  closed. Extracted, setup reads -39.6 ps at SS (TNS -278.8 ps, all in the
-  reference aligner from `u_ref_align/bank_select`), hold +11.9 ps at FF,
-  and the port registers lie within 43.5 ps, over the 41.6 ps limit (nine
-  registers about 43 ps late). The first ECO round was stopped while it
-  rerouted. The ECO rounds, the Vt stage, the tree's port skew and the
-  record run are open.
-- CI passed in 896 seconds at commit 5de4c2c, the last landing; it has
-  not been run on the commits since.
-- Open: the layout of the fixed RTL to sign-off, its record run, and the
-  release run of release 1.3. The open items of the grade are the one row
-  `*` of tb/pending.
+- Record run "ctu rules 2" (record "CTU starts and cells with dropped rows")
+  rebuilt the fixed RTL from an empty folder with the flow of commit
+  925b47e: a last slew and setup repair on the global route (it cleared
+  5,354 scan-enable pins over the slew limit after the power recovery),
+  detailed routing at 12 threads, two ECO rounds with the port-register Vt
+  step, and the Vt recovery. The build took 4 h 30 min to the views. Its
+  sign-off run ended in SIGNOFF PASS with every target met (setup +13.0 ps
+  at SS, hold +9.6 ps at FF, port skew 34.7 ps, 24.72 mW, 10.14% SLVT). Its
+  figures are in runs/signoff.csv, its picture is above, and views/ holds
+  its hand-off views. check-lef-pins, check-views-lef, notch-access and
+  flat-top pass on them.
+- `make signoff` does not pass on this layout: its own view check fails at
+  `cmd_ready`'s hold at SS, where the view reads 3.6 ps under the flat
+  block against a tolerance of 3.0 ps (runs/view-check/ctu-rules-2.txt; the
+  view is the pessimistic side, and the cause was not found). make stopped
+  there, and the sign-off command of `make signoff` was run by hand on the
+  same folders with `--record`. Every other own check passed.
+- CI passed in a fresh clone with an empty HOME in 888 seconds at commit
+  d20adcd; it has not been run on the commits since.
+- Open: the view check on the fixed RTL's layout, then the release run of
+  release 1.3 from a clean clone. The open items of the grade are the one
+  row `*` of tb/pending.
 
 ## Release 1.2
 
@@ -122,7 +123,7 @@ points are in runs/ ([History](runs/history.rst) and the records).
 
 ## Weak points
 
-- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on release 1.2's layout. On the grade's record run one draw (the default seed) ran. The full deck on the whole die was not run.
+- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on release 1.2's layout. On run "ctu rules 2" one draw (the default seed) ran. The full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
 - Equivalence and the RTL comparison run with `scan_en` at 0 only and do not compare `scan_out`.
@@ -138,10 +139,11 @@ points are in runs/ ([History](runs/history.rst) and the records).
 - Two mutants in the row-mark logic survive the mutant check (28 of 30 caught, the bar is 26): `top_valid` stuck at 1 and `rst` inverted in slot 0's clock gate enable. By the reasoning in record "CTU starts and cells with dropped rows" neither changes an output, but the check did not prove it, so no test can catch them and they stay listed.
 - The port units instantiate kit cells (AO21, AOI21, AO22, AO31, AND2, NAND3) so that each port stays one cell from its register; the project's simulations use behavioural models of them written here (tests/models/).
 - The flow's synthesis script gives ABC no delay target, so a unit maps for delay against the design's worst path, not against 833 ps.
-- Scan chain 0 has one ungated flop, so it ends on a command queue entry behind its clock gate; the port registers still lie within 37.2 ps at sign-off.
-- The grade's margins are thin: setup +10.4 ps against the project's +10 (the `rec_ready` output, from the core reset synchronizer), hold +6.2 ps at FF against +6 (`scan_in[5]`), standard-cell power 24.84 mW against the goal of 25.0. The flow's own extracted timing read setup 3.2 ps and hold 2.5 ps better than sign-off's.
-- `make flat-top` reads hold at FF +1.8 ps at `u_result/offer` from `res_ready` in each of the four instances under the modelled chip tree, 6.9 ps under the block alone. It passes, but a top with more clock skew at that port would need hold margin of its own.
-- The committed layout figures and views/ come from the record run, whose RTL predates the fixes of commits d97d723 and abf3913. The fixed RTL is a new netlist, and the record run's margins (above) are thin enough that its layout may need work of its own.
+- Scan chain 0 has one ungated flop, so it ends on a command queue entry behind its clock gate; the port registers still lie within 34.7 ps at sign-off (run "ctu rules 2").
+- The grade's margins are thin in run "ctu rules 2": setup +13.0 ps against the project's +10 (the `res_data[112]` output budget), hold +9.6 ps at FF against +6, standard-cell power 24.72 mW against the goal of 25.0. The flow's final report read hold at FF 0.8 ps better than sign-off's and setup +20.0 ps between registers, as sign-off did.
+- `make flat-top` reads hold at FF +0.6 ps at `u_result/tail_valid` from `res_ready` in each of the four instances under the modelled chip tree, 9.8 ps under the block alone (run "ctu rules 2"). It passes, but a top with more clock skew at that port would need hold margin of its own.
+- The view check fails on run "ctu rules 2"'s views at `cmd_ready`'s hold at SS (-3.6 ps against its 3.0 ps tolerance, with 570 ps of slack on both sides), so `make signoff` stops before the sign-off command on this layout, and a release run of the current commit would stop there as well. The cause was not found.
+- The global route's last repair (commit 925b47e) repairs no hold, and on run "ctu rules 2" it left hold at SS -21.9 ps on `cmd_data` inputs, whose hold buffers its setup repair had resized; the first ECO round mended them with seven buffers. One of those, `hold7797` on `org_tvalid`'s path, drove a long wire and read -212.9 ps once extracted, which the second round mended.
 - The Vt recovery (`make vt`) judges setup at SS with the flow's SDC and checks slew; hold only gains from slower cells and is not rechecked in the stage, but it is in the final report and in sign-off.
 - The what-if table times release 1.2's layout with the flow's extracted SPEF, which equals sign-off's in size and was not compared line by line.
 
