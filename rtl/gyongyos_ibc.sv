@@ -204,6 +204,7 @@ module gyongyos_ibc
   // RECONSTRUCTION BANKS
   logic             ctu_valid;
   logic [1:0]       cur_tag;
+  logic             left_valid;
   logic             pend_valid;
   logic [1:0]       pend_bank;
   logic [3:0]       rec_rd_en;
@@ -236,6 +237,7 @@ module gyongyos_ibc
     .pend_bank  (pend_bank),
     .ctu_valid  (ctu_valid),
     .cur_tag    (cur_tag),
+    .left_valid (left_valid),
     .rd_en      (rec_rd_en),
     .rd_addr    (rec_rd_addr),
     .bank_ce    (rec_ce),
@@ -380,6 +382,7 @@ module gyongyos_ibc
     .shadow    (shadow),
     .ctu_valid (ctu_valid),
     .cur_tag   (cur_tag),
+    .left_valid(left_valid),
     .clear     (clear),
     .bitmap    (bitmap),
     .pend_valid(pend_valid),

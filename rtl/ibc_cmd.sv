@@ -17,7 +17,7 @@ module ibc_cmd
   input  logic        pop
 );
 
-  localparam int FIELD_BITS = 53;   // command bits below the reserved field
+  localparam int FIELD_BITS = 54;   // command bits below the reserved field
 
   logic [3:0][FIELD_BITS-1:0] entry;
   logic [1:0]                 write_ptr;
@@ -127,6 +127,6 @@ module ibc_cmd
     head_q <= head_from_port ? cmd_data[FIELD_BITS-1:0] : entry[second_ptr];
   end
 
-  assign head = cmd_t'({11'd0, head_q});
+  assign head = cmd_t'({10'd0, head_q});
 
 endmodule

@@ -3,7 +3,8 @@ package ibc_pkg;
 
   // SEARCH COMMAND
   typedef struct packed {
-    logic [10:0] reserved;
+    logic [9:0]  reserved;
+    logic        new_ctu;    // the block starts a new CTU
     logic        new_slice;
     logic [7:0]  wf_lim;     // signed, last relative column a candidate may cover
     logic [7:0]  lambda;     // unsigned Q4.4

@@ -11,6 +11,7 @@ module ibc_rec_in (
   output logic [1:0]       pend_bank,
   input  logic             ctu_valid,
   input  logic [1:0]       cur_tag,
+  input  logic             left_valid,
   input  logic [3:0]       rd_en,
   input  logic [3:0][7:0]  rd_addr,
   output logic [3:0]       bank_ce,
@@ -77,7 +78,7 @@ module ibc_rec_in (
   assign r2_tag = r2_addr[10:9];
   assign r2_row = r2_addr[8:3];
   assign r2_wcol = r2_addr[2:0];
-  assign kept = ctu_valid & ((r2_tag == cur_tag) | (r2_tag == cur_tag - 2'd1));
+  assign kept = ctu_valid & ((r2_tag == cur_tag) | (left_valid & (r2_tag == cur_tag - 2'd1)));
   assign write_addr = {r2_row, r2_tag[0], r2_wcol[2]};
 
   // BANK PORTS

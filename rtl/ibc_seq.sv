@@ -24,6 +24,7 @@ module ibc_seq
   // tags and bitmaps
   output logic                   ctu_valid,
   output logic [1:0]             cur_tag,
+  output logic                   left_valid,    // the left slot holds the left neighbour's rows
   output logic [1:0]             clear,
   input  logic [1:0][63:0]       bitmap,
 
@@ -92,7 +93,8 @@ module ibc_seq
   logic ctu_clk;
 
   // blk_ctu_x and blk_ctu_y hold the current CTU's position, since every block of a CTU has it.
-  assign new_ctu = !ctu_valid || head.tag != cur_tag || head.ctu_x != blk_ctu_x || head.ctu_y != blk_ctu_y;
+  assign new_ctu = !ctu_valid || head.new_ctu || head.tag != cur_tag || head.ctu_x != blk_ctu_x
+                   || head.ctu_y != blk_ctu_y;
   assign block_end = rd_fire && row_end && group_end;
   assign results_free = inflight < 2'd2 || res_pop;
   assign go = head_valid && nb_ready && (!active || block_end) && results_free;
@@ -100,7 +102,7 @@ module ibc_seq
   assign ctu_start = go && new_ctu_q;
 
   // A CTU that follows its left neighbour keeps the left bitmap.
-  assign left_follows = ctu_valid && head.tag == cur_tag + 2'd1 && head.ctu_x == blk_ctu_x + 6'd1
+  assign left_follows = ctu_valid && head.tag == cur_tag + 2'd1 && 7'(head.ctu_x) == 7'(blk_ctu_x) + 7'd1
                         && head.ctu_y == blk_ctu_y;
   assign clear_slots = left_follows ? 2'b01 << head.tag[0] : 2'b11;
   assign clear = {2{go && new_ctu_q}} & clear_slots_q;
@@ -110,6 +112,7 @@ module ibc_seq
   always_ff @(posedge clk) begin
     if (rst) begin
       ctu_valid <= 1'b0;
+      left_valid <= 1'b0;
       cur_tag <= 2'd0;
       active <= 1'b0;
       inflight <= 2'd0;
@@ -119,6 +122,9 @@ module ibc_seq
       if (go) begin
         ctu_valid <= 1'b1;
         cur_tag <= head.tag;
+      end
+      if (go && new_ctu_q) begin
+        left_valid <= clear_slots_q != 2'b11;
       end
       active <= go || (active && !block_end);
       inflight <= inflight + 2'(go) - 2'(res_pop);
