@@ -27,12 +27,24 @@ def clock_of(name):
     return "axil_clk" if name.startswith("axil_") or name in ("scan_in[7]", "scan_out[7]") else "clk"
 
 
+def load_list(text):
+    return tuple(round(float(value), 5) for value in text.split(","))
+
+
 def loads_of(text):
+    """The template's loads, and every load that a table of the view indexes.
+
+    write_timing_model gives some outputs a table with an index_1 of its own, which replaces the
+    template's loads, so the earliest arrivals are timed at the union of all of them."""
     template = re.search(r"lu_table_template\(template_1\)\s*\{(.*?)\}", text, re.S)
     if not template or "total_output_net_capacitance" not in template.group(1):
         raise ValueError("the view has no load template template_1")
     index = re.search(r'index_1\("([^"]*)"\)', template.group(1))
-    return [float(value) for value in index.group(1).split(",")]
+    loads = load_list(index.group(1))
+    every = set(loads)
+    for match in re.finditer(r'index_1\("([^"]*)"\)', text):
+        every.update(load_list(match.group(1)))
+    return loads, sorted(every)
 
 
 def figures_of(path):
@@ -40,7 +52,7 @@ def figures_of(path):
     for line in open(path):
         word = line.split()
         if word[0] == "min" and len(word) == 5:
-            minimum[(word[1], word[2], int(word[3]))] = float(word[4])
+            minimum[(word[1], word[2], round(float(word[3]), 5))] = float(word[4])
         elif word[0] in ("setup", "hold") and len(word) == 4:
             constraint[(word[1], word[0], word[2])] = float(word[3])
         else:
@@ -51,7 +63,7 @@ def figures_of(path):
 def rewrite(text, loads, minimum, constraint, earliest):
     """The view with the derated constraints, and with the earliest arcs if earliest is set."""
     out, problems = [], []
-    pin = related = kind = table = None
+    pin = related = kind = table = table_loads = None
     constraints_written = set()
     arcs_written = set()
     for line in text.split("\n"):
@@ -67,6 +79,9 @@ def rewrite(text, loads, minimum, constraint, earliest):
             kind = stripped.split(":")[1].strip().rstrip(";").strip()
         elif re.match(r"(rise|fall)_constraint\(|cell_(rise|fall)\(|(rise|fall)_transition\(", stripped):
             table = stripped.split("(")[0]
+            table_loads = loads
+        elif stripped.startswith("index_1(") and table:
+            table_loads = load_list(re.search(r'index_1\("([^"]*)"\)', stripped).group(1))
         elif stripped.startswith("values(") and pin and kind in ("setup_rising", "hold_rising") and table:
             edge = table.split("_")[0]
             check = "setup" if kind == "setup_rising" else "hold"
@@ -82,8 +97,8 @@ def rewrite(text, loads, minimum, constraint, earliest):
             if related != clock_of(pin):
                 problems.append(f"{pin}: clock-to-output arc from {related}, not {clock_of(pin)}")
             latest = [float(value) for value in re.search(r'values\("([^"]*)"\)', stripped).group(1).split(",")]
-            early = [minimum.get((pin, edge, index)) for index in range(len(loads))]
-            if None in early or len(latest) != len(loads):
+            early = [minimum.get((pin, edge, load)) for load in table_loads]
+            if None in early or len(latest) != len(table_loads):
                 problems.append(f"{pin}: no earliest {edge} arrival at every load")
             else:
                 worst = max(first - late for late, first in zip(latest, early))
@@ -115,11 +130,11 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     text = open(args.lib).read()
-    loads = loads_of(text)
+    loads, every_load = loads_of(text)
     figures = os.path.join(args.work, f"view_min_{args.corner}.txt")
     log = os.path.join(args.work, f"view_min_{args.corner}.log")
     env = dict(os.environ, VIEW_CORNER=args.corner, VIEW_ODB=args.odb, VIEW_SPEF=args.spef,
-               VIEW_LOADS=" ".join("%g" % load for load in loads), VIEW_OUT=figures)
+               VIEW_LOADS=" ".join("%.5f" % load for load in every_load), VIEW_OUT=figures)
     with open(log, "w") as handle:
         status = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", SCRIPT],
                                 env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -149,7 +164,7 @@ def main():
     open(args.lib, "w").write(latest)
     open(early_path, "w").write(early)
     print(f"view_min: {args.corner}: {len(constraint)} input constraints derated in {args.lib}; "
-          f"{len({key[0] for key in minimum})} outputs' earliest arcs at {len(loads)} loads in {early_path}")
+          f"{len({key[0] for key in minimum})} outputs' earliest arcs at {len(every_load)} loads in {early_path}")
     return 0
 
 

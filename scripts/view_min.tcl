@@ -1,7 +1,8 @@
 # The figures that scripts/view_min.py writes into the block's Liberty views, from the flat block
 # at one corner, with the constraints of scripts/view_session.tcl:
 # - for every output, its earliest clock-to-output arrival at nominal delay, rising and falling,
-#   at each load of the view's table (VIEW_LOADS, fF), for the view of the earliest paths;
+#   at each load that a table of the view indexes (VIEW_LOADS, fF), for the view of the earliest
+#   paths;
 # - for every data input, its setup and hold constraint against its clock, data rising and
 #   falling, with the OCV derates, which a top's cell-delay derate does not apply to constraints.
 # No input delay is set while the outputs are timed, so no path from an input counts there.
@@ -21,7 +22,6 @@ set out [open $::env(VIEW_OUT) w]
 
 # EARLIEST CLOCK-TO-OUTPUT, NOMINAL
 foreach port $outputs { set_output_delay 0 -clock [clock_of [get_full_name $port]] $port }
-set index 0
 foreach load $::env(VIEW_LOADS) {
   set_load $load [all_outputs]
   foreach port $outputs {
@@ -30,10 +30,9 @@ foreach load $::env(VIEW_LOADS) {
       # A constant output (axil_bresp[0], axil_rresp[0]) has no path and no arc in the view.
       set slack [get_property $port slack_min_$edge]
       if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-      puts $out [format "min %s %s %d %.5f" [get_full_name $port] $edge $index $slack]
+      puts $out [format "min %s %s %.5f %.5f" [get_full_name $port] $edge $load $slack]
     }
   }
-  incr index
 }
 
 # INPUT CONSTRAINTS, DERATED
