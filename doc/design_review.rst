@@ -10,7 +10,7 @@ requirements, the plan and the changed specification only, added L1 to L12.
 The plan's section on the 1.2 GHz grade came with G1 to G4, and a review of
 that grade's RTL change, which read the requirements, the plan, the changed
 specification and the RTL and compared the change with release 1.2 in a
-private differential simulation, added H1 to H7. T1 and T2 are faults on
+private differential simulation, added H1 to H7. T1 to T4 are faults on
 input that the interface allows, each shown by a case that failed on the RTL
 before its fix. The table keeps the failing case,
 its severity, the fix, and the test or run that covers it.
@@ -408,3 +408,29 @@ Bench runs are named by their ``+test`` plusarg.
        slot's bitmap, and a row 7 sets only a marked cell.
      - ``tags`` (rows 0 to 4 dropped before the start; a core reset after
        row 2 with row 3 dropped), the model's unit tests
+   * - T3
+     - A CTU with the tag and the position of the current CTU (four sequence
+       numbers later, with the CTUs between them skipped) was taken as the
+       same CTU. Its block searched the earlier CTU's originals over the
+       earlier CTU's cells, and the stream stayed one CTU out of step until a
+       core reset.
+     - serious
+     - Command bit 53 (``new_ctu``) starts a new CTU whatever its tag and
+       position, and the interface asks the encoder to set it on the first
+       command of such a CTU.
+     - ``tags`` (CTU 0, CTU 4 at the same position with ``new_ctu``, then
+       CTU 5), the model's unit tests
+   * - T4
+     - A row of the left tag was kept in the left slot after every CTU start,
+       also after a start that cleared both slots (the first CTU after a core
+       reset, a jump in the tags or in the position). A candidate over the
+       left slot then searched a CTU that is not the left neighbour as the
+       left CTU. A CTU at ``ctu_x`` 0 also counted as following one at
+       ``ctu_x`` 63.
+     - serious
+     - A start that keeps the left slot marks it valid, every other start
+       and a core reset mark it not valid, and a row of the left tag is kept
+       only while the left slot is valid. The left-neighbour compare no
+       longer wraps.
+     - ``tags`` (a jump in position, a core reset, ``ctu_x`` 63 to 0), the
+       model's unit tests

@@ -234,12 +234,20 @@ Search command
    * - 52
      - ``new_slice``
      - the CTU is the first of its slice, so its left CTU is in another slice
-   * - 63:53
+   * - 53
+     - ``new_ctu``
+     - the command is the first of a new CTU
+   * - 63:54
      -
      - ignored
 
-A command starts a new CTU when its tag or its CTU position (``ctu_x``,
-``ctu_y``) differs from the command before it.
+A command starts a new CTU when its ``new_ctu`` bit is set, or when its tag or
+its CTU position (``ctu_x``, ``ctu_y``) differs from the command before it.
+Tags repeat every four CTUs, so when CTUs are skipped a CTU can follow another
+with the same tag at the same position. The encoder must set ``new_ctu`` on
+the first command of such a CTU, and may set it on the first command of any
+CTU. A ``new_ctu`` bit on any other command starts a new CTU there, which
+takes the next whole CTU of the original stream.
 
 Reconstructed row address
 -------------------------
@@ -262,9 +270,11 @@ Reconstructed row address
 
 The rows of a cell must come top to bottom, and each cell once a CTU, and a
 row of CTU n must be accepted while one of CTU n-2 to n+3, by sequence
-number, is current. A cell counts as reconstructed only when all its rows
-were kept, so a cell whose first rows come before their CTU starts is not
-searched in that CTU.
+number, is current. A row of CTU n is kept while CTU n is current, and while
+CTU n+1 is current only if CTU n+1 is its right neighbour (``ctu_x`` one more,
+the same ``ctu_y``) and came straight after it. Every other row is dropped. A
+cell counts as reconstructed only when all its rows were kept, so a cell whose
+first rows come before their CTU starts is not searched in that CTU.
 
 Result
 ------
@@ -439,6 +449,9 @@ Where requests meet
        written in the cycle before
    * - a stale row (tag neither current nor left)
      - dropped and counted
+   * - a row of the left tag after a CTU start that did not follow its left
+       neighbour (after a core reset, or a jump in the tags or the position)
+     - dropped and counted, because that CTU's left slot was cleared
    * - a register write and a CTU start
      - the CTU uses the new value when the write's response completed 48
        ``clk`` cycles or more before the start; closer to the start, or

@@ -167,12 +167,13 @@ the core holds a valid register copy (see the configuration copy below). Block *
 command accepted since the last core reset (k = 0, 1, ...). A_k is its
 acceptance cycle.
 
-Block *k* **starts a new CTU** if k = 0, or if its tag or its CTU position
-(``ctu_x``, ``ctu_y``) differs from block k-1's. Two CTUs in a row with the
-same tag and the same position would be taken as one, so the encoder must not
-send them. The *j*-th block that starts a new CTU (j = 0, 1, ...) takes whole CTU *j* of
-the original stream. Every other block searches the originals of the block
-before it.
+Block *k* **starts a new CTU** if k = 0, if its command's ``new_ctu`` bit
+is set, or if its tag or its CTU position (``ctu_x``, ``ctu_y``) differs from
+block k-1's. The tag alone cannot tell a CTU from the one four sequence
+numbers later, so the encoder sets ``new_ctu`` on the first command of a CTU
+whose tag and position equal the CTU before it. The *j*-th block that starts
+a new CTU (j = 0, 1, ...) takes whole CTU *j* of the original stream. Every
+other block searches the originals of the block before it.
 
 The block positions within a CTU are given by the command (bx, by). They may
 come in any order, but only z-order gives every block its reconstructed
@@ -332,10 +333,12 @@ CTU's sequence number modulo 4.
 S_k), the core's current tag becomes *n* and its left tag ``n - 1`` (modulo
 4). If a CTU was current, its tag was ``n - 1`` and it is the new CTU's left
 neighbour (``ctu_x`` one less, the same ``ctu_y``), the left slot keeps its
-bitmap and only slot ``n mod 2`` is cleared. Otherwise (the first CTU after a
-core reset, a jump in the tags or in the position) both bitmaps are cleared. The clearing and
-the new tags hold for every rule of cycle S_k and later. This is also the
-cycle in which the CTU takes its register copy.
+bitmap, only slot ``n mod 2`` is cleared, and the left slot is **valid**.
+Otherwise (the first CTU after a core reset, a jump in the tags or in the
+position) both bitmaps are cleared and the left slot is not valid until the
+next CTU start. A CTU at ``ctu_x`` 0 has no left neighbour. The clearing, the
+new tags and the left slot's validity hold for every rule of cycle S_k and
+later. This is also the cycle in which the CTU takes its register copy.
 
 The clearing happens at the new CTU's start and not at its command's
 acceptance, because the command queue runs ahead of the search: the last
@@ -344,8 +347,11 @@ first command is accepted.
 
 **Rows.** A row accepted in cycle t is classified in cycle t+2, with the tags
 of that cycle: a row of the current tag goes to the current slot, one of the
-left tag to the left slot, and any other row (including every row before the
-first CTU start after a core reset) is dropped and counted in ``STAT_DROPS``.
+left tag to the left slot while the left slot is valid, and any other row is
+dropped and counted in ``STAT_DROPS``. The dropped rows include every row
+before the first CTU start after a core reset, and every row of the left tag
+after a start that cleared both slots, since such a row belongs to no CTU that
+the current one may search.
 A row that is kept is written to the reconstruction bank in cycle t+2. If its
 row number is 7 modulo 8 and the cell's row 0 was kept in the same slot since
 the slot's last clear, it also sets the bit of its cell (row / 8, wcol) in its
@@ -781,3 +787,10 @@ hold and status registers, the decode of 0x24 and version 0x02 in ``ID``.
 Release 1.1's RTL and testbench stay as they are. The change is a patch
 that make applies to a copy, and it is built as an ECO on release 1.1's
 routed database (record "Release 1.2: STAT_LOAD as an ECO").
+
+The CTU rules changed for faults on input that the interface allows (review
+findings T1 to T4). A CTU is recognized by its tag, its position and the
+command's ``new_ctu`` bit, and rows of the left tag are kept only while the
+left slot is valid. This adds one bit to each command queue entry and the
+head, and one register for the left slot's validity. Pins and outline are
+unchanged.

@@ -230,6 +230,7 @@ package gyongyos_ibc_tb_pkg;
 
     // tags and bitmaps
     bit ctu_valid;
+    bit left_valid;
     int cur_tag;
     int cur_cx;
     int cur_cy;
@@ -301,7 +302,10 @@ package gyongyos_ibc_tb_pkg;
     int cnt_set_cancelled;
     int cnt_set_refused;
     int cnt_left_rows;
+    int cnt_left_dropped;      // rows of the left tag with no valid left slot
     int cnt_stale_rows;
+    int cnt_bit_starts;        // CTU starts that only the new_ctu bit makes
+    int cnt_bit_marks;         // new_ctu bits on commands that start a CTU anyway
     int cnt_tag_jumps;
     int cnt_ctu_starts;
     int cnt_set_at_f3;
@@ -348,7 +352,10 @@ package gyongyos_ibc_tb_pkg;
       cnt_set_cancelled = 0;
       cnt_set_refused = 0;
       cnt_left_rows = 0;
+      cnt_left_dropped = 0;
       cnt_stale_rows = 0;
+      cnt_bit_starts = 0;
+      cnt_bit_marks = 0;
       cnt_tag_jumps = 0;
       cnt_ctu_starts = 0;
       cnt_set_at_f3 = 0;
@@ -409,6 +416,7 @@ package gyongyos_ibc_tb_pkg;
         row_valid[s] = 0;
       last_row_cycle = -1;
       ctu_valid = 0;
+      left_valid = 0;
       cur_tag = 0;
       bitmap[0] = '0;
       bitmap[1] = '0;
@@ -733,7 +741,7 @@ package gyongyos_ibc_tb_pkg;
         load_change(c, 32'd0, LOAD_FIRST);
       load_busy = 0;
       load_held = 0;
-      keep_left = ctu_valid && cur_tag == ((tag + 3) & 3) && int'(cmd[k][13:8]) == ((cur_cx + 1) & 63)
+      keep_left = ctu_valid && cur_tag == ((tag + 3) & 3) && int'(cmd[k][13:8]) == cur_cx + 1
                   && int'(cmd[k][19:14]) == cur_cy;
       if (ctu_valid && !keep_left)
         cnt_tag_jumps++;
@@ -751,6 +759,7 @@ package gyongyos_ibc_tb_pkg;
         top_kept[1] = '0;
       end
       cur_tag = tag;
+      left_valid = keep_left;
       cur_cx = int'(cmd[k][13:8]);
       cur_cy = int'(cmd[k][19:14]);
       ctu_valid = 1;
@@ -968,7 +977,7 @@ package gyongyos_ibc_tb_pkg;
       tag = int'(row_addr[s][10:9]);
       row = int'(row_addr[s][8:3]);
       wcol = int'(row_addr[s][2:0]);
-      if (ctu_valid && (tag == cur_tag || tag == ((cur_tag + 3) & 3))) begin
+      if (ctu_valid && (tag == cur_tag || (left_valid && tag == ((cur_tag + 3) & 3)))) begin
         slot = tag & 1;
         if (tag != cur_tag)
           cnt_left_rows++;
@@ -987,6 +996,8 @@ package gyongyos_ibc_tb_pkg;
           set_row = c - 2;
         end
       end else begin
+        if (ctu_valid && tag == ((cur_tag + 3) & 3))
+          cnt_left_dropped++;
         rows_dropped = (rows_dropped + 1) & 16'hffff;
         cnt_stale_rows++;
       end
@@ -1007,10 +1018,14 @@ package gyongyos_ibc_tb_pkg;
       start[k] = -1;
       last_read[k] = -1;
       res_cycle[k] = -1;
-      new_ctu[k] = k == 0 || data[1:0] != cmd[k - 1][1:0] || data[19:8] != cmd[k - 1][19:8];
+      new_ctu[k] = k == 0 || data[53] || data[1:0] != cmd[k - 1][1:0] || data[19:8] != cmd[k - 1][19:8];
       ctu_of[k] = new_ctu[k] ? nnew : ctu_of[k - 1];
       if (new_ctu[k])
         nnew++;
+      if (data[53] && k > 0 && data[1:0] == cmd[k - 1][1:0] && data[19:8] == cmd[k - 1][19:8])
+        cnt_bit_starts++;
+      else if (data[53])
+        cnt_bit_marks++;
     endfunction
 
     function void accept_beat(int c, logic [127:0] data, bit last);
@@ -1893,7 +1908,7 @@ module gyongyos_ibc_tb;
     if (!load_gate)
       return 0;
     next = cmd_q[0].data;
-    if (sb.nblk > 0 && next[1:0] == sb.cmd[sb.nblk - 1][1:0] && next[19:8] == sb.cmd[sb.nblk - 1][19:8])
+    if (sb.nblk > 0 && !next[53] && next[1:0] == sb.cmd[sb.nblk - 1][1:0] && next[19:8] == sb.cmd[sb.nblk - 1][19:8])
       return 0;
     return sb.ctu_starts_pending() || sb.load_check_pending();
   endfunction
@@ -2077,8 +2092,8 @@ module gyongyos_ibc_tb;
   bit slice_default = 1'b0;
 
   function automatic logic [63:0] make_cmd(int tag, int bx, int by, int cx, int cy, int pred_x, int pred_y,
-                                           int lambda, int wf_lim, bit new_slice);
-    return {11'(rng_test.next()), new_slice, 8'(wf_lim), 8'(lambda), 8'(pred_y), 8'(pred_x),
+                                           int lambda, int wf_lim, bit new_slice, bit new_ctu = 1'b0);
+    return {10'(rng_test.next()), new_ctu, new_slice, 8'(wf_lim), 8'(lambda), 8'(pred_y), 8'(pred_x),
             6'(cy), 6'(cx), 3'(by), 3'(bx), 2'(tag)};
   endfunction
 
@@ -2088,9 +2103,14 @@ module gyongyos_ibc_tb;
                     slice_default);
   endfunction
 
-  task automatic queue_blocks(int tag, int cx, int cy, int first, int count);
-    for (int b = first; b < first + count; b++)
-      push_cmd(block_cmd(tag, zx(b), zy(b), cx, cy));
+  // new_ctu marks the first command, which must start a CTU anyway
+  task automatic queue_blocks(int tag, int cx, int cy, int first, int count, bit new_ctu = 1'b0);
+    logic [63:0] data;
+    for (int b = first; b < first + count; b++) begin
+      data = block_cmd(tag, zx(b), zy(b), cx, cy);
+      data[53] = new_ctu && b == first;
+      push_cmd(data);
+    end
   endtask
 
   // RECONSTRUCTION RESPONDER
@@ -2515,6 +2535,8 @@ module gyongyos_ibc_tb;
              sb.cnt_load_missed, sb.cnt_load_resets_seen, sb.cnt_load_axil_seen, load_first_reads, load_first_unknown,
              load_first_nonzero, sb.cnt_load_unknown, sb.cnt_load_old, sb.cnt_load_new, sb.cnt_load_cleared,
              sb.cnt_load_busy_sat, sb.cnt_load_held_sat);
+    $display("NOTE test %s: %0d CTU starts by new_ctu alone, %0d new_ctu bits on CTUs that start anyway, %0d left rows kept, %0d dropped with no valid left slot",
+             test_name, sb.cnt_bit_starts, sb.cnt_bit_marks, sb.cnt_left_rows, sb.cnt_left_dropped);
     if (sb.errors > 0)
       bench_fail("scoreboard check failed");
     require(sb.cnt_load_missed == 0, $sformatf("%0d CTU figures never read back", sb.cnt_load_missed));
@@ -2538,7 +2560,7 @@ module gyongyos_ibc_tb;
     for (int cx = 1; cx <= 5; cx++)
       push_ctu(cx, 0);
     for (int cx = 1; cx <= 4; cx++)
-      queue_blocks(cx & 3, cx, 0, 0, 64);
+      queue_blocks(cx & 3, cx, 0, 0, 64, cx % 2 == 0);
 
     // one block of a fifth CTU takes the figures of the fourth
     queue_blocks(1, 5, 0, 0, 1);
@@ -2559,6 +2581,7 @@ module gyongyos_ibc_tb;
     $display("FIGURE cycles_per_ctu %0d", per_ctu);
     require(per_ctu <= 26000, $sformatf("%0d cycles per CTU, over the 26000 allowed", per_ctu));
     wait_results(257);
+    require(sb.cnt_bit_marks == 2, $sformatf("new_ctu set on %0d CTUs, 2 sent", sb.cnt_bit_marks));
     finish_test();
   endtask
 
@@ -3254,13 +3277,20 @@ module gyongyos_ibc_tb;
     // CTU C jumps from tag 1 to tag 3, so both bitmaps clear and B's last rows are stale
     push_ctu(4, 0);
     queue_blocks(3, 4, 0, 0, 6);
+    recon_skip[16] = 1'b1;
     wait_started(16);
     push_cell(1, 3, 0, zx(7), zy(7));
     wait_results(22);
 
-    // CTU D (tag 0) starts in a known cycle, with rows of four tags around its start
+    // CTU E (tag 0, one block) follows C, so C's slot stays valid as E's left slot
     push_ctu(5, 0);
-    while (sb.nwhole < 4)
+    queue_blocks(0, 5, 0, 0, 1);
+    wait_results(23);
+
+    // CTU D (tag 1) starts in a known cycle, with four cells of rows around its start. C's cell
+    // (0,0) was never sent, so its tag 3 rows before the start set a cell that the start clears.
+    push_ctu(6, 0);
+    while (sb.nwhole < 5)
       tick();
     wait_idle();
     kd = sb.nblk;
@@ -3268,18 +3298,18 @@ module gyongyos_ibc_tb;
     a0 = cyc + 40;
     s = a0 + 11;
     for (int r = 0; r < 8; r++)
-      push_row(0, 5, 40 + r, rec_word(5, 0, 5, 40 + r), s - 20 + r, 1'b1);
+      push_row(1, 5, 40 + r, rec_word(6, 0, 5, 40 + r), s - 20 + r, 1'b1);
     for (int r = 0; r < 8; r++)
-      push_row(2, 0, r, org_word(5, 0, 1, r), s - 10 + r, 1'b1);
+      push_row(3, 0, r, org_word(6, 0, 1, r), s - 10 + r, 1'b1);
     for (int r = 0; r < 8; r++)
-      push_row(0, 6, 48 + r, rec_word(5, 0, 6, 48 + r), s - 2 + r, 1'b1);
+      push_row(1, 6, 48 + r, rec_word(6, 0, 6, 48 + r), s - 2 + r, 1'b1);
     for (int r = 0; r < 8; r++)
-      push_row(3, 4, 32 + r, rec_word(4, 0, 4, 32 + r), s + 6 + r, 1'b1);
-    push_cmd(make_cmd(0, 0, 0, 5, 0, -8, 0, 16, 127, 1'b0), a0, 1'b1);
-    push_cmd(make_cmd(0, 1, 0, 5, 0, -8, 0, 16, 127, 1'b0));
-    push_cmd(block_cmd(0, 0, 1, 5, 0));
-    push_cmd(block_cmd(0, 6, 7, 5, 0));
-    push_cmd(block_cmd(0, 7, 7, 5, 0));
+      push_row(0, 4, 32 + r, rec_word(5, 0, 4, 32 + r), s + 6 + r, 1'b1);
+    push_cmd(make_cmd(1, 0, 0, 6, 0, -8, 0, 16, 127, 1'b0), a0, 1'b1);
+    push_cmd(make_cmd(1, 1, 0, 6, 0, -8, 0, 16, 127, 1'b0));
+    push_cmd(block_cmd(1, 0, 1, 6, 0));
+    push_cmd(block_cmd(1, 6, 7, 6, 0));
+    push_cmd(block_cmd(1, 7, 7, 6, 0));
     wait_started(kd);
     require(sb.start[kd] == s, $sformatf("CTU D started in cycle %0d, planned %0d", sb.start[kd], s));
     wait_results(kd + 2);
@@ -3314,8 +3344,8 @@ module gyongyos_ibc_tb;
     push_row(tag, wcol, row, {8{8'(value)}}, at, exact);
   endtask
 
-  task automatic push_flat_cmd(int tag, int bx, int by, int cx);
-    push_cmd(make_cmd(tag, bx, by, cx, 1, 0, 0, 0, 127, 1'b0));
+  task automatic push_flat_cmd(int tag, int bx, int by, int cx, bit new_ctu = 1'b0, int at = 0, bit exact = 0);
+    push_cmd(make_cmd(tag, bx, by, cx, 1, 0, 0, 0, 127, 1'b0, new_ctu), at, exact);
   endtask
 
   // The eight rows of cell row 0 at word column wcol, taken before the next step
@@ -3326,11 +3356,33 @@ module gyongyos_ibc_tb;
   endtask
 
   // One block of a new CTU at ctu_x cx with flat originals, waited to its result
-  task automatic flat_block(int tag, int bx, int by, int cx, int value, output int k);
+  task automatic flat_block(int tag, int bx, int by, int cx, int value, output int k, input bit new_ctu = 1'b0);
     k = sb.nblk + cmd_q.size();
     push_flat_ctu(value);
-    push_flat_cmd(tag, bx, by, cx);
+    push_flat_cmd(tag, bx, by, cx, new_ctu);
     wait_results(k + 1);
+  endtask
+
+  // Cell (0,7) of tag 0 at value 50, one row a cycle, then block (0,0) of the tag 1 CTU at cx,
+  // whose candidate (-8,0) lies on that cell
+  task automatic left_cell_probe(int cx, output int k);
+    int t;
+    t = cyc + 10;
+    for (int row = 0; row < 8; row++)
+      push_flat_row(0, 7, row, 50, t + row, 1'b1);
+    k = sb.nblk + cmd_q.size();
+    push_flat_cmd(1, 0, 0, cx, 1'b0, t + 12, 1'b1);
+    wait_results(k + 1);
+  endtask
+
+  task automatic expect_drops(string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    wait_idle();
+    tick(150);
+    axil_read(8'h20, data, resp);
+    require(resp == 2'b00 && data == {16'(sb.ctus_discarded), 16'(sb.rows_dropped)},
+            $sformatf("%s: STAT_DROPS reads %h, expected %0d rows dropped", what, data, sb.rows_dropped));
   endtask
 
   task automatic expect_result(int k, logic [159:0] value, string what);
@@ -3391,7 +3443,8 @@ module gyongyos_ibc_tb;
     wait_results(k + 2);
     expect_result(k + 1, ALL_INVALID, "cell whose rows 0 to 4 were dropped before the CTU start");
 
-    // A core reset while a cell comes in: its row 3 falls before the next CTU start
+    // A core reset while a cell comes in: its row 3 falls before the next CTU start. The first
+    // CTU after the reset has tag 3, so rows 4 to 7 are kept, and the next one follows it.
     core_reset(8, run);
     wait_cycle(run + 1);
     flat_block(0, 5, 5, 1, 0, k);
@@ -3410,17 +3463,177 @@ module gyongyos_ibc_tb;
       push_flat_row(3, 7, row, 90, run + 400 + 150 * (row - 4), 1'b1);
     k = sb.nblk + cmd_q.size();
     push_flat_ctu(90);
-    push_flat_cmd(0, 5, 5, 1);
+    push_flat_cmd(3, 5, 5, 0);
     wait_started(k);
     require(sb.start[k] > run + 102 && sb.start[k] < run + 400,
             $sformatf("CTU after the reset started in cycle %0d, planned between cycles %0d and %0d", sb.start[k],
                       run + 103, run + 399));
     wait_cycle(run + 850 + 10);
     wait_results(k + 1);
+    push_flat_ctu(90);
     push_flat_cmd(0, 0, 0, 1);
     wait_results(k + 2);
     expect_result(k + 1, ALL_INVALID, "left cell whose row 3 was dropped after a core reset");
     require(sb.cnt_set_refused >= 2, $sformatf("only %0d cell sets refused", sb.cnt_set_refused));
+    case_bit_alone();
+    case_bit_redundant();
+    case_position_jump();
+    case_after_reset();
+    case_after_ctu_x_63();
+    case_right_neighbour();
+    case_stale_top();
+  endtask
+
+  // NEW_CTU BIT
+  // Same tag and position after skipped CTUs, told apart only by the bit
+  task automatic case_bit_alone();
+    int run;
+    int k;
+    int starts;
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    starts = sb.cnt_bit_starts;
+    flat_block(0, 5, 5, 1, 0, k);
+    flat_cell(0, 0, 50);
+    flat_block(0, 1, 0, 1, 200, k, 1'b1);
+    expect_result(k, ALL_INVALID, "CTU 4 at the position and tag of CTU 0, started by new_ctu");
+    flat_block(1, 5, 5, 1, 100, k);
+    flat_cell(1, 0, 100);
+    k = sb.nblk + cmd_q.size();
+    push_flat_cmd(1, 1, 0, 1);
+    wait_results(k + 1);
+    expect_result(k, left8_word(0, 0, 0, 0, 0), "CTU 5 after a CTU started by new_ctu searches its own originals");
+    require(sb.cnt_bit_starts == starts + 1,
+            $sformatf("%0d CTU starts made by the new_ctu bit alone, 1 sent", sb.cnt_bit_starts - starts));
+  endtask
+
+  // The bit on CTUs that start anyway, the first after the reset and one that follows its left
+  // neighbour, whose left slot must stay valid
+  task automatic case_bit_redundant();
+    int run;
+    int k;
+    int marks;
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    marks = sb.cnt_bit_marks;
+    flat_block(0, 5, 5, 1, 0, k, 1'b1);
+    flat_cell(0, 7, 60);
+    flat_block(1, 0, 0, 2, 20, k, 1'b1);
+    expect_result(k, left8_word(2560, 1280, 1280, 1280, 1280), "left cell kept at a start with new_ctu set");
+    for (int row = 8; row < 16; row++)
+      push_flat_row(0, 7, row, 30);
+    tick(20);
+    k = sb.nblk + cmd_q.size();
+    push_flat_cmd(1, 0, 1, 2);
+    wait_results(k + 1);
+    expect_result(k, left8_word(640, 320, 320, 320, 320), "left rows kept after a start with new_ctu set");
+    require(sb.cnt_bit_marks == marks + 2,
+            $sformatf("%0d new_ctu bits on CTUs that start anyway, 2 sent", sb.cnt_bit_marks - marks));
+  endtask
+
+  // LEFT SLOT AFTER A CLEAR OF BOTH SLOTS
+  // Each case ends with tag 0 rows of cell (0,7) after the start of a tag 1 CTU. They are kept
+  // only when that CTU follows its left neighbour.
+  task automatic case_position_jump();
+    int run;
+    int k;
+    int dropped;
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    dropped = sb.cnt_left_dropped;
+    flat_block(0, 5, 5, 5, 0, k);
+    flat_block(1, 5, 5, 1, 200, k);
+    left_cell_probe(1, k);
+    expect_result(k, ALL_INVALID, "left rows after a jump in position");
+    expect_drops("left rows after a jump in position");
+    require(sb.cnt_left_dropped == dropped + 8,
+            $sformatf("%0d left rows dropped after a jump in position, 8 sent", sb.cnt_left_dropped - dropped));
+  endtask
+
+  // The left neighbour comes before a core reset, so only the reset clears the left slot
+  task automatic case_after_reset();
+    int run;
+    int k;
+    int dropped;
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    flat_block(0, 5, 5, 0, 0, k);
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    dropped = sb.cnt_left_dropped;
+    flat_block(1, 5, 5, 1, 200, k);
+    left_cell_probe(1, k);
+    expect_result(k, ALL_INVALID, "left rows after the first CTU start since a core reset");
+    expect_drops("left rows after the first CTU start since a core reset");
+    require(sb.cnt_left_dropped == dropped + 8,
+            $sformatf("%0d left rows dropped after a core reset, 8 sent", sb.cnt_left_dropped - dropped));
+  endtask
+
+  // The candidate lies outside the picture at ctu_x 0, so only STAT_DROPS shows the rows
+  task automatic case_after_ctu_x_63();
+    int run;
+    int k;
+    int dropped;
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    dropped = sb.cnt_left_dropped;
+    flat_block(0, 5, 5, 63, 0, k);
+    flat_block(1, 5, 5, 0, 200, k);
+    left_cell_probe(0, k);
+    expect_result(k, ALL_INVALID, "candidate left of ctu_x 0");
+    expect_drops("left rows at ctu_x 0 after ctu_x 63");
+    require(sb.cnt_left_dropped == dropped + 8,
+            $sformatf("%0d left rows dropped at ctu_x 0 after ctu_x 63, 8 sent", sb.cnt_left_dropped - dropped));
+  endtask
+
+  task automatic case_right_neighbour();
+    int run;
+    int k;
+    int kept;
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    kept = sb.cnt_left_rows;
+    flat_block(0, 5, 5, 0, 0, k);
+    flat_block(1, 5, 5, 1, 200, k);
+    left_cell_probe(1, k);
+    expect_result(k, left8_word(9600, 4800, 4800, 4800, 4800), "left rows at ctu_x 1 after ctu_x 0");
+    expect_drops("left rows at ctu_x 1 after ctu_x 0");
+    require(sb.cnt_left_rows == kept + 8,
+            $sformatf("%0d left rows kept at ctu_x 1 after ctu_x 0, 8 sent", sb.cnt_left_rows - kept));
+  endtask
+
+  // A cell's row 0 is dropped before its CTU starts, and a stale row 0 of the other tag of the
+  // same slot comes after the start. Neither may let the cell's row 7 set it.
+  task automatic case_stale_top();
+    int run;
+    int k;
+    int a0;
+    int s;
+    int refused;
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    refused = sb.cnt_set_refused;
+    flat_block(3, 5, 5, 1, 0, k);
+    push_flat_ctu(90);
+    while (sb.nwhole < 2)
+      tick();
+    wait_idle();
+    k = sb.nblk;
+    a0 = cyc + 40;
+    s = a0 + 11;
+    push_flat_row(0, 0, 0, 90, s - 4, 1'b1);
+    push_flat_row(2, 0, 0, 90, s - 1, 1'b1);
+    for (int row = 1; row < 8; row++)
+      push_flat_row(0, 0, row, 90, s - 1 + row, 1'b1);
+    push_cmd(make_cmd(0, 5, 5, 1, 1, 0, 0, 0, 127, 1'b0), a0, 1'b1);
+    wait_started(k);
+    require(sb.start[k] == s, $sformatf("CTU with tag 0 started in cycle %0d, planned %0d", sb.start[k], s));
+    wait_results(k + 1);
+    tick(20);
+    push_flat_cmd(0, 1, 0, 1);
+    wait_results(k + 2);
+    expect_result(k + 1, ALL_INVALID, "cell with a stale row 0 of the same slot after its CTU start");
+    require(sb.cnt_set_refused == refused + 1, "row 7 of the cell with a stale row 0 was not refused");
   endtask
 
   // TEST: EDGES AND REGISTER RULES
@@ -3631,12 +3844,30 @@ module gyongyos_ibc_tb;
   endtask
 
   // One CTU, started by its first block and followed by its left CTU as late rows, then the other
-  // blocks. Tags step by two, so every start clears both bitmaps and the left slot holds only those rows.
+  // blocks. The left slot is kept only for a left neighbour, so a CTU of one block at cx - 1 with
+  // the tag before runs first and returns no rows. Tags step by two from there to the next pair,
+  // so that start clears both bitmaps and the left slot holds only the late rows.
   int edge_seq = 1;
+
+  // The figures taken at its start are read back before the next start, as the CTU can be
+  // shorter than 48 cycles.
+  task automatic edge_left(int cx, int cy);
+    int k;
+    push_ctu(cx - 1, cy);
+    k = sb.nblk + cmd_q.size();
+    recon_skip[k] = 1'b1;
+    push_cmd(block_cmd(edge_seq & 3, 0, 0, cx - 1, cy));
+    edge_seq++;
+    wait_results(k + 1);
+    while (sb.load_check_pending())
+      tick();
+  endtask
 
   task automatic edge_ctu(int cx, int cy, int count, bit with_left);
     int tag;
     int k;
+    if (with_left)
+      edge_left(cx, cy);
     tag = edge_seq & 3;
     edge_seq += 2;
     push_ctu(cx, cy);
@@ -3683,6 +3914,7 @@ module gyongyos_ibc_tb;
 
     // wavefront limits
     wf = '{-40, -8, 0, 12, 127};
+    edge_left(6, 1);
     tag = edge_seq & 3;
     edge_seq += 2;
     push_ctu(6, 1);
@@ -3720,14 +3952,15 @@ module gyongyos_ibc_tb;
     require(sb.blk_cfg[k + 3] == REGS_DEFAULT, "a block after the write took the new window");
 
     // no valid candidate, since nothing to the right of a block is reconstructed
-    k = sb.nblk + cmd_q.size();
     edge_ctu(10, 1, 3, 1'b1);
+    k = sb.nblk - 3;
     for (int i = 0; i < 3; i++)
       require(sb.expected[k + i] == {5{32'hffff_0000}},
               "block with no valid candidate reports one");
 
     // largest window, with the cells ahead of the blocks already reconstructed
     set_config(window_regs(-64, -32, 128, 64));
+    edge_left(11, 1);
     tag = edge_seq & 3;
     edge_seq += 2;
     push_ctu(11, 1);
@@ -3782,6 +4015,7 @@ module gyongyos_ibc_tb;
     int count;
     int first;
     bit zorder;
+    logic [63:0] data;
     watchdog_cycles = 250000;
     start_run();
     load_gate = 1'b1;
@@ -3822,14 +4056,19 @@ module gyongyos_ibc_tb;
       slice_default = rng_test.chance(10);
       wf_default = rng_test.chance(70) ? 127 : rng_test.range(-60, 70);
       lambda_max = rng_test.chance(30) ? 255 : 64;
-      for (int b = 0; b < count; b++)
+      // The tag changes with every CTU, so a reserved bit of the first command can decide its
+      // new_ctu bit without a draw that would move the rest of the run.
+      for (int b = 0; b < count; b++) begin
         if (zorder)
-          push_cmd(block_cmd(tag, zx(first + b), zy(first + b), cx, cy));
+          data = block_cmd(tag, zx(first + b), zy(first + b), cx, cy);
         else
-          push_cmd(block_cmd(tag, rng_test.range(0, 7), rng_test.range(0, 7), cx, cy));
+          data = block_cmd(tag, rng_test.range(0, 7), rng_test.range(0, 7), cx, cy);
+        data[53] = b == 0 && data[63];
+        push_cmd(data);
+      end
 
-      // Late rows of an old CTU can meet a later CTU with the same tag, so both slots are
-      // filled once at the start and a cell set that way never reads unwritten memory.
+      // The first CTU's rows and its left CTU's go back once at the start. The first start
+      // clears both slots and keeps no left slot, so the left CTU's rows are dropped.
       if (n == 0) begin
         wait_started(0);
         push_ctu_rows(tag, cx, cy);
@@ -3846,6 +4085,8 @@ module gyongyos_ibc_tb;
     push_ctu(cx, cy);
     push_cmd(block_cmd((tag + 1) & 3, 0, 0, cx, cy));
     wait_idle();
+    require(sb.cnt_bit_marks >= 1 && sb.cnt_bit_marks < sb.cnt_ctu_starts,
+            $sformatf("new_ctu set on %0d of %0d CTU starts", sb.cnt_bit_marks, sb.cnt_ctu_starts));
     finish_test();
   endtask
 

@@ -314,6 +314,7 @@ def test_ctu_start_keeps_left_slot_on_a_step():
     rows = [row(105, 0, 0, 0), row(106, 1, 0, 3), row(110, 0, 7, 0), row(111, 1, 7, 3),
             row(120, 2, 7, 2)]
     core = Core(rows)
+    core.add_ctu_start(50, 3, (0, 0))
     core.add_ctu_start(100, 0, (1, 0))
     core.add_ctu_start(200, 1, (2, 0))
     core.add_ctu_start(300, 3, (3, 0))
@@ -330,6 +331,7 @@ def test_ctu_start_clear_over_set():
             row(start - 2, 3, 7, 1), row(start - 1, 4, 7, 3)]
     rows.sort(key=lambda item: item[0])
     core = Core(rows)
+    core.add_ctu_start(50, 3, (0, 0))
     core.add_ctu_start(100, 0, (1, 0))
     core.add_ctu_start(start, 1, (2, 0))
     assert core.bitmaps_at(start - 1) == (0, (1 << 1) | (1 << 2))
@@ -358,7 +360,8 @@ def test_core_reset_clears_row_marks():
     core.add_reset(200)
     core.add_ctu_start(350, 0, (1, 1))
     assert core.bitmaps_at(450) == (0, 0)
-    assert core.rows_dropped == 1
+    # the row before the first CTU start, and the left rows after a start that kept no left slot
+    assert core.rows_dropped == 5
 
 
 def test_left_slot_kept_only_for_the_left_neighbour():
@@ -385,6 +388,35 @@ def test_repeated_tag_at_another_position_is_a_new_ctu():
     assert core.bitmaps_at(201) == (0, 0)
 
 
+def test_new_ctu_bit_starts_a_ctu_at_the_same_tag_and_position():
+    first = make_command(tag=0, bx=5, by=5, ctu_x=1, ctu_y=1)
+    assert not same_ctu(make_command(tag=0, bx=1, by=0, ctu_x=1, ctu_y=1, new_ctu=1), first)
+    assert make_command(new_ctu=1).encode() == make_command().encode() | 1 << 53
+    rows = [row(110, 0, 0, 0), row(111, 0, 7, 0)]
+    core = Core(rows)
+    core.add_ctu_start(100, 0, (1, 1))
+    core.add_ctu_start(200, 0, (1, 1))
+    assert core.bitmaps_at(199) == (1, 0)
+    assert core.bitmaps_at(201) == (0, 0)
+
+
+def test_left_rows_dropped_after_a_start_that_cleared_both_slots():
+    # CTU 0 at ctu_x 5, then tag 1 at ctu_x 1, a core reset, or a CTU at ctu_x 0 after 63
+    rows = [row(300, 7, 0, 0), row(301, 7, 7, 0)]
+    for before, after, reset in (((5, 1), (1, 1), False), ((0, 1), (1, 1), True), ((63, 1), (0, 1), False)):
+        core = Core(rows)
+        core.add_ctu_start(100, 0, before)
+        if reset:
+            core.add_reset(150)
+        core.add_ctu_start(200, 1, after)
+        assert core.bitmaps_at(400) == (0, 0), before
+        assert core.rows_dropped == 2, before
+    core = Core(rows)
+    core.add_ctu_start(100, 0, (0, 1))
+    core.add_ctu_start(200, 1, (1, 1))
+    assert core.bitmaps_at(400) == (1 << 7, 0)
+
+
 def test_row_counts_from_three_cycles_after_acceptance():
     core = Core([row(140, 5, 8, 0), row(150, 5, 15, 0)])
     core.add_ctu_start(100, 0, (1, 0))
@@ -397,8 +429,9 @@ def test_stale_row_dropped():
     data = int.from_bytes(bytes(range(1, 9)), "little")
     core = Core([row(90, 0, 0, 0, data), row(150, 1, 3, 2, data), row(151, 2, 3, 3, data),
                  row(152, 3, 3, 0, data)])
+    core.add_ctu_start(50, 3, (0, 0))
     core.add_ctu_start(100, 0, (1, 0))
-    assert list(core.reference(200, 0, 0, 8)) == [0] * 8           # before the first CTU start
+    assert list(core.reference(200, 0, 0, 8)) == [0] * 8           # before its CTU start
     assert list(core.reference(200, 3, 8, 8)) == [0] * 8           # tag 2 is stale
     assert list(core.reference(200, 3, 64 + 16, 8)) == list(range(1, 9))   # tag 3 is the left CTU
     assert list(core.reference(200, 3, 24, 8)) == list(range(1, 9))

@@ -24,6 +24,7 @@ class Command:
     lam: int          # unsigned Q4.4
     wf_lim: int
     new_slice: int
+    new_ctu: int = 0
     raw: int = 0
 
     @classmethod
@@ -39,6 +40,7 @@ class Command:
             lam=field(word, 36, 8),
             wf_lim=signed(field(word, 44, 8), 8),
             new_slice=field(word, 52, 1),
+            new_ctu=field(word, 53, 1),
             raw=word,
         )
 
@@ -54,13 +56,14 @@ class Command:
             | (self.lam & 255) << 36
             | (self.wf_lim & 255) << 44
             | (self.new_slice & 1) << 52
+            | (self.new_ctu & 1) << 53
         )
 
 
 def make_command(tag=0, bx=0, by=0, ctu_x=0, ctu_y=0, pred_x=0, pred_y=0,
-                 lam=0, wf_lim=127, new_slice=0):
+                 lam=0, wf_lim=127, new_slice=0, new_ctu=0):
     command = Command(tag, bx, by, ctu_x, ctu_y, pred_x, pred_y, lam, wf_lim,
-                      new_slice)
+                      new_slice, new_ctu)
     return Command.decode(command.encode())
 
 

@@ -201,6 +201,7 @@ class Core:
         self.bitmaps = [0, 0]
         self.tops = [0, 0]
         self.ctu_valid = False
+        self.left_valid = False
         self.tag = 0
         self.position = None
         self.last_reset = None
@@ -229,13 +230,15 @@ class Core:
     def _control(self, cycle, kind, start):
         if kind == "reset":
             self.ctu_valid = False
+            self.left_valid = False
             self.bitmaps = [0, 0]
             self.tops = [0, 0]
             self.last_reset = cycle
             return
         tag, position = start
-        left = ((position[0] - 1) % 64, position[1])
-        if self.ctu_valid and self.tag == (tag - 1) % 4 and self.position == left:
+        left = (position[0] - 1, position[1])
+        self.left_valid = self.ctu_valid and self.tag == (tag - 1) % 4 and self.position == left
+        if self.left_valid:
             self.bitmaps[tag & 1] = 0
             self.tops[tag & 1] = 0
         else:
@@ -249,7 +252,8 @@ class Core:
         if self.last_reset is not None and accepted < self.last_reset <= accepted + 2:
             self.rows_lost += 1
             return
-        kept = self.ctu_valid and address.tag in (self.tag, (self.tag - 1) % 4)
+        kept = self.ctu_valid and (address.tag == self.tag
+                                   or (self.left_valid and address.tag == (self.tag - 1) % 4))
         if not kept:
             self.rows_dropped += 1
             return
@@ -444,8 +448,10 @@ RESULT_LATENCY = 11
 
 
 def same_ctu(command, previous):
-    """A block continues the CTU of the block before it when tag and position are equal."""
-    return (command.tag, command.ctu_x, command.ctu_y) == (previous.tag, previous.ctu_x, previous.ctu_y)
+    """A block continues the CTU of the block before it when it has no new_ctu bit and its tag and
+    position are equal."""
+    return not command.new_ctu and (command.tag, command.ctu_x, command.ctu_y) == (
+        previous.tag, previous.ctu_x, previous.ctu_y)
 
 
 def replay(events, lanes, assume_results=False):

@@ -135,7 +135,6 @@ points are in runs/ ([History](runs/history.rst) and the records).
 - The reset phase check (tests/test_reset_phase.py) passes at 833 ps (run "reset sweeps at 833 ps"): core_reset hits positions 1 to 18 of the 18-cycle core round, axil_reset 1 to 8 of the 8-cycle AXI4-Lite round, and both_resets 1 to 18 and 1 to 8. Each sweep places its resets after anchor resets that start at one phase of the two clocks, so the swept resets meet the clocks at that phase only, and core_reset hits positions 17 and 18 once each.
 - A core reset shorter than the specified 8 cycles can leave the handshake with three transitions in flight. At 941 ps the one-cycle reset of core_reset did so (519 AXI4-Lite rounds of 2 or 3 cycles, until the 120-cycle reset), and the run passed. The reset runs at 833 ps showed no such round.
 - With results at E + 11, the start rule's result term decides the start of blocks of 9 to 11 reads (one column group, a window 2 to 4 rows high): a 4 by 3 window starts 7% fewer blocks than release 1.2 and `cmd_ready` falls in cycles where release 1.2 kept it high (design review H1). The bench accepts it, and windows of 12 reads or more are unchanged.
-- Two CTUs in a row with the same tag and the same position are taken as one CTU, so the encoder must not send them (specification, "Commands and CTUs"). A CTU with the same tag at another position starts a CTU of its own.
 - Two mutants in the row-mark logic survive the mutant check (28 of 30 caught, the bar is 26): `top_valid` stuck at 1 and `rst` inverted in slot 0's clock gate enable. By the reasoning in record "CTU starts and cells with dropped rows" neither changes an output, but the check did not prove it, so no test can catch them and they stay listed.
 - The port units instantiate kit cells (AO21, AOI21, AO22, AO31, AND2, NAND3) so that each port stays one cell from its register; the project's simulations use behavioural models of them written here (tests/models/).
 - The flow's synthesis script gives ABC no delay target, so a unit maps for delay against the design's worst path, not against 833 ps.
