@@ -428,3 +428,13 @@ clocks and estimated wires.
      - 0
      - 8,501.1
      - CTU starts and cells with dropped rows
+   * - new ctu bit
+     - c76b424 (flow of 925b47e, views of 4c15665)
+     - sign-off (record, make signoff): SIGNOFF FAIL, 27 checks passed; every own check passed
+     - -23.0 (clk, ``res_ready`` to ``u_result/read_ptr[1]``), +26.9 (output)
+     - -42.9
+     - +5.0 (FF, sign-off)
+     - 0
+     - 0
+     - 8,711.4
+     - The new_ctu bit and the left slot's validity

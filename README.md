@@ -12,18 +12,21 @@ Two speed grades share the function, register map, port cycle behaviour,
 pins and outline. Release 1.2 (commit 4f8b364) is the 1.0625 GHz grade and
 the signed-off release. The main branch builds the 1.2 GHz grade (833 ps at
 SS 0.63 V 100 C), which is to become release 1.3; its configuration is
-signoff/gyongyos_ibc_1200.toml. Main's RTL also fixes two faults that
-release 1.2 still has (record "CTU starts and cells with dropped rows"): a
-CTU tag that repeats after three skipped CTUs, and a cell whose first rows
-were dropped. The layout of the fixed RTL (record run "ctu rules 2", commit
-925b47e) ended in SIGNOFF PASS at every target, but the project's own view
-check failed on it and no release run has been made, so the 1.2 GHz grade is
-not a release.
+signoff/gyongyos_ibc_1200.toml. Main's RTL also fixes four faults that
+release 1.2 still has (records "CTU starts and cells with dropped rows" and
+"The new_ctu bit and the left slot's validity"): a CTU tag that repeats after
+skipped CTUs, at another position or at the same one (the command's
+`new_ctu` bit), a cell whose first rows were dropped, and rows of the left
+tag kept after a CTU start that cleared both slots. The layout of the current
+RTL (run "new ctu bit", sources of commit c76b424) passes every own check of
+`make signoff`, the view check included, but its sign-off ends in SIGNOFF
+FAIL: setup at SS misses by 23.0 ps on `res_ready` into `u_result/read_ptr[1]`.
+The 1.2 GHz grade is not signed off and not a release.
 
-![routed layout](runs/images/ctu-rules-2-record.png)
+![routed layout](runs/images/new-ctu-bit-record.png)
 
-Routed layout of the 1.2 GHz grade (record run "ctu rules 2", record "CTU
-starts and cells with dropped rows"), cells only. The reconstruction banks run along
+Routed layout of the 1.2 GHz grade (run "new ctu bit", record "The new_ctu
+bit and the left slot's validity"), cells only. The reconstruction banks run along
 the north edge and the original banks along the south edge, with the four
 lanes in bit-slice columns between them and the cost block in the east leg
 under the notch.
@@ -32,34 +35,35 @@ under the notch.
 
 The 1.2 GHz grade's targets, with release 1.2's figures from run "release
 1.2", release 1.2's routed layout timed at 833 ps (run "release 1.2 at
-833 ps", record "Speed grade 1200") and the grade's record run on the fixed
-RTL ("ctu rules 2": the flow of commit 925b47e on the sources of commit
-abf3913, record "CTU starts and cells with dropped rows"; figures from
-sign-off unless noted, runs/signoff/ctu-rules-2-record.txt). "Met in the
+833 ps", record "Speed grade 1200") and the grade's run on the current RTL
+("new ctu bit": the flow of commit 925b47e and the views of 4c15665 on the
+sources of commit c76b424, record "The new_ctu bit and the left slot's
+validity"; figures from the sign-off command of `make signoff` with
+`--record` unless noted, runs/signoff/new-ctu-bit-record.txt). "Met in the
 record run" is not signed off: only the release run's SIGNOFF PASS is.
 
-| target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | 1.2 GHz grade, run "ctu rules 2" | state |
+| target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | 1.2 GHz grade, run "new ctu bit" | state |
 |---|---|---|---|---|---|
-| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | +13.0 ps (`res_data[112]` output budget), +20.0 ps between registers | met in the record run |
-| setup at SS, `shift` | crossings, resets and test controls bounded to 833 ps | +50.7 ps (941 ps bound) | -57.3 ps, 159 endpoints under 0 | +147.9 ps | met in the record run |
-| port outputs at SS | 420 ps budgets | met | -56.6 ps (`cmd_ready`) | met, worst +13.0 ps (`res_data[112]`) | met in the record run |
-| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +9.6 ps | met in the record run |
-| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 34.7 ps | met in the record run |
-| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT |  | 43.2 ps at TT | met in the record run |
-| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW |  | 24.72 mW | met in the record run |
-| SLVT share | at most 35% of cells | 13.51% |  | 10.14% | met in the record run |
-| static IR drop | 3% per rail | 1.66% VDD, 1.51% VSS |  | 1.88% VDD, 1.77% VSS | met in the record run |
+| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | -23.0 ps (`res_ready` to `u_result/read_ptr[1]`, 2 endpoints, -42.9 ps in all) | open |
+| setup at SS, `shift` | crossings, resets and test controls bounded to 833 ps | +50.7 ps (941 ps bound) | -57.3 ps, 159 endpoints under 0 | +180.6 ps | met in the record run |
+| port outputs at SS | 420 ps budgets | met | -56.6 ps (`cmd_ready`) | met, worst +26.9 ps (`res_data[119]`) | met in the record run |
+| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +5.0 ps (`org_tdata[114]`) | sign-off met, project margin missed by 1.0 ps |
+| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 32.5 ps | met in the record run |
+| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT |  | 44.0 ps at TT | met in the record run |
+| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW |  | 23.69 mW | met in the record run |
+| SLVT share | at most 35% of cells | 13.51% |  | 9.85% | met in the record run |
+| static IR drop | 3% per rail | 1.66% VDD, 1.51% VSS |  | 1.87% VDD, 1.64% VSS | met in the record run |
 | signal routing | M1 to M7, no overflow, no DRC marker | met |  | no overflow, 0 router violations, deck passed on its default draw | met in the record run |
 | outline, pins, pin order | release 1.2's (`make check-lef-pins`) | release 1.2's |  | equal (558 pins, views/gyongyos_ibc.lef) | met |
-| utilization at start | 53% within one point | 52.23% |  | 53.00% | met |
+| utilization at start | 53% within one point | 52.23% |  | 53.91% | met |
 | bit-slice registers at their slots | every one | 5,314 of 5,314 |  | every one | met in the record run |
 | scan | every chain shifts | 8 chains |  | 8 chains | met in the record run |
 | throughput | at most 26,000 cycles per CTU | 24,175 |  | 24,176 | met |
 | result latency after the last reference read | 8 to 19 cycles | 8 |  | 11 | met |
 | reconstructed row visible to the search | within 5 cycles | 3 |  | 3 | met |
-| hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ |  | rebuilt in views/; flat top passes, the view check fails (`cmd_ready` hold at SS, -3.6 ps against 3.0) | open: view check |
-| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s |  | 14 min 48 s at d20adcd | met |
-| sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz |  | record run: SIGNOFF PASS, 29 checks passed (the command of `make signoff`, run by hand after the view check stopped make) | open: view check and release run |
+| hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ |  | rebuilt in views/; the view check passes (largest difference 0.3 ps); `make flat-top` fails, hold at `u_org_in/taken_last` -54.1 ps at SS and -44.6 ps at FF in each instance | open: flat top |
+| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s |  | 16 min 1 s at babc487 | met |
+| sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz |  | `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF FAIL, 27 passed, failed slack (setup above) and structure (a stale `[[allow]]` entry for `cmd_data[53]`, since removed; structure alone then passes) | open: setup, then the release run |
 
 ## State
 
@@ -74,48 +78,58 @@ ends in SIGNOFF PASS would be. On the main branch:
   the lanes grow from four to seven, so results leave 11 cycles after the
   last read (design review H1 to H7).
 - Commit abf3913 fixes two faults (record "CTU starts and cells with dropped
-  rows", design review T1 and T2). A block starts a new CTU when its tag or
-  its CTU position changes, the left slot is kept only for the left
-  neighbour, and a row 7 sets its cell only when the cell's row 0 was kept
-  since the slot's last clear. The bench's `tags` run has a case for each
-  fault, each seen to fail on the RTL before its fix. Lock, design, bench
-  (16 of 16, 24,176 cycles a CTU), coverage (99.70% of lines, 99.52% of
-  branches) and mutants (28 of 30, 20 of 20 in control logic) pass at
-  commits 41c3fee and f5e6286, and so do the model's tests and the bench-log
-  replay.
+  rows", design review T1 and T2), and commit c76b424 two more (record "The
+  new_ctu bit and the left slot's validity", T3 and T4). A block starts a new
+  CTU when its command's `new_ctu` bit is set or its tag or CTU position
+  changes, a row of the left tag is kept only while the current CTU's start
+  kept the left slot for its left neighbour (never at `ctu_x` 0), and a row
+  7 sets its cell only when the cell's row 0 was kept since the slot's last
+  clear. The bench's `tags` run has a case for each fault, each seen to fail
+  on the RTL before its fix. Lock, design, bench (16 of 16, 24,176 cycles a
+  CTU), coverage (99.70% of lines, 99.52% of branches) and mutants (29 of 30,
+  20 of 20 in control logic) pass at commit babc487, in CI and in `make
+  signoff`, and so do the model's tests and the bench-log replay.
 - The reset sweeps are placed for the 833 ps handshake round, and the reset
   phase check passes in all three reset runs (record "Reset phase", "Reset
   sweeps at 833 ps").
-- Record run "ctu rules 2" (record "CTU starts and cells with dropped rows")
-  rebuilt the fixed RTL from an empty folder with the flow of commit
-  925b47e: a last slew and setup repair on the global route (it cleared
-  5,354 scan-enable pins over the slew limit after the power recovery),
-  detailed routing at 12 threads, two ECO rounds with the port-register Vt
-  step, and the Vt recovery. The build took 4 h 30 min to the views. Its
-  sign-off run ended in SIGNOFF PASS with every target met (setup +13.0 ps
-  at SS, hold +9.6 ps at FF, port skew 34.7 ps, 24.72 mW, 10.14% SLVT). Its
-  figures are in runs/signoff.csv, its picture is above, and views/ holds
-  its hand-off views. check-lef-pins, check-views-lef, notch-access and
-  flat-top pass on them.
-- `make signoff` does not pass on this layout: its own view check fails at
-  `cmd_ready`'s hold at SS, where the view reads 3.6 ps under the flat
-  block against a tolerance of 3.0 ps (runs/view-check/ctu-rules-2.txt; the
-  view is the pessimistic side, and the cause was not found). make stopped
-  there, and the sign-off command of `make signoff` was run by hand on the
-  same folders with `--record`. Every other own check passed.
-- CI passed in a fresh clone with an empty HOME in 888 seconds at commit
-  d20adcd; it has not been run on the commits since.
-- Open: the view check on the fixed RTL's layout, then the release run of
-  release 1.3 from a clean clone. The open items of the grade are the one
-  row `*` of tb/pending.
+- Commit 4c15665 fixes the views of the earliest paths: they had been timed
+  at the template's loads and written into tables with loads of their own,
+  one load off, which failed the view check on run "ctu rules 2" at
+  `cmd_ready` (-3.6 ps). The view check passes on that layout and on run "new
+  ctu bit" (largest difference 0.3 ps).
+- Run "new ctu bit" built the current RTL from an empty folder with the flow
+  of commit 925b47e, in 4 h 5 min to the views. Every own check of `make
+  signoff` passed on it, and its sign-off command (`--record`) ended in
+  SIGNOFF FAIL with 27 checks passed (runs/signoff/new-ctu-bit-record.txt,
+  runs/signoff.csv). Setup at SS misses by 23.0 ps on `res_ready` into
+  `u_result/read_ptr[1]` (two endpoints): the second ECO round's hold repair
+  put a hold buffer on the `res_ready` stem after its setup repair had met
+  that path, and no setup repair followed. Hold at FF is +5.0 ps, 1.0 ps under
+  the project's margin. Structure failed on an `[[allow]]` entry for
+  `cmd_data[53]`, which the RTL now reads. The entry is removed, and the
+  structure check alone then passes on the same folders. Every other target
+  is met in that run (the table above). Its picture is above, and views/
+  holds its hand-off views. check-lef-pins, check-views-lef and
+  notch-access pass on them (558 pins, pin order and outline of release 1.2). `make flat-top` fails on them: hold at `u_org_in/taken_last` reads -54.1 ps at SS and -44.6 ps at FF in each of the four instances, 78.7 and 47.7 ps under the block alone (runs/flat-top/new-ctu-bit.txt).
+- CI passed in a fresh clone with an empty HOME in 961 seconds at commit
+  babc487; it has not been run on the commits since.
+- Open: the setup miss on the routed layout of run "new ctu bit", by a
+  scripted ECO stage on 6_final that moves the hold delay of the `res_ready`
+  fan-out off the stem and off `read_ptr[1]`'s branch (57 ps of hold at FF
+  there before the round); the flat top's hold at `u_org_in/taken_last`;
+  then `make signoff` and the release run of release 1.3 from a clean
+  clone. The open items of the grade are the one row `*` of
+  tb/pending.
 
 ## Release 1.2
 
-Release 1.2's RTL has both faults that main fixes: after a tag that repeats
-(a jump by four) it searches a CTU with the originals of the CTU before it,
-and it counts a cell as reconstructed when the cell's first rows were
-dropped before their CTU started or before the first CTU start after a core
-reset (design review T1 and T2). Release 1.2 stays buildable at its commit: `git checkout 4f8b364`, then
+Release 1.2's RTL has the four faults that main fixes (design review T1 to
+T4): after a tag that repeats (a jump by four) it searches a CTU with the
+originals of the CTU before it, it counts a cell as reconstructed when the
+cell's first rows were dropped before their CTU started or before the first
+CTU start after a core reset, and it keeps rows of the left tag after a CTU
+start that cleared both slots, also at `ctu_x` 0 after 63. Its command has
+no `new_ctu` bit (bit 53 is ignored). Release 1.2 stays buildable at its commit: `git checkout 4f8b364`, then
 `make signoff` (`SIGNOFF_FLAGS=--release` for a release run). It rebuilds
 release 1.1 and applies the ECO (record "Release 1.2: STAT_LOAD as an ECO").
 Its figures, the release runs of 1.0 and 1.1 and the notes behind their weak
@@ -123,7 +137,7 @@ points are in runs/ ([History](runs/history.rst) and the records).
 
 ## Weak points
 
-- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on release 1.2's layout. On run "ctu rules 2" one draw (the default seed) ran. The full deck on the whole die was not run.
+- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on release 1.2's layout. On run "new ctu bit" one draw (the default seed) ran. The full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
 - Equivalence and the RTL comparison run with `scan_en` at 0 only and do not compare `scan_out`.
@@ -135,14 +149,17 @@ points are in runs/ ([History](runs/history.rst) and the records).
 - The reset phase check (tests/test_reset_phase.py) passes at 833 ps (run "reset sweeps at 833 ps"): core_reset hits positions 1 to 18 of the 18-cycle core round, axil_reset 1 to 8 of the 8-cycle AXI4-Lite round, and both_resets 1 to 18 and 1 to 8. Each sweep places its resets after anchor resets that start at one phase of the two clocks, so the swept resets meet the clocks at that phase only, and core_reset hits positions 17 and 18 once each.
 - A core reset shorter than the specified 8 cycles can leave the handshake with three transitions in flight. At 941 ps the one-cycle reset of core_reset did so (519 AXI4-Lite rounds of 2 or 3 cycles, until the 120-cycle reset), and the run passed. The reset runs at 833 ps showed no such round.
 - With results at E + 11, the start rule's result term decides the start of blocks of 9 to 11 reads (one column group, a window 2 to 4 rows high): a 4 by 3 window starts 7% fewer blocks than release 1.2 and `cmd_ready` falls in cycles where release 1.2 kept it high (design review H1). The bench accepts it, and windows of 12 reads or more are unchanged.
-- Two mutants in the row-mark logic survive the mutant check (28 of 30 caught, the bar is 26): `top_valid` stuck at 1 and `rst` inverted in slot 0's clock gate enable. By the reasoning in record "CTU starts and cells with dropped rows" neither changes an output, but the check did not prove it, so no test can catch them and they stay listed.
+- One mutant survives the mutant check (29 of 30 caught, the bar is 26): `rst` inverted in slot 0's clock gate enable in `ibc_bitmap`. By the reasoning in record "CTU starts and cells with dropped rows" it changes no output, since the first CTU start after a core reset clears both slots, but the check did not prove it, so it stays listed.
+- A CTU at `ctu_x` 0 after one at `ctu_x` 63 keeps no left slot, but every left candidate at `ctu_x` 0 lies outside the picture anyway, so the bench sees that rule only in the drop count (`STAT_DROPS`).
+- The sustained workload sends its first CTU's left rows after that CTU's start, and the core drops them, since the first CTU after a reset has no left slot (record "The new_ctu bit and the left slot's validity"). The power figure's activity comes from that run.
 - The port units instantiate kit cells (AO21, AOI21, AO22, AO31, AND2, NAND3) so that each port stays one cell from its register; the project's simulations use behavioural models of them written here (tests/models/).
 - The flow's synthesis script gives ABC no delay target, so a unit maps for delay against the design's worst path, not against 833 ps.
-- Scan chain 0 has one ungated flop, so it ends on a command queue entry behind its clock gate; the port registers still lie within 34.7 ps at sign-off (run "ctu rules 2").
-- The grade's margins are thin in run "ctu rules 2": setup +13.0 ps against the project's +10 (the `res_data[112]` output budget), hold +9.6 ps at FF against +6, standard-cell power 24.72 mW against the goal of 25.0. The flow's final report read hold at FF 0.8 ps better than sign-off's and setup +20.0 ps between registers, as sign-off did.
-- `make flat-top` reads hold at FF +0.6 ps at `u_result/tail_valid` from `res_ready` in each of the four instances under the modelled chip tree, 9.8 ps under the block alone (run "ctu rules 2"). It passes, but a top with more clock skew at that port would need hold margin of its own.
-- The view check fails on run "ctu rules 2"'s views at `cmd_ready`'s hold at SS (-3.6 ps against its 3.0 ps tolerance, with 570 ps of slack on both sides), so `make signoff` stops before the sign-off command on this layout, and a release run of the current commit would stop there as well. The cause was not found.
-- The global route's last repair (commit 925b47e) repairs no hold, and on run "ctu rules 2" it left hold at SS -21.9 ps on `cmd_data` inputs, whose hold buffers its setup repair had resized; the first ECO round mended them with seven buffers. One of those, `hold7797` on `org_tvalid`'s path, drove a long wire and read -212.9 ps once extracted, which the second round mended.
+- Scan chain 0 has one ungated flop, so it ends on a command queue entry behind its clock gate; the port registers still lie within 32.5 ps at sign-off (run "new ctu bit").
+- On run "new ctu bit" the flow's final report read setup at SS -26.2 ps and hold at FF +3.1 ps, against sign-off's -23.0 ps and +5.0 ps. The previous run on the older RTL ("ctu rules 2", flow of the same commit) had met every target, with setup +13.0 ps and hold +9.6 ps at FF, so the grade's margins depend on how the ECO rounds fall.
+- The ECO rounds repair setup and then hold, with no setup repair after the hold repair. On run "new ctu bit" the second round's hold repair undid its own setup fix on `res_ready` (record "The new_ctu bit and the left slot's validity"). The first round of both runs added a hold buffer on an input (`org_tvalid`) that drove a long wire at 237 to 277 ps of slew and read -110.6 to -212.9 ps once extracted, which the second round mended.
+- Each ECO round's detailed route can stop with DRT-1231 on a pin that the round did not touch. make reruns the round with those pins' nets, twice at most: run "new ctu bit"'s first round needed all three attempts.
+- `make flat-top` fails on run "new ctu bit"'s views at `u_org_in/taken_last` (hold -54.1 ps at SS under the modelled chip tree, 78.7 ps under the block alone). On run "ctu rules 2" it passed with hold at FF +0.6 ps at `u_result/tail_valid`, 9.8 ps under the block alone, so the input registers' hold under a chip tree has little margin on either layout.
+- The global route's last repair (commit 925b47e) repairs no hold. On run "ctu rules 2" it left hold at SS -21.9 ps on `cmd_data` inputs, which the first ECO round mended; on run "new ctu bit" hold met (+6.0 ps at FF).
 - The Vt recovery (`make vt`) judges setup at SS with the flow's SDC and checks slew; hold only gains from slower cells and is not rechecked in the stage, but it is in the final report and in sign-off.
 - The what-if table times release 1.2's layout with the flow's extracted SPEF, which equals sign-off's in size and was not compared line by line.
 
