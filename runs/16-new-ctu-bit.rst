@@ -278,3 +278,12 @@ miss (-25.2 ps in each instance), and hold at ``u_org_in/taken_last`` at
 47.7 ps under the block alone (runs/flat-top/new-ctu-bit.txt). On run "ctu
 rules 2" the same check passed with hold at FF +0.6 ps at
 ``u_result/tail_valid``.
+
+A report of that path in the flat top at SS (a copy of the check's script
+with one report added, not committed) shows the input delay of ``org_tlast``
+taken at its reference pin, ``g_lane[1].u_lane/cur_rows[385]``'s clock, which
+the top's tree reaches at 365.6 ps through a lane's clock gate, while
+``u_org_in/taken_last``'s clock arrives at 430.5 ps through the six
+``delaybuf`` cells of the register tree. The data path is one buffer (29.5
+ps). The same path in the block alone was not reported, so the cause of the
+78.7 ps difference is not known.
