@@ -62,7 +62,7 @@ record run" is not signed off: only the release run's SIGNOFF PASS is.
 | result latency after the last reference read | 8 to 19 cycles | 8 |  | 11 | met |
 | reconstructed row visible to the search | within 5 cycles | 3 |  | 3 | met |
 | hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ |  | rebuilt in views/; the view check passes (largest difference 0.3 ps); `make flat-top` fails, hold at `u_org_in/taken_last` -54.1 ps at SS and -44.6 ps at FF in each instance | open: flat top |
-| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s |  | 16 min 1 s at babc487 | met |
+| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s |  | 17 min 56 s at 774ab61 | met |
 | sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz |  | `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF FAIL, 27 passed, failed slack (setup above) and structure (a stale `[[allow]]` entry for `cmd_data[53]`, since removed; structure alone then passes) | open: setup, then the release run |
 
 ## State
@@ -111,8 +111,8 @@ ends in SIGNOFF PASS would be. On the main branch:
   is met in that run (the table above). Its picture is above, and views/
   holds its hand-off views. check-lef-pins, check-views-lef and
   notch-access pass on them (558 pins, pin order and outline of release 1.2). `make flat-top` fails on them: hold at `u_org_in/taken_last` reads -54.1 ps at SS and -44.6 ps at FF in each of the four instances, 78.7 and 47.7 ps under the block alone (runs/flat-top/new-ctu-bit.txt).
-- CI passed in a fresh clone with an empty HOME in 961 seconds at commit
-  babc487; it has not been run on the commits since.
+- CI passed in a fresh clone with an empty HOME in 1,076 seconds at commit
+  774ab61 (961 seconds at babc487).
 - Open: the setup miss on the routed layout of run "new ctu bit", by a
   scripted ECO stage on 6_final that moves the hold delay of the `res_ready`
   fan-out off the stem and off `read_ptr[1]`'s branch (57 ps of hold at FF
