@@ -101,9 +101,10 @@ module ibc_seq
   assign pop = go;
   assign ctu_start = go && new_ctu_q;
 
-  // A CTU that follows its left neighbour keeps the left bitmap.
-  assign left_follows = ctu_valid && head.tag == cur_tag + 2'd1 && 7'(head.ctu_x) == 7'(blk_ctu_x) + 7'd1
-                        && head.ctu_y == blk_ctu_y;
+  // A CTU that came straight after its left neighbour keeps the left bitmap. The encoder's
+  // new_ctu bit says that it did not: CTUs were skipped before it.
+  assign left_follows = ctu_valid && !head.new_ctu && head.tag == cur_tag + 2'd1
+                        && 7'(head.ctu_x) == 7'(blk_ctu_x) + 7'd1 && head.ctu_y == blk_ctu_y;
   assign clear_slots = left_follows ? 2'b01 << head.tag[0] : 2'b11;
   assign clear = {2{go && new_ctu_q}} & clear_slots_q;
 

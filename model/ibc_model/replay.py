@@ -208,8 +208,8 @@ class Core:
         self.rows_dropped = 0
         self.rows_lost = 0
 
-    def add_ctu_start(self, cycle, tag, position):
-        self.controls.append((cycle, "start", (tag, position)))
+    def add_ctu_start(self, cycle, tag, position, new_ctu=False):
+        self.controls.append((cycle, "start", (tag, position, new_ctu)))
 
     def add_reset(self, cycle):
         self.controls.append((cycle, "reset", None))
@@ -235,9 +235,12 @@ class Core:
             self.tops = [0, 0]
             self.last_reset = cycle
             return
-        tag, position = start
+        tag, position, new_ctu = start
         left = (position[0] - 1, position[1])
-        self.left_valid = self.ctu_valid and self.tag == (tag - 1) % 4 and self.position == left
+        # The left slot is kept only for a left neighbour that came straight before: new_ctu says
+        # that CTUs were skipped.
+        self.left_valid = (self.ctu_valid and not new_ctu and self.tag == (tag - 1) % 4
+                           and self.position == left)
         if self.left_valid:
             self.bitmaps[tag & 1] = 0
             self.tops[tag & 1] = 0
@@ -515,7 +518,8 @@ def replay(events, lanes, assume_results=False):
                 continue
             block.start = start
             if new_ctu:
-                core.add_ctu_start(start, command.tag, (command.ctu_x, command.ctu_y))
+                core.add_ctu_start(start, command.tag, (command.ctu_x, command.ctu_y),
+                                  bool(command.new_ctu))
                 ctu_config = config_at(configs, start)
             block.config = ctu_config
 
