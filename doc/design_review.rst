@@ -10,7 +10,7 @@ requirements, the plan and the changed specification only, added L1 to L12.
 The plan's section on the 1.2 GHz grade came with G1 to G4, and a review of
 that grade's RTL change, which read the requirements, the plan, the changed
 specification and the RTL and compared the change with release 1.2 in a
-private differential simulation, added H1 to H7. T1 to T4 are faults on
+private differential simulation, added H1 to H7. T1 to T5 are faults on
 input that the interface allows, each shown by a case that failed on the RTL
 before its fix. The table keeps the failing case,
 its severity, the fix, and the test or run that covers it.
@@ -434,3 +434,16 @@ Bench runs are named by their ``+test`` plusarg.
        longer wraps.
      - ``tags`` (a jump in position, a core reset, ``ctu_x`` 63 to 0), the
        model's unit tests
+   * - T5
+     - A CTU that came 4k+1 CTUs after the current one, at its right
+       neighbour's position, kept the left slot and searched the current
+       CTU, of an earlier picture, as its left CTU. Its tag and position are
+       those of the right neighbour, and the ``new_ctu`` bit did not enter
+       the left-neighbour test.
+     - serious
+     - A start whose command has ``new_ctu`` set clears both slots and
+       leaves the left slot not valid. The interface asks the encoder to set
+       the bit on the first command of every CTU that does not come straight
+       after the CTU before it.
+     - ``tags`` (CTU 0 at ``ctu_x`` 5, its cell (0,7), then a CTU at
+       ``ctu_x`` 6 with the next tag and ``new_ctu``), the model's unit tests

@@ -236,18 +236,22 @@ Search command
      - the CTU is the first of its slice, so its left CTU is in another slice
    * - 53
      - ``new_ctu``
-     - the command is the first of a new CTU
+     - the command is the first of a CTU that does not come straight after
+       the CTU before it
    * - 63:54
      -
      - ignored
 
 A command starts a new CTU when its ``new_ctu`` bit is set, or when its tag or
 its CTU position (``ctu_x``, ``ctu_y``) differs from the command before it.
-Tags repeat every four CTUs, so when CTUs are skipped a CTU can follow another
-with the same tag at the same position. The encoder must set ``new_ctu`` on
-the first command of such a CTU, and may set it on the first command of any
-CTU. A ``new_ctu`` bit on any other command starts a new CTU there, which
-takes the next whole CTU of the original stream.
+The encoder must set ``new_ctu`` on the first command of every CTU whose
+sequence number is not one more than that of the CTU sent before it, that is
+after skipped CTUs. Tags repeat every four CTUs, so after skipped CTUs the tag
+and the position can name the CTU before again, or its right neighbour, and
+only the bit tells the core that this is another CTU with no left CTU sent.
+The encoder may set the bit on the first command of any other CTU too, and
+that CTU then searches no left CTU. A ``new_ctu`` bit on any other command
+starts a new CTU there, which takes the next whole CTU of the original stream.
 
 Reconstructed row address
 -------------------------
@@ -272,7 +276,8 @@ The rows of a cell must come top to bottom, and each cell once a CTU, and a
 row of CTU n must be accepted while one of CTU n-2 to n+3, by sequence
 number, is current. A row of CTU n is kept while CTU n is current, and while
 CTU n+1 is current only if CTU n+1 is its right neighbour (``ctu_x`` one more,
-the same ``ctu_y``) and came straight after it. Every other row is dropped. A
+the same ``ctu_y``), came straight after it and has ``new_ctu`` clear. Every
+other row is dropped. A
 cell counts as reconstructed only when all its rows were kept, so a cell whose
 first rows come before their CTU starts is not searched in that CTU.
 

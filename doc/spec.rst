@@ -170,8 +170,8 @@ acceptance cycle.
 Block *k* **starts a new CTU** if k = 0, if its command's ``new_ctu`` bit
 is set, or if its tag or its CTU position (``ctu_x``, ``ctu_y``) differs from
 block k-1's. The tag alone cannot tell a CTU from the one four sequence
-numbers later, so the encoder sets ``new_ctu`` on the first command of a CTU
-whose tag and position equal the CTU before it. The *j*-th block that starts
+numbers later, so the encoder sets ``new_ctu`` on the first command of every
+CTU that does not come straight after the CTU before it. The *j*-th block that starts
 a new CTU (j = 0, 1, ...) takes whole CTU *j* of the original stream. Every
 other block searches the originals of the block before it.
 
@@ -331,11 +331,12 @@ CTU's sequence number modulo 4.
 
 **CTU start.** When a block that starts a new CTU with tag *n* starts (cycle
 S_k), the core's current tag becomes *n* and its left tag ``n - 1`` (modulo
-4). If a CTU was current, its tag was ``n - 1`` and it is the new CTU's left
-neighbour (``ctu_x`` one less, the same ``ctu_y``), the left slot keeps its
-bitmap, only slot ``n mod 2`` is cleared, and the left slot is **valid**.
-Otherwise (the first CTU after a core reset, a jump in the tags or in the
-position) both bitmaps are cleared and the left slot is not valid until the
+4). If a CTU was current, its tag was ``n - 1``, it is the new CTU's left
+neighbour (``ctu_x`` one less, the same ``ctu_y``) and the new CTU's command
+has ``new_ctu`` clear, the left slot keeps its bitmap, only slot ``n mod 2``
+is cleared, and the left slot is **valid**. Otherwise (the first CTU after a
+core reset, a ``new_ctu`` bit, a jump in the tags or in the position) both
+bitmaps are cleared and the left slot is not valid until the
 next CTU start. A CTU at ``ctu_x`` 0 has no left neighbour. The clearing, the
 new tags and the left slot's validity hold for every rule of cycle S_k and
 later. This is also the cycle in which the CTU takes its register copy.
@@ -789,8 +790,8 @@ that make applies to a copy, and it is built as an ECO on release 1.1's
 routed database (record "Release 1.2: STAT_LOAD as an ECO").
 
 The CTU rules changed for faults on input that the interface allows (review
-findings T1 to T4). A CTU is recognized by its tag, its position and the
-command's ``new_ctu`` bit, and rows of the left tag are kept only while the
-left slot is valid. This adds one bit to each command queue entry and the
+findings T1 to T5). A CTU is recognized by its tag, its position and the
+command's ``new_ctu`` bit, a ``new_ctu`` bit keeps no left slot, and rows of
+the left tag are kept only while the left slot is valid. This adds one bit to each command queue entry and the
 head, and one register for the left slot's validity. Pins and outline are
 unchanged.

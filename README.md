@@ -17,8 +17,10 @@ release 1.2 still has (records "CTU starts and cells with dropped rows" and
 "The new_ctu bit and the left slot's validity"): a CTU tag that repeats after
 skipped CTUs, at another position or at the same one (the command's
 `new_ctu` bit), a cell whose first rows were dropped, and rows of the left
-tag kept after a CTU start that cleared both slots. The layout of the current
-RTL (run "new ctu bit", sources of commit c76b424) passes every own check of
+tag kept after a CTU start that cleared both slots. Commit 3ad7a46 fixes a
+fifth (design review T5): a CTU sent with `new_ctu` after skipped CTUs at the
+right neighbour's position kept the left slot. That RTL has no layout yet.
+The layout of commit c76b424's RTL (run "new ctu bit") passes every own check of
 `make signoff`, the view check included, but its sign-off ends in SIGNOFF
 FAIL: setup at SS misses by 23.0 ps on `res_ready` into `u_result/read_ptr[1]`.
 The 1.2 GHz grade is not signed off and not a release.
