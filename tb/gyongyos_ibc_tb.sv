@@ -306,6 +306,7 @@ package gyongyos_ibc_tb_pkg;
     int cnt_stale_rows;
     int cnt_bit_starts;        // CTU starts that only the new_ctu bit makes
     int cnt_bit_marks;         // new_ctu bits on commands that start a CTU anyway
+    int cnt_bit_clears;        // right neighbours whose left slot the new_ctu bit clears
     int cnt_tag_jumps;
     int cnt_ctu_starts;
     int cnt_set_at_f3;
@@ -356,6 +357,7 @@ package gyongyos_ibc_tb_pkg;
       cnt_stale_rows = 0;
       cnt_bit_starts = 0;
       cnt_bit_marks = 0;
+      cnt_bit_clears = 0;
       cnt_tag_jumps = 0;
       cnt_ctu_starts = 0;
       cnt_set_at_f3 = 0;
@@ -731,6 +733,7 @@ package gyongyos_ibc_tb_pkg;
 
     function void ctu_start(int c, int k);
       int tag;
+      bit follows;
       bit keep_left;
       tag = int'(cmd[k][1:0]);
       if (ctu_valid) begin
@@ -741,8 +744,12 @@ package gyongyos_ibc_tb_pkg;
         load_change(c, 32'd0, LOAD_FIRST);
       load_busy = 0;
       load_held = 0;
-      keep_left = ctu_valid && cur_tag == ((tag + 3) & 3) && int'(cmd[k][13:8]) == cur_cx + 1
-                  && int'(cmd[k][19:14]) == cur_cy;
+      // A new_ctu bit says that CTUs were skipped, so even a right neighbour keeps no left slot
+      follows = ctu_valid && cur_tag == ((tag + 3) & 3) && int'(cmd[k][13:8]) == cur_cx + 1
+                && int'(cmd[k][19:14]) == cur_cy;
+      keep_left = follows && !cmd[k][53];
+      if (follows && cmd[k][53])
+        cnt_bit_clears++;
       if (ctu_valid && !keep_left)
         cnt_tag_jumps++;
       if (keep_left) begin
@@ -2535,8 +2542,8 @@ module gyongyos_ibc_tb;
              sb.cnt_load_missed, sb.cnt_load_resets_seen, sb.cnt_load_axil_seen, load_first_reads, load_first_unknown,
              load_first_nonzero, sb.cnt_load_unknown, sb.cnt_load_old, sb.cnt_load_new, sb.cnt_load_cleared,
              sb.cnt_load_busy_sat, sb.cnt_load_held_sat);
-    $display("NOTE test %s: %0d CTU starts by new_ctu alone, %0d new_ctu bits on CTUs that start anyway, %0d left rows kept, %0d dropped with no valid left slot",
-             test_name, sb.cnt_bit_starts, sb.cnt_bit_marks, sb.cnt_left_rows, sb.cnt_left_dropped);
+    $display("NOTE test %s: %0d CTU starts by new_ctu alone, %0d new_ctu bits on CTUs that start anyway, %0d of them left slots cleared, %0d left rows kept, %0d dropped with no valid left slot",
+             test_name, sb.cnt_bit_starts, sb.cnt_bit_marks, sb.cnt_bit_clears, sb.cnt_left_rows, sb.cnt_left_dropped);
     if (sb.errors > 0)
       bench_fail("scoreboard check failed");
     require(sb.cnt_load_missed == 0, $sformatf("%0d CTU figures never read back", sb.cnt_load_missed));
@@ -2560,7 +2567,7 @@ module gyongyos_ibc_tb;
     for (int cx = 1; cx <= 5; cx++)
       push_ctu(cx, 0);
     for (int cx = 1; cx <= 4; cx++)
-      queue_blocks(cx & 3, cx, 0, 0, 64, cx % 2 == 0);
+      queue_blocks(cx & 3, cx, 0, 0, 64, cx == 1);
 
     // one block of a fifth CTU takes the figures of the fourth
     queue_blocks(1, 5, 0, 0, 1);
@@ -2581,7 +2588,7 @@ module gyongyos_ibc_tb;
     $display("FIGURE cycles_per_ctu %0d", per_ctu);
     require(per_ctu <= 26000, $sformatf("%0d cycles per CTU, over the 26000 allowed", per_ctu));
     wait_results(257);
-    require(sb.cnt_bit_marks == 2, $sformatf("new_ctu set on %0d CTUs, 2 sent", sb.cnt_bit_marks));
+    require(sb.cnt_bit_marks == 1, $sformatf("new_ctu set on %0d CTUs, 1 sent", sb.cnt_bit_marks));
     finish_test();
   endtask
 
@@ -3365,13 +3372,13 @@ module gyongyos_ibc_tb;
 
   // Cell (0,7) of tag 0 at value 50, one row a cycle, then block (0,0) of the tag 1 CTU at cx,
   // whose candidate (-8,0) lies on that cell
-  task automatic left_cell_probe(int cx, output int k);
+  task automatic left_cell_probe(int cx, output int k, input bit new_ctu = 1'b0);
     int t;
     t = cyc + 10;
     for (int row = 0; row < 8; row++)
       push_flat_row(0, 7, row, 50, t + row, 1'b1);
     k = sb.nblk + cmd_q.size();
-    push_flat_cmd(1, 0, 0, cx, 1'b0, t + 12, 1'b1);
+    push_flat_cmd(1, 0, 0, cx, new_ctu, t + 12, 1'b1);
     wait_results(k + 1);
   endtask
 
@@ -3476,7 +3483,8 @@ module gyongyos_ibc_tb;
     expect_result(k + 1, ALL_INVALID, "left cell whose row 3 was dropped after a core reset");
     require(sb.cnt_set_refused >= 2, $sformatf("only %0d cell sets refused", sb.cnt_set_refused));
     case_bit_alone();
-    case_bit_redundant();
+    case_bit_after_skip();
+    case_bit_marks();
     case_position_jump();
     case_after_reset();
     case_after_ctu_x_63();
@@ -3507,9 +3515,41 @@ module gyongyos_ibc_tb;
             $sformatf("%0d CTU starts made by the new_ctu bit alone, 1 sent", sb.cnt_bit_starts - starts));
   endtask
 
-  // The bit on CTUs that start anyway, the first after the reset and one that follows its left
-  // neighbour, whose left slot must stay valid
-  task automatic case_bit_redundant();
+  // Tag 1 at ctu_x 6 after tag 0 at ctu_x 5, with cell (0,7) of tag 0 sent between the two
+  // starts. Without the bit the CTU is the right neighbour and keeps that cell. With the bit it
+  // came after skipped CTUs: the cell is gone at its start and later left rows are dropped.
+  task automatic case_bit_after_skip();
+    int run;
+    int k;
+    int dropped;
+    int clears;
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    flat_block(0, 5, 5, 5, 0, k);
+    push_flat_ctu(200);
+    left_cell_probe(6, k);
+    expect_result(k, left8_word(9600, 4800, 4800, 4800, 4800), "left cell kept at the start of the right neighbour");
+
+    core_reset(8, run);
+    wait_cycle(run + 1);
+    dropped = sb.cnt_left_dropped;
+    clears = sb.cnt_bit_clears;
+    flat_block(0, 5, 5, 5, 0, k);
+    push_flat_ctu(200);
+    left_cell_probe(6, k, 1'b1);
+    expect_result(k, ALL_INVALID, "left cell at a start with new_ctu set after skipped CTUs");
+    left_cell_probe(6, k);
+    expect_result(k, ALL_INVALID, "left rows after a start with new_ctu set after skipped CTUs");
+    expect_drops("left rows after a start with new_ctu set after skipped CTUs");
+    require(sb.cnt_left_dropped == dropped + 8,
+            $sformatf("%0d left rows dropped after a start with new_ctu set, 8 sent", sb.cnt_left_dropped - dropped));
+    require(sb.cnt_bit_clears == clears + 1,
+            $sformatf("%0d left slots cleared by new_ctu, 1 sent", sb.cnt_bit_clears - clears));
+  endtask
+
+  // The bit on CTUs that start anyway. On the first after the reset it changes nothing, on one
+  // that follows its left neighbour it clears the left slot.
+  task automatic case_bit_marks();
     int run;
     int k;
     int marks;
@@ -3519,14 +3559,14 @@ module gyongyos_ibc_tb;
     flat_block(0, 5, 5, 1, 0, k, 1'b1);
     flat_cell(0, 7, 60);
     flat_block(1, 0, 0, 2, 20, k, 1'b1);
-    expect_result(k, left8_word(2560, 1280, 1280, 1280, 1280), "left cell kept at a start with new_ctu set");
+    expect_result(k, ALL_INVALID, "left cell at a right neighbour's start with new_ctu set");
     for (int row = 8; row < 16; row++)
       push_flat_row(0, 7, row, 30);
     tick(20);
     k = sb.nblk + cmd_q.size();
     push_flat_cmd(1, 0, 1, 2);
     wait_results(k + 1);
-    expect_result(k, left8_word(640, 320, 320, 320, 320), "left rows kept after a start with new_ctu set");
+    expect_result(k, ALL_INVALID, "left rows after a right neighbour's start with new_ctu set");
     require(sb.cnt_bit_marks == marks + 2,
             $sformatf("%0d new_ctu bits on CTUs that start anyway, 2 sent", sb.cnt_bit_marks - marks));
   endtask

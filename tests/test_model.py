@@ -417,6 +417,19 @@ def test_left_rows_dropped_after_a_start_that_cleared_both_slots():
     assert core.bitmaps_at(400) == (1 << 7, 0)
 
 
+def test_new_ctu_bit_keeps_no_left_slot_at_the_right_neighbour():
+    # cell (0,2) of tag 0 before the tag 1 start at its right neighbour, a left row after it
+    rows = [row(110, 2, 0, 0), row(111, 2, 7, 0), row(300, 3, 0, 0)]
+    for new_ctu, kept in ((False, True), (True, False)):
+        core = Core(rows)
+        core.add_ctu_start(100, 0, (1, 1))
+        core.add_ctu_start(200, 1, (2, 1), new_ctu=new_ctu)
+        assert core.bitmaps_at(199) == (1 << 2, 0)
+        assert core.bitmaps_at(400) == ((1 << 2) if kept else 0, 0), new_ctu
+        assert core.left_valid == kept, new_ctu
+        assert core.rows_dropped == (0 if kept else 1), new_ctu
+
+
 def test_row_counts_from_three_cycles_after_acceptance():
     core = Core([row(140, 5, 8, 0), row(150, 5, 15, 0)])
     core.add_ctu_start(100, 0, (1, 0))
@@ -686,6 +699,25 @@ def test_core_reset_drops_blocks_in_flight(tmp_path):
     assert passed, message
     assert message == "MODEL PASS blocks=6 loads=0"
     assert [b.status for b in result.blocks if b.segment == 0] == ["done", "done", "dropped"]
+
+
+@pytest.mark.parametrize("new_ctu", [0, 1])
+def test_replay_new_ctu_bit_at_the_right_neighbour(new_ctu):
+    # CTU 0 at ctu_x 5, its cell (0,7) at 50, then tag 1 at ctu_x 6; the one candidate (-8,0)
+    # of block (0,0) lies on that cell
+    config = make_config(rate_en=0, win_x=-8, win_y=0, win_w=1, win_h=1)
+    timed = org_lines(np.zeros((64, 64), dtype=np.uint8), 20)
+    timed.append((30, f"CMD {make_command(tag=0, bx=5, by=5, ctu_x=5, ctu_y=1).encode():016x}"))
+    timed += [rec_line(400 + r, 7, r, 0, [50] * 8) for r in range(8)]
+    timed += org_lines(np.full((64, 64), 200, dtype=np.uint8), 300)
+    command = make_command(tag=1, ctu_x=6, ctu_y=1, new_ctu=new_ctu)
+    timed.append((412, f"CMD {command.encode():016x}"))
+    blocks = replay(parse_log(build_log(timed, 3000, config)), 4, assume_results=True).blocks
+    assert blocks[1].start > 412
+    if new_ctu:
+        assert blocks[1].partitions == (Partition(0, 0, COST_MAX),) * 5
+    else:
+        assert blocks[1].partitions == (Partition(-8, 0, 9600),) + (Partition(-8, 0, 4800),) * 4
 
 
 # LOG CHECKS
