@@ -15,13 +15,17 @@ modelled top, with the hand-off netlist, SPEF and func SDC:
   port and pin names prefixed, so that every port budget, exception, load and driving cell
   stays the block's, and only the clocks are the top's: created once at the top ports, with
   the block's uncertainties and propagated through the modelled tree;
-- each instance's nets take the hand-off SPEF through read_spef -path.
+- each instance's nets take the hand-off SPEF through read_spef -path. sta reads the parasitics
+  of a net at its driver's net, which for a net that crosses an instance's port is the top's, so
+  the block's port nets are also written as the top's nets (gyongyos_ibc_xN.spef, generated
+  here), with the modelled leaf wire on the clock ports' nets.
 
 For each corner, one sta session times the block alone with the hand-off SDC unchanged, and
 one the top. The worst setup and hold slack of each instance at the top is compared with the
-block alone. The check fails if a session fails, if a net of the block is left without
-parasitics, if any instance misses setup or hold, if a line of the SDC is not understood, or
-if an instance is timed on fewer endpoints than the block alone.
+block alone. The check fails if a session fails, if an instance has more or fewer drivers
+without parasitics than the block alone (inside it or on its ports), if any instance misses
+setup or hold, if a line of the SDC is not understood, or if an instance is timed on fewer
+endpoints than the block alone.
 """
 import argparse
 import os
@@ -86,6 +90,156 @@ def top_netlist(ports, count, root_cell, leaf_cell, path):
         out.write("endmodule\n")
 
 
+def port_bits(ports):
+    """Every bit of every block port, as the SPEF names it, with its direction."""
+    bits = {}
+    for name, direction, width in ports:
+        if width:
+            high, low = (int(value) for value in width[1:-1].split(":"))
+            for bit in range(min(high, low), max(high, low) + 1):
+                bits[f"{name}[{bit}]"] = direction
+        else:
+            bits[name] = direction
+    return bits
+
+
+def top_spef(spef, ports, count, args, path):
+    """The block's port nets, one copy an instance, as nets of the top.
+
+    A net that joins a top port (or a leaf buffer of the modelled tree) to an instance's port is
+    a net of the top, and sta looks its parasitics up there: read_spef -path puts the block's
+    port nets on the instance's side of the port, where sta does not read them. So each port net
+    of the block's SPEF is written again under the top net's name, its port node made the top
+    port or the leaf buffer's output and its pins and inner nodes those of the instance. Its
+    coupling capacitance goes to ground, as sta does with the block's SPEF. A leaf net also takes
+    the modelled leaf wire on its driver's node. Returns the number of nets written an instance.
+    """
+    bits = port_bits(ports)
+    header, names, nets = [], {}, {}
+    current = None
+    section = "header"
+    with open(spef) as lines:
+        for line in lines:
+            line = line.rstrip("\n")
+            if section == "header":
+                if line.startswith("*NAME_MAP"):
+                    section = "names"
+                elif line.startswith(("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT",
+                                      "*R_UNIT", "*L_UNIT")):
+                    header.append(line)
+                continue
+            if section == "names":
+                if line.startswith("*D_NET") or line.startswith("*PORTS"):
+                    section = "nets"
+                elif line.strip():
+                    index, name = line.split(maxsplit=1)
+                    names[index] = name
+                    continue
+                else:
+                    continue
+            if line.startswith("*D_NET"):
+                _, index, _ = line.split()
+                name = names.get(index, index)
+                current = None
+                if name in bits:
+                    current = {"index": index, "port": name, "conn": [], "cap": [], "res": []}
+                    nets[name] = current
+                    part = None
+                continue
+            if current is None:
+                continue
+            word = line.split()
+            if not word:
+                continue
+            if word[0] in ("*CONN", "*CAP", "*RES"):
+                part = word[0][1:].lower()
+            elif word[0] == "*END":
+                current = None
+            elif part is not None:
+                current[part].append(word)
+    if "*DIVIDER /" not in header or "*C_UNIT 1 PF" not in header:
+        raise ValueError(f"{spef}: the header's divider or capacitance unit is not the expected one")
+    missing = [name for name in CLOCKS if name not in nets]
+    if missing:
+        raise ValueError(f"{spef} has no net for the clock ports {missing}")
+    top_names = []
+    written = []
+    for i in range(count):
+        if f"ibc{i}" == args.skip_spef:
+            continue
+        for port, net in sorted(nets.items()):
+            top_index = f"*{len(top_names) + 1}"
+            if port in CLOCKS:
+                top_names.append(f"{port}_leaf{i}")
+                leaf_index = f"*{len(top_names) + 1}"
+                top_names.append(f"u_{port}_leaf{i}")
+                port_node = f"{leaf_index}:Y"
+            else:
+                top_names.append(f"i{i}_{port}")
+                port_node = f"i{i}_{port}"
+            instances = {}
+
+            def node(token):
+                if token == port:
+                    return port_node
+                owner, _, pin = token.partition(":")
+                if owner == net["index"]:
+                    return f"{top_index}:{pin}"
+                if owner not in names or not pin:
+                    raise ValueError(f"{spef}: unparsed node {token} on the net of port {port}")
+                if owner not in instances:
+                    top_names.append(f"ibc{i}/{names[owner]}")
+                    instances[owner] = f"*{len(top_names)}"
+                return f"{instances[owner]}:{pin}"
+
+            conn = []
+            for word in net["conn"]:
+                if word[0] == "*P":
+                    if word[1] != port:
+                        raise ValueError(f"{spef}: the net of port {port} reaches port {word[1]}")
+                    conn.append(f"*I {port_node} O *D {args.leaf_cell}" if port in CLOCKS
+                                else f"*P {port_node} {word[2]}")
+                elif word[0] == "*I":
+                    conn.append(" ".join([f"*I {node(word[1])}"] + word[2:]))
+                else:
+                    raise ValueError(f"{spef}: unparsed connection on the net of port {port}: {' '.join(word)}")
+            own = {word[1] for word in net["conn"]}
+            ground = {}
+            for word in net["cap"]:
+                if len(word) == 3:
+                    ground[word[1]] = ground.get(word[1], 0.0) + float(word[2])
+                elif len(word) == 4:
+                    mine = [token for token in word[1:3]
+                            if token in own or token.partition(":")[0] == net["index"]]
+                    if len(mine) != 1:
+                        raise ValueError(f"{spef}: unparsed coupling on the net of port {port}: {' '.join(word)}")
+                    ground[mine[0]] = ground.get(mine[0], 0.0) + float(word[3])
+                else:
+                    raise ValueError(f"{spef}: unparsed capacitance on the net of port {port}: {' '.join(word)}")
+            if port in CLOCKS:
+                ground[port] = ground.get(port, 0.0) + args.leaf_cap * 1e-3
+            written.append((top_index, conn,
+                            [(node(token), value) for token, value in ground.items()],
+                            [(node(word[1]), node(word[2]), word[3]) for word in net["res"]]))
+    with open(path, "w") as out:
+        out.write('*SPEF "ieee 1481-1999"\n*DESIGN "gyongyos_ibc_x%d"\n' % count)
+        out.write('*DATE ""\n*VENDOR ""\n*PROGRAM "scripts/flat_top.py"\n*VERSION ""\n')
+        out.write('*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"\n')
+        out.write("\n".join(header) + "\n\n*NAME_MAP\n")
+        for number, name in enumerate(top_names, 1):
+            out.write(f"*{number} {name}\n")
+        for top_index, conn, ground, res in written:
+            total = sum(value for _, value in ground)
+            out.write(f"\n*D_NET {top_index} {total:.6g}\n*CONN\n")
+            out.write("".join(f"{line}\n" for line in conn))
+            out.write("*CAP\n")
+            out.write("".join(f"{k} {token} {value:.6g}\n" for k, (token, value) in enumerate(ground, 1)))
+            out.write("*RES\n")
+            out.write("".join(f"{k} {a} {b} {value}\n" for k, (a, b, value) in enumerate(res, 1)))
+            out.write("*END\n")
+    return len(nets)
+
+
 def sdc_commands(path):
     """The SDC's commands, continuation lines joined, comments dropped."""
     commands, pending = [], ""
@@ -144,8 +298,6 @@ def top_sdc(sdc, count, args, path):
         for clock in CLOCKS:
             out.write(f"set_input_transition {args.clock_slew} [get_ports {{{clock}}}]\n")
             out.write(f"set_load {args.trunk_cap} [get_nets {{{clock}_trunk}}]\n")
-            for i in range(count):
-                out.write(f"set_load {args.leaf_cap} [get_nets {{{clock}_leaf{i}}}]\n")
         for i in range(count):
             for command in per_instance:
                 out.write(instance_copy(command, i) + "\n")
@@ -161,7 +313,8 @@ def session(mode, corner, args, env):
                FLAT_SPEF=args.spef, FLAT_SDC=args.sdc, FLAT_COUNT=str(args.count),
                FLAT_SPEF_SKIP=args.skip_spef,
                FLAT_TOP=os.path.join(args.out, f"gyongyos_ibc_x{args.count}.v"),
-               FLAT_TOP_SDC=os.path.join(args.out, f"gyongyos_ibc_x{args.count}.sdc"))
+               FLAT_TOP_SDC=os.path.join(args.out, f"gyongyos_ibc_x{args.count}.sdc"),
+               FLAT_TOP_SPEF=os.path.join(args.out, f"gyongyos_ibc_x{args.count}.spef"))
     with open(log, "w") as handle:
         status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), SCRIPT],
                                 env=env, stdout=handle, stderr=subprocess.STDOUT, timeout=5400).returncode
@@ -204,10 +357,13 @@ def main():
         top_netlist(ports, args.count, args.root_cell, args.leaf_cell,
                     os.path.join(args.out, f"gyongyos_ibc_x{args.count}.v"))
         kept = top_sdc(args.sdc, args.count, args, os.path.join(args.out, f"gyongyos_ibc_x{args.count}.sdc"))
+        port_nets = top_spef(args.spef, ports, args.count, args,
+                             os.path.join(args.out, f"gyongyos_ibc_x{args.count}.spef"))
     except ValueError as error:
         print(f"flat_top: FAIL, {error}")
         return 1
-    print(f"flat_top: top of {args.count} instances, {len(ports)} block ports, {kept} SDC commands an instance; "
+    print(f"flat_top: top of {args.count} instances, {len(ports)} block ports, {kept} SDC commands and "
+          f"{port_nets} port nets of the SPEF an instance; "
           f"clock ports at {args.clock_slew} ps, {args.root_cell} root with {args.trunk_cap} fF, "
           f"{args.leaf_cell} leaves with {args.leaf_cap} fF")
     failed = False
@@ -218,13 +374,14 @@ def main():
         except (RuntimeError, subprocess.TimeoutExpired) as error:
             print(f"flat_top: FAIL, {error}")
             return 1
-        base_missing = alone.get(("block", "unannotated"), (None,))[0]
-        for i in range(args.count):
-            missing = top.get((f"ibc{i}", "unannotated"), (None,))[0]
-            if base_missing is None or missing != base_missing:
-                print(f"flat_top: FAIL, {corner}: ibc{i} has {missing} drivers without parasitics inside it, "
-                      f"the block alone {base_missing}")
-                failed = True
+        for kind, where in (("unannotated", "inside it"), ("unannotated_ports", "on its ports")):
+            base_missing = alone.get(("block", kind), (None,))[0]
+            for i in range(args.count):
+                missing = top.get((f"ibc{i}", kind), (None,))[0]
+                if base_missing is None or missing != base_missing:
+                    print(f"flat_top: FAIL, {corner}: ibc{i} has {missing} drivers without parasitics {where}, "
+                          f"the block alone {base_missing}")
+                    failed = True
         for kind in ("setup", "hold", "setup_internal", "hold_internal"):
             if ("block", kind) not in alone:
                 print(f"flat_top: FAIL, {corner} {kind}: the block alone gave no slack")

@@ -5,7 +5,8 @@
 #
 # Environment: FLAT_MODE (alone or top), FLAT_CORNER (ss or ff), SLOW_LIB_FILES or
 # FAST_LIB_FILES, FLAT_NETLIST, FLAT_SPEF, FLAT_SDC, FLAT_TOP, FLAT_TOP_SDC, FLAT_COUNT,
-# FLAT_SPEF_SKIP (an instance to read without SPEF, for the failing case), FLAT_OUT.
+# FLAT_SPEF_SKIP (an instance to read without SPEF, for the failing case), FLAT_TOP_SPEF (the
+# top nets that join the instances' ports), FLAT_OUT.
 # The corner's libraries come from view_libraries of scripts/view_session.tcl; its fail is
 # replaced by this script's own.
 source [file join [file dirname [info script]] view_session.tcl]
@@ -40,16 +41,22 @@ switch -- $mode {
         read_spef -path ibc$i $::env(FLAT_SPEF)
       }
     }
+    read_spef $::env(FLAT_TOP_SPEF)
     read_sdc $::env(FLAT_TOP_SDC)
   }
   default { fail "unknown mode $mode" }
 }
 
 # PARASITICS
-# The drivers left without parasitics, counted by scope: the block's own unread ports and its
-# clock-tree dummy loads have none alone as well.
+# The drivers left without parasitics, counted by scope, inside the block and on its ports apart:
+# the block's own unread ports and its clock-tree dummy loads have none alone as well. A
+# partially annotated driver counts as one without.
 set unannotated [dict create]
-foreach scope $scopes { dict set unannotated $scope 0 }
+set unannotated_ports [dict create]
+foreach scope $scopes {
+  dict set unannotated $scope 0
+  dict set unannotated_ports $scope 0
+}
 with_output_to_variable report { report_parasitic_annotation -report_unannotated }
 set listed 0
 set partial 0
@@ -69,22 +76,20 @@ foreach raw [split $report "\n"] {
     whole { incr listed }
     partial {
       # A partially annotated driver, and under it, indented further, its loads without parasitics
-      if {[regexp {^ \S} $raw]} { incr partial } elseif {![regexp {^  \S} $raw]} {
-        fail "unparsed line in the parasitic annotation report: $raw"
-      }
-      continue
+      if {[regexp {^  \S} $raw]} { continue }
+      if {![regexp {^ \S} $raw]} { fail "unparsed line in the parasitic annotation report: $raw" }
+      incr partial
     }
     default { fail "the parasitic annotation report starts with: $line" }
   }
   if {$mode eq "alone"} {
-    if {![string match "*/*" $line]} { continue }
-    dict incr unannotated block
+    dict incr [expr {[string match "*/*" $line] ? "unannotated" : "unannotated_ports"}] block
   } elseif {[regexp {^(ibc\d+)/(.*)$} $line -> scope rest]} {
-    if {[string match "*/*" $rest]} { dict incr unannotated $scope }
+    dict incr [expr {[string match "*/*" $rest] ? "unannotated" : "unannotated_ports"}] $scope
+  } elseif {[regexp {^i(\d+)_} $line -> number] || [regexp {^u_\w+_leaf(\d+)/Y$} $line -> number]} {
+    dict incr unannotated_ports ibc$number
   }
 }
-# At the top, drivers whose nets leave an instance have no parasitics on the top's part of the
-# net (the top has no layout): they are partially annotated and are not counted.
 if {![info exists found] || $found != $listed || ![info exists found_partial] || $found_partial != $partial} {
   fail "the parasitic annotation report could not be read"
 }
@@ -166,6 +171,7 @@ foreach scope $scopes {
     puts $out [format "slack %s %s %d %.2f %s" $scope $kind $count $slack $endpoint]
   }
   puts $out [format "slack %s unannotated %d 0 -" $scope [dict get $unannotated $scope]]
+  puts $out [format "slack %s unannotated_ports %d 0 -" $scope [dict get $unannotated_ports $scope]]
 }
 close $out
 puts "FLAT $mode $corner: [llength $scopes] scopes, [llength [sta::endpoints]] endpoints, written to $::env(FLAT_OUT)"
