@@ -93,7 +93,44 @@ global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+# Hold buffers keep the round's setup margin. Without it the repair may spend setup slack down to
+# zero on its own estimate, which leaves the new nets without wires: on run "new ctu bit" a hold
+# buffer on res_ready read +4.8 ps of setup on the round's estimate and -23.0 ps at sign-off.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -max_buffer_percent 5 -verbose
+
+# HOLD LEFT BY THE REPAIR
+# repair_timing -hold can leave an endpoint under the margin with setup to spare (RSZ-0064): on
+# run "new ctu bit" u_org_in/write_data[114] kept +3.1 ps at FF with 146.0 ps of setup at SS.
+# Such a pin gets delay cells of its own, placed at its cell, one at a time while the hold is
+# under the margin and the setup slack covers another cell and the round's margin.
+set left {}
+foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100 \
+                -endpoint_path_count 1] {
+  lappend left [get_full_name [get_property $path endpoint]]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set delay_cells 0
+foreach name $left {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "eco: hold at $name is left, since it is a port"
+    continue
+  }
+  set hold [get_property $pin slack_min]
+  set cells 0
+  while {$cells < 3 && [get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN)
+         && [get_property $pin slack_max] >= $::env(ECO_SETUP_MARGIN) + 60} {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    incr delay_cells
+    incr cells
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_${round}_$delay_cells -net_name eco_hold_${round}_net_$delay_cells
+  }
+  puts [format "eco: hold at %s %+.1f ps, %+.1f ps after %d delay cells, setup %+.1f ps" $name $hold \
+    [get_property $pin slack_min] $cells [get_property $pin slack_max]]
+}
 set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 
 # PLACEMENT
