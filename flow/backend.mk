@@ -52,8 +52,9 @@ export ROUTE_LAYER_ADJUSTMENTS = 0.45 0.30 0.20 0.20 0.15 0.15
 # cores; its result repeats at a fixed thread count, so the count is pinned here.
 export ROUTE_THREADS = 12
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-# The routed database that becomes 6_final: 5_3_fill, the last ECO round's, or the Vt recovery's.
-FINAL_SOURCE ?= 6_3_vt
+# The routed database that becomes 6_final: 5_3_fill, the last ECO round's, the Vt recovery's
+# or the hold stage's.
+FINAL_SOURCE ?= 6_4_hold
 
 HANDOFF_DIR ?= build/handoff
 # First line of the abstract and the timing models. It names no folder, so that a build in
@@ -82,6 +83,9 @@ $(eval $(call flow_stamp,eco2,$(FLOW_DIR)/6_1_eco.odb $(FLOW_DIR)/6_1_eco.spef $
 $(eval $(call flow_stamp,eco2-parasitics,$(FLOW_DIR)/6_2_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,vt,$(FLOW_DIR)/6_2_eco.odb $(FLOW_DIR)/6_2_eco.spef $(FLOW_COMMON) \
   $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/vt_recover.tcl $(FLOW_SCRIPTS)/report.tcl,$(VT_SETUP_MARGIN)))
+$(eval $(call flow_stamp,vt-parasitics,$(FLOW_DIR)/6_3_vt.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
+$(eval $(call flow_stamp,hold,$(FLOW_DIR)/6_3_vt.odb $(FLOW_DIR)/6_3_vt.spef $(FLOW_COMMON) \
+  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/hold_eco.tcl,$(ECO2_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
 $(eval $(call flow_stamp,final,$(FLOW_DIR)/$(FINAL_SOURCE).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl \
   $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/image.tcl,$(FINAL_SOURCE)))
 $(eval $(call flow_stamp,gds,$(FLOW_DIR)/6_final.def flow/config.mk))
@@ -125,7 +129,8 @@ define eco_round
 	rm -f $(FLOW_DIR)/$(1)_pins.txt $(FLOW_LOGS)/$(1)_attempt*.log
 	@mkdir -p $(FLOW_DIR)/reports
 	for attempt in 1 2 3; do \
-	  if env ECO_SOURCE=$(2) ECO_ROUND=$(1) ECO_SETUP_MARGIN=$(3) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/$(1).log $(FLOW_SCRIPTS)/eco.tcl; then \
+	  if env ECO_SOURCE=$(2) ECO_ROUND=$(1) ECO_SETUP_MARGIN=$(3) $(FLOW_OPENROAD) -log $(FLOW_LOGS)/$(1).log \
+	    $(FLOW_SCRIPTS)/$(or $(4),eco).tcl; then \
 	    echo "ECO round routed in attempt $$attempt of 3" > $(FLOW_DIR)/reports/$(1)_attempts.rpt; \
 	    cat $(FLOW_DIR)/$(1)_pins.txt >> $(FLOW_DIR)/reports/$(1)_attempts.rpt 2>/dev/null; exit 0; fi; \
 	  cp $(FLOW_LOGS)/$(1).log $(FLOW_LOGS)/$(1)_attempt$$attempt.log; \
@@ -156,6 +161,15 @@ $(FLOW_DIR)/6_2_eco.spef: $(FLOW_DIR)/eco2-parasitics.inputs
 $(FLOW_DIR)/6_3_vt.odb: $(FLOW_DIR)/vt.inputs
 	env VT_SOURCE=6_2_eco VT_ROUND=6_3_vt VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) $(FLOW_OPENROAD) \
 	  -log $(FLOW_LOGS)/6_3_vt.log $(FLOW_SCRIPTS)/vt_recover.tcl
+
+# HOLD STAGE
+# Delay cells for the endpoints that the rounds' rerouting left under the hold margin, on the Vt
+# recovery's database, whose wires are the second round's. It reroutes as a round does.
+hold: $(FLOW_DIR)/6_4_hold.odb
+$(FLOW_DIR)/6_3_vt.spef: $(FLOW_DIR)/vt-parasitics.inputs
+	env EXTRACT_ODB=6_3_vt $(FLOW_OPENROAD) -log $(FLOW_LOGS)/6_3_extract.log $(FLOW_SCRIPTS)/extract.tcl
+$(FLOW_DIR)/6_4_hold.odb: $(FLOW_DIR)/hold.inputs
+	$(call eco_round,6_4_hold,6_3_vt,$(ECO2_SETUP_MARGIN),hold_eco)
 
 final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.inputs
