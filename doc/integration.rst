@@ -323,25 +323,21 @@ Flat timing of four instances
 ``sta`` under a modelled chip tree: for each clock a ``BUFx24`` root and
 one ``BUFx12f`` leaf an instance, set wire loads, no layout. Each instance
 keeps the hand-off ``func`` SDC with its names prefixed and takes the
-hand-off SPEF. On the hand-off folder of release 1.0 (run records, "Four
-instances timed flat under a modelled chip clock tree"):
+hand-off SPEF. ``sta`` takes a net's parasitics at its driver's net, which
+for a net that enters an instance is the top's, so the block's port nets are
+read again as nets of the top.
 
-- between registers, hold and setup inside each instance equal the block
-  alone within 0.3 ps at SS and FF (+7.8 ps of hold at FF against +7.4);
-- the ports' budgets lose the early and late spread of the chip's tree
-  above the block: hold at FF from ``rec_data[45]`` fell from +7.4 to
-  +5.2 ps with 43.6/39.0 ps of derated arrival at the leaf, and to +1.7 ps
-  with 76.6/68.9 ps. The hand-off SDC gives each input delay with
+- Between registers, hold and setup inside each instance equal the block
+  alone.
+- The ports' budgets lose the early and late spread of the chip's tree
+  above the block. The hand-off SDC gives each input delay with
   ``-reference_pin`` at a register clock pin of the block, and the timer
   removes no common clock path for such a delay, so the loss grows with
   the chip's latency above the block.
 
-On the hand-off folder of run "power recovery" (runs/flat-top/power-recovery.txt)
-the same check passed with hold at FF of +6.2 ps at the top against +7.5 ps
-for the block alone, and setup at SS of +21.2 ps in both. On release 1.2's views
-from run "release 1.2 ECO record 2" (runs/flat-top/release-1.2-eco-record-2.txt)
-it passed with hold at FF of +6.5 ps at the top against +8.7 ps alone, and
-setup at SS of +20.2 ps in both.
+On run "skip bit"'s hand-off folder (runs/flat-top/skip-bit.txt) hold at FF
+reads +6.4 ps at the top against +10.1 ps for the block alone, at
+``u_rec_in/r1_addr[10]``, and setup at SS +20.0 ps in both.
 
 A top should therefore time the ports from the neighbours' own registers
 (for the ``rec_*`` pins, the reconstruction unit's), where the common part

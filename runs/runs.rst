@@ -438,3 +438,13 @@ clocks and estimated wires.
      - 0
      - 8,711.4
      - The new_ctu bit and the left slot's validity
+   * - skip bit
+     - 3ad7a46 (flow of c5c509c)
+     - sign-off (record, make signoff): SIGNOFF PASS, 29 checks passed; every own check passed
+     - +20.0 (clk), +35.9 (output)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0
+     - 8,625.1
+     - The new_ctu bit after skipped CTUs

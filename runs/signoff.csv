@@ -20,20 +20,20 @@ gyongyos_ibc_1200,bench_cycles,95967
 gyongyos_ibc_1200,bench_cycles_per_ctu,24176
 gyongyos_ibc_1200,bench_rec_visible_cycles,3
 gyongyos_ibc_1200,bench_result_latency_max,11
-gyongyos_ibc_1200,cell_area_um2,8711.43
+gyongyos_ibc_1200,cell_area_um2,8625.15
 gyongyos_ibc_1200,core_area_um2,27919.4
 gyongyos_ibc_1200,die_area_um2,29422.7
-gyongyos_ibc_1200,excepted_endpoints,2195
+gyongyos_ibc_1200,excepted_endpoints,2191
 gyongyos_ibc_1200,exceptions,11
-gyongyos_ibc_1200,hold_slack_ns,0.005035
+gyongyos_ibc_1200,hold_slack_ns,0.008555
 gyongyos_ibc_1200,max_delays_ns,0.833
 gyongyos_ibc_1200,period_ns,0.833
-gyongyos_ibc_1200,power_mw,77.8577
-gyongyos_ibc_1200,setup_slack_ns,-0.023014
-gyongyos_ibc_1200,standard_cell_power_mw,23.6925
-gyongyos_ibc_1200,synth_cells,55738
-gyongyos_ibc_1200,timed_endpoints,38259
-gyongyos_ibc_1200,wire_length_um,448709
+gyongyos_ibc_1200,power_mw,77.8466
+gyongyos_ibc_1200,setup_slack_ns,0.020037
+gyongyos_ibc_1200,standard_cell_power_mw,23.7066
+gyongyos_ibc_1200,synth_cells,55560
+gyongyos_ibc_1200,timed_endpoints,38247
+gyongyos_ibc_1200,wire_length_um,436329
 gyongyos_ibc_eco,bench_cycles,95957
 gyongyos_ibc_eco,bench_cycles_per_ctu,24175
 gyongyos_ibc_eco,bench_rec_visible_cycles,3

@@ -12,23 +12,24 @@ Two speed grades share the function, register map, port cycle behaviour,
 pins and outline. Release 1.2 (commit 4f8b364) is the 1.0625 GHz grade and
 the signed-off release. The main branch builds the 1.2 GHz grade (833 ps at
 SS 0.63 V 100 C), which is to become release 1.3; its configuration is
-signoff/gyongyos_ibc_1200.toml. Main's RTL also fixes four faults that
-release 1.2 still has (records "CTU starts and cells with dropped rows" and
-"The new_ctu bit and the left slot's validity"): a CTU tag that repeats after
-skipped CTUs, at another position or at the same one (the command's
-`new_ctu` bit), a cell whose first rows were dropped, and rows of the left
-tag kept after a CTU start that cleared both slots. Commit 3ad7a46 fixes a
-fifth (design review T5): a CTU sent with `new_ctu` after skipped CTUs at the
-right neighbour's position kept the left slot. That RTL has no layout yet.
-The layout of commit c76b424's RTL (run "new ctu bit") passes every own check of
-`make signoff`, the view check included, but its sign-off ends in SIGNOFF
-FAIL: setup at SS misses by 23.0 ps on `res_ready` into `u_result/read_ptr[1]`.
-The 1.2 GHz grade is not signed off and not a release.
+signoff/gyongyos_ibc_1200.toml. Main's RTL also fixes five faults that
+release 1.2 still has (records "CTU starts and cells with dropped rows", "The
+new_ctu bit and the left slot's validity" and "The new_ctu bit after skipped
+CTUs"): a CTU tag that repeats after skipped CTUs, at another position or at
+the same one, a cell whose first rows were dropped, rows of the left tag kept
+after a CTU start that cleared both slots, and a CTU after skipped CTUs at the
+right neighbour's position that kept the left slot. The command's `new_ctu`
+bit marks a CTU that does not come straight after the one before. The layout
+of the current RTL (run "skip bit", sources of commit 3ad7a46) passes every
+own check of `make signoff` and `make flat-top`, and its sign-off command
+ended in SIGNOFF PASS (`--record`, 29 checks passed). That is a record run
+in the working build folder, not the release run from a clean clone, so the
+1.2 GHz grade is not yet a release.
 
-![routed layout](runs/images/new-ctu-bit-record.png)
+![routed layout](runs/images/skip-bit-record.png)
 
-Routed layout of the 1.2 GHz grade (run "new ctu bit", record "The new_ctu
-bit and the left slot's validity"), cells only. The reconstruction banks run along
+Routed layout of the 1.2 GHz grade (run "skip bit", record "The new_ctu bit
+after skipped CTUs"), cells only. The reconstruction banks run along
 the north edge and the original banks along the south edge, with the four
 lanes in bit-slice columns between them and the cost block in the east leg
 under the notch.
@@ -38,34 +39,34 @@ under the notch.
 The 1.2 GHz grade's targets, with release 1.2's figures from run "release
 1.2", release 1.2's routed layout timed at 833 ps (run "release 1.2 at
 833 ps", record "Speed grade 1200") and the grade's run on the current RTL
-("new ctu bit": the flow of commit 925b47e and the views of 4c15665 on the
-sources of commit c76b424, record "The new_ctu bit and the left slot's
-validity"; figures from the sign-off command of `make signoff` with
-`--record` unless noted, runs/signoff/new-ctu-bit-record.txt). "Met in the
-record run" is not signed off: only the release run's SIGNOFF PASS is.
+("skip bit": the flow of commit c5c509c on the sources of commit 3ad7a46,
+record "The new_ctu bit after skipped CTUs"; figures from the sign-off
+command of `make signoff` with `--record` unless noted,
+runs/signoff/skip-bit-record.txt). "Met in the record run" is not a release:
+only the release run's SIGNOFF PASS from a clean clone is.
 
-| target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | 1.2 GHz grade, run "new ctu bit" | state |
+| target | limit of the 1.2 GHz grade | release 1.2 at 1.0625 GHz | release 1.2's layout at 833 ps | 1.2 GHz grade, run "skip bit" | state |
 |---|---|---|---|---|---|
-| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | -23.0 ps (`res_ready` to `u_result/read_ptr[1]`, 2 endpoints, -42.9 ps in all) | open |
-| setup at SS, `shift` | crossings, resets and test controls bounded to 833 ps | +50.7 ps (941 ps bound) | -57.3 ps, 159 endpoints under 0 | +180.6 ps | met in the record run |
-| port outputs at SS | 420 ps budgets | met | -56.6 ps (`cmd_ready`) | met, worst +26.9 ps (`res_data[119]`) | met in the record run |
-| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +5.0 ps (`org_tdata[114]`) | sign-off met, project margin missed by 1.0 ps |
-| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 32.5 ps | met in the record run |
-| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT |  | 44.0 ps at TT | met in the record run |
-| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW |  | 23.69 mW | met in the record run |
-| SLVT share | at most 35% of cells | 13.51% |  | 9.85% | met in the record run |
-| static IR drop | 3% per rail | 1.66% VDD, 1.51% VSS |  | 1.87% VDD, 1.64% VSS | met in the record run |
+| setup at SS, `func` | 833 ps, 28 ps uncertainty, 5% OCV; project margin +10 ps | +20.2 ps (941 ps) | -87.8 ps, 1,683 endpoints under 0 | +20.0 ps (`u_ref_align/ref_rows[232]` to `g_lane[3].u_lane/row_sum[50]`) | met in the record run |
+| setup at SS, `shift` | crossings, resets and test controls bounded to 833 ps | +50.7 ps (941 ps bound) | -57.3 ps, 159 endpoints under 0 | +155.4 ps | met in the record run |
+| port outputs at SS | 420 ps budgets | met | -56.6 ps (`cmd_ready`) | met, worst +35.9 ps (`cmd_ready`) | met in the record run |
+| hold at FF, both modes | 8 ps uncertainty; project margin +6 ps | +8.6 ps | +8.6 ps | +8.6 ps (`rec_addr[10]`) | met in the record run |
+| port-register skew at SS (`clk`) | 5% of the period, 41.6 ps | 43.1 ps | 43.1 ps | 26.2 ps | met in the record run |
+| clock-pin slew | sign-off's limit, 60 ps at TT | 42.5 ps at TT |  | 44.3 ps at TT | met in the record run |
+| standard-cell power, TT, sustained workload | goal at most 25.0 mW | 21.08 mW |  | 23.71 mW | met in the record run |
+| SLVT share | at most 35% of cells | 13.51% |  | 9.45% | met in the record run |
+| static IR drop | 3% per rail | 1.66% VDD, 1.51% VSS |  | 1.87% VDD, 1.66% VSS | met in the record run |
 | signal routing | M1 to M7, no overflow, no DRC marker | met |  | no overflow, 0 router violations, deck passed on its default draw | met in the record run |
 | outline, pins, pin order | release 1.2's (`make check-lef-pins`) | release 1.2's |  | equal (558 pins, views/gyongyos_ibc.lef) | met |
-| utilization at start | 53% within one point | 52.23% |  | 53.91% | met |
-| bit-slice registers at their slots | every one | 5,314 of 5,314 |  | every one | met in the record run |
+| utilization at start | 53% within one point | 52.23% |  | 53.82% | met |
+| bit-slice registers at their slots | every one | 5,314 of 5,314 |  | 5,829 of 5,829 | met in the record run |
 | scan | every chain shifts | 8 chains |  | 8 chains | met in the record run |
 | throughput | at most 26,000 cycles per CTU | 24,175 |  | 24,176 | met |
 | result latency after the last reference read | 8 to 19 cycles | 8 |  | 11 | met |
 | reconstructed row visible to the search | within 5 cycles | 3 |  | 3 | met |
-| hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ |  | rebuilt in views/; the view check passes (largest difference 0.3 ps); `make flat-top` fails, hold at `u_org_in/taken_last` -54.1 ps at SS and -44.6 ps at FF in each instance | open: flat top |
+| hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ |  | rebuilt in views/; the view check passes (largest difference 0.3 ps); `make flat-top` passes, hold at FF +6.4 ps at the top against +10.1 ps alone | met in the record run |
 | CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s |  | 17 min 56 s at 774ab61 | met |
-| sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz |  | `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF FAIL, 27 passed, failed slack (setup above) and structure (a stale `[[allow]]` entry for `cmd_data[53]`, since removed; structure alone then passes) | open: setup, then the release run |
+| sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz |  | `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS, 29 passed | open: the release run |
 
 ## State
 
@@ -80,57 +81,54 @@ ends in SIGNOFF PASS would be. On the main branch:
   the lanes grow from four to seven, so results leave 11 cycles after the
   last read (design review H1 to H7).
 - Commit abf3913 fixes two faults (record "CTU starts and cells with dropped
-  rows", design review T1 and T2), and commit c76b424 two more (record "The
-  new_ctu bit and the left slot's validity", T3 and T4). A block starts a new
-  CTU when its command's `new_ctu` bit is set or its tag or CTU position
-  changes, a row of the left tag is kept only while the current CTU's start
-  kept the left slot for its left neighbour (never at `ctu_x` 0), and a row
-  7 sets its cell only when the cell's row 0 was kept since the slot's last
-  clear. The bench's `tags` run has a case for each fault, each seen to fail
-  on the RTL before its fix. Lock, design, bench (16 of 16, 24,176 cycles a
-  CTU), coverage (99.70% of lines, 99.52% of branches) and mutants (29 of 30,
-  20 of 20 in control logic) pass at commit babc487, in CI and in `make
-  signoff`, and so do the model's tests and the bench-log replay.
+  rows", design review T1 and T2), commit c76b424 two more (record "The
+  new_ctu bit and the left slot's validity", T3 and T4) and commit 3ad7a46 a
+  fifth (record "The new_ctu bit after skipped CTUs", T5). A block starts a
+  new CTU when its command's `new_ctu` bit is set or its tag or CTU position
+  changes. The left slot is kept only at the start of a right neighbour with
+  the next tag and `new_ctu` clear, and a row of the left tag is kept only
+  while it is. A row 7 sets its cell only when the cell's row 0 was kept since
+  the slot's last clear. The bench's `tags` run has a case for each fault,
+  each seen to fail on the RTL before its fix. Lock, design, bench (16 of 16,
+  24,176 cycles a CTU), coverage (99.70% of lines, 99.52% of branches) and
+  mutants (29 of 30) pass at commit ba963f0 and in `make signoff`, and so do
+  the model's tests, the bench-log replay and the reset phase check (89
+  tests).
 - The reset sweeps are placed for the 833 ps handshake round, and the reset
   phase check passes in all three reset runs (record "Reset phase", "Reset
   sweeps at 833 ps").
-- Commit 4c15665 fixes the views of the earliest paths: they had been timed
-  at the template's loads and written into tables with loads of their own,
-  one load off, which failed the view check on run "ctu rules 2" at
-  `cmd_ready` (-3.6 ps). The view check passes on that layout and on run "new
-  ctu bit" (largest difference 0.3 ps).
-- Run "new ctu bit" built the current RTL from an empty folder with the flow
-  of commit 925b47e, in 4 h 5 min to the views. Every own check of `make
-  signoff` passed on it, and its sign-off command (`--record`) ended in
-  SIGNOFF FAIL with 27 checks passed (runs/signoff/new-ctu-bit-record.txt,
-  runs/signoff.csv). Setup at SS misses by 23.0 ps on `res_ready` into
-  `u_result/read_ptr[1]` (two endpoints): the second ECO round's hold repair
-  put a hold buffer on the `res_ready` stem after its setup repair had met
-  that path, and no setup repair followed. Hold at FF is +5.0 ps, 1.0 ps under
-  the project's margin. Structure failed on an `[[allow]]` entry for
-  `cmd_data[53]`, which the RTL now reads. The entry is removed, and the
-  structure check alone then passes on the same folders. Every other target
-  is met in that run (the table above). Its picture is above, and views/
-  holds its hand-off views. check-lef-pins, check-views-lef and
-  notch-access pass on them (558 pins, pin order and outline of release 1.2). `make flat-top` fails on them: hold at `u_org_in/taken_last` reads -54.1 ps at SS and -44.6 ps at FF in each of the four instances, 78.7 and 47.7 ps under the block alone (runs/flat-top/new-ctu-bit.txt).
+- Commit 4c15665 fixes the views of the earliest paths, which had been timed
+  at the template's loads and written one load off (record "The new_ctu bit
+  and the left slot's validity").
+- Commit 62023a4 fixes `make flat-top`: at the top the block's port nets had
+  lost their parasitics, which made the hold miss at `u_org_in/taken_last` on
+  run "new ctu bit". Commit 23726d3 gives the ECO rounds' hold repair the
+  setup margin, whose lack made that run's setup miss, and adds delay cells
+  for the hold it leaves. Commit c5c509c adds a hold stage after the Vt
+  recovery for the hold that the rounds' rerouting moves (record "The new_ctu
+  bit after skipped CTUs").
+- Run "skip bit" built the current RTL from an empty folder with the flow of
+  commit c5c509c. Every own check of `make signoff` passed on it, and its
+  sign-off command (`--record`) ended in SIGNOFF PASS with 29 checks passed
+  (runs/signoff/skip-bit-record.txt, runs/signoff.csv). `make flat-top`,
+  check-lef-pins, check-views-lef and notch-access pass on its views, which
+  views/ holds. Every target is met in that run (the table above), and its
+  picture is above.
 - CI passed in a fresh clone with an empty HOME in 1,076 seconds at commit
-  774ab61 (961 seconds at babc487).
-- Open: the setup miss on the routed layout of run "new ctu bit", by a
-  scripted ECO stage on 6_final that moves the hold delay of the `res_ready`
-  fan-out off the stem and off `read_ptr[1]`'s branch (57 ps of hold at FF
-  there before the round); the flat top's hold at `u_org_in/taken_last`;
-  then `make signoff` and the release run of release 1.3 from a clean
-  clone. The open items of the grade are the one row `*` of
-  tb/pending.
+  774ab61.
+- Open: the release run of release 1.3, one `make signoff
+  SIGNOFF_FLAGS=--release` from a clean clone in an empty build folder. The
+  open items of the grade are the one row `*` of tb/pending.
 
 ## Release 1.2
 
-Release 1.2's RTL has the four faults that main fixes (design review T1 to
-T4): after a tag that repeats (a jump by four) it searches a CTU with the
+Release 1.2's RTL has the five faults that main fixes (design review T1 to
+T5): after a tag that repeats (a jump by four) it searches a CTU with the
 originals of the CTU before it, it counts a cell as reconstructed when the
 cell's first rows were dropped before their CTU started or before the first
-CTU start after a core reset, and it keeps rows of the left tag after a CTU
-start that cleared both slots, also at `ctu_x` 0 after 63. Its command has
+CTU start after a core reset, it keeps rows of the left tag after a CTU
+start that cleared both slots, also at `ctu_x` 0 after 63, and it keeps the
+left slot for a CTU after skipped CTUs at the right neighbour's position. Its command has
 no `new_ctu` bit (bit 53 is ignored). Release 1.2 stays buildable at its commit: `git checkout 4f8b364`, then
 `make signoff` (`SIGNOFF_FLAGS=--release` for a release run). It rebuilds
 release 1.1 and applies the ECO (record "Release 1.2: STAT_LOAD as an ECO").
@@ -139,7 +137,7 @@ points are in runs/ ([History](runs/history.rst) and the records).
 
 ## Weak points
 
-- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on release 1.2's layout. On run "new ctu bit" one draw (the default seed) ran. The full deck on the whole die was not run.
+- DRC runs on samples. The command printed "the deck ran on 62 of the die's 308 windows; --seed draws others", and thirteen draws passed on release 1.2's layout. On run "skip bit" one draw (the default seed) ran. The full deck on the whole die was not run.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - The SRAM timing and power views are typical only or stated figures, so paths through the macros, the power and the IR drop are estimates.
 - Equivalence and the RTL comparison run with `scan_en` at 0 only and do not compare `scan_out`.
@@ -156,12 +154,14 @@ points are in runs/ ([History](runs/history.rst) and the records).
 - The sustained workload sends its first CTU's left rows after that CTU's start, and the core drops them, since the first CTU after a reset has no left slot (record "The new_ctu bit and the left slot's validity"). The power figure's activity comes from that run.
 - The port units instantiate kit cells (AO21, AOI21, AO22, AO31, AND2, NAND3) so that each port stays one cell from its register; the project's simulations use behavioural models of them written here (tests/models/).
 - The flow's synthesis script gives ABC no delay target, so a unit maps for delay against the design's worst path, not against 833 ps.
-- Scan chain 0 has one ungated flop, so it ends on a command queue entry behind its clock gate; the port registers still lie within 32.5 ps at sign-off (run "new ctu bit").
-- On run "new ctu bit" the flow's final report read setup at SS -26.2 ps and hold at FF +3.1 ps, against sign-off's -23.0 ps and +5.0 ps. The previous run on the older RTL ("ctu rules 2", flow of the same commit) had met every target, with setup +13.0 ps and hold +9.6 ps at FF, so the grade's margins depend on how the ECO rounds fall.
-- The ECO rounds repair setup and then hold, with no setup repair after the hold repair. On run "new ctu bit" the second round's hold repair undid its own setup fix on `res_ready` (record "The new_ctu bit and the left slot's validity"). The first round of both runs added a hold buffer on an input (`org_tvalid`) that drove a long wire at 237 to 277 ps of slew and read -110.6 to -212.9 ps once extracted, which the second round mended.
-- Each ECO round's detailed route can stop with DRT-1231 on a pin that the round did not touch. make reruns the round with those pins' nets, twice at most: run "new ctu bit"'s first round needed all three attempts.
-- `make flat-top` fails on run "new ctu bit"'s views at `u_org_in/taken_last` (hold -54.1 ps at SS under the modelled chip tree, 78.7 ps under the block alone). On run "ctu rules 2" it passed with hold at FF +0.6 ps at `u_result/tail_valid`, 9.8 ps under the block alone, so the input registers' hold under a chip tree has little margin on either layout.
-- The global route's last repair (commit 925b47e) repairs no hold. On run "ctu rules 2" it left hold at SS -21.9 ps on `cmd_data` inputs, which the first ECO round mended; on run "new ctu bit" hold met (+6.0 ps at FF).
+- Scan chain 0 has one ungated flop, so it ends on a command queue entry behind its clock gate; the port registers still lie within 26.2 ps at sign-off (run "skip bit").
+- On run "skip bit" the flow's final report read setup at SS +20.0 ps and hold at FF +10.1 ps, against sign-off's +20.0 ps and +8.6 ps. The grade's margins still depend on how the ECO rounds fall: the run before ("new ctu bit") missed setup by 23.0 ps, and without the hold stage this run's hold at FF was +2.4 ps at sign-off.
+- The ECO rounds repair setup and then hold, and no setup repair follows. The hold repair now keeps the round's setup margin on its own estimate, which gives new nets no wires until they are routed: on run "new ctu bit" such an estimate read 27.8 ps better than the routed path.
+- The rounds and the hold stage reroute the nets beside their changes, which moves hold on the ports' long nets by a few ps (`org_tvalid` into `u_org_in/ready_other` from over +9.6 ps to +4.0 ps at FF on run "skip bit"). The hold stage after the Vt recovery mends what the rounds leave under 10 ps, and its own rerouting is not checked again before the final report.
+- Each ECO round's detailed route can stop with DRT-1231 on a pin that the round did not touch. make reruns the round with those pins' nets, twice at most: run "skip bit"'s first round needed two attempts, run "new ctu bit"'s three.
+- `make flat-top` reads hold at FF 3.8 ps worse at the top than the block alone (+6.4 against +10.1 ps on run "skip bit"), which the project's 6 ps margin at FF is for. Flat-top figures in the records before commit 62023a4 were taken without the parasitics of the block's port nets (record "The new_ctu bit after skipped CTUs").
+- The global route's last repair (commit 925b47e) repairs no hold. On run "skip bit" the routed and extracted layout read hold at SS -15.0 ps and at FF -6.2 ps, which the first ECO round mended.
+- An encoder that sets `new_ctu` on a CTU that did follow its left neighbour loses that CTU's left search. The interface allows it, and the bench's `tags` run checks that such a CTU finds no left cell.
 - The Vt recovery (`make vt`) judges setup at SS with the flow's SDC and checks slew; hold only gains from slower cells and is not rechecked in the stage, but it is in the final report and in sign-off.
 - The what-if table times release 1.2's layout with the flow's extracted SPEF, which equals sign-off's in size and was not compared line by line.
 
@@ -177,13 +177,13 @@ points are in runs/ ([History](runs/history.rst) and the records).
   release 1.2's and its routing from the notch, hand-off SDC, feed points,
   what-if table), each with its failing case.
 - `make synth`, `make floorplan`, `make pdn`, `make place`, `make place-report`: the flow stages, each redone when its inputs' content changes.
-- `make cts`, `make grt`, `make route`, `make eco`, `make vt` (SLVT data cells to RVT where setup keeps its margin), `make final`, `make gds`: the back end, to the routed GDS and the picture (6_final.png).
+- `make cts`, `make grt`, `make route`, `make eco`, `make vt` (SLVT data cells to RVT where setup keeps its margin), `make hold` (delay cells where the rounds left hold under 10 ps), `make final`, `make gds`: the back end, to the routed GDS and the picture (6_final.png).
 - `make handoff`: the hand-off views in build/handoff/ from the final database (GDS, LEF open at the notch, SS and FF Liberty with their `_min` models, netlist, one SPEF, and the `func` and `shift` SDC checked self-contained).
 - `make lef-pins-bad`, `make lef-notch-blocked-bad`, `make check-sdc-bad`: the hand-off checks failing on bad inputs. `make check-views-lef` checks the committed LEF.
 - `make notch-access`: routes the 77 `rec_*` pins of the committed LEF from ports across the notch. `make notch-access-bad` shows it failing with the notch obstructed.
 - `make views`: copies the LEF and the four Liberty models into views/, which sign-off's `rebuilt` check compares with the views of every run.
 - `make view-check`: compares each port's worst setup and hold slack through the Liberty models of views/ with the flat block's at SS and FF, at all 533 data and scan ports, and fails beyond 3 ps (`VIEW_LIBS`, `VIEW_FLOW`, `VIEW_HANDOFF`). `make view-check-bad` shows it failing on a view that is not completed.
-- `make flat-top`: times four instances flat under a modelled chip clock tree at SS and FF against the block alone (`FLAT_HANDOFF`), and fails on a negative slack, an instance without its parasitics or an unknown SDC line. `make flat-top-bad` shows it failing on an instance read without its SPEF.
+- `make flat-top`: times four instances flat under a modelled chip clock tree at SS and FF against the block alone (`FLAT_HANDOFF`), with the block's port nets written as the top's nets, and fails on a negative slack, an instance with more drivers without parasitics than the block alone (inside it or on its ports) or an unknown SDC line. `make flat-top-bad` shows it failing on an instance read without its SPEF.
 - `make clock-report`: the insertion delay and skew of `clk` and `axil_clk` at SS and FF (`CLOCK_ODB`, `CLOCK_SPEF`). `make clock-report-bad` shows it failing on a missing SPEF and on a clock without registers.
 - `make signoff`: rebuilds to GDS and the views, runs the own checks on the final layout (Vt mix, four-state reset, bit-slice slots, scan shift, floorplan, feed points, view check) and then every sign-off check. `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars against that file in a separate run.
 - `make whatif`: every endpoint under +10 ps of setup at SS and +6 ps of hold at FF and SS, both modes, on a routed database (`WHATIF_FLOW`, `WHATIF_SPEF_SS`) or a placed one (`WHATIF_ODB`, `WHATIF_SPEF_SS=placement`), grouped by unit and path class with count, worst slack and logic depth. `make whatif-bad` shows the table refusing a path list cut short.
