@@ -76,16 +76,16 @@ $(eval $(call flow_stamp,route,$(FLOW_DIR)/5_1_grt.odb $(FLOW_COMMON) $(FLOW_SCR
 $(eval $(call flow_stamp,fill,$(FLOW_DIR)/5_2_route.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/route.tcl,$(FILL_CELLS)))
 $(eval $(call flow_stamp,parasitics,$(FLOW_DIR)/5_3_fill.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_DIR)/5_3_fill.odb $(FLOW_DIR)/5_3_fill.spef $(FLOW_COMMON) \
-  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_SKEW) $(FILL_CELLS)))
+  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_SKEW) $(FILL_CELLS)))
 $(eval $(call flow_stamp,eco-parasitics,$(FLOW_DIR)/6_1_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,eco2,$(FLOW_DIR)/6_1_eco.odb $(FLOW_DIR)/6_1_eco.spef $(FLOW_COMMON) \
-  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/eco.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO2_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_SKEW) $(FILL_CELLS)))
+  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl,$(FLOW_ROUTE_SETTINGS) $(ECO2_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_SKEW) $(FILL_CELLS)))
 $(eval $(call flow_stamp,eco2-parasitics,$(FLOW_DIR)/6_2_eco.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,vt,$(FLOW_DIR)/6_2_eco.odb $(FLOW_DIR)/6_2_eco.spef $(FLOW_COMMON) \
   $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/vt_recover.tcl $(FLOW_SCRIPTS)/report.tcl,$(VT_SETUP_MARGIN)))
 $(eval $(call flow_stamp,vt-parasitics,$(FLOW_DIR)/6_3_vt.odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stamp,hold,$(FLOW_DIR)/6_3_vt.odb $(FLOW_DIR)/6_3_vt.spef $(FLOW_COMMON) \
-  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/hold_eco.tcl,$(ECO2_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
+  $(FLOW_SCRIPTS)/routed.tcl $(FLOW_SCRIPTS)/hold_eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl,$(ECO2_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)))
 $(eval $(call flow_stamp,final,$(FLOW_DIR)/$(FINAL_SOURCE).odb $(FLOW_COMMON) $(FLOW_SCRIPTS)/final.tcl \
   $(FLOW_SCRIPTS)/report.tcl $(FLOW_SCRIPTS)/image.tcl,$(FINAL_SOURCE)))
 $(eval $(call flow_stamp,gds,$(FLOW_DIR)/6_final.def flow/config.mk))

@@ -106,7 +106,11 @@ ends in SIGNOFF PASS would be. On the main branch:
   setup margin, whose lack made that run's setup miss, and adds delay cells
   for the hold it leaves. Commit c5c509c adds a hold stage after the Vt
   recovery for the hold that the rounds' rerouting moves (record "The new_ctu
-  bit after skipped CTUs").
+  bit after skipped CTUs"). The commit after the record run's moves the
+  placement and routing steps that the rounds and the hold stage share into
+  flow/scripts/eco_route.tcl, with no command changed. Run "skip bit" ran
+  the flow of c5c509c, before that move, and the moved flow has not been run
+  to the end.
 - Run "skip bit" built the current RTL from an empty folder with the flow of
   commit c5c509c. Every own check of `make signoff` passed on it, and its
   sign-off command (`--record`) ended in SIGNOFF PASS with 29 checks passed
