@@ -153,15 +153,15 @@ once extracted. The second round changed 8 cells and rerouted 170 nets, and
 ``org_tvalid`` into ``u_org_in/ready_other`` then read +4.0 ps, with +41.5 ps
 of setup at the D pin (``org_tlast``'s path), too little for a delay cell
 there. The layout with the Vt recovery's database as final (a first pass of
-``make signoff``, before the stage existed) read hold +2.4 ps at FF at
+``make signoff``, before the stage was in the flow) read hold +2.4 ps at FF at
 sign-off, and the flat top +0.3 ps at ``ready_other``. So a stage after the
 Vt recovery (``make hold``, flow/scripts/hold_eco.tcl, commit c5c509c) starts
 from ``6_3_vt`` with its own extraction and gives each endpoint under the
 hold margin (10 ps) HB1xp67 cells at the input pin of its hold path with the
 most setup slack, while that slack covers a cell and 25 ps. It then places and
 reroutes as a round does. On this run it put one cell at
-``u_org_in/u_ready/A`` (+138.2 ps of setup there), changed one cell and
-rerouted 11 nets in one attempt.
+``u_org_in/u_ready/A`` (+138.2 ps of setup there) and rerouted 11 nets in
+one attempt.
 
 Run "skip bit"
 --------------
@@ -264,5 +264,7 @@ at FF reads +6.4 ps at the top against +10.1 ps for the block alone, at
 the notch with no violation.
 
 Not checked: the DRC deck on the whole die (one draw of 62 windows), and
-LVS with devices (the kit has no deck). The release run of 1.3 from a clean
-clone was not started in this session.
+LVS with devices (the kit has no deck). Commit 80b29ff moved the steps that
+the rounds and the hold stage share into one file after this run, and that
+flow has not been run to the end. The release run of 1.3 from a clean clone
+has not been started.
