@@ -166,6 +166,13 @@ valid and ready are high, the source holds its data and valid until then,
 and valid never waits for ready. The block's ready outputs do not depend on
 the valid inputs in the same cycle.
 
+The bench's ``serial`` run begins with a shift: before its first reset,
+with both reset ports low and ``scan_en`` and ``scan_mode`` at 1, it shifts
+random data into ``scan_in`` for 2,400 ``clk`` and 800 ``axil_clk`` edges,
+more than any chain has flops. Where no bit of ``scan_out`` moves in it, the
+block has no chains (the RTL, or a netlist before stitching) and every bit
+must read 0 throughout; where any bit moves, every bit must.
+
 Electrical budgets
 ~~~~~~~~~~~~~~~~~~
 
@@ -532,7 +539,9 @@ from random register contents as well.
        register change, and one of a single cycle in mid-CTU after a block
        has read (the running counts hold its reads, and ``STAT_LOAD`` must
        read 0 in the 300 idle cycles that follow), all with random gaps
-       and ``res_ready`` spells
+       and ``res_ready`` spells; then one inside a CTU of 400 beats once
+       its 256th beat is taken, whose remaining beats must come out as one
+       discarded short CTU in ``STAT_DROPS``
      - ``axil_reset``: a write or a read response left waiting at 10 of the
        16 resets (the write writes ``MODE``'s current value, so both
        outcomes read the same), and a CTU whose command is presented 2

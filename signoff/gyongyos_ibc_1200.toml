@@ -168,3 +168,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 sources.VDD = [["M9", 6.360, 3.151], ["M9", 6.360, 132.929], ["M9", 12.760, 3.151], ["M9", 12.760, 132.929], ["M9", 19.160, 3.151], ["M9", 19.160, 132.929], ["M9", 25.560, 3.151], ["M9", 25.560, 132.929], ["M9", 31.960, 3.151], ["M9", 31.960, 132.929], ["M9", 38.360, 3.151], ["M9", 38.360, 132.929], ["M9", 44.760, 3.151], ["M9", 44.760, 132.929], ["M9", 51.160, 3.151], ["M9", 51.160, 132.929], ["M9", 57.560, 3.151], ["M9", 57.560, 132.929], ["M9", 63.960, 3.151], ["M9", 63.960, 132.929], ["M9", 70.360, 3.151], ["M9", 70.360, 132.929], ["M9", 76.760, 3.151], ["M9", 76.760, 132.929], ["M9", 83.160, 3.151], ["M9", 83.160, 132.929], ["M9", 89.560, 3.151], ["M9", 89.560, 132.929], ["M9", 95.960, 3.151], ["M9", 95.960, 132.929], ["M9", 102.360, 3.151], ["M9", 102.360, 132.929], ["M9", 108.760, 3.151], ["M9", 108.760, 132.929], ["M9", 115.160, 3.151], ["M9", 115.160, 132.929], ["M9", 121.560, 3.151], ["M9", 121.560, 132.929], ["M9", 127.960, 3.151], ["M9", 127.960, 132.929], ["M9", 134.360, 3.151], ["M9", 134.360, 132.929], ["M9", 140.760, 3.151], ["M9", 140.760, 132.929], ["M9", 147.160, 3.151], ["M9", 147.160, 132.929], ["M9", 153.560, 3.151], ["M9", 153.560, 81.430], ["M9", 159.960, 3.151], ["M9", 159.960, 81.430], ["M9", 166.360, 3.151], ["M9", 166.360, 81.430], ["M9", 172.760, 3.151], ["M9", 172.760, 81.430], ["M9", 179.160, 3.151], ["M9", 179.160, 81.430], ["M9", 185.560, 3.151], ["M9", 185.560, 81.430], ["M9", 191.960, 3.151], ["M9", 191.960, 81.430], ["M9", 198.360, 3.151], ["M9", 198.360, 81.430], ["M9", 204.760, 3.151], ["M9", 204.760, 81.430], ["M9", 211.160, 3.151], ["M9", 211.160, 81.430]]
 sources.VSS = [["M9", 3.160, 3.151], ["M9", 3.160, 132.929], ["M9", 9.560, 3.151], ["M9", 9.560, 132.929], ["M9", 15.960, 3.151], ["M9", 15.960, 132.929], ["M9", 22.360, 3.151], ["M9", 22.360, 132.929], ["M9", 28.760, 3.151], ["M9", 28.760, 132.929], ["M9", 35.160, 3.151], ["M9", 35.160, 132.929], ["M9", 41.560, 3.151], ["M9", 41.560, 132.929], ["M9", 47.960, 3.151], ["M9", 47.960, 132.929], ["M9", 54.360, 3.151], ["M9", 54.360, 132.929], ["M9", 60.760, 3.151], ["M9", 60.760, 132.929], ["M9", 67.160, 3.151], ["M9", 67.160, 132.929], ["M9", 73.560, 3.151], ["M9", 73.560, 132.929], ["M9", 79.960, 3.151], ["M9", 79.960, 132.929], ["M9", 86.360, 3.151], ["M9", 86.360, 132.929], ["M9", 92.760, 3.151], ["M9", 92.760, 132.929], ["M9", 99.160, 3.151], ["M9", 99.160, 132.929], ["M9", 105.560, 3.151], ["M9", 105.560, 132.929], ["M9", 111.960, 3.151], ["M9", 111.960, 132.929], ["M9", 118.360, 3.151], ["M9", 118.360, 132.929], ["M9", 124.760, 3.151], ["M9", 124.760, 132.929], ["M9", 131.160, 3.151], ["M9", 131.160, 132.929], ["M9", 137.560, 3.151], ["M9", 137.560, 132.929], ["M9", 143.960, 3.151], ["M9", 143.960, 132.929], ["M9", 150.360, 3.151], ["M9", 150.360, 132.929], ["M9", 156.760, 3.151], ["M9", 156.760, 81.430], ["M9", 163.160, 3.151], ["M9", 163.160, 81.430], ["M9", 169.560, 3.151], ["M9", 169.560, 81.430], ["M9", 175.960, 3.151], ["M9", 175.960, 81.430], ["M9", 182.360, 3.151], ["M9", 182.360, 81.430], ["M9", 188.760, 3.151], ["M9", 188.760, 81.430], ["M9", 195.160, 3.151], ["M9", 195.160, 81.430], ["M9", 201.560, 3.151], ["M9", 201.560, 81.430], ["M9", 207.960, 3.151], ["M9", 207.960, 81.430]]
+
+# FAULTS
+# One-line faults that are seen only at the ports after a particular sequence, each planted by
+# a patch (tests/cases/) and each caught by one bench run (interface specification, "Reset
+# tests" and "Ports").
+[[fault]]
+patch = "tests/cases/fault_long_ctu_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/fault_scan_out_high.patch"
+fails = "bench:run/test=serial"

@@ -2516,6 +2516,61 @@ module gyongyos_ibc_tb;
     load_reads_on = 1'b1;
   endtask
 
+  // SCAN OUTPUTS
+  // scan_out is low in the RTL and carries the chains after stitching (interface
+  // specification, "Ports"). Before its first reset a run shifts random data in with scan_en
+  // and scan_mode at 1 and both reset ports low, for more edges of each clock than any chain
+  // has flops, and the port monitors are armed only afterwards. Where no scan_out bit moves in
+  // the shift, the block has no chains (the RTL, or a netlist before stitching), and every bit
+  // must read 0 throughout; where one moves, every chain carries the shifted data, so every bit
+  // must move.
+  localparam int SCAN_SHIFT_CLK = 2400;   // chains 0 to 6 have some 1,120 flops each
+  localparam int SCAN_SHIFT_AXIL = 800;   // chain 7 has some 370
+  task automatic scan_out_shift();
+    prng rng_scan;
+    logic [7:0] first;
+    logic [7:0] moved;
+    logic [7:0] high;
+    rng_scan = new(64'(seed) * 64'd1000003 + 64'd7);
+    sb.arm_allowed = 1'b0;
+    axil_arm_allowed = 1'b0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    clk_edge();
+    first = scan_out;
+    moved = '0;
+    high = '0;
+    fork
+      repeat (SCAN_SHIFT_CLK) begin
+        scan_in[6:0] = 7'(rng_scan.next());
+        clk_edge();
+        moved = moved | (scan_out ^ first);
+        high = high | scan_out;
+      end
+      repeat (SCAN_SHIFT_AXIL) begin
+        scan_in[7] = rng_scan.chance(50);
+        axil_edge();
+        moved = moved | (scan_out ^ first);
+        high = high | scan_out;
+      end
+    join
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    $display("NOTE test %s: scan shift of %0d clk and %0d axil_clk edges, scan_out bits moved %08b, read high %08b",
+             test_name, SCAN_SHIFT_CLK, SCAN_SHIFT_AXIL, moved, high);
+    if (moved == 8'h00)
+      require(high == 8'h00, $sformatf("scan_out read %08b with no bit moving in the shift; with no chains it is low", high));
+    else
+      require(moved == 8'hff, $sformatf("scan_out bits %08b moved in the shift and bits %08b did not", moved, ~moved));
+    fork
+      repeat (4) clk_edge();
+      repeat (4) axil_edge();
+    join
+    sb.arm_allowed = 1'b1;
+    axil_arm_allowed = 1'b1;
+  endtask
+
   // END OF TEST
   task automatic check_status();
     wait_idle();
@@ -2689,6 +2744,7 @@ module gyongyos_ibc_tb;
 
   task automatic test_serial();
     watchdog_cycles = 80000;
+    scan_out_shift();
     start_run();
     auto_recon = 1'b1;
     burst_on = 1'b1;
@@ -2917,6 +2973,27 @@ module gyongyos_ibc_tb;
         core_reset(8, run);
     end
     wait_idle();
+
+    // A core reset inside a long CTU: the core has taken the CTU's 256th beat and discards
+    // the beats after it. The rest, still sent, comes out of the reset as a short CTU of its
+    // own, which the core discards and counts, so STAT_DROPS reads one discarded CTU in
+    // check_status below. A long CTU that went on through the reset would not be counted.
+    push_discarded(400);
+    waited = 0;
+    while (!sb.long_ctu && waited < 20000) begin
+      tick();
+      waited++;
+    end
+    require(waited < 20000, "the long CTU's 256th beat was not taken");
+    core_reset(8, run);
+    tick();
+    require(org_q.size() > 0 && org_q.size() < 256,
+            $sformatf("%0d beats of the long CTU are left after the reset, 1 to 255 planned", org_q.size()));
+    while (org_q.size() > 0)
+      tick();
+    wait_idle();
+    require(sb.ctus_discarded == 1,
+            $sformatf("%0d CTUs discarded after the reset inside a long CTU, 1 sent", sb.ctus_discarded));
 
     // the status registers hold their counts through a long core reset, then read zero
     check_status();

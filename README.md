@@ -89,11 +89,27 @@ ends in SIGNOFF PASS would be. On the main branch:
   the next tag and `new_ctu` clear, and a row of the left tag is kept only
   while it is. A row 7 sets its cell only when the cell's row 0 was kept since
   the slot's last clear. The bench's `tags` run has a case for each fault,
-  each seen to fail on the RTL before its fix. Lock, design, bench (16 of 16,
-  24,176 cycles a CTU), coverage (99.70% of lines, 99.52% of branches) and
-  mutants (29 of 30) pass at commit ba963f0 and in `make signoff`, and so do
-  the model's tests, the bench-log replay and the reset phase check (89
-  tests).
+  each seen to fail on the RTL before its fix.
+- The bench's `core_reset` run resets the core inside a CTU of 400 beats once
+  its 256th beat is taken, and the remaining beats must come out as one
+  discarded short CTU in `STAT_DROPS`. The `serial` run begins with a scan
+  shift before its first reset, in which `scan_out` must read 0 throughout
+  where none of its bits moves, and every bit must move where one does
+  (interface specification, "Ports" and "Reset tests"). Two planted faults
+  (patches in tests/cases/, listed under `[[fault]]` in the sign-off
+  configuration) show each case failing: the long-CTU flag of `ibc_org_in`
+  without its reset fails `core_reset` on `STAT_DROPS`, and `scan_out` tied
+  to 1 fails `serial`; `signoff run --only bench,faults` passes both
+  (runs/signoff/long-ctu-scan-out-bench.txt). The
+  shift's stitched case has run only outside the project's checks, on a
+  netlist written from the placed database of this checkout (all eight bits
+  moved, and all twelve runs passed on it). Sign-off's gatesim passed the new
+  bench on the synthesized netlist; it has not run it on a final netlist,
+  and run "skip bit"'s sign-off ran the bench before these cases.
+- Lock, design, bench (16 of 16, 24,176 cycles a CTU), coverage (100% of
+  lines and of branches, 672 and 210) and mutants (29 of 30) pass in
+  `make signoff-fast` with the bench of these cases, and so do the model's
+  tests, the bench-log replay and the reset phase check (89 tests).
 - The reset sweeps are placed for the 833 ps handshake round, and the reset
   phase check passes in all three reset runs (record "Reset phase", "Reset
   sweeps at 833 ps").
@@ -165,6 +181,8 @@ points are in runs/ ([History](runs/history.rst) and the records).
 - Each ECO round's detailed route can stop with DRT-1231 on a pin that the round did not touch. make reruns the round with those pins' nets, twice at most: run "skip bit"'s first round needed two attempts, run "new ctu bit"'s three.
 - `make flat-top` reads hold at FF 3.8 ps worse at the top than the block alone (+6.4 against +10.1 ps on run "skip bit"), which the project's 6 ps margin at FF is for. Flat-top figures in the records before commit 62023a4 were taken without the parasitics of the block's port nets (record "The new_ctu bit after skipped CTUs").
 - The global route's last repair (commit 925b47e) repairs no hold. On run "skip bit" the routed and extracted layout read hold at SS -15.0 ps and at FF -6.2 ps, which the first ECO round mended.
+- The bench's scan shift checks only that every `scan_out` bit moves once the chains are stitched, not what it carries; scripts/scan_shift.py (`make scan-shift`) checks each chain's data and length.
+- The scoreboard counts a long CTU as discarded at its `org_tlast`, where the core counts it at its 256th beat (interface specification, "Registers"). The bench compares `STAT_DROPS` only with no CTU under way, so it does not judge when within a long CTU the count moves.
 - An encoder that sets `new_ctu` on a CTU that did follow its left neighbour loses that CTU's left search. The interface allows it, and the bench's `tags` run checks that such a CTU finds no left cell.
 - The Vt recovery (`make vt`) judges setup at SS with the flow's SDC and checks slew; hold only gains from slower cells and is not rechecked in the stage, but it is in the final report and in sign-off.
 - The what-if table times release 1.2's layout with the flow's extracted SPEF, which equals sign-off's in size and was not compared line by line.
