@@ -65,7 +65,7 @@ only the release run's SIGNOFF PASS from a clean clone is.
 | result latency after the last reference read | 8 to 19 cycles | 8 |  | 11 | met |
 | reconstructed row visible to the search | within 5 cycles | 3 |  | 3 | met |
 | hand-off views | rebuilt, `make view-check` and `make flat-top` at 833 ps | release 1.2's in views/ |  | rebuilt in views/; the view check passes (largest difference 0.3 ps); `make flat-top` passes, hold at FF +6.4 ps at the top against +10.1 ps alone | met in the record run |
-| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s |  | 12 min 38 s at 80b29ff | met |
+| CI | within 20 minutes in a fresh clone with an empty HOME | 18 min 51 s |  | 14 min 18 s at bc6d098 | met |
 | sign-off | SIGNOFF PASS in `gyongyos_ibc_1200`, `--release` | SIGNOFF PASS at 1.0625 GHz |  | `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS, 29 passed | open: the release run |
 
 ## State
@@ -134,8 +134,8 @@ ends in SIGNOFF PASS would be. On the main branch:
   check-lef-pins, check-views-lef and notch-access pass on its views, which
   views/ holds. Every target is met in that run (the table above), and its
   picture is above.
-- CI passed in a fresh clone with an empty HOME in 758 seconds at commit
-  80b29ff.
+- CI passed in a fresh clone with an empty HOME in 858 seconds at commit
+  bc6d098.
 - Open: the release run of release 1.3, one `make signoff
   SIGNOFF_FLAGS=--release` from a clean clone in an empty build folder. The
   open items of the grade are the one row `*` of tb/pending.
